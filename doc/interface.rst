@@ -1,6 +1,6 @@
-=================================
+===================================
 Gavial-DCLS interface specification
-=================================
+===================================
 
 1 Design
 ========

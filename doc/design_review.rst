@@ -1,0 +1,181 @@
+=========================
+Gavial-DCLS design review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by readers who had no part in
+it. Each finding gives a failing case worked through the plan, its severity,
+the change made, and the run or test that covers it. Run names are those of
+the testbench (doc/verification.rst) and of the flow (runs/).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - An instruction for a full warp waited in the input stage while the
+       shadow's delay line was fed from the west handshake. The shadow wrote it
+       two cycles later into a buffer that was still full, a later instruction
+       overtook it in the primary only, and the copies diverged.
+     - High
+     - One ready per warp. Nothing waits in the input stage, and the delay line
+       is fed from the input register.
+     - ``backpressure``: one warp filled while the others stream, no fault,
+       order checked against the model
+   * - R2
+     - With one ready, a full warp whose load took 400 cycles held every other
+       warp, and an idle warp missed the 8-cycle latency.
+     - Medium
+     - Per-warp readies, as R1.
+     - ``latency``: idle-warp latency with another warp full and blocked
+   * - R3
+     - The grant register took warp A at edge 5, but A's head stayed valid until
+       edge 6, so A was granted twice.
+     - High
+     - The grant edge empties the head, takes the slot and sets the waits.
+     - ``hazards``: back-to-back issue of two ready warps, packet by packet
+   * - R4
+     - Instructions buffered past a divergent branch or a ``.pop`` issued on the
+       wrong path, and nothing could flush them.
+     - Medium
+     - Front-end contract in the interface specification, section 3.2.
+     - Bench assertion on every run: no instruction for a warp that waits on an
+       outcome or redirect
+   * - R5
+     - A corrected error in one copy changed that copy's corrected flag in the
+       compare vector and raised a false fault.
+     - Low
+     - Corrected errors go to the copy's log only.
+     - ``ecc``: single-bit flip in one copy, corrected, logged, no fault
+   * - R6
+     - An upset in the shared input register was encoded into a clean code word
+       for both copies, so no fault was raised.
+     - High
+     - Encoding at the pins, ahead of the register, and parity over valid and
+       warp checked by each copy.
+     - ``ecc``: injection target 5 flips a warp bit, fault flag rises
+   * - R7
+     - A push issued in the cycle that another warp's splitting outcome arrived,
+       both needed the single stack port, and the displaced level was lost.
+     - High
+     - Two-entry outcome queue, issued push or ``.pop`` first, push and ``.pop``
+       held back while the queue is not empty, ``br_ready`` low when full.
+     - ``diverge``: splitting outcomes in the cycles of push and ``.pop``
+       issues, checked against the model
+   * - R8
+     - A BIST start reached both copies on one edge, so the comparator matched
+       "no packet" against the primary's last two packets.
+     - High
+     - Reset, BIST and configuration reach the shadow through the same
+       two-cycle delay as the data.
+     - ``core_reset`` and ``bist``: reset and BIST request in mid-traffic, no
+       false fault
+   * - R9
+     - ``dec_ready`` was still high in the cycle the synchronized reset was
+       seen, so a transfer was accepted and then cleared. BIST dropped accepted
+       instructions and stale releases freed new slots.
+     - High
+     - Every ready is ANDed with the synchronized reset and BIST request. BIST
+       starts only when the copy is idle, and is refused after 2,048 cycles.
+     - ``core_reset``: no ready high in reset, transfer in the first cycle after
+       it. ``bist``: request in mid-traffic
+   * - R10
+     - The compare vector was about 275 bits a copy, not 160.
+     - Medium
+     - The redirect mask left the packet and corrected errors left the vector,
+       187 bits a copy at 16 warps.
+     - Congestion map of the placed design at the comparator (runs/)
+   * - R11
+     - Reading the 50 um bump pitch as each rail's own grid doubled the bumps,
+       and the drop estimate rose from 1.3% to 2.6%.
+     - Medium
+     - One 50 um array, VDD and VSS alternating, is assumed.
+     - IR analysis with sources at those bumps only, before and after repair
+   * - R12
+     - Sixteen chains balanced to one flop cannot each stay in one region.
+     - Low
+     - Chains are balanced within each region, and the longest sets the shift
+       time.
+     - Floorplan check and the shift simulation report every chain's length
+   * - R13
+     - A tree within the 80 ps skew can still put port registers 70 ps from the
+       mean, beyond sign-off's 62.5 ps.
+     - Low
+     - Port registers are also held within 5% of the period of the mean
+       arrival.
+     - Skew script, both figures
+   * - R14
+     - The limits set ``cells`` to 100,000, so synthesis may reach 150,000
+       cells before the size check fails.
+     - None
+     - No change. The 50,000 is an estimate, ``NUM_WARPS`` is set from the
+       first synthesis, and synthesis settings alone move the count by half.
+     - Cell count of the first synthesis in runs/
+
+2 Second review
+===============
+
+A second reading of the plan found the cases below. Each is kept here with
+what was done about it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - A warp diverged, the buffers ran empty and a BIST request found the copy
+       idle. The March test overwrote the stack and the end of BIST cleared the
+       masks, so the deferred threads were lost in both copies alike.
+     - High
+     - Idle also needs every stack empty with a full mask, and no branch or
+       refill wait. Otherwise the request waits and is refused.
+     - ``bist``: a request while a warp stays diverged is refused
+   * - C2
+     - Scan capture (``test_mode`` = 1, ``scan_en`` = 0) puts the ring flops on
+       ``core_clk``, so the handshake words become same-clock paths that no
+       sign-off mode times.
+     - Medium
+     - A ``capture`` mode is added to the constraints and to sign-off.
+     - Sign-off timing in mode ``capture``
+   * - C3
+     - Repair or clock buffers of one copy could be placed in the common band
+       next to cells of the other copy, while the distance between regions
+       still read 11 um.
+     - High
+     - Every cell of a copy, buffers included, stays in its own region. The
+       band holds shared logic only, and separation is measured cell to cell.
+     - Floorplan check on the placed design
+   * - C4
+     - A BIST request lowered ``wb_ready`` and ``br_ready`` at once, so the
+       release that idle waited for could never arrive, and every request with
+       a write pending was refused.
+     - High
+     - A request lowers ``dec_ready`` only. Releases and outcomes are accepted
+       until the copy is idle.
+     - ``bist``: request in mid-traffic with writes pending
+   * - C5
+     - The ring had no ready, so a flit forwarded while this node was still in
+       reset was lost and the ring master waited forever.
+     - High
+     - ``ring_in_ready`` and ``ring_out_ready`` added, low in reset, with a
+       two-entry flit buffer.
+     - ``ring_reset``: ring access in the first cycle after the reset
+   * - C6
+     - The held state (heads, masks, top levels, slots) changes in one warp per
+       cycle, so even with every changing register alternating the average flop
+       toggle is about 25%, below the required 30%.
+     - Medium
+     - Open. The figure is measured on the virus run and listed until met.
+     - Toggle script on the virus run
