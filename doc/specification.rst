@@ -151,3 +151,93 @@ mbist      1.25 ns      10 ns       ``test_mode`` = 0, ``scan_en`` = 0, BIST sel
 Uncertainty is 35 ps for setup and 8 ps for hold on every clock. Setup is
 signed off at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF, and the
 typical-only SRAM views carry a 10% derate.
+
+6 Floorplan
+===========
+
+The outline is a rectangle 1.6 wide by 1 tall, sized so that the standard
+cells and macros fill 53% of the core. It is fixed at RTL freeze from the
+measured area. The macros take 3,277 um2 (eight 64x64 macros of 8.36 by
+28.0 um and two 256x64 macros of 16.72 by 42.0 um). With the planned 8,000 um2
+of standard cells the core is near 185 by 115 um, and the measured figures of
+each run are kept in runs/.
+
+The primary copy occupies an exclusive region across the north half and the
+shadow a mirrored region across the south half. A common band about 11 um tall
+between them holds the input stage at the west end, the ring node in the
+middle, and the east delay and comparator at the east end. Every cell of a
+copy, its repair and clock buffers included, lies in its own region, and the
+band holds shared logic only. The regions stay at least 5 um apart, as the
+safety analysis's common-cause rule requires, and the distance is measured
+cell to cell on the final layout.
+
+Each copy's four instruction SRAMs stand along its outer die edge in the
+western half, in two facing pairs (MY and R0) that share a pin channel,
+because the macros' pins are all on one edge. Its stack SRAM stands along the
+outer edge in the eastern half, with its pins facing west toward the selection
+logic. The shadow's macros mirror the primary's (MX). The pins are placed by
+edge as listed below.
+
+=========  =====================================================================
+Edge       Pins
+=========  =====================================================================
+West       ``dec_*``, opposite the common band
+East       ``iss_*`` in the north half; ``wb_*``, ``br_*`` and ``fault_flag``
+           near the band
+South      Ring, scan, ``test_mode``, clocks and resets, near the centre
+=========  =====================================================================
+
+7 Power
+=======
+
+Standard cells have M1 and M2 rails. M5 and M6 straps join the rails and the
+macros' M4 pins, and M7 straps carry current down from a mesh on M8 and M9.
+Signals route on M1 to M7. The bumps form one array at a 50 um pitch, VDD and
+VSS alternating in a checkerboard, so each rail's nearest bumps are 70.7 um
+apart diagonally. The first VDD bump sits 25 um in from the die's lower-left
+corner in x and y, and the chip places every instance on that phase. Each bump
+is modelled as source points on the M9 straps under a 16 um square pad.
+
+Static IR drop must stay within 3% at 1.25 times the virus power. Static drop
+is linear in load current, so the drop at the virus power itself is held to
+3% / 1.25 = 2.4%. SRAM power for the analysis is 1.2 mW for each 64x64 macro
+and 2.0 mW for each 256x64 macro at 800 MHz. Hot spots are expected at the
+comparator, the selection multiplexers and the macros, and are cleared by
+local straps, via arrays and spread clock buffers, never by lowering the
+workload.
+
+8 Test
+======
+
+Every flop is a scan flop on one of 16 chains. Each chain stays within one
+region (primary, shadow or band), the chains are balanced to within one flop
+inside each region, and the longest chain sets the shift time. The scan flop
+(SDFH) has only an inverted output, so the data inverts between cells, and the
+shift simulation accounts for it. Clock gates take ``scan_en`` on their test
+enable, so every gated register shifts.
+
+Memory BIST covers all ten SRAMs, each copy's engine testing its own five.
+Error injection from the ring can flip one or two bits of an encoded word in
+either copy, or one data bit of the shadow's delayed input, which exercises the
+SEC-DED paths, BIST failure reporting and the comparator.
+
+9 Targets
+=========
+
+The targets of the specification and where each is measured are listed below.
+
+================================================  ===================================  ==============================
+Target                                            Figure                               Measured by
+================================================  ===================================  ==============================
+Setup and hold in every mode                      slack                                Sign-off
+Static IR drop, 3% at 1.25 times virus power      ``ir_drop_pct`` at most 2.4          Sign-off and own map script
+Throughput, one issue a cycle                     ``bench_issue_mips`` at least 800    Testbench goal
+Issue latency, 8 cycles                           ``bench_issue_latency_cycles``       Testbench goal
+Fault latency, 5 cycles                           ``bench_fault_latency_cycles``       Testbench goal
+Virus flop toggle, 30% a cycle                    average flop toggle                  Own script
+Core clock skew, 80 ps                            skew over every core sink            Own script
+Port registers within 5% of the period            port skew                            Sign-off
+SLVT share, 28% of cells                          share                                Own script
+Copy separation, 5 um                             least distance, cell to cell         Own script
+Outline 1.6:1 and 53% utilization                 aspect, utilization                  Own script
+================================================  ===================================  ==============================
