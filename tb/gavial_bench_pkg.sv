@@ -1,0 +1,2244 @@
+// -----------------------------------------------------------------------------
+// gavial_bench_pkg.sv    Stimulus, port checks and runs of the testbench
+// -----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+package gavial_bench_pkg;
+
+  import gavial_model_pkg::*;
+
+  // ===========================================================================
+  // Constants
+  // ===========================================================================
+
+  localparam int          W           = WARP_BITS;
+  localparam logic [3:0]  RING_NODE   = 4'h9;
+  localparam real         RING_PERIOD = 10.0;
+  localparam real         RING_PHASE  = 3.7;
+  localparam logic [31:0] ID_VALUE    = {16'h4744, 8'd1, 8'(NUM_WARPS)};
+
+  localparam logic [7:0] ADDR_ID           = 8'h00;
+  localparam logic [7:0] ADDR_FAULT_MASK   = 8'h01;
+  localparam logic [7:0] ADDR_FAULT_STATUS = 8'h02;
+  localparam logic [7:0] ADDR_FAULT_CLEAR  = 8'h03;
+  localparam logic [7:0] ADDR_INJECT       = 8'h04;
+  localparam logic [7:0] ADDR_BIST_CTRL    = 8'h05;
+  localparam logic [7:0] ADDR_BIST_STATUS  = 8'h06;
+  localparam logic [7:0] ADDR_ERROR_LOG    = 8'h07;
+  localparam logic [7:0] ADDR_CORRECTED    = 8'h08;
+
+  // Front-end streams
+  localparam int STREAM_RANDOM  = 0;
+  localparam int STREAM_VIRUS   = 1;
+  localparam int STREAM_PLAIN   = 2;
+
+  localparam int OFFER_NONE     = 0;
+  localparam int OFFER_DIRECTED = 1;
+  localparam int OFFER_STREAM   = 2;
+
+  // Consumer and outcome behaviour
+  localparam int ISS_HIGH       = 0;
+  localparam int ISS_LOW        = 1;
+  localparam int ISS_RANDOM     = 2;
+
+  localparam int OUTCOME_RANDOM  = 0;
+  localparam int OUTCOME_UNIFORM = 1;
+  localparam int OUTCOME_SPLIT   = 2;
+
+  // Expected fault flag
+  localparam int FAULT_LOW      = 0;
+  localparam int FAULT_ANY      = 1;
+  localparam int FAULT_HIGH     = 2;
+
+  // Memory BIST as seen at the ports
+  localparam int BIST_OFF       = 0;
+  localparam int BIST_PENDING   = 1;
+  localparam int BIST_DRAIN     = 2;
+  localparam int BIST_RUN       = 3;
+
+  // ===========================================================================
+  // Records
+  // ===========================================================================
+
+  typedef struct {
+    int          warp;
+    logic [55:0] instr;
+  } west_item_t;
+
+  typedef struct {
+    int     warp;
+    int     number;
+    longint due;
+    bit     held;
+    bit     stray;
+  } release_t;
+
+  typedef struct {
+    int          warp;
+    logic [31:0] taken;
+    logic [23:0] fallthrough;
+    longint      due;
+    bit          held;
+    bit          stray;
+  } outcome_t;
+
+  typedef struct {
+    logic [45:0] flit;
+    int          tag;
+  } ring_request_t;
+
+  typedef struct {
+    logic [45:0] flit;
+    bit          exact;
+    int          tag;
+    longint      accepted;
+  } ring_expect_t;
+
+  // Port values around one edge
+  typedef struct packed {
+    logic                 core_rst_n;
+    logic                 dec_valid;
+    logic [W-1:0]         dec_warp;
+    logic [55:0]          dec_instr;
+    logic [NUM_WARPS-1:0] dec_ready;
+    logic                 iss_valid;
+    logic [W-1:0]         iss_warp;
+    logic [55:0]          iss_instr;
+    logic [31:0]          iss_mask;
+    logic                 iss_redirect;
+    logic [23:0]          iss_redirect_pc;
+    logic                 iss_ready;
+    logic                 wb_valid;
+    logic [W-1:0]         wb_warp;
+    logic [5:0]           wb_reg;
+    logic                 wb_ready;
+    logic                 br_valid;
+    logic [W-1:0]         br_warp;
+    logic [31:0]          br_taken_mask;
+    logic [23:0]          br_fallthrough_pc;
+    logic                 br_ready;
+    logic                 fault_flag;
+  } core_view_t;
+
+  typedef struct packed {
+    logic                 core_rst_n;
+    logic                 dec_valid;
+    logic [W-1:0]         dec_warp;
+    logic [55:0]          dec_instr;
+    logic                 iss_ready;
+    logic                 wb_valid;
+    logic [W-1:0]         wb_warp;
+    logic [5:0]           wb_reg;
+    logic                 br_valid;
+    logic [W-1:0]         br_warp;
+    logic [31:0]          br_taken_mask;
+    logic [23:0]          br_fallthrough_pc;
+  } core_drive_t;
+
+  typedef struct packed {
+    logic                 ring_rst_n;
+    logic                 ring_in_valid;
+    logic [45:0]          ring_in_data;
+    logic                 ring_in_ready;
+    logic                 ring_out_valid;
+    logic [45:0]          ring_out_data;
+    logic                 ring_out_ready;
+  } ring_view_t;
+
+  typedef struct packed {
+    logic                 ring_rst_n;
+    logic                 ring_in_valid;
+    logic [45:0]          ring_in_data;
+    logic                 ring_out_ready;
+  } ring_drive_t;
+
+  // ===========================================================================
+  // Bench
+  // ===========================================================================
+
+  class gavial_bench;
+
+    // Tasks reach every shared member through this handle, because the
+    // simulator drops a member store in a task that the same task overwrites
+    // later, even when other processes read it in between.
+    gavial_bench self;
+
+    // Ports
+    core_view_t  v;
+    core_view_t  now;
+    core_drive_t drive;
+    ring_view_t  rv;
+    ring_view_t  ring_now;
+    ring_drive_t ring_drive;
+    event        core_fall;
+    event        ring_fall;
+    bit          core_reset_pin = 0;
+    bit          ring_reset_pin = 0;
+
+    gavial_model model;
+    string       test_name      = "random";
+    int unsigned seed           = 1;
+    real         core_period_ns = 1.25;
+    bit          failed         = 0;
+    longint      watchdog_edges = 200000;
+    longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+    // Core clock domain
+    longint      edge_count          = 0;
+    int          core_low_edges      = 0;
+    bit          core_ok             = 0;
+    bit          core_sync1          = 0;
+    bit          core_sync2          = 0;
+    bit          core_ready_reg      = 0;
+    bit          core_allowed_sample = 0;
+    bit          core_allowed_last   = 0;
+    bit          core_reset_seen_now = 0;
+    bit          first_cycle_sample  = 0;
+    bit          first_west          = 0;
+    bit          first_wb            = 0;
+    bit          first_br            = 0;
+    int          core_resets_seen    = 0;
+
+    // Front end
+    west_item_t  west_directed[$];
+    bit          stream_on           = 0;
+    int          stream_kind         = STREAM_RANDOM;
+    int          west_rate           = 100;
+    bit          stream_warp[NUM_WARPS];
+    bit          stream_shuffle      = 0;
+    int          stream_budget       = -1;
+    bit          offer_in_reset      = 0;
+    int          probe_warp          = -1;
+    logic [55:0] next_instr[NUM_WARPS];
+    bit          next_valid[NUM_WARPS];
+    int          round_robin         = 0;
+    bit          wait_branch[NUM_WARPS];
+    bit          wait_pop[NUM_WARPS];
+    int          offer_kind          = OFFER_NONE;
+    int          weight_plain        = 20;
+    int          weight_alu          = 40;
+    int          weight_branch       = 15;
+    int          weight_push         = 12;
+    int          weight_pop          = 13;
+    int          register_pool       = 64;
+    int          virus_count[NUM_WARPS];
+    bit          virus_parity        = 0;
+
+    // Counters and logs
+    int          accepted[NUM_WARPS];
+    int          transferred[NUM_WARPS];
+    longint      last_capture_edge[NUM_WARPS];
+    longint      last_release_edge[NUM_WARPS];
+    longint      east_transfers      = 0;
+    longint      last_progress_edge  = 0;
+    int          capture_log[$];
+    int          transfer_log[$];
+    longint      transfer_edge_log[$];
+    longint      outcome_edges[$];
+    bit          east_held           = 0;
+    packet_t     held_packet;
+    bit          compare_on          = 1;
+    bit          trace               = 0;
+
+    // Execution units
+    release_t    releases[$];
+    outcome_t    outcomes[$];
+    int          release_min         = 1;
+    int          release_max         = 12;
+    int          outcome_min         = 1;
+    int          outcome_max         = 12;
+    int          wb_rate             = 100;
+    int          br_rate             = 100;
+    bit          hold_release[NUM_WARPS][64];
+    bit          hold_outcome[NUM_WARPS];
+    int          outcome_policy      = OUTCOME_RANDOM;
+    logic [31:0] taken_override[NUM_WARPS];
+    bit          taken_override_on[NUM_WARPS];
+    int          wb_offer            = -1;
+    int          br_offer            = -1;
+
+    // Consumer
+    int          iss_mode            = ISS_HIGH;
+    int          iss_rate            = 50;
+    bit          iss_level           = 1;
+
+    // Throughput window
+    bit          window_on           = 0;
+    longint      window_cycles       = 0;
+    longint      window_transfers    = 0;
+    longint      window_gaps         = 0;
+
+    // Fault flag and memory BIST
+    int          fault_mode          = FAULT_ANY;
+    longint      fault_rise_edge     = -1;
+    int          bist_state          = BIST_OFF;
+    real         bist_request_time   = -1.0;
+    longint      bist_fall_edge      = -1;
+    longint      bist_run_edge       = -1;
+    int          bist_ends           = 0;
+    int          bist_refusals       = 0;
+    longint      bist_refusal_length = -1;
+
+    // Ring clock domain
+    longint        ring_edge_count        = 0;
+    int            ring_low_edges         = 0;
+    bit            ring_ok                = 0;
+    bit            ring_sync1             = 0;
+    bit            ring_sync2             = 0;
+    bit            ring_ready_reg         = 0;
+    bit            ring_allowed_sample    = 0;
+    bit            ring_allowed_last      = 0;
+    bit            ring_cleared_sample    = 0;
+    bit            ring_flush_now         = 0;
+    bit            ring_first_sample      = 0;
+    bit            ring_first_accepted    = 0;
+    ring_request_t ring_requests[$];
+    ring_expect_t  ring_expected[$];
+    logic [31:0]   ring_result[int];
+    bit            ring_done[int];
+    bit            ring_lost[int];
+    int            ring_tag               = 0;
+    int            ring_inside            = 0;
+    bit            ring_offered           = 0;
+    int            ring_out_rate          = 100;
+    int            ring_foreign_rate      = 0;
+    longint        ring_passed            = 0;
+    logic [3:0]    fault_mask_value       = '0;
+    logic [15:0]   inject_value           = '0;
+
+    // =========================================================================
+    // Helpers
+    // =========================================================================
+
+    function void fail(string reason);
+      if (failed) return;
+      failed = 1;
+      $display("BENCH FAIL %s (test %s, core edge %0d, %0.3f ns)", reason, test_name, edge_count, $realtime);
+      $error("%s", reason);
+      $finish;
+    endfunction
+
+    function int unsigned random32();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 7);
+      random_state = random_state ^ (random_state << 17);
+      return random_state[47:16];
+    endfunction
+
+    function int random_range(int low, int high);
+      return low + int'(random32() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return random_range(0, 99) < percent;
+    endfunction
+
+    function logic [55:0] random56();
+      logic [63:0] value = {random32(), random32()};
+      return value[55:0];
+    endfunction
+
+    function packet_t current_packet();
+      packet_t packet;
+      packet.warp        = v.iss_warp;
+      packet.instr       = v.iss_instr;
+      packet.mask        = v.iss_mask;
+      packet.redirect    = v.iss_redirect;
+      packet.redirect_pc = v.iss_redirect_pc;
+      return packet;
+    endfunction
+
+    function bit blocked(int warp);
+      return wait_branch[warp] || wait_pop[warp];
+    endfunction
+
+    function bit any_held();
+      foreach (releases[i]) if (releases[i].held) return 1;
+      foreach (outcomes[i]) if (outcomes[i].held) return 1;
+      return 0;
+    endfunction
+
+    function bit execution_busy();
+      foreach (releases[i]) if (!releases[i].held) return 1;
+      foreach (outcomes[i]) if (!outcomes[i].held) return 1;
+      return 0;
+    endfunction
+
+    function int recent_outcomes();
+      while (outcome_edges.size() != 0 && outcome_edges[0] < edge_count - 8) void'(outcome_edges.pop_front());
+      return outcome_edges.size();
+    endfunction
+
+    // =========================================================================
+    // Instructions
+    // =========================================================================
+
+    function int pool_register();
+      return random_range(0, register_pool - 1);
+    endfunction
+
+    function logic [55:0] plain_instr();
+      logic [55:0] instr = random56();
+      instr[31:25] = '0;
+      return instr;
+    endfunction
+
+    function logic [55:0] alu_instr(bit wr, int dst, bit rd0, int src0, bit rd1, int src1,
+                                              bit rd2, int src2);
+      return make_instr(24'(random32()), wr, rd0, rd1, rd2, 0, 0, 0, 1'(random32()), dst, src0, src1, src2);
+    endfunction
+
+    function logic [55:0] random_alu(bit branch);
+      logic [55:0] instr = make_instr(24'(random32()), chance(60), chance(50), chance(40), chance(30), branch,
+                                      0, 0, 1'(random32()), pool_register(), pool_register(),
+                                      pool_register(), pool_register());
+      return instr;
+    endfunction
+
+    function logic [55:0] push_instr(logic [23:0] reconvergence);
+      return make_push(24'(random32()), reconvergence, 8'(random32()));
+    endfunction
+
+    function logic [55:0] pop_instr();
+      return make_pop(24'(random32()), 24'(random32()), 8'(random32()));
+    endfunction
+
+    function logic [55:0] branch_instr();
+      return make_instr(24'(random32()), 0, 0, 0, 0, 1, 0, 0, 1'(random32()), 0, 0, 0, 0);
+    endfunction
+
+    function logic [55:0] random_instr(int warp);
+      int depth = model.future_depth(warp);
+      int total = weight_plain + weight_alu + weight_branch + weight_push + weight_pop;
+      int pick  = random_range(0, total - 1);
+      int kind;
+
+      if (pick < weight_plain) kind = 0;
+      else if (pick < weight_plain + weight_alu) kind = 1;
+      else if (pick < weight_plain + weight_alu + weight_branch) kind = 2;
+      else if (pick < weight_plain + weight_alu + weight_branch + weight_push) kind = 3;
+      else kind = 4;
+      if (kind == 4 && depth == 0) kind = weight_push != 0 ? 3 : 0;
+      if ((kind == 2 || kind == 3) && depth >= STACK_LEVELS) kind = weight_pop != 0 ? 4 : 1;
+
+      case (kind)
+        0:       return plain_instr();
+        1:       return random_alu(0);
+        2:       return random_alu(1);
+        3:       return push_instr(24'(random32()));
+        default: return pop_instr();
+      endcase
+    endfunction
+
+    // Every warp pushes twice, then alternates .pop and push, so every push
+    // writes the stack SRAM and every .pop refills from it. Consecutive
+    // instructions carry complementary data.
+    function logic [55:0] virus_instr(int warp);
+      logic [7:0]  noise   = virus_parity ? 8'hAA : 8'h55;
+      logic [23:0] pattern = virus_parity ? 24'hAAAAAA : 24'h555555;
+      logic [55:0] instr;
+      if (virus_count[warp] < 2 || virus_count[warp] % 2 == 1) instr = make_push(pattern, pattern, noise);
+      else instr = make_pop(pattern, pattern, noise);
+      virus_count[warp]++;
+      virus_parity = !virus_parity;
+      return instr;
+    endfunction
+
+    function bit generate_instr(int warp);
+      if (warp == probe_warp) begin
+        next_instr[warp] = plain_instr();
+        next_valid[warp] = 1;
+        return 1;
+      end
+      if (stream_budget == 0) return 0;
+      if (stream_budget > 0) stream_budget--;
+      case (stream_kind)
+        STREAM_VIRUS: next_instr[warp] = virus_instr(warp);
+        STREAM_PLAIN: next_instr[warp] = plain_instr();
+        default:      next_instr[warp] = random_instr(warp);
+      endcase
+      next_valid[warp] = 1;
+      return 1;
+    endfunction
+
+    function logic [31:0] choose_taken(int warp, logic [31:0] mask);
+      logic [31:0] taken;
+      int          policy = outcome_policy;
+
+      if (taken_override_on[warp]) return taken_override[warp];
+      if (policy == OUTCOME_RANDOM) policy = chance(50) ? OUTCOME_SPLIT : OUTCOME_UNIFORM;
+      if (policy == OUTCOME_SPLIT && $countones(mask) >= 2) begin
+        for (int attempt = 0; attempt < 8; attempt++) begin
+          taken = random32() & mask;
+          if (taken != 0 && taken != mask) return taken | (random32() & ~mask);
+        end
+        return (mask & -mask) | (random32() & ~mask);
+      end
+      return chance(50) ? (random32() & ~mask) : (mask | random32());
+    endfunction
+
+    // =========================================================================
+    // Core clock domain
+    // =========================================================================
+
+    function void core_reset_track();
+      bit sync2_before = core_sync2;
+
+      core_allowed_last   = core_allowed_sample;
+      core_allowed_sample = core_sync2 && core_ready_reg;
+      first_cycle_sample  = core_ok && core_allowed_sample && !core_allowed_last;
+      core_ready_reg      = core_sync2;
+      core_sync2          = core_sync1;
+      core_sync1          = v.core_rst_n;
+      core_reset_seen_now = sync2_before && !core_sync2;
+      if (!v.core_rst_n) core_low_edges++;
+      if (core_low_edges >= 4) core_ok = 1;
+    endfunction
+
+    function void clear_core_state();
+      model.reset();
+      releases.delete();
+      outcomes.delete();
+      outcome_edges.delete();
+      foreach (wait_branch[w]) begin
+        wait_branch[w] = 0;
+        wait_pop[w]    = 0;
+        next_valid[w]  = 0;
+        accepted[w]    = 0;
+        transferred[w] = 0;
+        virus_count[w] = 0;
+      end
+      east_held          = 0;
+      last_progress_edge = edge_count;
+    endfunction
+
+    function void bist_check();
+      case (bist_state)
+        BIST_PENDING: begin
+          if (v.dec_ready == '0) begin
+            bist_state     = BIST_DRAIN;
+            bist_fall_edge = edge_count - 1;
+          end else if (bist_request_time >= 0.0
+                       && $realtime - bist_request_time > 16.0 * RING_PERIOD + 3.0 * core_period_ns) begin
+            fail("BIST request did not lower dec_ready within 16 ring cycles");
+          end
+        end
+        default: ;
+      endcase
+
+      case (bist_state)
+        BIST_DRAIN: begin
+          if (v.dec_ready != '0) begin
+            bist_refusal_length = edge_count - 1 - bist_fall_edge;
+            if (v.dec_ready != '1 || !v.wb_ready || !v.br_ready)
+              fail($sformatf("readies did not all rise at BIST refusal (dec_ready %h)", v.dec_ready));
+            if (bist_refusal_length < 2048 || bist_refusal_length > 2052)
+              fail($sformatf("BIST refused %0d cycles after the request, not 2048", bist_refusal_length));
+            bist_refusals++;
+            bist_state = BIST_OFF;
+          end else if (!v.wb_ready) begin
+            if (v.br_ready || v.iss_valid) fail("wb_ready fell at BIST entry without br_ready, or with a packet");
+            if (!model.idle() || execution_busy() || west_directed.size() != 0)
+              fail("memory BIST started while the scheduler was not idle");
+            bist_state    = BIST_RUN;
+            bist_run_edge = edge_count - 1;
+          end
+        end
+        BIST_RUN: begin
+          if (v.dec_ready == '1 && v.wb_ready && v.br_ready) begin
+            bist_state    = BIST_OFF;
+            bist_ends++;
+            if (!model.idle()) fail("model not idle at the end of memory BIST");
+            model.reset();
+          end else if (v.dec_ready != '0 || v.wb_ready || v.br_ready || v.iss_valid) begin
+            fail($sformatf("readies or iss_valid during memory BIST (dec_ready %h wb %b br %b iss %b)",
+                           v.dec_ready, v.wb_ready, v.br_ready, v.iss_valid));
+          end
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // Checks on the values that stood on the ports before this edge
+    function void core_check();
+      if ($isunknown({v.dec_ready, v.iss_valid, v.wb_ready, v.br_ready, v.fault_flag, v.iss_redirect})
+          || (v.iss_valid && $isunknown(current_packet())))
+        fail("unknown value on a core output");
+
+      if (!core_allowed_sample) begin
+        if (v.dec_ready !== '0 || v.wb_ready !== 1'b0 || v.br_ready !== 1'b0 || v.iss_valid !== 1'b0)
+          fail($sformatf("ready high in core reset (dec_ready %h wb_ready %b br_ready %b iss_valid %b)",
+                         v.dec_ready, v.wb_ready, v.br_ready, v.iss_valid));
+      end else if (bist_state == BIST_OFF) begin
+        if (v.wb_ready !== 1'b1) fail("wb_ready low outside reset and BIST");
+        if (recent_outcomes() < 2 && v.br_ready !== 1'b1) fail("br_ready low with fewer than two outcomes queued");
+        if (compare_on) begin
+          foreach (accepted[w]) begin
+            if (accepted[w] - transferred[w] < BUFFER_DEPTH && v.dec_ready[w] !== 1'b1)
+              fail($sformatf("dec_ready[%0d] low with %0d instructions in the block", w,
+                             accepted[w] - transferred[w]));
+          end
+        end
+      end
+
+      if (east_held && core_allowed_sample) begin
+        if (v.iss_valid !== 1'b1) fail("iss_valid fell before the transfer");
+        else if (current_packet() !== held_packet)
+          fail($sformatf("packet changed while iss_ready was low: %s, was %s", describe(current_packet()),
+                         describe(held_packet)));
+      end
+      if (v.iss_redirect !== 1'b1 && v.iss_redirect_pc !== '0)
+        fail($sformatf("iss_redirect_pc %06h without redirect", v.iss_redirect_pc));
+
+      if (v.fault_flag && fault_rise_edge < 0) fault_rise_edge = edge_count - 1;
+      if (fault_mode == FAULT_LOW && v.fault_flag !== 1'b0) fail("fault_flag raised");
+      if (fault_mode == FAULT_HIGH && v.fault_flag !== 1'b1) fail("fault_flag fell while sticky");
+
+      if (core_allowed_sample) bist_check();
+
+      if (model.outstanding_total() == 0 || bist_state != BIST_OFF || any_held() || !compare_on
+          || iss_mode == ISS_LOW)
+        last_progress_edge = edge_count;
+      else if (edge_count - last_progress_edge > 4000)
+        fail("no packet for 4000 cycles with instructions outstanding");
+      if (edge_count > watchdog_edges) fail("watchdog");
+    endfunction
+
+    function void execute(packet_t packet);
+      release_t release_entry;
+      outcome_t outcome_entry;
+      int       warp = int'(packet.warp);
+
+      if (writes_register(packet.instr)) begin
+        release_entry.warp   = warp;
+        release_entry.number = destination(packet.instr);
+        release_entry.due    = edge_count + longint'(random_range(release_min, release_max));
+        release_entry.held   = hold_release[warp][destination(packet.instr)];
+        release_entry.stray  = 0;
+        releases.push_back(release_entry);
+      end
+      if (is_branch(packet.instr)) begin
+        outcome_entry.warp        = warp;
+        outcome_entry.taken       = choose_taken(warp, packet.mask);
+        outcome_entry.fallthrough = 24'(random32());
+        outcome_entry.due         = edge_count + longint'(random_range(outcome_min, outcome_max));
+        outcome_entry.held        = hold_outcome[warp];
+        outcome_entry.stray       = 0;
+        outcomes.push_back(outcome_entry);
+      end
+      if (is_pop(packet.instr)) wait_pop[warp] = 0;
+    endfunction
+
+    // Transfers at this edge
+    function void core_monitor();
+      bit      west     = v.dec_valid && v.dec_ready[v.dec_warp];
+      bit      east     = v.iss_valid && v.iss_ready;
+      bit      east_new = v.iss_valid && !east_held;
+      bit      wb       = v.wb_valid && v.wb_ready;
+      bit      br       = v.br_valid && v.br_ready;
+      packet_t packet   = current_packet();
+      bit      matched;
+
+      if (first_cycle_sample) begin
+        first_west = west;
+        first_wb   = wb;
+        first_br   = br;
+      end
+
+      // West
+      if (west) begin
+        if (blocked(int'(v.dec_warp)))
+          fail($sformatf("front end sent warp %0d past an unresolved branch or .pop", v.dec_warp));
+        if (offer_kind == OFFER_DIRECTED) begin
+          if (west_directed[0].warp != int'(v.dec_warp) || west_directed[0].instr !== v.dec_instr)
+            fail("west transfer differs from the offered instruction");
+          void'(west_directed.pop_front());
+        end else if (offer_kind == OFFER_STREAM) begin
+          next_valid[v.dec_warp] = 0;
+        end else begin
+          fail("west transfer that the bench did not offer");
+        end
+        if (trace) $display("%0d west  warp %0d instr %014h", edge_count, v.dec_warp, v.dec_instr);
+        accepted[v.dec_warp]++;
+        last_capture_edge[v.dec_warp] = edge_count;
+        capture_log.push_back(int'(v.dec_warp));
+        if (compare_on) begin
+          model.accept_instr(int'(v.dec_warp), v.dec_instr, edge_count);
+          if (is_branch(v.dec_instr)) wait_branch[v.dec_warp] = 1;
+          if (is_pop(v.dec_instr)) wait_pop[v.dec_warp] = 1;
+        end
+      end
+
+      // East
+      if (east_new && compare_on) begin
+        if (!model.check_packet(packet, edge_count - 1)) fail(model.message);
+      end
+      if (east) begin
+        if (trace) $display("%0d east  %s", edge_count, describe(packet));
+        transferred[v.iss_warp]++;
+        east_transfers++;
+        transfer_log.push_back(int'(v.iss_warp));
+        transfer_edge_log.push_back(edge_count);
+        last_progress_edge = edge_count;
+        if (compare_on) execute(packet);
+      end
+      if (window_on) begin
+        window_cycles++;
+        if (east) window_transfers++;
+        else window_gaps++;
+      end
+      east_held   = v.iss_valid && !v.iss_ready;
+      held_packet = packet;
+
+      // Releases
+      if (wb) begin
+        if (wb_offer < 0 || releases[wb_offer].warp != int'(v.wb_warp)
+            || releases[wb_offer].number != int'(v.wb_reg))
+          fail("release transfer that the bench did not offer");
+        if (compare_on) begin
+          matched = model.accept_release(int'(v.wb_warp), int'(v.wb_reg), edge_count);
+          if (matched == releases[wb_offer].stray)
+            fail($sformatf("release of r%0d for warp %0d %s", v.wb_reg, v.wb_warp,
+                           matched ? "matched a slot" : "matched no slot"));
+        end
+        if (trace) $display("%0d wb    warp %0d r%0d", edge_count, v.wb_warp, v.wb_reg);
+        last_release_edge[v.wb_warp] = edge_count;
+        releases.delete(wb_offer);
+      end
+
+      // Outcomes
+      if (br) begin
+        if (br_offer < 0 || outcomes[br_offer].warp != int'(v.br_warp))
+          fail("outcome transfer that the bench did not offer");
+        if (compare_on) begin
+          matched = model.accept_outcome(int'(v.br_warp), v.br_taken_mask, v.br_fallthrough_pc);
+          if (matched == outcomes[br_offer].stray)
+            fail($sformatf("outcome for warp %0d %s", v.br_warp, matched ? "was expected" : "was not expected"));
+        end
+        if (!outcomes[br_offer].stray) wait_branch[v.br_warp] = 0;
+        if (trace) $display("%0d br    warp %0d taken %08h fallthrough %06h", edge_count, v.br_warp,
+                            v.br_taken_mask, v.br_fallthrough_pc);
+        outcome_edges.push_back(edge_count);
+        outcomes.delete(br_offer);
+      end
+    endfunction
+
+    function int pick_stream_warp();
+      int warp;
+      if (probe_warp >= 0 && chance(30) && !blocked(probe_warp)
+          && (next_valid[probe_warp] || generate_instr(probe_warp)))
+        return probe_warp;
+      if (stream_shuffle) round_robin = random_range(0, NUM_WARPS - 1);
+      for (int step = 1; step <= NUM_WARPS; step++) begin
+        warp = (round_robin + step) % NUM_WARPS;
+        if (!stream_warp[warp] || blocked(warp)) continue;
+        if (!v.dec_ready[warp] && !offer_in_reset) continue;
+        if (!next_valid[warp] && !generate_instr(warp)) continue;
+        round_robin = warp;
+        return warp;
+      end
+      if (probe_warp >= 0 && !blocked(probe_warp) && (next_valid[probe_warp] || generate_instr(probe_warp)))
+        return probe_warp;
+      return -1;
+    endfunction
+
+    // Inputs for the next cycle
+    function void core_drive();
+      int warp;
+
+      // West
+      offer_kind      = OFFER_NONE;
+      drive.dec_valid = 0;
+      drive.dec_warp  = W'(random32());
+      drive.dec_instr = random56();
+      if (core_ok && !failed) begin
+        if (west_directed.size() != 0) begin
+          if (!blocked(west_directed[0].warp)) begin
+            offer_kind      = OFFER_DIRECTED;
+            drive.dec_valid = 1;
+            drive.dec_warp  = W'(west_directed[0].warp);
+            drive.dec_instr = west_directed[0].instr;
+          end
+        end else if (stream_on && chance(west_rate)) begin
+          warp = pick_stream_warp();
+          if (warp >= 0) begin
+            offer_kind      = OFFER_STREAM;
+            drive.dec_valid = 1;
+            drive.dec_warp  = W'(warp);
+            drive.dec_instr = next_instr[warp];
+          end
+        end
+      end
+
+      // Consumer
+      case (iss_mode)
+        ISS_HIGH: drive.iss_ready = 1;
+        ISS_LOW:  drive.iss_ready = 0;
+        default: begin
+          if (chance(30)) iss_level = chance(iss_rate);
+          drive.iss_ready = iss_level;
+        end
+      endcase
+
+      // Releases
+      wb_offer       = -1;
+      drive.wb_valid = 0;
+      drive.wb_warp  = W'(random32());
+      drive.wb_reg   = 6'(random32());
+      if (core_ok && chance(wb_rate)) begin
+        for (int i = 0; i < releases.size() && wb_offer < 0; i++)
+          if (!releases[i].held && releases[i].due <= edge_count + 1) wb_offer = i;
+        if (wb_offer >= 0) begin
+          drive.wb_valid = 1;
+          drive.wb_warp  = W'(releases[wb_offer].warp);
+          drive.wb_reg   = 6'(releases[wb_offer].number);
+        end
+      end
+
+      // Outcomes
+      br_offer                = -1;
+      drive.br_valid          = 0;
+      drive.br_warp           = W'(random32());
+      drive.br_taken_mask     = random32();
+      drive.br_fallthrough_pc = 24'(random32());
+      if (core_ok && chance(br_rate)) begin
+        for (int i = 0; i < outcomes.size() && br_offer < 0; i++)
+          if (!outcomes[i].held && outcomes[i].due <= edge_count + 1) br_offer = i;
+        if (br_offer >= 0) begin
+          drive.br_valid          = 1;
+          drive.br_warp           = W'(outcomes[br_offer].warp);
+          drive.br_taken_mask     = outcomes[br_offer].taken;
+          drive.br_fallthrough_pc = outcomes[br_offer].fallthrough;
+        end
+      end
+    endfunction
+
+    // Called at every rising core_clk edge with the values that stood on the
+    // ports before it; returns the inputs for the next cycle.
+    function core_drive_t core_edge(core_view_t view);
+      v = view;
+      edge_count++;
+      core_reset_track();
+      if (core_ok && !failed) begin
+        core_check();
+        core_monitor();
+      end
+      if (core_reset_seen_now) begin
+        core_resets_seen++;
+        clear_core_state();
+      end
+      core_drive();
+      drive.core_rst_n = core_reset_pin;
+      return drive;
+    endfunction
+
+    function void core_negedge(core_view_t view);
+      now = view;
+      -> core_fall;
+    endfunction
+
+    // =========================================================================
+    // Ring clock domain
+    // =========================================================================
+
+    function void ring_reset_track();
+      bit ready_reg_before = ring_ready_reg;
+
+      ring_allowed_last   = ring_allowed_sample;
+      ring_allowed_sample = ring_sync2 && ring_ready_reg;
+      ring_cleared_sample = !ring_ready_reg;
+      ring_first_sample   = ring_ok && ring_allowed_sample && !ring_allowed_last;
+      ring_ready_reg      = ring_sync2;
+      ring_sync2          = ring_sync1;
+      ring_sync1          = rv.ring_rst_n;
+      ring_flush_now      = ready_reg_before && !ring_ready_reg;
+      if (!rv.ring_rst_n) ring_low_edges++;
+      if (ring_low_edges >= 4) ring_ok = 1;
+    endfunction
+
+    function logic [31:0] register_value(logic [7:0] address, output bit known);
+      known = 1;
+      case (address)
+        ADDR_ID:         return ID_VALUE;
+        ADDR_FAULT_MASK: return {28'b0, fault_mask_value};
+        ADDR_INJECT:     return {16'b0, inject_value};
+        ADDR_FAULT_STATUS, ADDR_FAULT_CLEAR, ADDR_BIST_CTRL, ADDR_BIST_STATUS, ADDR_ERROR_LOG,
+        ADDR_CORRECTED: begin
+          known = 0;
+          return '0;
+        end
+        default:         return '0;
+      endcase
+    endfunction
+
+    function void ring_check();
+      if ($isunknown({rv.ring_in_ready, rv.ring_out_valid}) || (rv.ring_out_valid && $isunknown(rv.ring_out_data)))
+        fail("unknown value on a ring output");
+      if (!ring_allowed_sample) begin
+        if (rv.ring_in_ready !== 1'b0) fail("ring_in_ready high in ring reset");
+        if (ring_cleared_sample && rv.ring_out_valid !== 1'b0)
+          fail("ring_out_valid high after the ring reset cleared the node");
+      end else if (rv.ring_in_ready !== (ring_inside < 2)) begin
+        fail($sformatf("ring_in_ready %b with %0d flits in the node", rv.ring_in_ready, ring_inside));
+      end
+    endfunction
+
+    function void ring_monitor();
+      bit           take_in  = rv.ring_in_valid && rv.ring_in_ready;
+      bit           take_out = rv.ring_out_valid && rv.ring_out_ready;
+      ring_expect_t entry;
+      logic [45:0]  flit;
+      bit           known;
+      logic [31:0]  value;
+
+      if (ring_first_sample) ring_first_accepted = take_in;
+
+      if (take_out) begin
+        if (ring_expected.size() == 0) begin
+          fail($sformatf("unexpected flit %012h on ring_out", rv.ring_out_data));
+          return;
+        end
+        entry = ring_expected.pop_front();
+        if (ring_edge_count < entry.accepted + 1) fail("flit left the node in the cycle it arrived");
+        if (entry.exact ? rv.ring_out_data !== entry.flit : rv.ring_out_data[45:32] !== entry.flit[45:32])
+          fail($sformatf("ring_out flit %012h, expected %012h", rv.ring_out_data, entry.flit));
+        if (entry.tag >= 0) begin
+          ring_result[entry.tag] = rv.ring_out_data[31:0];
+          ring_done[entry.tag]   = 1;
+        end else begin
+          ring_passed++;
+        end
+        ring_inside--;
+      end
+
+      if (take_in) begin
+        if (!ring_offered || ring_requests.size() == 0 || ring_requests[0].flit !== rv.ring_in_data)
+          fail("ring_in transfer that the bench did not offer");
+        flit           = rv.ring_in_data;
+        entry.flit     = flit;
+        entry.exact    = 1;
+        entry.tag      = ring_requests[0].tag;
+        entry.accepted = ring_edge_count;
+        if (!flit[45] && flit[43:40] == RING_NODE) begin
+          entry.flit[45] = 1;
+          if (flit[44]) begin
+            case (flit[39:32])
+              ADDR_FAULT_MASK: fault_mask_value = flit[3:0];
+              ADDR_INJECT:     inject_value     = flit[15:0];
+              ADDR_BIST_CTRL:  if (flit[0] && bist_state == BIST_PENDING && bist_request_time < 0.0)
+                                 bist_request_time = $realtime;
+              default: ;
+            endcase
+          end else begin
+            value = register_value(flit[39:32], known);
+            entry.flit[31:0] = value;
+            entry.exact      = known;
+          end
+        end
+        ring_expected.push_back(entry);
+        void'(ring_requests.pop_front());
+        ring_inside++;
+        if (ring_inside > 2) fail("ring node took a third flit");
+      end
+    endfunction
+
+    function void ring_flush();
+      foreach (ring_expected[i]) begin
+        if (ring_expected[i].tag >= 0) begin
+          ring_lost[ring_expected[i].tag] = 1;
+          ring_done[ring_expected[i].tag] = 1;
+        end
+      end
+      ring_expected.delete();
+      ring_inside      = 0;
+      fault_mask_value = '0;
+      inject_value     = '0;
+    endfunction
+
+    function void ring_drive_inputs();
+      ring_request_t foreign;
+      logic [3:0]    node;
+
+      if (ring_ok && ring_foreign_rate > 0 && ring_requests.size() < 3 && chance(ring_foreign_rate)) begin
+        node = 4'(random32());
+        if (node == RING_NODE) node = node + 1;
+        foreign.flit = {1'b0, 1'(random32()), node, 8'(random32()), random32()};
+        if (chance(40)) begin
+          foreign.flit[45]    = 1;
+          foreign.flit[43:40] = chance(50) ? RING_NODE : node;
+        end
+        foreign.tag = -1;
+        ring_requests.push_back(foreign);
+      end
+
+      ring_offered             = 0;
+      ring_drive.ring_in_valid = 0;
+      ring_drive.ring_in_data  = 46'(random56());
+      if (ring_requests.size() != 0 && !failed) begin
+        ring_offered             = 1;
+        ring_drive.ring_in_valid = 1;
+        ring_drive.ring_in_data  = ring_requests[0].flit;
+      end
+      ring_drive.ring_out_ready = chance(ring_out_rate);
+    endfunction
+
+    function ring_drive_t ring_edge(ring_view_t view);
+      rv = view;
+      ring_edge_count++;
+      ring_reset_track();
+      if (ring_ok && !failed) begin
+        ring_check();
+        ring_monitor();
+      end
+      if (ring_flush_now) ring_flush();
+      ring_drive_inputs();
+      ring_drive.ring_rst_n = ring_reset_pin;
+      return ring_drive;
+    endfunction
+
+    function void ring_negedge(ring_view_t view);
+      ring_now = view;
+      -> ring_fall;
+    endfunction
+
+    // =========================================================================
+    // Waiting
+    // =========================================================================
+
+    task core_wait(int cycles);
+      repeat (cycles) @(core_fall);
+    endtask
+
+    task ring_wait(int cycles);
+      repeat (cycles) @(ring_fall);
+    endtask
+
+    task wait_directed(int limit = 4000);
+      int count = 0;
+      while (west_directed.size() != 0) begin
+        @(core_fall);
+        if (++count > limit) fail("directed instructions not accepted");
+      end
+    endtask
+
+    task wait_drained(int limit = 20000);
+      int count = 0;
+      while (west_directed.size() != 0 || model.outstanding_total() != 0 || self.now.iss_valid
+             || execution_busy()) begin
+        @(core_fall);
+        if (++count > limit) fail($sformatf("not drained: %0d directed, %0d outstanding, iss_valid %b",
+                                            west_directed.size(), model.outstanding_total(), self.now.iss_valid));
+      end
+      core_wait(4);
+    endtask
+
+    task wait_fault(int limit);
+      int count = 0;
+      while (!self.now.fault_flag) begin
+        @(core_fall);
+        if (++count > limit) fail("fault_flag did not rise");
+      end
+      core_wait(1);
+    endtask
+
+    task send(int warp, logic [55:0] instr);
+      west_item_t item;
+      item.warp  = warp;
+      item.instr = instr;
+      west_directed.push_back(item);
+    endtask
+
+    // Sends one instruction and waits for its packet to leave the east edge
+    task send_wait(int warp, logic [55:0] instr);
+      int     previous = transferred[warp];
+      int     count  = 0;
+      send(warp, instr);
+      wait_directed();
+      while (model.outstanding(warp) != 0 || transferred[warp] == previous
+             || (self.now.iss_valid && self.now.iss_warp == W'(warp))) begin
+        @(core_fall);
+        if (++count > 4000) fail($sformatf("instruction for warp %0d did not issue", warp));
+      end
+    endtask
+
+    task stop_stream();
+      self.stream_on                        = 0;
+      foreach (next_valid[w]) next_valid[w] = 0;
+    endtask
+
+    task start_stream(int kind, int rate);
+      foreach (stream_warp[w]) stream_warp[w] = 1;
+      self.stream_kind                        = kind;
+      self.west_rate                          = rate;
+      self.stream_budget                      = -1;
+      self.stream_on                          = 1;
+    endtask
+
+    function void free_release(int warp, int number, longint due);
+      hold_release[warp][number] = 0;
+      foreach (releases[i]) begin
+        if (releases[i].warp == warp && releases[i].number == number && releases[i].held) begin
+          releases[i].held = 0;
+          releases[i].due  = due;
+        end
+      end
+    endfunction
+
+    function void free_outcome(int warp, longint due);
+      hold_outcome[warp] = 0;
+      foreach (outcomes[i]) begin
+        if (outcomes[i].warp == warp && outcomes[i].held) begin
+          outcomes[i].held = 0;
+          outcomes[i].due  = due;
+        end
+      end
+    endfunction
+
+    function void stray_release(int warp, int number);
+      release_t entry;
+      entry.warp   = warp;
+      entry.number = number;
+      entry.due    = 0;
+      entry.held   = 0;
+      entry.stray  = 1;
+      releases.push_back(entry);
+    endfunction
+
+    function void stray_outcome(int warp);
+      outcome_t entry;
+      entry.warp        = warp;
+      entry.taken       = random32();
+      entry.fallthrough = 24'(random32());
+      entry.due         = 0;
+      entry.held        = 0;
+      entry.stray       = 1;
+      outcomes.push_back(entry);
+    endfunction
+
+    function bit outcome_pending(int warp);
+      foreach (outcomes[i]) if (outcomes[i].warp == warp) return 1;
+      return 0;
+    endfunction
+
+    // =========================================================================
+    // Register ring
+    // =========================================================================
+
+    task ring_access(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] result,
+                               input logic [3:0] node = RING_NODE);
+      ring_request_t request;
+      int            tag   = self.ring_tag++;
+      int            count = 0;
+
+      request.flit   = {1'b0, write, node, address, data};
+      request.tag    = tag;
+      ring_done[tag] = 0;
+      ring_lost[tag] = 0;
+      ring_requests.push_back(request);
+      while (!ring_done[tag]) begin
+        @(ring_fall);
+        if (++count > 400) fail($sformatf("no ring response to address %02h", address));
+      end
+      if (ring_lost[tag]) fail($sformatf("ring response to address %02h lost", address));
+      result = ring_result[tag];
+      ring_result.delete(tag);
+      ring_done.delete(tag);
+      ring_lost.delete(tag);
+    endtask
+
+    task ring_write(logic [7:0] address, logic [31:0] data);
+      logic [31:0] result;
+      ring_access(1, address, data, result);
+    endtask
+
+    task ring_read(logic [7:0] address, output logic [31:0] value);
+      ring_access(0, address, '0, value);
+    endtask
+
+    task expect_register(logic [7:0] address, logic [31:0] expected, logic [31:0] care, string what);
+      logic [31:0] value;
+      ring_read(address, value);
+      if ((value & care) !== (expected & care))
+        fail($sformatf("%s reads %08h, expected %08h under mask %08h", what, value, expected, care));
+    endtask
+
+    // Status registers show the core as it was up to 16 ring cycles earlier
+    task settle_status();
+      ring_wait(20);
+    endtask
+
+    task expect_log(int code, int copy, int warp, int min_count, int max_count);
+      logic [31:0] value;
+      int          count;
+      ring_read(ADDR_ERROR_LOG, value);
+      count = int'(value[31:16]);
+      if (!value[0] || int'(value[4:1]) != code || int'(value[5]) != copy || value[15:11] != 0
+          || (warp >= 0 && int'(value[10:6]) != warp) || count < min_count || count > max_count)
+        fail($sformatf("ERROR_LOG %08h, expected code %0d copy %0d warp %0d count %0d to %0d", value, code,
+                       copy, warp, min_count, max_count));
+    endtask
+
+    // The log against the model's own list, for errors that both copies see
+    task expect_model_log();
+      int count = model.errors.size();
+      if (count == 0) expect_register(ADDR_ERROR_LOG, '0, '1, "ERROR_LOG");
+      else expect_log(model.errors[0].code, 0, model.errors[0].warp, count, 2 * count);
+    endtask
+
+    // Stack category as the model predicts it, with the flag unless masked
+    task expect_model_status(bit masked);
+      logic [31:0] expected = model.stack_fault ? (masked ? 32'h008 : 32'h108) : 32'h0;
+      expect_register(ADDR_FAULT_STATUS, expected, '1, "FAULT_STATUS");
+    endtask
+
+    task expect_clean_status();
+      if (model.errors.size() != 0) fail("run expected a clean log after the model logged an error");
+      expect_register(ADDR_FAULT_STATUS, '0, '1, "FAULT_STATUS");
+      expect_register(ADDR_ERROR_LOG, '0, '1, "ERROR_LOG");
+      expect_register(ADDR_CORRECTED, '0, '1, "CORRECTED");
+    endtask
+
+    task fault_clear();
+      self.fault_mode = FAULT_ANY;
+      model.errors.delete();
+      model.stack_fault = 0;
+      ring_write(ADDR_FAULT_CLEAR, 32'h1);
+      settle_status();
+      self.fault_mode      = FAULT_LOW;
+      self.fault_rise_edge = -1;
+    endtask
+
+    function logic [31:0] inject_word(int target, int bit_a, int bit_b, bit two, bit arm);
+      return {arm, 15'b0, two, 6'(bit_b), 6'(bit_a), 3'(target)};
+    endfunction
+
+    // =========================================================================
+    // Resets
+    // =========================================================================
+
+    task core_reset(int cycles);
+      @(core_fall);
+      self.core_reset_pin = 0;
+      core_wait(cycles);
+      self.core_reset_pin = 1;
+      core_wait(5);
+    endtask
+
+    task ring_reset(int cycles);
+      @(ring_fall);
+      self.ring_reset_pin = 0;
+      ring_wait(cycles);
+      self.ring_reset_pin = 1;
+      ring_wait(4);
+    endtask
+
+    task power_on();
+      fork
+        begin
+          core_wait(12);
+          self.core_reset_pin = 1;
+        end
+        begin
+          ring_wait(6);
+          self.ring_reset_pin = 1;
+        end
+      join
+      ring_wait(4);
+      core_wait(8);
+      self.fault_mode = FAULT_LOW;
+      expect_register(ADDR_ID, ID_VALUE, '1, "ID");
+    endtask
+
+    // =========================================================================
+    // Memory BIST
+    // =========================================================================
+
+    task bist_request();
+      self.bist_request_time = -1.0;
+      self.bist_state        = BIST_PENDING;
+      ring_write(ADDR_BIST_CTRL, 32'h1);
+    endtask
+
+    task wait_bist_end(int limit);
+      int ends     = self.bist_ends;
+      int refusals = self.bist_refusals;
+      int count    = 0;
+      while (self.bist_ends == ends) begin
+        @(core_fall);
+        if (self.bist_refusals != refusals) fail("memory BIST refused");
+        if (++count > limit) fail("memory BIST did not end");
+      end
+    endtask
+
+    task wait_bist_refusal(int limit);
+      int refusals = self.bist_refusals;
+      int count    = 0;
+      while (self.bist_refusals == refusals) begin
+        @(core_fall);
+        if (self.bist_state == BIST_RUN) fail("memory BIST started although the scheduler could not become idle");
+        if (++count > limit) fail("memory BIST request was not refused");
+      end
+    endtask
+
+    // =========================================================================
+    // Runs
+    // =========================================================================
+
+    // Power workload and throughput
+    task test_virus();
+      real mips;
+      self.iss_mode = ISS_HIGH;
+      start_stream(STREAM_VIRUS, 100);
+      core_wait(300);
+      self.window_on = 1;
+      core_wait(2400);
+      self.window_on = 0;
+      stop_stream();
+      wait_drained();
+      mips = real'(self.window_transfers) * 1000.0 / (real'(self.window_cycles) * self.core_period_ns);
+      $display("FIGURE issue_mips %0.1f", mips);
+      if (self.window_gaps != 0)
+        fail($sformatf("%0d of %0d cycles without an issue with every warp ready", self.window_gaps,
+                       self.window_cycles));
+      expect_clean_status();
+    endtask
+
+    // Issue latency beside a full, blocked warp, and oldest-first selection
+    task test_latency();
+      int          full_warp = 5;
+      int          base;
+      int          worst     = 0;
+      int          order[$];
+      int          captured[$];
+      int          start;
+      logic [55:0] instr;
+
+      self.iss_mode    = ISS_HIGH;
+      self.release_min = 2;
+      self.release_max = 6;
+
+      // Block one warp on r10 and fill its buffer
+      hold_release[full_warp][10] = 1;
+      send_wait(full_warp, alu_instr(1, 10, 0, 0, 0, 0, 0, 0));
+      send(full_warp, alu_instr(0, 0, 1, 10, 0, 0, 0, 0));
+      wait_directed();
+      base = accepted[full_warp] - 1;
+      foreach (stream_warp[w]) stream_warp[w] = 0;
+      self.stream_kind   = STREAM_PLAIN;
+      self.stream_budget = -1;
+      self.west_rate     = 100;
+      self.probe_warp    = full_warp;
+      self.stream_on     = 1;
+      begin
+        int last  = -1;
+        int still = 0;
+        while (still < 60) begin
+          core_wait(1);
+          if (accepted[full_warp] == last) still++;
+          else still = 0;
+          last = accepted[full_warp];
+        end
+      end
+      if (accepted[full_warp] - base != BUFFER_DEPTH + 1 || self.now.dec_ready[full_warp])
+        fail($sformatf("blocked warp took %0d instructions, expected %0d (dec_ready %b)",
+                       accepted[full_warp] - base, BUFFER_DEPTH + 1, self.now.dec_ready[full_warp]));
+
+      // Idle warps, one instruction at a time
+      for (int step = 0; step < NUM_WARPS; step++) begin
+        int warp = (step * 7 + 3) % NUM_WARPS;
+        if (warp == full_warp) continue;
+        for (int kind = 0; kind < 4; kind++) begin
+          case (kind)
+            0:       instr = plain_instr();
+            1:       instr = alu_instr(1, 3, 1, 4, 0, 0, 1, 5);
+            2:       instr = push_instr(24'(random32()));
+            default: instr = pop_instr();
+          endcase
+          send_wait(warp, instr);
+          if (model.warps[warp].last_latency > longint'(worst)) worst = int'(model.warps[warp].last_latency);
+          if (model.warps[warp].last_latency != 6)
+            fail($sformatf("issue latency %0d cycles for warp %0d, specified 6", model.warps[warp].last_latency,
+                           warp));
+          core_wait(6);
+        end
+      end
+      $display("FIGURE issue_latency_cycles %0d", worst);
+      if (accepted[full_warp] - transferred[full_warp] != BUFFER_DEPTH + 1)
+        fail("blocked warp lost or issued instructions while blocked");
+
+      // Drain the blocked warp
+      self.probe_warp = -1;
+      stop_stream();
+      free_release(full_warp, 10, self.edge_count + 2);
+      wait_drained();
+
+      // Oldest ready first, one issue a cycle once the consumer accepts
+      self.iss_mode = ISS_LOW;
+      core_wait(4);
+      for (int i = 0; i < NUM_WARPS; i++) order.push_back(i);
+      for (int i = NUM_WARPS - 1; i > 0; i--) begin
+        int other = random_range(0, i);
+        int swap  = order[i];
+        order[i]     = order[other];
+        order[other] = swap;
+      end
+      start = capture_log.size();
+      foreach (order[i]) send(order[i], plain_instr());
+      wait_directed();
+      core_wait(30);
+      for (int i = start; i < capture_log.size(); i++) captured.push_back(capture_log[i]);
+      start         = transfer_log.size();
+      self.iss_mode = ISS_HIGH;
+      wait_drained();
+      if (transfer_log.size() - start != captured.size()) fail("oldest-first check lost packets");
+      foreach (captured[i]) begin
+        if (transfer_log[start + i] != captured[i])
+          fail($sformatf("issue %0d went to warp %0d, oldest ready warp was %0d", i, transfer_log[start + i],
+                         captured[i]));
+        if (i > 0 && transfer_edge_log[start + i] != transfer_edge_log[start + i - 1] + 1)
+          fail("ready warps did not issue on consecutive cycles");
+      end
+      expect_clean_status();
+    endtask
+
+    // Lockstep fault latency, masking and clearing
+    task test_fault();
+      longint appear;
+      int     latency;
+
+      self.iss_mode = ISS_HIGH;
+      ring_write(ADDR_FAULT_MASK, 32'h0);
+      expect_register(ADDR_FAULT_MASK, 32'h0, '1, "FAULT_MASK");
+
+      // Mismatch in one packet's PC
+      ring_write(ADDR_INJECT, inject_word(4, 40, 0, 0, 1));
+      settle_status();
+      self.fault_mode      = FAULT_ANY;
+      self.fault_rise_edge = -1;
+      send_wait(3, plain_instr());
+      wait_fault(60);
+      self.fault_mode = FAULT_HIGH;
+      appear          = model.warps[3].last_issue_edge;
+      latency         = int'(self.fault_rise_edge - appear);
+      $display("FIGURE fault_latency_cycles %0d", latency);
+      if (latency != 4) fail($sformatf("fault latency %0d cycles, specified 4", latency));
+      core_wait(40);
+      settle_status();
+      expect_register(ADDR_FAULT_STATUS, 32'h101, '1, "FAULT_STATUS after a lockstep fault");
+      expect_register(ADDR_ERROR_LOG, 32'h0, '1, "ERROR_LOG after a lockstep fault");
+      expect_register(ADDR_CORRECTED, 32'h0, '1, "CORRECTED after a lockstep fault");
+      expect_register(ADDR_INJECT, inject_word(4, 40, 0, 0, 0), '1, "INJECT after it acted");
+      fault_clear();
+      expect_register(ADDR_FAULT_STATUS, 32'h0, '1, "FAULT_STATUS after FAULT_CLEAR");
+
+      // Masked: recorded, flag stays low
+      ring_write(ADDR_FAULT_MASK, 32'hFFFF_FFF1);
+      expect_register(ADDR_FAULT_MASK, 32'h1, '1, "FAULT_MASK");
+      ring_write(ADDR_INJECT, inject_word(4, 7, 0, 0, 1));
+      settle_status();
+      send_wait(12, plain_instr());
+      core_wait(40);
+      settle_status();
+      expect_register(ADDR_FAULT_STATUS, 32'h001, '1, "FAULT_STATUS with lockstep masked");
+      fault_clear();
+      ring_write(ADDR_FAULT_MASK, 32'h0);
+      settle_status();
+      expect_register(ADDR_FAULT_STATUS, 32'h0, '1, "FAULT_STATUS after FAULT_CLEAR");
+
+      // Under traffic
+      self.release_min = 1;
+      self.release_max = 20;
+      self.iss_mode    = ISS_RANDOM;
+      self.iss_rate    = 80;
+      start_stream(STREAM_RANDOM, 70);
+      core_wait(300);
+      self.fault_mode = FAULT_ANY;
+      ring_write(ADDR_INJECT, inject_word(4, 50, 0, 0, 1));
+      wait_fault(400);
+      self.fault_mode = FAULT_HIGH;
+      core_wait(100);
+      settle_status();
+      expect_register(ADDR_FAULT_STATUS, 32'h101, '1, "FAULT_STATUS after a fault under traffic");
+      fault_clear();
+      core_wait(600);
+      stop_stream();
+      wait_drained();
+      expect_register(ADDR_FAULT_STATUS, 32'h0, '1, "FAULT_STATUS at the end");
+    endtask
+
+    // Stack instructions that reach a stack SRAM read for one warp
+    task stack_round_trip(int warp, bit checked);
+      for (int i = 0; i < 3; i++) send(warp, push_instr(24'(random32())));
+      if (checked) begin
+        for (int i = 0; i < 3; i++) send_wait(warp, pop_instr());
+      end else begin
+        wait_directed();
+        core_wait(30);
+        for (int i = 0; i < 3; i++) begin
+          send(warp, pop_instr());
+          wait_directed();
+          core_wait(30);
+        end
+      end
+    endtask
+
+    // One single-bit injection, on an instruction or on a stack level
+    task corrected_case(logic [31:0] inject, int warp, bit on_stack);
+      ring_write(ADDR_INJECT, inject);
+      settle_status();
+      if (on_stack) stack_round_trip(warp, 1);
+      else send_wait(warp, alu_instr(1, 9, 1, 2, 1, 3, 0, 0));
+    endtask
+
+    // One double-bit or parity injection, checked and cleared by a core reset
+    task uncorrectable_case(logic [31:0] inject, int warp, bit on_stack, logic [3:0] status, int code,
+                                      int copy);
+      ring_write(ADDR_INJECT, inject);
+      settle_status();
+      self.compare_on = 0;
+      self.fault_mode = FAULT_ANY;
+      if (on_stack) stack_round_trip(warp, 0);
+      else begin
+        send(warp, plain_instr());
+        wait_directed();
+      end
+      wait_fault(200);
+      self.fault_mode = FAULT_HIGH;
+      core_wait(40);
+      settle_status();
+      expect_register(ADDR_FAULT_STATUS, {23'b0, 1'b1, 4'b0, status}, '1,
+                      "FAULT_STATUS after an uncorrectable error");
+      expect_log(code, copy, code == CODE_INPUT_PARITY ? -1 : warp, 1, 2);
+      self.fault_mode = FAULT_ANY;
+      core_reset(6);
+      self.compare_on = 1;
+      self.fault_mode = FAULT_LOW;
+      settle_status();
+      expect_clean_status();
+    endtask
+
+    // SEC-DED correction and detection in both copies
+    task test_ecc();
+      self.iss_mode = ISS_HIGH;
+
+      // Single-bit errors: corrected, counted and logged for one copy, no fault
+      corrected_case(inject_word(0, 17, 0, 0, 1), 5, 0);
+      corrected_case(inject_word(0, 40, 0, 0, 1), 12, 0);
+      settle_status();
+      expect_register(ADDR_CORRECTED, 32'h0000_0002, '1, "CORRECTED after two primary corrections");
+      expect_log(CODE_CORRECTED_BUFFER, 0, 5, 2, 2);
+      expect_register(ADDR_FAULT_STATUS, '0, '1, "FAULT_STATUS after corrected errors");
+      fault_clear();
+      expect_clean_status();
+
+      corrected_case(inject_word(1, 63, 0, 0, 1), 15, 0);
+      settle_status();
+      expect_register(ADDR_CORRECTED, 32'h0001_0000, '1, "CORRECTED after target 1");
+      expect_log(CODE_CORRECTED_BUFFER, 1, 15, 1, 1);
+      fault_clear();
+
+      corrected_case(inject_word(2, 30, 0, 0, 1), 7, 1);
+      settle_status();
+      expect_register(ADDR_CORRECTED, 32'h0000_0001, '1, "CORRECTED after target 2");
+      expect_log(CODE_CORRECTED_STACK, 0, 7, 1, 1);
+      fault_clear();
+
+      corrected_case(inject_word(3, 0, 0, 0, 1), 9, 1);
+      settle_status();
+      expect_register(ADDR_CORRECTED, 32'h0001_0000, '1, "CORRECTED after target 3");
+      expect_log(CODE_CORRECTED_STACK, 1, 9, 1, 1);
+      fault_clear();
+
+      // A second arm replaces the first
+      ring_write(ADDR_INJECT, inject_word(0, 1, 2, 1, 1));
+      ring_write(ADDR_INJECT, inject_word(1, 12, 0, 0, 1));
+      expect_register(ADDR_INJECT, inject_word(1, 12, 0, 0, 0), '1, "INJECT");
+      settle_status();
+      send_wait(2, plain_instr());
+      settle_status();
+      expect_register(ADDR_CORRECTED, 32'h0001_0000, '1, "CORRECTED after a replaced arm");
+      expect_log(CODE_CORRECTED_BUFFER, 1, 2, 1, 1);
+      expect_register(ADDR_FAULT_STATUS, '0, '1, "FAULT_STATUS after a replaced arm");
+      fault_clear();
+      wait_drained();
+
+      // Double-bit and parity errors: uncorrectable, fault
+      uncorrectable_case(inject_word(0, 3, 44, 1, 1), 5, 0, 4'b0011, CODE_UNCORRECTABLE_BUFFER, 0);
+      uncorrectable_case(inject_word(1, 5, 60, 1, 1), 6, 0, 4'b0101, CODE_UNCORRECTABLE_BUFFER, 1);
+      uncorrectable_case(inject_word(2, 8, 9, 1, 1), 7, 1, 4'b0011, CODE_UNCORRECTABLE_STACK, 0);
+      uncorrectable_case(inject_word(3, 40, 41, 1, 1), 7, 1, 4'b0101, CODE_UNCORRECTABLE_STACK, 1);
+      uncorrectable_case(inject_word(5, 1, 0, 0, 1), 4, 0, 4'b0110, CODE_INPUT_PARITY, 0);
+
+      // Normal traffic after the last reset
+      start_stream(STREAM_RANDOM, 60);
+      core_wait(500);
+      stop_stream();
+      wait_drained();
+      expect_clean_status();
+    endtask
+
+    // Nested push and .pop, splits, and outcomes that meet stack instructions
+    task test_diverge();
+      int     holder;
+      int     other;
+      int     stacker;
+      longint offset;
+      longint captured;
+
+      self.iss_mode       = ISS_HIGH;
+      self.outcome_policy = OUTCOME_SPLIT;
+
+      for (int trial = 0; trial < 40; trial++) begin
+        holder  = random_range(0, 5);
+        other   = random_range(6, 9);
+        stacker = random_range(10, NUM_WARPS - 1);
+        offset  = longint'(random_range(-2, 2));
+
+        // Two warps wait on held, splitting outcomes
+        hold_outcome[holder] = 1;
+        hold_outcome[other]  = 1;
+        send(holder, push_instr(24'(random32())));
+        send(holder, branch_instr());
+        send(other, push_instr(24'(random32())));
+        send(other, branch_instr());
+        wait_directed();
+        while (!outcome_pending(holder) || !outcome_pending(other)) core_wait(1);
+
+        // A push or .pop whose grant meets the outcomes
+        if (model.future_depth(stacker) == 0
+            || (model.future_depth(stacker) < STACK_LEVELS - 1 && chance(50)))
+          send(stacker, push_instr(24'(random32())));
+        else send(stacker, pop_instr());
+        wait_directed();
+        captured = last_capture_edge[stacker];
+        free_outcome(holder, captured + 5 + offset);
+        free_outcome(other, captured + 5 + offset + longint'(random_range(0, 1)));
+        while (outcome_pending(holder) || outcome_pending(other)) core_wait(1);
+
+        // Reconverge both
+        send(holder, pop_instr());
+        send(holder, pop_instr());
+        send(other, pop_instr());
+        send(other, pop_instr());
+        wait_drained();
+      end
+
+      // Random nesting on every warp
+      self.outcome_policy = OUTCOME_RANDOM;
+      self.weight_plain   = 15;
+      self.weight_alu     = 20;
+      self.weight_branch  = 25;
+      self.weight_push    = 20;
+      self.weight_pop     = 20;
+      self.iss_mode       = ISS_RANDOM;
+      self.iss_rate       = 85;
+      self.stream_shuffle = 1;
+      start_stream(STREAM_RANDOM, 90);
+      core_wait(7000);
+      stop_stream();
+      wait_drained();
+      expect_clean_status();
+    endtask
+
+    // Overflow and underflow
+    task test_stack_limits();
+      int warp  = 2;
+      int other = 3;
+
+      self.iss_mode = ISS_HIGH;
+      for (int i = 0; i < 3; i++) send(other, push_instr(24'(random32())));
+
+      // Reconvergence level, one split, then pushes up to S levels
+      taken_override[warp]    = 32'h0000_FFFF;
+      taken_override_on[warp] = 1;
+      send(warp, push_instr(24'(random32())));
+      send_wait(warp, branch_instr());
+      while (wait_branch[warp]) core_wait(1);
+      for (int i = 2; i < STACK_LEVELS; i++) send(warp, push_instr(24'(random32())));
+      wait_drained();
+      if (model.warps[warp].depth() != STACK_LEVELS) fail("stack not filled to S levels");
+
+      // Overflow by push, then by split
+      self.fault_mode = FAULT_ANY;
+      send_wait(warp, push_instr(24'hABCDEF));
+      wait_fault(100);
+      self.fault_mode      = FAULT_HIGH;
+      taken_override[warp] = 32'h0000_00FF;
+      send_wait(warp, branch_instr());
+      while (wait_branch[warp]) core_wait(1);
+      send_wait(warp, plain_instr());
+
+      // Unwind, then underflow
+      for (int i = 0; i < STACK_LEVELS; i++) send_wait(warp, pop_instr());
+      if (model.warps[warp].active != '1) fail("active mask not restored after unwinding");
+      send_wait(warp, pop_instr());
+      for (int i = 0; i < 3; i++) send_wait(other, pop_instr());
+      core_wait(20);
+      settle_status();
+      expect_model_status(0);
+      if (model.count_code(CODE_OVERFLOW) != 2 || model.count_code(CODE_UNDERFLOW) != 1)
+        fail("model did not see two overflows and one underflow");
+      expect_model_log();
+      fault_clear();
+      expect_clean_status();
+
+      // Masked underflow
+      ring_write(ADDR_FAULT_MASK, 32'h8);
+      settle_status();
+      send_wait(11, pop_instr());
+      core_wait(20);
+      settle_status();
+      expect_model_status(1);
+      expect_model_log();
+      fault_clear();
+      ring_write(ADDR_FAULT_MASK, 32'h0);
+      settle_status();
+      expect_clean_status();
+      taken_override_on[warp] = 0;
+    endtask
+
+    // Scoreboard hazards, full slots, stray releases and same-cycle meetings
+    task test_hazards();
+      longint release_edge;
+      longint captured;
+      int     strays = 0;
+
+      self.iss_mode    = ISS_HIGH;
+      self.release_min = 3;
+      self.release_max = 10;
+
+      // RAW on each source and WAW, released at a known edge
+      for (int kind = 0; kind < 4; kind++) begin
+        hold_release[1][5] = 1;
+        send_wait(1, alu_instr(1, 5, 0, 0, 0, 0, 0, 0));
+        case (kind)
+          0:       send(1, alu_instr(0, 0, 1, 5, 0, 0, 0, 0));
+          1:       send(1, alu_instr(0, 0, 0, 0, 1, 5, 0, 0));
+          2:       send(1, alu_instr(0, 0, 0, 0, 0, 0, 1, 5));
+          default: send(1, alu_instr(1, 5, 0, 0, 0, 0, 0, 0));
+        endcase
+        wait_directed();
+        core_wait(20);
+        if (model.outstanding(1) != 1) fail("dependent instruction issued before its release");
+        release_edge = last_release_edge[1];
+        free_release(1, 5, self.edge_count + 3);
+        while (last_release_edge[1] == release_edge) core_wait(1);
+        release_edge = last_release_edge[1];
+        wait_drained();
+        if (model.warps[1].last_issue_edge != release_edge + 2)
+          fail($sformatf("dependent instruction issued %0d cycles after its release, specified 2",
+                         model.warps[1].last_issue_edge - release_edge));
+      end
+
+      // Four slots taken
+      for (int number = 1; number <= 4; number++) hold_release[2][number] = 1;
+      for (int number = 1; number <= 4; number++) send(2, alu_instr(1, number, 0, 0, 0, 0, 0, 0));
+      send(2, alu_instr(0, 0, 1, 7, 1, 8, 0, 0));
+      send(2, alu_instr(1, 6, 0, 0, 0, 0, 0, 0));
+      wait_directed();
+      core_wait(20);
+      if (model.outstanding(2) != 1) fail("write issued with all four slots taken");
+      release_edge = last_release_edge[2];
+      free_release(2, 3, self.edge_count + 2);
+      while (last_release_edge[2] == release_edge) core_wait(1);
+      release_edge = last_release_edge[2];
+      core_wait(12);
+      if (model.outstanding(2) != 0 || model.warps[2].last_issue_edge != release_edge + 2)
+        fail("write did not issue two cycles after a slot was released");
+      send(2, alu_instr(0, 0, 1, 6, 0, 0, 1, 1));
+      core_wait(20);
+      free_release(2, 1, self.edge_count + 2);
+      free_release(2, 2, self.edge_count + 5);
+      free_release(2, 4, self.edge_count + 9);
+      wait_drained();
+
+      // Stray releases, logged and ignored
+      stray_release(3, 40);
+      strays++;
+      hold_release[3][8] = 1;
+      send_wait(3, alu_instr(1, 8, 0, 0, 0, 0, 0, 0));
+      stray_release(3, 9);
+      strays++;
+      core_wait(10);
+      send(3, alu_instr(0, 0, 1, 8, 0, 0, 0, 0));
+      core_wait(30);
+      if (model.outstanding(3) != 1) fail("stray release freed a slot");
+      free_release(3, 8, self.edge_count + 1);
+      wait_drained();
+      stray_release(3, 8);
+      strays++;
+      core_wait(10);
+      stray_outcome(12);
+      strays++;
+      core_wait(10);
+
+      // Strays on consecutive cycles, so both copies log in one cycle
+      for (int number = 50; number < 54; number++) begin
+        stray_release(13, number);
+        strays++;
+      end
+      core_wait(20);
+
+      // A release and an issue for one warp at one edge
+      for (longint offset = -1; offset <= 1; offset++) begin
+        hold_release[4][1] = 1;
+        send_wait(4, alu_instr(1, 1, 0, 0, 0, 0, 0, 0));
+        hold_release[4][2] = 1;
+        send(4, alu_instr(1, 2, 0, 0, 0, 0, 0, 0));
+        wait_directed();
+        captured = last_capture_edge[4];
+        free_release(4, 1, captured + 5 + offset);
+        send(4, alu_instr(0, 0, 1, 1, 0, 0, 0, 0));
+        send(4, alu_instr(0, 0, 0, 0, 1, 2, 0, 0));
+        core_wait(40);
+        if (model.outstanding(4) != 1) fail("read of a held register issued");
+        free_release(4, 2, self.edge_count + 1);
+        wait_drained();
+      end
+
+      // Two ready warps back to back
+      self.iss_mode = ISS_LOW;
+      for (int i = 0; i < 8; i++) begin
+        send(8, plain_instr());
+        send(12, alu_instr(0, 0, 1, 30 + i, 0, 0, 0, 0));
+      end
+      wait_directed();
+      core_wait(20);
+      self.iss_mode = ISS_HIGH;
+      wait_drained();
+
+      // Random hazards on a small register file
+      self.register_pool  = 6;
+      self.weight_plain   = 5;
+      self.weight_alu     = 75;
+      self.weight_branch  = 10;
+      self.weight_push    = 5;
+      self.weight_pop     = 5;
+      self.release_min    = 0;
+      self.release_max    = 25;
+      self.iss_mode       = ISS_RANDOM;
+      self.iss_rate       = 80;
+      self.stream_shuffle = 1;
+      start_stream(STREAM_RANDOM, 80);
+      core_wait(5000);
+      stop_stream();
+      wait_drained();
+      settle_status();
+      expect_register(ADDR_FAULT_STATUS, '0, '1, "FAULT_STATUS after protocol errors");
+      if (model.errors.size() != strays) fail("model did not log every stray release and outcome");
+      expect_model_log();
+    endtask
+
+    // Consumer backpressure and one full warp while the others stream
+    task test_backpressure();
+      int          full_warp = 10;
+      logic [31:0] value;
+
+      self.iss_mode          = ISS_RANDOM;
+      self.iss_rate          = 50;
+      self.release_min       = 1;
+      self.release_max       = 16;
+      self.ring_out_rate     = 60;
+      self.ring_foreign_rate = 20;
+
+      hold_release[full_warp][12] = 1;
+      send_wait(full_warp, alu_instr(1, 12, 0, 0, 0, 0, 0, 0));
+      send(full_warp, alu_instr(0, 0, 1, 12, 0, 0, 0, 0));
+      wait_directed();
+      self.stream_shuffle = 1;
+      start_stream(STREAM_RANDOM, 100);
+      stream_warp[full_warp] = 0;
+      self.probe_warp        = full_warp;
+      repeat (12) begin
+        ring_read(ADDR_ID, value);
+        core_wait(40);
+      end
+      if (accepted[full_warp] - transferred[full_warp] != BUFFER_DEPTH + 1 || self.now.dec_ready[full_warp])
+        fail($sformatf("full warp holds %0d instructions, expected %0d",
+                       accepted[full_warp] - transferred[full_warp],
+                       BUFFER_DEPTH + 1));
+      self.probe_warp        = -1;
+      stream_warp[full_warp] = 1;
+      free_release(full_warp, 12, self.edge_count + 1);
+      core_wait(2500);
+      stop_stream();
+      wait_drained();
+      self.ring_out_rate     = 100;
+      self.ring_foreign_rate = 0;
+      ring_wait(10);
+      expect_clean_status();
+    endtask
+
+    // Core reset alone, in traffic
+    task test_core_reset();
+      logic [31:0] value;
+
+      ring_write(ADDR_FAULT_MASK, 32'h4);
+      ring_write(ADDR_INJECT, 32'h0000_5A3C);
+      self.iss_mode       = ISS_RANDOM;
+      self.iss_rate       = 70;
+      self.stream_shuffle = 1;
+      start_stream(STREAM_RANDOM, 90);
+      core_wait(700);
+
+      // Long reset with ring traffic
+      self.offer_in_reset = 1;
+      @(core_fall);
+      self.core_reset_pin = 0;
+      $display("DEBUG reset asserted before edge %0d", self.edge_count + 1);
+      core_wait(6);
+      expect_register(ADDR_FAULT_MASK, 32'h4, '1, "FAULT_MASK in core reset");
+      expect_register(ADDR_INJECT, 32'h5A3C, '1, "INJECT in core reset");
+      expect_register(ADDR_FAULT_STATUS, 32'h0, '1, "FAULT_STATUS in core reset");
+      expect_register(ADDR_ERROR_LOG, 32'h0, '1, "ERROR_LOG in core reset");
+      expect_register(ADDR_CORRECTED, 32'h0, '1, "CORRECTED in core reset");
+      expect_register(ADDR_BIST_STATUS, 32'h0, '1, "BIST_STATUS in core reset");
+      ring_write(ADDR_FAULT_MASK, 32'hC);
+      ring_write(ADDR_BIST_CTRL, 32'h1);
+      ring_wait(4);
+
+      // Transfers waiting for the first cycle after reset
+      stop_stream();
+      send(0, plain_instr());
+      stray_release(1, 33);
+      stray_outcome(2);
+      core_wait(2);
+      @(core_fall);
+      self.core_reset_pin = 1;
+      core_wait(8);
+      self.offer_in_reset = 0;
+      if (!self.first_west || !self.first_wb || !self.first_br)
+        fail($sformatf("transfer in the first cycle after core reset refused (west %b wb %b br %b)",
+                       self.first_west,
+                       self.first_wb, self.first_br));
+      wait_drained();
+
+      // The BIST request was lost and the new mask reached the core
+      ring_wait(40);
+      expect_register(ADDR_BIST_STATUS, 32'h0, '1, "BIST_STATUS after a request in core reset");
+      send_wait(5, pop_instr());
+      core_wait(20);
+      settle_status();
+      expect_model_status(1);
+      ring_read(ADDR_ERROR_LOG, value);
+      if (!value[0] || !(value[4:1] == 4'd9 && value[10:6] == 5'd1 || value[4:1] == 4'd10 && value[10:6] == 5'd2)
+          || value[5] || value[31:16] < 3 || value[31:16] > 6)
+        fail($sformatf("ERROR_LOG %08h after first-cycle strays and an underflow", value));
+      fault_clear();
+      ring_write(ADDR_FAULT_MASK, 32'h0);
+
+      // Short reset in traffic, with a mask written before it
+      ring_write(ADDR_FAULT_MASK, 32'h8);
+      start_stream(STREAM_RANDOM, 90);
+      stream_warp[15] = 0;
+      core_wait(500);
+      core_reset(3);
+      core_wait(500);
+      stop_stream();
+      wait_drained();
+      send_wait(15, pop_instr());
+      core_wait(20);
+      settle_status();
+      expect_model_status(1);
+      expect_model_log();
+      fault_clear();
+      ring_write(ADDR_FAULT_MASK, 32'h0);
+      settle_status();
+      expect_clean_status();
+      if (self.core_resets_seen != 2) fail("core resets not seen by the bench");
+    endtask
+
+    // Ring reset alone, in traffic
+    task test_ring_reset();
+      logic [31:0] value;
+      int          tag;
+      ring_request_t request;
+
+      ring_write(ADDR_FAULT_MASK, 32'h8);
+      ring_write(ADDR_INJECT, 32'h0000_1234);
+      self.iss_mode       = ISS_RANDOM;
+      self.iss_rate       = 75;
+      self.stream_shuffle = 1;
+      start_stream(STREAM_RANDOM, 90);
+      stream_warp[15] = 0;
+      core_wait(400);
+
+      // Reset with two flits stuck in the node and a read waiting for the first cycle
+      self.ring_out_rate = 0;
+      ring_wait(2);
+      for (int i = 0; i < 3; i++) begin
+        request.flit = {1'b0, 1'b1, 4'h3, 8'(i), random32()};
+        request.tag  = -1;
+        ring_requests.push_back(request);
+      end
+      ring_wait(8);
+      if (self.ring_inside != 2 || ring_requests.size() != 1) fail("ring node did not hold two flits");
+      ring_requests.delete();
+      @(ring_fall);
+      self.ring_reset_pin = 0;
+      ring_wait(3);
+      tag            = self.ring_tag++;
+      request.flit   = {1'b0, 1'b0, RING_NODE, ADDR_FAULT_MASK, 32'h0};
+      request.tag    = tag;
+      ring_done[tag] = 0;
+      ring_lost[tag] = 0;
+      ring_requests.push_back(request);
+      ring_wait(3);
+      self.ring_out_rate = 100;
+      @(ring_fall);
+      self.ring_reset_pin = 1;
+      ring_wait(8);
+      if (!self.ring_first_accepted) fail("ring flit in the first cycle after ring reset refused");
+      if (!ring_done[tag] || ring_lost[tag] || ring_result[tag] != 0)
+        fail("FAULT_MASK not cleared by ring reset");
+      expect_register(ADDR_INJECT, 32'h0, '1, "INJECT after ring reset");
+
+      // The core returned to an unmasked default
+      settle_status();
+      self.fault_mode = FAULT_ANY;
+      send_wait(15, pop_instr());
+      wait_fault(200);
+      self.fault_mode = FAULT_HIGH;
+      settle_status();
+      expect_model_status(0);
+      fault_clear();
+      core_wait(300);
+      stop_stream();
+      wait_drained();
+
+      // An armed injection is dropped by ring reset
+      ring_write(ADDR_INJECT, inject_word(0, 4, 20, 1, 1));
+      settle_status();
+      ring_reset(6);
+      settle_status();
+      for (int warp = 0; warp < 4; warp++) send_wait(warp, plain_instr());
+      core_wait(20);
+      settle_status();
+      expect_clean_status();
+    endtask
+
+    // Memory BIST from the ring
+    task test_bist();
+      logic [31:0] value;
+
+      self.iss_mode = ISS_HIGH;
+
+      // Passing run from idle, with a second request while busy
+      bist_request();
+      while (self.bist_state != BIST_RUN) core_wait(1);
+      ring_wait(20);
+      ring_write(ADDR_BIST_CTRL, 32'h1);
+      ring_read(ADDR_BIST_STATUS, value);
+      if (self.bist_state == BIST_RUN && self.edge_count - self.bist_run_edge > 200 && !value[0])
+        fail($sformatf("BIST_STATUS %08h not busy during memory BIST", value));
+      wait_bist_end(40000);
+      settle_status();
+      expect_register(ADDR_BIST_STATUS, 32'h1A, 32'h1F, "BIST_STATUS after a passing memory BIST");
+      ring_wait(30);
+      if (self.bist_state != BIST_OFF) fail("request while busy started a second memory BIST");
+
+      // A write without bit 0 requests nothing
+      ring_write(ADDR_BIST_CTRL, 32'hFFFF_FFFE);
+      ring_wait(30);
+
+      // Injected failures in each copy
+      self.fault_mode = FAULT_ANY;
+      ring_write(ADDR_INJECT, inject_word(0, 9, 0, 0, 1));
+      settle_status();
+      bist_request();
+      wait_bist_end(40000);
+      settle_status();
+      ring_read(ADDR_BIST_STATUS, value);
+      if (value[4:0] != 5'b10010 || value[7:5] > 3 || value[15:8] > 63)
+        fail($sformatf("BIST_STATUS %08h after a primary instruction SRAM failure", value));
+      ring_write(ADDR_INJECT, inject_word(3, 33, 0, 0, 1));
+      settle_status();
+      bist_request();
+      wait_bist_end(40000);
+      settle_status();
+      ring_read(ADDR_BIST_STATUS, value);
+      if (value[4:0] != 5'b01010 || value[18:16] != 4)
+        fail($sformatf("BIST_STATUS %08h after a shadow stack SRAM failure", value));
+
+      // Armed while the engines run, so a later write fails
+      bist_request();
+      while (self.bist_state != BIST_RUN) core_wait(1);
+      ring_write(ADDR_INJECT, inject_word(2, 61, 0, 0, 1));
+      wait_bist_end(40000);
+      settle_status();
+      ring_read(ADDR_BIST_STATUS, value);
+      if (value[4:0] != 5'b10010 || value[7:5] != 4)
+        fail($sformatf("BIST_STATUS %08h after a primary stack SRAM failure", value));
+      core_reset(6);
+      self.fault_mode = FAULT_LOW;
+      settle_status();
+      expect_clean_status();
+
+      // Request in traffic waits for idle
+      self.weight_plain   = 30;
+      self.weight_alu     = 50;
+      self.weight_branch  = 20;
+      self.weight_push    = 0;
+      self.weight_pop     = 0;
+      self.outcome_policy = OUTCOME_UNIFORM;
+      self.iss_mode       = ISS_RANDOM;
+      self.iss_rate       = 80;
+      self.release_max    = 30;
+      self.stream_shuffle = 1;
+      start_stream(STREAM_RANDOM, 100);
+      core_wait(400);
+      bist_request();
+      wait_bist_end(40000);
+      core_wait(400);
+      stop_stream();
+      wait_drained();
+      settle_status();
+      expect_register(ADDR_BIST_STATUS, 32'h1A, 32'h1F, "BIST_STATUS after a memory BIST in traffic");
+
+      // Refused while a warp stays diverged, releases still accepted
+      self.iss_mode = ISS_HIGH;
+      send_wait(6, push_instr(24'h5E1F00));
+      self.release_min = 400;
+      self.release_max = 400;
+      send_wait(4, alu_instr(1, 3, 0, 0, 0, 0, 0, 0));
+      self.release_min = 1;
+      self.release_max = 12;
+      bist_request();
+      wait_bist_refusal(4000);
+      settle_status();
+      ring_read(ADDR_BIST_STATUS, value);
+      if (!value[2] || value[0]) fail($sformatf("BIST_STATUS %08h after a refused request", value));
+      expect_log(CODE_BIST_REFUSED, 0, -1, 1, 2);
+      send_wait(6, pop_instr());
+      wait_drained();
+
+      // Refused while a write stays outstanding
+      hold_release[9][7] = 1;
+      send_wait(9, alu_instr(1, 7, 0, 0, 0, 0, 0, 0));
+      bist_request();
+      wait_bist_refusal(4000);
+      free_release(9, 7, self.edge_count + 1);
+      send_wait(9, alu_instr(0, 0, 1, 7, 0, 0, 0, 0));
+      wait_drained();
+      settle_status();
+      expect_log(CODE_BIST_REFUSED, 0, -1, 2, 4);
+      expect_register(ADDR_FAULT_STATUS, '0, '1, "FAULT_STATUS after refused requests");
+      fault_clear();
+
+      // Ring reset in a running memory BIST loses its result
+      bist_request();
+      while (self.bist_state != BIST_RUN) core_wait(1);
+      ring_reset(6);
+      wait_bist_end(40000);
+      settle_status();
+      expect_register(ADDR_BIST_STATUS, 32'h0, '1, "BIST_STATUS after ring reset in memory BIST");
+      for (int warp = 0; warp < NUM_WARPS; warp++) send(warp, random_alu(0));
+      wait_drained();
+      expect_clean_status();
+    endtask
+
+    // Everything at once
+    task test_random();
+      logic [31:0] value;
+      logic [3:0]  mask;
+
+      self.iss_mode          = ISS_RANDOM;
+      self.iss_rate          = 75;
+      self.release_min       = 0;
+      self.release_max       = 20;
+      self.outcome_min       = 0;
+      self.outcome_max       = 20;
+      self.wb_rate           = 85;
+      self.br_rate           = 85;
+      self.register_pool     = 16;
+      self.ring_out_rate     = 70;
+      self.ring_foreign_rate = 15;
+      self.stream_shuffle    = 1;
+      start_stream(STREAM_RANDOM, 85);
+      repeat (48) begin
+        mask = 4'(random32());
+        ring_write(ADDR_FAULT_MASK, {28'b0, mask});
+        ring_read(ADDR_FAULT_MASK, value);
+        ring_read(8'(random_range(9, 255)), value);
+        ring_write(8'(random_range(9, 255)), random32());
+        ring_read(ADDR_ID, value);
+        core_wait(random_range(50, 250));
+        self.iss_rate = random_range(30, 100);
+      end
+      stop_stream();
+      wait_drained();
+      self.ring_out_rate     = 100;
+      self.ring_foreign_rate = 0;
+      ring_wait(10);
+      ring_write(ADDR_FAULT_MASK, 32'h0);
+      settle_status();
+      expect_clean_status();
+    endtask
+
+    // =========================================================================
+    // Run selection
+    // =========================================================================
+
+    function new(string name, int unsigned run_seed, real period_ns);
+      self           = this;
+      model          = new();
+      test_name      = name;
+      trace          = $test$plusargs("trace");
+      seed           = run_seed;
+      core_period_ns = period_ns;
+      random_state   = 64'h9E37_79B9_7F4A_7C15 ^ (64'(run_seed) * 64'h0000_0100_0000_01B3);
+      if (random_state == 0) random_state = 1;
+      foreach (stream_warp[w]) begin
+        stream_warp[w]       = 0;
+        next_instr[w]        = '0;
+        next_valid[w]        = 0;
+        wait_branch[w]       = 0;
+        wait_pop[w]          = 0;
+        virus_count[w]       = 0;
+        accepted[w]          = 0;
+        transferred[w]       = 0;
+        last_capture_edge[w] = -1;
+        last_release_edge[w] = -1;
+        hold_outcome[w]      = 0;
+        taken_override[w]    = '0;
+        taken_override_on[w] = 0;
+        for (int number = 0; number < 64; number++) hold_release[w][number] = 0;
+      end
+      v          = '0;
+      now        = '0;
+      drive      = '0;
+      rv         = '0;
+      ring_now   = '0;
+      ring_drive = '0;
+    endfunction
+
+    task run();
+      $display("test %s seed %0d core period %0.3f ns", self.test_name, self.seed, self.core_period_ns);
+      power_on();
+      case (self.test_name)
+        "virus":        test_virus();
+        "latency":      test_latency();
+        "fault":        test_fault();
+        "ecc":          test_ecc();
+        "diverge":      test_diverge();
+        "stack_limits": test_stack_limits();
+        "hazards":      test_hazards();
+        "backpressure": test_backpressure();
+        "core_reset":   test_core_reset();
+        "ring_reset":   test_ring_reset();
+        "bist":         test_bist();
+        "random":       test_random();
+        default:        fail($sformatf("unknown test %s", self.test_name));
+      endcase
+      core_wait(10);
+      if (!self.failed) begin
+        $display("packets %0d, ring flits passed %0d, core edges %0d", self.east_transfers, self.ring_passed,
+                 self.edge_count);
+        $display("BENCH PASS");
+      end
+    endtask
+
+  endclass
+
+endpackage
