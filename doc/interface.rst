@@ -90,6 +90,10 @@ Ready          High when                                                     Low
 ``iss_valid``  A packet is waiting in the output register                    Never raised
 =============  ============================================================  ==========================
 
+``iss_valid`` follows the same rule as the readies: it falls in the first
+cycle in which the synchronized reset is seen, and the packet is lost with the
+reset.
+
 ``D`` is the buffer depth of one warp, ``floor(64 / ceil(NUM_WARPS/4))``, 16 at
 16 warps. A warp's head register is not counted in ``D``, so a warp holds at most
 ``D + 1`` instructions in the block before issue.
@@ -229,9 +233,11 @@ the east edge, against the limit of 5.
 6 Faults
 ========
 
-``fault_flag`` is the OR of four sticky categories, each of which a mask bit
-can keep off the flag. Every category is also recorded in ``FAULT_STATUS``
-whether masked or not. ``fault_flag`` and the categories are cleared by a core
+``fault_flag`` is a register holding the OR of four sticky categories, each
+of which a mask bit can keep off the flag. Every category is also recorded in
+``FAULT_STATUS`` whether masked or not, so setting a mask bit later lowers the
+flag and clearing it raises the flag again. A BIST failure is reported in
+``BIST_STATUS`` only. ``fault_flag`` and the categories are cleared by a core
 reset and by the ``FAULT_CLEAR`` command.
 
 ===  ===============  ====================================================================
@@ -248,7 +254,11 @@ Each copy's compare vector holds its issue output register (valid, warp,
 instruction, mask, redirect and redirect PC), its readies, a 32-bit signature
 of its scoreboard and stack state, the release and outcome it applied, and its
 uncorrectable and protocol error flags. Corrected errors are not in it, so a
-corrected error in one copy never raises the flag.
+corrected error in one copy never raises the flag. An uncorrectable error in
+one copy changes that copy's flag, so it raises the lockstep category as well
+as its own. Injection target 5 raises both uncorrectable categories, and may
+raise the lockstep category too, because the copies count the dropped transfer
+under different warps.
 
 7 Register ring
 ===============
@@ -306,6 +316,17 @@ Address  Name          Access  Fields
 0x08     CORRECTED     RO      [15:0] primary corrected errors, [31:16] shadow, saturating
 =======  ============  ======  =================================================================
 
+Each copy logs its own errors, so an error that both copies see (a parity or
+protocol error) is counted twice. When errors are logged in the same cycle the
+lower code is kept, and the primary's entry before the shadow's. The warp field
+is that of the instruction, release or outcome concerned; for code 5 it is the
+warp field as received, and for code 11 it is 0. ``BIST_STATUS`` fields other
+than busy, done and refused read 0 until a BIST has ended, and the failing
+SRAM and address read 0 for a copy that passed. The first failing address is
+that of the first read, in test order, that returned wrong data, the lowest
+SRAM number first within one cycle. Write-only registers read as 0. ``ID`` is
+a constant and reads the same during a core reset.
+
 The error codes are listed below. A failing SRAM is numbered 0 to 3 for the
 instruction SRAMs and 4 for the stack SRAM.
 
@@ -358,12 +379,17 @@ both. Readies rise at the third rising edge of their clock after the reset
 input rises (two synchronizer stages and the ready register), and a transfer
 offered in that first cycle is accepted.
 
-A core reset alone clears every core register: buffers, heads, stacks,
+A reset must be held for at least three cycles of the slower clock, so that
+both domains see it. A core reset alone clears every core register: buffers, heads, stacks,
 scoreboard, queues, the issue output, the fault flag, the error log and
 counters, and any BIST in progress. The shadow enters and leaves reset two
 cycles after the primary. The ring registers are kept and are sent to the core
 again when the core reset ends. Ring reads during a core reset are answered:
-control registers return their values and status registers return 0.
+control registers return their values and status registers return 0. A
+command (``FAULT_CLEAR``, ``BIST_CTRL`` or an arm of ``INJECT``) that is
+written during a core reset, or within four ``ring_clk`` cycles after it ends,
+is not acted on. Commands written within one handshake round (about four
+``ring_clk`` cycles) of each other merge into one.
 
 A ring reset alone clears the ring registers and the node's flit buffer. While
 the core sees the ring in reset, both copies return to the defaults (no mask,
@@ -388,7 +414,7 @@ over its five SRAMs at core speed, the shadow's starting two cycles after the
 primary's. When both have ended, all scheduling state is cleared, the readies
 rise, and ``BIST_STATUS`` shows done, pass or fail and the first failing
 address of each copy. A request that has not found the copy idle within 2,048
-core cycles is refused: the readies rise again, nothing is cleared, and
+core cycles, counted from the cycle in which ``dec_ready`` falls, is refused: the readies rise again, nothing is cleared, and
 ``BIST_STATUS`` shows refused. A request while BIST is busy is ignored.
 
 10 Meetings on one resource
