@@ -1,0 +1,135 @@
+# ------------------------------------------------------------------------------
+# Makefile    Synthesis and layout of gavial_dcls
+# ------------------------------------------------------------------------------
+
+include tools/tools.mk
+
+DESIGN_JSON    ?= design.json
+FLOW_DIR       ?= build/flow
+SYNTH_DIR      ?= $(FLOW_DIR)/synth
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+PICTURE_PNG    ?= $(abspath $(FLOW_DIR))/placed.png
+PICTURE_WIDTH  ?= 800
+EQUIV_BUDGET_S ?= 3600
+
+# Top and RTL files come from the design description. The SRAM models are for
+# simulation only, since synthesis takes the SRAMs from their Liberty views.
+DESIGN_TOP   := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['top'])")
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('$(DESIGN_JSON)'))['files'] if not f.startswith('macros/')))")
+
+export DESIGN_TOP DESIGN_FILES FLOW_DIR SYNTH_DIR PLATFORM_DIR THREADS EQUIV_BUDGET_S
+export SYNTH_SDC     = constraints/func.sdc
+export SDC_FUNC      = constraints/func.sdc
+export SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
+export EQUIV_NETLIST = $(FLOW_DIR)/placed.v
+
+STAMPED = python3 scripts/stamped_run
+LOGS    = $(FLOW_DIR)/logs
+MODES   = func mbist shift
+
+FLOW_INPUTS = --input flow/settings.tcl --input flow/stage.tcl --input constraints --input tools/tools.mk
+
+.PHONY: all synth floorplan global-place place timing ci-flow checks eqcheck check-floorplan \
+        check-floorplan-selftest checks-selftest equivalence-selftest picture tool-versions
+
+all: place
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+synth:
+	@$(STAMPED) $(SYNTH_DIR)/synth.stamp --log $(LOGS)/synth.log \
+	    --input tools/synth.tcl --input tools/tools.mk --input constraints \
+	    --input $(DESIGN_JSON) $(foreach file,$(DESIGN_FILES),--input $(file)) \
+	    --output $(SYNTH_DIR)/synth.v -- $(SYNTHESIS_STEP)
+
+# ==============================================================================
+# Layout stages, each from the checkpoint before it
+# ==============================================================================
+
+# $(call layout_stage,checkpoint,script,previous output,more inputs)
+layout_stage = $(STAMPED) $(FLOW_DIR)/$(1).stamp --log $(LOGS)/$(1).log \
+    --input $(3) --input flow/$(2).tcl $(FLOW_INPUTS) $(foreach file,$(4),--input $(file)) \
+    --output $(FLOW_DIR)/$(1).odb -- $(LAYOUT) flow/$(2).tcl
+
+floorplan: synth
+	@$(call layout_stage,1_floorplan,floorplan,$(SYNTH_DIR)/synth.v)
+	@$(call layout_stage,2_pdn,pdn,$(FLOW_DIR)/1_floorplan.odb)
+
+global-place: floorplan
+	@$(call layout_stage,3_scan,scan_insert,$(FLOW_DIR)/2_pdn.odb)
+	@$(call layout_stage,4_global,global_place,$(FLOW_DIR)/3_scan.odb,flow/group_buffers.tcl)
+	@$(call layout_stage,5_stitch,scan_stitch,$(FLOW_DIR)/4_global.odb,flow/group_buffers.tcl flow/scan_trace.tcl)
+
+place: global-place
+	@$(call layout_stage,placed,detail_place,$(FLOW_DIR)/5_stitch.odb,flow/group_buffers.tcl flow/scan_trace.tcl)
+
+# ==============================================================================
+# CI flow: checks after global placement, then the placed design
+# ==============================================================================
+
+# Fails on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or a supply pin off its net, in every mode.
+checks: global-place
+	@$(foreach mode,$(MODES),$(STAMPED) $(FLOW_DIR)/checks_5_stitch_$(mode).stamp \
+	    --log $(LOGS)/checks_5_stitch_$(mode).log --input $(FLOW_DIR)/5_stitch.odb \
+	    --input flow/checks.tcl $(FLOW_INPUTS) -- \
+	    env CHECK_STAGE=5_stitch CHECK_MODE=$(mode) $(LAYOUT) flow/checks.tcl &&) true
+
+ci-flow: checks check-floorplan eqcheck
+
+# The placed netlist against the RTL, with scan held off
+eqcheck: place
+	@$(STAMPED) $(FLOW_DIR)/equivalence.stamp --log $(LOGS)/equivalence.log \
+	    --input $(EQUIV_NETLIST) --input $(SYNTH_DIR)/stages --input tools/equivalence.sh \
+	    --input tools/equivalence.yaml --input tools/drop_ports.py \
+	    $(foreach file,$(DESIGN_FILES),--input $(file)) -- $(EQUIVALENCE_STEP)
+
+# Setup and hold of the placed design in every mode, at the slow and fast corners
+CORNERS = SS FF
+timing: place
+	@$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(STAMPED) \
+	    $(FLOW_DIR)/timing_placed_$(mode)_$(corner).stamp --log $(LOGS)/timing_placed_$(mode)_$(corner).log \
+	    --input $(FLOW_DIR)/placed.odb --input flow/report_modes.tcl $(FLOW_INPUTS) \
+	    --output $(FLOW_DIR)/timing_placed_$(mode)_$(corner).rpt -- \
+	    env REPORT_STAGE=placed REPORT_MODE=$(mode) REPORT_CORNER=$(corner) $(LAYOUT) flow/report_modes.tcl &&)) true
+	@$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),echo "$(mode) $(corner):" && \
+	    head -4 $(FLOW_DIR)/timing_placed_$(mode)_$(corner).rpt &&)) true
+
+# The same job must refuse a placed netlist with one wrong gate.
+equivalence-selftest: eqcheck
+	@EQUIVALENCE_STEP="$(EQUIVALENCE_STEP)" bash tests/cases/equivalence_selftest.sh
+
+# ==============================================================================
+# Floorplan and scan targets
+# ==============================================================================
+
+check-floorplan: place
+	@$(STAMPED) $(FLOW_DIR)/check_floorplan.stamp --log $(LOGS)/check_floorplan.log \
+	    --input $(FLOW_DIR)/placed.def --input $(FLOW_DIR)/scan_chains.txt \
+	    --input $(FLOW_DIR)/floorplan.rpt --input scripts/check_floorplan.tcl $(FLOW_INPUTS) -- \
+	    env CHECK_DEF=$(FLOW_DIR)/placed.def CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt \
+	    CHECK_FLOORPLAN_REPORT=$(FLOW_DIR)/floorplan.rpt CHECK_REPORT=$(FLOW_DIR)/check_floorplan.rpt \
+	    $(VIEWER) scripts/check_floorplan.tcl
+
+# Each case breaks one rule in a copy of the placed DEF or chain list, and the
+# check must fail on every one of them.
+check-floorplan-selftest: check-floorplan
+	@VIEWER="$(VIEWER)" bash tests/cases/check_floorplan_selftest.sh
+
+# The same for the flow checks, on broken constraints and checkpoints
+checks-selftest: checks
+	@LAYOUT="$(LAYOUT)" bash tests/cases/flow_checks_selftest.sh
+
+# ==============================================================================
+# Picture and versions
+# ==============================================================================
+
+picture: place
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$(PICTURE_PNG) \
+	    PICTURE_WIDTH=$(PICTURE_WIDTH) $(VIEWER) scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
+	@echo "picture: $(PICTURE_PNG)"
+
+tool-versions:
+	@$(TOOL_VERSIONS)

@@ -1,0 +1,317 @@
+=========================
+Gavial-DCLS layout flow
+=========================
+
+1 Design
+========
+
+``gavial_dcls`` is laid out flat in ASAP7 from one synthesized netlist of about
+50,000 cells and ten SRAM macros. The team's own Tcl flow in ``flow/`` takes
+it from the netlist to a legal placement with scan chains. Each stage is one
+script that opens the checkpoint of the stage before it and writes its own
+database and DEF into ``build/flow/``. The router runs every layout script, in
+OpenROAD's commands and variables, and OpenROAD itself reads the placed DEF for
+the floorplan check and the layout picture. The tools behind synthesis, the
+router and the equivalence check are named in ``tools/README.rst``.
+
+The stages and their checkpoints are listed below.
+
+====  ====================  ==================  ===============================================
+No.   Script                Checkpoint          Work
+====  ====================  ==================  ===============================================
+0     synthesis             ``synth/synth.v``   Netlist at the slow corner, registers by name
+1     ``floorplan.tcl``     ``1_floorplan``     Outline, copy regions, macros, pins, taps
+2     ``pdn.tcl``           ``2_pdn``           Power grid from the rails to the bump mesh
+3     ``scan_insert.tcl``   ``3_scan``          Every flop replaced by its scan twin
+4     ``global_place.tcl``  ``4_global``        Port buffers, global placement, design repair
+5     ``scan_stitch.tcl``   ``5_stitch``        16 chains by location, one region each
+6     ``detail_place.tcl``  ``placed``          Timing repair and legal placement
+====  ====================  ==================  ===============================================
+
+After each placement step ``group_buffers.tcl`` puts every cell that layout
+added into the copy whose nets it serves. A cell joins a copy when all cells
+that it finally drives belong to that copy, or when it drives only ports and
+its driver does. Every other added cell stays out of both copies, and is
+placed in the band.
+
+2 Running the flow
+==================
+
+Every result rebuilds from the checkout with one make call. A stage runs again
+only when the content of its inputs changes, since the checkout is laid anew
+in every session while ``build/`` survives. ``scripts/stamped_run`` keeps a
+hash of each stage's command and input files beside its checkpoint.
+
+The make targets are these.
+
+============================  =====================================================
+Target                        Result
+============================  =====================================================
+``synth``                     Synthesized netlist and the stages for equivalence
+``floorplan``                 Floorplan and power grid
+``place``                     Placed design, ``build/flow/placed.def``
+``timing``                    Setup and hold of the placed design in each mode
+``ci-flow``                   Flow checks, floorplan check and equivalence
+``eqcheck``                   Placed netlist proved equal to the RTL
+``check-floorplan``           Floorplan and scan rules on the placed design
+``check-floorplan-selftest``  The floorplan check run on broken layouts
+``checks-selftest``           The flow checks run on broken constraints and layouts
+``equivalence-selftest``      The equivalence job run on a netlist with a wrong gate
+``picture``                   PNG of the placed layout
+============================  =====================================================
+
+The flow checks read the stitched checkpoint after global placement in every
+mode. They fail on an unconstrained endpoint, on any message from reading the
+SDC (a name that matches nothing, or a command that does nothing), on a macro
+that is loose, off the grid, outside the core or overlapping another, and on a
+supply pin off its net. An endpoint that only a delay bound times (the first
+stage of a reset synchronizer) counts as constrained.
+
+Every switching port has its own BUFx2 buffer, which is kept out of later
+repairs (``set_dont_touch``), since repair would otherwise size it, drop it
+or turn it into an inverter. ``test_mode`` and ``scan_en`` are buffered by
+hand, because port buffering passes over inputs under case analysis. The clock
+ports are left to clock tree synthesis.
+
+3 Floorplan
+===========
+
+The outline is derived from the synthesized area, which the floorplan stage
+measures from the netlist and records in ``build/flow/floorplan.rpt``. The
+core must hold the standard cells and macros at 53% utilization, and the die
+keeps an aspect of 1.6 with a core margin of 1.08 um (four rows) on each side.
+The die height h then solves (1.6 h - 2.16)(h - 2.16) = A / 0.53 for a
+synthesized area A. The core height is rounded to whole rows of 0.27 um and
+the core width to whole sites of 0.054 um.
+
+The table below gives the figures of the current netlist.
+
+================================  ====================
+Figure                            Value
+================================  ====================
+Standard cells at synthesis       7,529.8 um2
+Macros                            3,277.1 um2
+Synthesized area A                10,806.9 um2
+Core                              181.440 x 112.590 um
+Die                               183.600 x 114.750 um
+Die aspect                        1.6000
+Utilization at synthesis          52.9%
+Utilization after placement       59.2%
+================================  ====================
+
+The band between the copies is 41 rows (11.07 um) tall and centred on the
+core. Over its last 40 um to the east it is 60 rows (16.2 um) tall, to give the
+comparator room for both compare buses. The primary region covers the core
+above the band and the shadow region the core below it, so the regions stay
+11.07 um apart. Both regions are exclusive, and cells outside the copies can
+only be placed in the band.
+
+Each copy's instruction SRAMs stand on its outer core edge in the western
+half. Banks 0 and 2 are turned MY and banks 1 and 3 stay R0, so that each pair
+faces a 15 um pin channel, and banks 1 and 2 stand back to back. The stack SRAM
+stands on the same edge at 62% of the core width, R0, with its pins facing
+west. The shadow's macros are the primary's mirrored about the core's centre
+line (MX). A macro moves off the core edge by less than one M4 track (48 nm) so
+that its pins land on the M4 tracks, and rows are cut 1.08 um around each
+macro, which is also its keep-out. Taps stand every 25 um in every row.
+
+Pins sit on M4 on the west and east edges and on M5 on the south edge. The
+edges are assigned below.
+
+=========  ===============================================  ====================================
+Edge       Ports                                            Span
+=========  ===============================================  ====================================
+West       ``dec_*``                                        Band height plus 6 um each way
+East       ``iss_*``                                        From the band's east end to the top
+East       ``wb_*``, ``br_*``, ``fault_flag``               Band's east end, and 8 um below it
+South      ring, scan, ``test_mode``, clocks and resets     Centre of the edge, 25 um each way
+=========  ===============================================  ====================================
+
+4 Power grid
+============
+
+Signals route on M2 to M7 (clock trees on M4 to M7), and M8 and M9 carry power
+only. The grid layers are these.
+
+=====  ==========  =========  ===========================================================
+Layer  Width (um)  Pitch      Use
+=====  ==========  =========  ===========================================================
+M1     0.018       0.54       Cell rails
+M2     0.018       0.54       Cell rails
+M5     0.120       5.4        Straps over the core, joined to the rails
+M5     0.120       2.16       Straps over each SRAM, joined to its M4 supply bars
+M6     0.288       5.4        Straps joining M5
+M7     0.544       10.8       Straps feeding down from the mesh
+M8     1.6         25         VDD and VSS pairs under every bump row
+M9     1.6         50         VDD and VSS pairs under every bump column
+=====  ==========  =========  ===========================================================
+
+The bumps form one 50 um array starting 25 um from the die's lower-left corner,
+VDD and VSS alternating in both directions. Each M9 pair (M8 likewise) has its
+straps 3 um apart, centred 5 um west (south) of the bump, so that both lie
+under the 16 um pad even where the die edge cuts the pad, as it does for the
+column at x = 175 um on a die narrower than 183 um. The M6 to M7 vias are cut at a pitch of 0.078 um and the
+M8 to M9 vias at 0.114 um, because the default via arrays break the kit's V6
+and V8 spacing.
+
+5 Scan
+======
+
+After the power grid every DFFHQNxN is replaced by SDFHxN of the same drive
+and threshold, under the same name and group, with SE on ``scan_en``. SI is
+tied to the flop's own QN until the chains are stitched, so that global
+placement sees no chain wires.
+
+After global placement the flops of each region are stitched into chains. Each
+region gets one chain, and each further chain goes to the region whose chains
+are longest. A region's flops are cut into vertical strips of equal count, one
+per chain, and each strip is walked in rows of 5 um, turning at each row. No
+chain ends on a synchronizer stage, because the last flop drives a port.
+``scan_in[i]`` and ``scan_out[i]`` get a buffer each.
+
+The current netlist has 11,843 flops on the chains below.
+
+=======  ======  ===================  ===========
+Region   Chains  Flops a chain        Parity
+=======  ======  ===================  ===========
+Primary  7       755 (3), 756 (4)     1, 0
+Shadow   7       755 (3), 756 (4)     1, 0
+Band     2       632, 633             0, 1
+=======  ======  ===================  ===========
+
+``build/flow/scan_chains.txt`` is written by tracing each chain in the placed
+netlist. A line ``chain INDEX REGION LENGTH PARITY`` opens each chain, and its
+flops follow from ``scan_in`` to ``scan_out``, one a line. Each SDFH shows the
+complement of its SI at QN, so the parity (1 when ``scan_out`` shows the
+complement of ``scan_in``) is the length plus the inverters on the scan path,
+modulo 2.
+
+6 Constraints
+=============
+
+There is one SDC for each mode, and ``common.sdc`` holds the boundary, the
+margins and the reset bounds that all three share. Times are in ps and loads
+in fF. Every input is driven by BUFx2_ASAP7_75t_R and every output carries
+4 fF. Setup uncertainty is 35 ps and hold uncertainty 8 ps on every clock.
+Cells and nets carry a 5% derate early and late, and the SRAMs, whose views
+are typical only, 10%. Port budgets count from the mean clock arrival at the
+registers and follow the tree once ``clock_tree_built`` is set, so the SDC is
+read again after clock tree synthesis.
+
+The modes differ as below.
+
+=========  ===========  ==========  ===================================================
+Mode       core_clk     ring_clk    Case analysis
+=========  ===========  ==========  ===================================================
+func       1250 ps      10000 ps    ``test_mode`` = 0, ``scan_en`` = 0
+mbist      1250 ps      10000 ps    as func, and both ``u_mbist.bist_select`` = 1
+shift      10000 ps     held at 0   ``test_mode`` = 1, ``scan_en`` = 1
+=========  ===========  ==========  ===================================================
+
+The port budgets of func and mbist follow the edges of the interface
+specification. The west inputs get 500 ps and ``dec_ready`` 500 ps, the issue
+outputs 625 ps, ``iss_ready``, releases and branch outcomes 600 ps,
+``wb_ready`` and ``br_ready`` 625 ps and ``fault_flag`` 680 ps, all on
+``core_clk``. The ring ports get 4.5 ns on ``ring_clk``. In shift mode the
+scan ports get 4.5 ns on ``core_clk``.
+
+Where the specification gives a port no budget in a mode, the port is held or
+bounded instead. In func and mbist ``scan_in`` reaches only SI pins, which
+``scan_en`` = 0 shuts off, so it is held at 0, and ``scan_out`` is bounded by
+one core period from its flop. In shift mode the functional ports move with
+the neighbouring blocks' own shifting, so every path from or to them is
+bounded by one shift period. The reset pins have no budget in any mode and are
+bounded by 1250 ps (10000 ps in shift mode) to every register, with hold cut.
+
+Each exception carries its reason in the SDC. Crossings between ``core_clk``
+and ``ring_clk`` are bounded by one core period in both directions with
+``-ignore_clock_latency``, and their hold is cut, since whole words cross
+behind a synchronized toggle. In func and mbist the core_clk arc of the ring
+clock mux (``u_clk_rst.u_ring_clock_mux.u_mux``, A1 to Y) is disabled,
+because the timer would otherwise clock the ring registers on both clocks
+although ``test_mode`` holds the mux on ``ring_clk``.
+
+Synthesis reads ``func.sdc``. An early sign-off run on a placed DEF of this
+flow read all three modes and passed its lock, placement, exceptions and
+constrained checks. Its sdc check fails on two ports only, because the locked
+limits give ``ring_out_ready`` no input budget and ``ring_in_ready`` no output
+budget (their entries ``ring_out_*`` and ``ring_in_*`` carry only the other
+direction). The SDC keeps the 4.5 ns of the interface specification on both.
+
+7 Floorplan and scan check
+==========================
+
+``scripts/check_floorplan.tcl`` reads the placed DEF with the flow's settings
+and holds it to the rules below. Every rule prints its figure.
+
+============================  ==================================================
+Rule                          Limit
+============================  ==================================================
+Die aspect                    1.6 within 0.002
+Utilization at synthesis      53% within 0.5 points
+Copy separation               5 um, cell to cell and region to region
+Regions                       Every copy cell in its region, shared cells in the band
+Macro keep-outs               No cell within 1.08 um of a macro
+Macro placement               Orientation, half, outer edge, facing pairs, mirror
+Pin sides                     As in section 3
+Routing layers                Signals and pins on M7 or below
+Bumps                         An M9 strap of the bump's net under every pad
+Scan chains                   16 chains, every flop on one, each in one region,
+                              balanced to one flop within a region
+============================  ==================================================
+
+``make check-floorplan-selftest`` breaks one rule at a time in a copy of the
+placed DEF or chain list (a bank turned from R0 to MY, ``dec_valid`` moved to
+the east edge, one primary flop moved into the band, one flop handed from
+chain 0 to chain 1) and passes only if the check fails on each case, on the
+broken rule, and passes on the clean copy. ``make checks-selftest`` does the
+same for the flow checks, with an SDC line that names a missing port, an
+output left without its budget, two overlapping macros and a cell cut off its
+supply.
+
+8 Results
+=========
+
+The run recorded here used the RTL of the working tree (``NUM_WARPS`` = 20)
+at 4 threads. Synthesis gave 49,925 cells, of which 11,843 are registers. The
+timing figures come from the router's timer on placement parasitics with
+ideal clocks, with scan flops, clock gates, derates and uncertainty. They rest
+on the SRAMs' typical-only views and are estimates.
+
+The table below gives the worst slacks by mode and corner.
+
+=============================  ==========  ==========  ==========
+Figure                         func        mbist       shift
+=============================  ==========  ==========  ==========
+Setup WNS at SS (ps)           +93.0       +93.0       +5101
+Setup TNS at SS (ps)           0           0           0
+Hold WNS at SS (ps)            +35.2       +35.2       +20.5
+Hold WNS at FF (ps)            +3.6        +3.6        +3.6
+=============================  ==========  ==========  ==========
+
+The specification's target is a setup WNS of -62 ps or better in func and
+mbist. The worst func path runs from ``u_primary.u_stack.entry0_warp[4]`` to
+``u_primary.u_stack.access_code[63]`` through 20 cells. On an earlier netlist of
+the same flow (``NUM_WARPS`` = 16) OpenROAD's timer read the placed DEF with
+the same SDC and agreed with the router's within 0.3 ps.
+
+The stages took the times below on a shared 15-core machine.
+
+========================  ==========
+Stage                     Time (s)
+========================  ==========
+Synthesis                 19 to 38
+Floorplan and grid        5
+Scan replacement          2
+Global placement          21 to 53
+Stitching                 2
+Detailed placement        16 to 28
+Flow checks, three modes  8
+Floorplan check           13 to 17
+Equivalence               24 to 34
+========================  ==========
+
+The equivalence self-test takes about 15 minutes, because the search on the
+wrong netlist runs long before it gives up. No hold repair runs before clock
+tree synthesis. Clock tree synthesis, routing and a whole sign-off timing run
+were not run on this placement.
