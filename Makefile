@@ -29,7 +29,7 @@ MODES   = func mbist shift
 
 FLOW_INPUTS = --input flow/settings.tcl --input flow/stage.tcl --input constraints --input tools/tools.mk
 
-.PHONY: all synth floorplan global-place place timing ci-flow checks eqcheck check-floorplan \
+.PHONY: ci signoff-bench signoff-early all synth floorplan global-place place timing ci-flow checks eqcheck check-floorplan \
         check-floorplan-selftest checks-selftest equivalence-selftest picture tool-versions
 
 all: place
@@ -133,3 +133,22 @@ picture: place
 
 tool-versions:
 	@$(TOOL_VERSIONS)
+
+# ==============================================================================
+# Sign-off and continuous integration
+# ==============================================================================
+
+SIGNOFF_CONFIG   = signoff/gavial_dcls.toml
+SIGNOFF_JOBS    ?= $(THREADS)
+CI_SIGNOFF_CHECK = lock,design,bench,mutants
+
+# The testbench and its mutants, on the RTL alone
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECK) --out build/signoff/ci_bench -j $(SIGNOFF_JOBS)
+
+# Constraints and taps of the placed design, in every mode and corner
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/ci_early -j $(SIGNOFF_JOBS)
+
+ci: signoff-bench ci-flow signoff-early check-floorplan-selftest checks-selftest
+	@echo "ci: 5 passed, 0 failed"
