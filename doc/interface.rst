@@ -68,6 +68,8 @@ Port                      Dir    Width       Function
 
 A warp number at or above ``NUM_WARPS`` on ``dec_warp``, ``wb_warp`` or
 ``br_warp`` is a protocol error. The transfer is accepted, dropped and logged.
+On the west link such a transfer is taken while any bit of ``dec_ready`` is
+high.
 
 3 Transfers and readies
 =======================
@@ -317,7 +319,8 @@ Address  Name          Access  Fields
 =======  ============  ======  =================================================================
 
 Each copy logs its own errors, so an error that both copies see (a parity or
-protocol error) is counted twice. When errors are logged in the same cycle the
+protocol error) is counted twice. The count rises by one for each copy that
+logs in a cycle, however many errors that copy saw in it. When errors are logged in the same cycle the
 lower code is kept, and the primary's entry before the shadow's. The warp field
 is that of the instruction, release or outcome concerned; for code 5 it is the
 warp field as received, and for code 11 it is 0. ``BIST_STATUS`` fields other

@@ -232,9 +232,13 @@ package gavial_model_pkg;
       errors.push_back(entry);
     endfunction
 
+    // Queue methods and element stores go through a local handle. Verilator
+    // applies them to a copy when the handle comes from a bounds-checked
+    // index into warps[], which is every size but a power of two.
     function void accept_instr(int warp, logic [55:0] instr, longint cycle);
-      warps[warp].sent_instr.push_back(instr);
-      warps[warp].sent_edge.push_back(cycle);
+      gavial_warp state = warps[warp];
+      state.sent_instr.push_back(instr);
+      state.sent_edge.push_back(cycle);
     endfunction
 
     // Checks one packet at the edge after which it first stood on the east
@@ -331,9 +335,10 @@ package gavial_model_pkg;
 
     // Returns 0 for a release that matches no outstanding write
     function bit accept_release(int warp, int number, longint cycle);
-      foreach (warps[warp].slot_register[i]) begin
-        if (warps[warp].slot_register[i] == number && warps[warp].slot_release_edge[i] < 0) begin
-          warps[warp].slot_release_edge[i] = cycle;
+      gavial_warp state = warps[warp];
+      foreach (state.slot_register[i]) begin
+        if (state.slot_register[i] == number && state.slot_release_edge[i] < 0) begin
+          state.slot_release_edge[i] = cycle;
           return 1;
         end
       end

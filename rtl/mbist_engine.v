@@ -48,7 +48,9 @@ module mbist_engine (
     localparam [2:0] UP_R0     = 3'd5;
     localparam [2:0] DRAIN     = 3'd6;
 
-    localparam [10:0] PATIENCE = 11'd2047;
+    // dec_ready falls in the request cycle, one cycle before WAIT, so WAIT
+    // gives up after 2,047 cycles to refuse 2,048 cycles after the fall.
+    localparam [10:0] PATIENCE = 11'd2046;
 
     reg  [1:0]  state;
     reg  [10:0] waited;

@@ -124,7 +124,21 @@ module ring_node #(
     wire write_bist   = reg_write & (in_address == ADDR_BIST_CTRL) & in_data[0];
     wire write_arm    = write_inject & in_data[31];
 
-    // A command written while the core is seen in reset is dropped.
+    // A command written while the core is seen in reset, or in the two ring
+    // cycles after, is dropped. The synchronizer shows the end of a core
+    // reset two or three ring cycles late, and the tail stretches the drop to
+    // cover four ring cycles after the reset pin rises.
+    reg  [1:0]  reset_tail;
+    wire        command_block = core_in_reset | (|reset_tail);
+
+    always @(posedge ring_clk) begin
+        if (ring_reset) begin
+            reset_tail <= 2'b00;
+        end else begin
+            reset_tail <= {reset_tail[0], core_in_reset};
+        end
+    end
+
     always @(posedge ring_clk) begin
         if (ring_reset) begin
             mask_register   <= 4'd0;
@@ -139,9 +153,9 @@ module ring_node #(
             if (write_inject) begin
                 inject_register <= in_data[15:0];
             end
-            clear_pending <= ~core_in_reset & (write_clear | (clear_pending & ~control_load));
-            bist_pending  <= ~core_in_reset & (write_bist | (bist_pending & ~control_load));
-            arm_pending   <= ~core_in_reset & (write_arm | (arm_pending & ~control_load));
+            clear_pending <= ~command_block & (write_clear | (clear_pending & ~control_load));
+            bist_pending  <= ~command_block & (write_bist | (bist_pending & ~control_load));
+            arm_pending   <= ~command_block & (write_arm | (arm_pending & ~control_load));
         end
     end
 

@@ -13,6 +13,8 @@ package gavial_bench_pkg;
   // ===========================================================================
 
   localparam int          W           = WARP_BITS;
+  localparam int          LAST_WARP   = NUM_WARPS - 1;
+  localparam int          WARP_SPAN   = 1 << W;
   localparam logic [3:0]  RING_NODE   = 4'h9;
   localparam real         RING_PERIOD = 10.0;
   localparam real         RING_PHASE  = 3.7;
@@ -119,6 +121,7 @@ package gavial_bench_pkg;
     logic [23:0]          br_fallthrough_pc;
     logic                 br_ready;
     logic                 fault_flag;
+    logic                 ring_in_ready;
   } core_view_t;
 
   typedef struct packed {
@@ -134,6 +137,7 @@ package gavial_bench_pkg;
     logic [W-1:0]         br_warp;
     logic [31:0]          br_taken_mask;
     logic [23:0]          br_fallthrough_pc;
+    logic                 test_mode;
   } core_drive_t;
 
   typedef struct packed {
@@ -175,6 +179,8 @@ package gavial_bench_pkg;
     event        ring_fall;
     bit          core_reset_pin = 0;
     bit          ring_reset_pin = 0;
+    bit          test_mode_pin  = 0;
+    bit          checks_paused  = 0;
 
     gavial_model model;
     string       test_name      = "random";
@@ -199,6 +205,10 @@ package gavial_bench_pkg;
     bit          first_wb            = 0;
     bit          first_br            = 0;
     int          core_resets_seen    = 0;
+    bit          packet_at_reset     = 0;
+    real         core_rise_time      = -1.0;
+    real         ring_rise_time      = -1.0;
+    int          edges_after_ring    = 0;
 
     // Front end
     west_item_t  west_directed[$];
@@ -232,6 +242,7 @@ package gavial_bench_pkg;
     longint      last_release_edge[NUM_WARPS];
     longint      east_transfers      = 0;
     longint      last_progress_edge  = 0;
+    int          range_transfers     = 0;
     int          capture_log[$];
     int          transfer_log[$];
     longint      transfer_edge_log[$];
@@ -306,6 +317,7 @@ package gavial_bench_pkg;
     longint        ring_passed            = 0;
     logic [3:0]    fault_mask_value       = '0;
     logic [15:0]   inject_value           = '0;
+    real           command_delays[$];
 
     // =========================================================================
     // Helpers
@@ -349,8 +361,12 @@ package gavial_bench_pkg;
       return packet;
     endfunction
 
+    function bit in_range(int warp);
+      return warp >= 0 && warp < NUM_WARPS;
+    endfunction
+
     function bit blocked(int warp);
-      return wait_branch[warp] || wait_pop[warp];
+      return in_range(warp) && (wait_branch[warp] || wait_pop[warp]);
     endfunction
 
     function bit any_held();
@@ -533,8 +549,8 @@ package gavial_bench_pkg;
             bist_refusal_length = edge_count - 1 - bist_fall_edge;
             if (v.dec_ready != '1 || !v.wb_ready || !v.br_ready)
               fail($sformatf("readies did not all rise at BIST refusal (dec_ready %h)", v.dec_ready));
-            if (bist_refusal_length < 2048 || bist_refusal_length > 2052)
-              fail($sformatf("BIST refused %0d cycles after the request, not 2048", bist_refusal_length));
+            if (bist_refusal_length != 2048)
+              fail($sformatf("BIST refused %0d cycles after dec_ready fell, specified 2048", bist_refusal_length));
             bist_refusals++;
             bist_state = BIST_OFF;
           end else if (!v.wb_ready) begin
@@ -632,7 +648,8 @@ package gavial_bench_pkg;
 
     // Transfers at this edge
     function void core_monitor();
-      bit      west     = v.dec_valid && v.dec_ready[v.dec_warp];
+      bit      range    = !in_range(int'(v.dec_warp));
+      bit      west     = v.dec_valid && (range ? |v.dec_ready : v.dec_ready[v.dec_warp]);
       bit      east     = v.iss_valid && v.iss_ready;
       bit      east_new = v.iss_valid && !east_held;
       bit      wb       = v.wb_valid && v.wb_ready;
@@ -660,6 +677,13 @@ package gavial_bench_pkg;
           fail("west transfer that the bench did not offer");
         end
         if (trace) $display("%0d west  warp %0d instr %014h", edge_count, v.dec_warp, v.dec_instr);
+      end
+
+      // A warp out of range is accepted, dropped and logged
+      if (west && range) begin
+        range_transfers++;
+        if (compare_on) model.log_error(CODE_WARP_RANGE, int'(v.dec_warp));
+      end else if (west) begin
         accepted[v.dec_warp]++;
         last_capture_edge[v.dec_warp] = edge_count;
         capture_log.push_back(int'(v.dec_warp));
@@ -696,14 +720,19 @@ package gavial_bench_pkg;
         if (wb_offer < 0 || releases[wb_offer].warp != int'(v.wb_warp)
             || releases[wb_offer].number != int'(v.wb_reg))
           fail("release transfer that the bench did not offer");
-        if (compare_on) begin
-          matched = model.accept_release(int'(v.wb_warp), int'(v.wb_reg), edge_count);
-          if (matched == releases[wb_offer].stray)
-            fail($sformatf("release of r%0d for warp %0d %s", v.wb_reg, v.wb_warp,
-                           matched ? "matched a slot" : "matched no slot"));
-        end
         if (trace) $display("%0d wb    warp %0d r%0d", edge_count, v.wb_warp, v.wb_reg);
-        last_release_edge[v.wb_warp] = edge_count;
+        if (!in_range(int'(v.wb_warp))) begin
+          range_transfers++;
+          if (compare_on) model.log_error(CODE_WARP_RANGE, int'(v.wb_warp));
+        end else begin
+          if (compare_on) begin
+            matched = model.accept_release(int'(v.wb_warp), int'(v.wb_reg), edge_count);
+            if (matched == releases[wb_offer].stray)
+              fail($sformatf("release of r%0d for warp %0d %s", v.wb_reg, v.wb_warp,
+                             matched ? "matched a slot" : "matched no slot"));
+          end
+          last_release_edge[v.wb_warp] = edge_count;
+        end
         releases.delete(wb_offer);
       end
 
@@ -711,12 +740,17 @@ package gavial_bench_pkg;
       if (br) begin
         if (br_offer < 0 || outcomes[br_offer].warp != int'(v.br_warp))
           fail("outcome transfer that the bench did not offer");
-        if (compare_on) begin
-          matched = model.accept_outcome(int'(v.br_warp), v.br_taken_mask, v.br_fallthrough_pc);
-          if (matched == outcomes[br_offer].stray)
-            fail($sformatf("outcome for warp %0d %s", v.br_warp, matched ? "was expected" : "was not expected"));
+        if (!in_range(int'(v.br_warp))) begin
+          range_transfers++;
+          if (compare_on) model.log_error(CODE_WARP_RANGE, int'(v.br_warp));
+        end else begin
+          if (compare_on) begin
+            matched = model.accept_outcome(int'(v.br_warp), v.br_taken_mask, v.br_fallthrough_pc);
+            if (matched == outcomes[br_offer].stray)
+              fail($sformatf("outcome for warp %0d %s", v.br_warp, matched ? "was expected" : "was not expected"));
+          end
+          if (!outcomes[br_offer].stray) wait_branch[v.br_warp] = 0;
         end
-        if (!outcomes[br_offer].stray) wait_branch[v.br_warp] = 0;
         if (trace) $display("%0d br    warp %0d taken %08h fallthrough %06h", edge_count, v.br_warp,
                             v.br_taken_mask, v.br_fallthrough_pc);
         outcome_edges.push_back(edge_count);
@@ -820,16 +854,20 @@ package gavial_bench_pkg;
       v = view;
       edge_count++;
       core_reset_track();
-      if (core_ok && !failed) begin
+      if (ring_rise_time >= 0.0) edges_after_ring++;
+      if (core_ok && !failed && !checks_paused) begin
         core_check();
         core_monitor();
       end
       if (core_reset_seen_now) begin
         core_resets_seen++;
+        packet_at_reset = v.iss_valid;
         clear_core_state();
       end
       core_drive();
+      if (core_reset_pin && !drive.core_rst_n) core_rise_time = $realtime;
       drive.core_rst_n = core_reset_pin;
+      drive.test_mode  = test_mode_pin;
       return drive;
     endfunction
 
@@ -863,8 +901,7 @@ package gavial_bench_pkg;
         ADDR_ID:         return ID_VALUE;
         ADDR_FAULT_MASK: return {28'b0, fault_mask_value};
         ADDR_INJECT:     return {16'b0, inject_value};
-        ADDR_FAULT_STATUS, ADDR_FAULT_CLEAR, ADDR_BIST_CTRL, ADDR_BIST_STATUS, ADDR_ERROR_LOG,
-        ADDR_CORRECTED: begin
+        ADDR_FAULT_STATUS, ADDR_BIST_STATUS, ADDR_ERROR_LOG, ADDR_CORRECTED: begin
           known = 0;
           return '0;
         end
@@ -923,6 +960,9 @@ package gavial_bench_pkg;
         if (!flit[45] && flit[43:40] == RING_NODE) begin
           entry.flit[45] = 1;
           if (flit[44]) begin
+            if (flit[39:32] == ADDR_FAULT_CLEAR || flit[39:32] == ADDR_BIST_CTRL && flit[0]
+                || flit[39:32] == ADDR_INJECT && flit[31])
+              command_delays.push_back(core_reset_pin ? $realtime - core_rise_time : -1.0);
             case (flit[39:32])
               ADDR_FAULT_MASK: fault_mask_value = flit[3:0];
               ADDR_INJECT:     inject_value     = flit[15:0];
@@ -987,12 +1027,13 @@ package gavial_bench_pkg;
       rv = view;
       ring_edge_count++;
       ring_reset_track();
-      if (ring_ok && !failed) begin
+      if (ring_ok && !failed && !checks_paused) begin
         ring_check();
         ring_monitor();
       end
       if (ring_flush_now) ring_flush();
       ring_drive_inputs();
+      if (ring_reset_pin && !ring_drive.ring_rst_n) ring_rise_time = $realtime;
       ring_drive.ring_rst_n = ring_reset_pin;
       return ring_drive;
     endfunction
@@ -1125,17 +1166,27 @@ package gavial_bench_pkg;
     // Register ring
     // =========================================================================
 
-    task ring_access(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] result,
-                               input logic [3:0] node = RING_NODE);
+    // Queues a request and returns its tag without waiting for the response
+    function int ring_post(bit write, logic [7:0] address, logic [31:0] data, logic [3:0] node = RING_NODE);
       ring_request_t request;
-      int            tag   = self.ring_tag++;
-      int            count = 0;
+      int            tag = self.ring_tag++;
 
       request.flit   = {1'b0, write, node, address, data};
       request.tag    = tag;
       ring_done[tag] = 0;
       ring_lost[tag] = 0;
       ring_requests.push_back(request);
+      return tag;
+    endfunction
+
+    task ring_access(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] result,
+                               input logic [3:0] node = RING_NODE);
+      ring_collect(ring_post(write, address, data, node), address, result);
+    endtask
+
+    task ring_collect(int tag, logic [7:0] address, output logic [31:0] result);
+      int count = 0;
+
       while (!ring_done[tag]) begin
         @(ring_fall);
         if (++count > 400) fail($sformatf("no ring response to address %02h", address));
@@ -1179,11 +1230,12 @@ package gavial_bench_pkg;
                        copy, warp, min_count, max_count));
     endtask
 
-    // The log against the model's own list, for errors that both copies see
+    // The log against the model's own list. Both copies see every error that
+    // the model predicts, so each one counts twice.
     task expect_model_log();
       int count = model.errors.size();
       if (count == 0) expect_register(ADDR_ERROR_LOG, '0, '1, "ERROR_LOG");
-      else expect_log(model.errors[0].code, 0, model.errors[0].warp, count, 2 * count);
+      else expect_log(model.errors[0].code, 0, model.errors[0].warp, 2 * count, 2 * count);
     endtask
 
     // Stack category as the model predicts it, with the flag unless masked
@@ -1429,6 +1481,7 @@ package gavial_bench_pkg;
       expect_register(ADDR_ERROR_LOG, 32'h0, '1, "ERROR_LOG after a lockstep fault");
       expect_register(ADDR_CORRECTED, 32'h0, '1, "CORRECTED after a lockstep fault");
       expect_register(ADDR_INJECT, inject_word(4, 40, 0, 0, 0), '1, "INJECT after it acted");
+      mask_flag_case(4'h1, 4'h1);
       fault_clear();
       expect_register(ADDR_FAULT_STATUS, 32'h0, '1, "FAULT_STATUS after FAULT_CLEAR");
 
@@ -1437,7 +1490,7 @@ package gavial_bench_pkg;
       expect_register(ADDR_FAULT_MASK, 32'h1, '1, "FAULT_MASK");
       ring_write(ADDR_INJECT, inject_word(4, 7, 0, 0, 1));
       settle_status();
-      send_wait(12, plain_instr());
+      send_wait(LAST_WARP, plain_instr());
       core_wait(40);
       settle_status();
       expect_register(ADDR_FAULT_STATUS, 32'h001, '1, "FAULT_STATUS with lockstep masked");
@@ -1465,6 +1518,35 @@ package gavial_bench_pkg;
       stop_stream();
       wait_drained();
       expect_register(ADDR_FAULT_STATUS, 32'h0, '1, "FAULT_STATUS at the end");
+    endtask
+
+    // With its categories raised, the flag follows a mask written later: it
+    // falls when every raised category is masked and rises when the mask is
+    // cleared, and FAULT_STATUS keeps the categories throughout.
+    task mask_flag_case(logic [3:0] raised, logic [3:0] partial);
+      logic [31:0] status = {23'b0, 1'b1, 4'b0, raised};
+
+      self.fault_mode = FAULT_ANY;
+      ring_write(ADDR_FAULT_MASK, {28'b0, partial});
+      settle_status();
+      self.fault_mode = (raised & ~partial) != 0 ? FAULT_HIGH : FAULT_LOW;
+      core_wait(10);
+      expect_register(ADDR_FAULT_STATUS, (raised & ~partial) != 0 ? status : {28'b0, raised}, '1,
+                      "FAULT_STATUS with part of the categories masked");
+
+      self.fault_mode = FAULT_ANY;
+      ring_write(ADDR_FAULT_MASK, {28'b0, raised});
+      settle_status();
+      self.fault_mode = FAULT_LOW;
+      core_wait(10);
+      expect_register(ADDR_FAULT_STATUS, {28'b0, raised}, '1, "FAULT_STATUS with every raised category masked");
+
+      self.fault_mode = FAULT_ANY;
+      ring_write(ADDR_FAULT_MASK, 32'h0);
+      settle_status();
+      self.fault_mode = FAULT_HIGH;
+      core_wait(10);
+      expect_register(ADDR_FAULT_STATUS, status, '1, "FAULT_STATUS with the mask cleared again");
     endtask
 
     // Stack instructions that reach a stack SRAM read for one warp
@@ -1509,7 +1591,15 @@ package gavial_bench_pkg;
       settle_status();
       expect_register(ADDR_FAULT_STATUS, {23'b0, 1'b1, 4'b0, status}, '1,
                       "FAULT_STATUS after an uncorrectable error");
-      expect_log(code, copy, code == CODE_INPUT_PARITY ? -1 : warp, 1, 2);
+
+      // A parity error is seen by both copies, under the warp as received.
+      // After a double-bit error later content is not defined, so a second
+      // entry is allowed.
+      if (code == CODE_INPUT_PARITY)
+        expect_log(code, copy, warp ^ (1 << (int'(inject[8:3]) % W)), 2, 2);
+      else
+        expect_log(code, copy, warp, 1, 2);
+      mask_flag_case(status, status & 4'b1110);
       self.fault_mode = FAULT_ANY;
       core_reset(6);
       self.compare_on = 1;
@@ -1524,7 +1614,7 @@ package gavial_bench_pkg;
 
       // Single-bit errors: corrected, counted and logged for one copy, no fault
       corrected_case(inject_word(0, 17, 0, 0, 1), 5, 0);
-      corrected_case(inject_word(0, 40, 0, 0, 1), 12, 0);
+      corrected_case(inject_word(0, 40, 0, 0, 1), 10, 0);
       settle_status();
       expect_register(ADDR_CORRECTED, 32'h0000_0002, '1, "CORRECTED after two primary corrections");
       expect_log(CODE_CORRECTED_BUFFER, 0, 5, 2, 2);
@@ -1532,10 +1622,10 @@ package gavial_bench_pkg;
       fault_clear();
       expect_clean_status();
 
-      corrected_case(inject_word(1, 63, 0, 0, 1), 15, 0);
+      corrected_case(inject_word(1, 63, 0, 0, 1), LAST_WARP, 0);
       settle_status();
       expect_register(ADDR_CORRECTED, 32'h0001_0000, '1, "CORRECTED after target 1");
-      expect_log(CODE_CORRECTED_BUFFER, 1, 15, 1, 1);
+      expect_log(CODE_CORRECTED_BUFFER, 1, LAST_WARP, 1, 1);
       fault_clear();
 
       corrected_case(inject_word(2, 30, 0, 0, 1), 7, 1);
@@ -1576,6 +1666,55 @@ package gavial_bench_pkg;
       stop_stream();
       wait_drained();
       expect_clean_status();
+
+      decoder_sweep();
+    endtask
+
+    // Pops every warp back to depth 0, then shows every restored active mask
+    // in a packet
+    task unwind_stacks();
+      wait_drained();
+      for (int warp = 0; warp < NUM_WARPS; warp++)
+        repeat (model.warps[warp].depth()) send(warp, pop_instr());
+      for (int warp = 0; warp < NUM_WARPS; warp++) send(warp, plain_instr());
+      wait_drained();
+    endtask
+
+    // Every bit of the code word through every decoder: each of the 64
+    // positions is flipped once in each instruction SRAM bank and in each
+    // stack SRAM, of both copies. The arms are written 16 ring cycles apart,
+    // so each has acted before the next is written, while the bank's warps or
+    // every warp's stack are written every few cycles. Every flip must be
+    // corrected without a fault, and each copy counts its own arms.
+    task decoder_sweep();
+      int stack_target;
+      int arms[2] = '{0, 0};
+
+      for (int target = 0; target < 4; target++) begin
+        stack_target = target >= 2;
+        for (int bank = 0; bank < (stack_target ? 1 : 4); bank++) begin
+          unwind_stacks();
+          foreach (stream_warp[w]) stream_warp[w] = stack_target || w % 4 == bank;
+          foreach (virus_count[w]) virus_count[w] = 0;
+          self.stream_kind   = stack_target ? STREAM_VIRUS : STREAM_PLAIN;
+          self.west_rate     = 100;
+          self.stream_budget = -1;
+          self.stream_on     = 1;
+          core_wait(20);
+          for (int position = 0; position < 64; position++) begin
+            ring_write(ADDR_INJECT, inject_word(target, position, 0, 0, 1));
+            ring_wait(16);
+            arms[target % 2]++;
+          end
+          stop_stream();
+          unwind_stacks();
+        end
+      end
+      settle_status();
+      expect_register(ADDR_CORRECTED, {16'(arms[1]), 16'(arms[0])}, '1, "CORRECTED after the decoder sweep");
+      expect_log(CODE_CORRECTED_BUFFER, 0, -1, arms[0] + arms[1], arms[0] + arms[1]);
+      expect_register(ADDR_FAULT_STATUS, '0, '1, "FAULT_STATUS after the decoder sweep");
+      fault_clear();
     endtask
 
     // Nested push and .pop, splits, and outcomes that meet stack instructions
@@ -1753,6 +1892,8 @@ package gavial_bench_pkg;
       free_release(2, 4, self.edge_count + 9);
       wait_drained();
 
+      slot_sweep();
+
       // Stray releases, logged and ignored
       stray_release(3, 40);
       strays++;
@@ -1769,13 +1910,13 @@ package gavial_bench_pkg;
       stray_release(3, 8);
       strays++;
       core_wait(10);
-      stray_outcome(12);
+      stray_outcome(11);
       strays++;
       core_wait(10);
 
       // Strays on consecutive cycles, so both copies log in one cycle
       for (int number = 50; number < 54; number++) begin
-        stray_release(13, number);
+        stray_release(10, number);
         strays++;
       end
       core_wait(20);
@@ -1801,7 +1942,7 @@ package gavial_bench_pkg;
       self.iss_mode = ISS_LOW;
       for (int i = 0; i < 8; i++) begin
         send(8, plain_instr());
-        send(12, alu_instr(0, 0, 1, 30 + i, 0, 0, 0, 0));
+        send(11, alu_instr(0, 0, 1, 30 + i, 0, 0, 0, 0));
       end
       wait_directed();
       core_wait(20);
@@ -1827,6 +1968,137 @@ package gavial_bench_pkg;
       settle_status();
       expect_register(ADDR_FAULT_STATUS, '0, '1, "FAULT_STATUS after protocol errors");
       if (model.errors.size() != strays) fail("model did not log every stray release and outcome");
+      expect_model_log();
+
+      // Warp numbers past NUM_WARPS exist unless NUM_WARPS is a power of two
+      if (WARP_SPAN > NUM_WARPS) begin
+        self.iss_mode    = ISS_HIGH;
+        self.release_min = 3;
+        self.release_max = 10;
+        range_case(NUM_WARPS);
+        range_case(WARP_SPAN - 1);
+        range_case(random_range(NUM_WARPS, WARP_SPAN - 1));
+      end
+    endtask
+
+    // Every slot of every warp against every register field of a head. Slots
+    // 0 to s hold writes whose releases are held, and a head that uses the
+    // register of slot s in one field must wait for that release and issue
+    // exactly two cycles after it. A read frees slot s, and the write sent
+    // again takes it back as the lowest free slot. A write takes slot s
+    // itself, and for slot 3 slot 0 is freed first, so that only the
+    // register and not a full scoreboard holds it back.
+    task slot_sweep();
+      int          numbers[$];
+      int          number;
+      logic [55:0] probe;
+
+      for (int warp = 0; warp < NUM_WARPS; warp++) begin
+        numbers.delete();
+        while (numbers.size() < 4) begin
+          number = random_range(0, 63);
+          if (!(number inside {numbers})) numbers.push_back(number);
+        end
+        for (int slot = 0; slot < 4; slot++) begin
+          hold_release[warp][numbers[slot]] = 1;
+          send_wait(warp, alu_instr(1, numbers[slot], 0, 0, 0, 0, 0, 0));
+          for (int field = 1; field <= 4; field++) begin
+            case (field)
+              1:       probe = alu_instr(0, 0, 1, numbers[slot], 0, 0, 0, 0);
+              2:       probe = alu_instr(0, 0, 0, 0, 1, numbers[slot], 0, 0);
+              3:       probe = alu_instr(0, 0, 0, 0, 0, 0, 1, numbers[slot]);
+              default: probe = alu_instr(1, numbers[slot], 0, 0, 0, 0, 0, 0);
+            endcase
+            if (field == 4 && slot == 3) begin
+              free_release(warp, numbers[0], self.edge_count + 1);
+              wait_release(warp);
+            end
+            slot_probe(warp, numbers[slot], probe, field == 4);
+            if (field < 4) begin
+              hold_release[warp][numbers[slot]] = 1;
+              send_wait(warp, alu_instr(1, numbers[slot], 0, 0, 0, 0, 0, 0));
+            end
+          end
+        end
+        foreach (numbers[i]) free_release(warp, numbers[i], self.edge_count + 1 + i);
+        wait_drained();
+      end
+    endtask
+
+    // Waits for the next release of a warp to be accepted
+    task wait_release(int warp);
+      longint previous = last_release_edge[warp];
+      int     count    = 0;
+
+      while (last_release_edge[warp] == previous) begin
+        core_wait(1);
+        if (++count > 200) fail($sformatf("release for warp %0d not accepted", warp));
+      end
+    endtask
+
+    task slot_probe(int warp, int number, logic [55:0] probe, bit keep);
+      longint release_edge;
+
+      send(warp, probe);
+      wait_directed();
+      core_wait(10);
+      if (model.outstanding(warp) != 1)
+        fail($sformatf("warp %0d issued while r%0d was pending", warp, number));
+      free_release(warp, number, self.edge_count + 1);
+      hold_release[warp][number] = keep;
+      wait_release(warp);
+      release_edge = last_release_edge[warp];
+      core_wait(6);
+      if (model.outstanding(warp) != 0 || model.warps[warp].last_issue_edge != release_edge + 2)
+        fail($sformatf("warp %0d did not issue two cycles after the release of r%0d", warp, number));
+    endtask
+
+    // An instruction, a release and an outcome for one warp number past
+    // NUM_WARPS. Each is accepted, dropped and logged as code 8 by both
+    // copies. The warp that shares its low bits is kept waiting on a write
+    // and on an outcome, and must see neither the release nor the outcome.
+    task range_case(int warp);
+      int low_warp  = warp - WARP_SPAN / 2;
+      int number    = random_range(1, 63);
+      int transfers = self.range_transfers;
+
+      wait_drained();
+      fault_clear();
+
+      // Instructions, none of which may issue
+      hold_release[low_warp][number] = 1;
+      send_wait(low_warp, alu_instr(1, number, 0, 0, 0, 0, 0, 0));
+      send(warp, pop_instr());
+      send(warp, alu_instr(1, number, 1, number, 0, 0, 0, 0));
+      send(warp, branch_instr());
+      wait_directed();
+      core_wait(20);
+
+      // Release, which must leave the low warp's slot taken
+      stray_release(warp, number);
+      core_wait(10);
+      send(low_warp, alu_instr(0, 0, 1, number, 0, 0, 0, 0));
+      core_wait(30);
+      if (model.outstanding(low_warp) != 1)
+        fail($sformatf("release for warp %0d freed r%0d of warp %0d", warp, number, low_warp));
+      free_release(low_warp, number, self.edge_count + 1);
+      wait_drained();
+
+      // Outcome, which must leave the low warp waiting
+      hold_outcome[low_warp] = 1;
+      send_wait(low_warp, branch_instr());
+      stray_outcome(warp);
+      core_wait(20);
+      free_outcome(low_warp, self.edge_count + 1);
+      wait_drained();
+      send_wait(low_warp, plain_instr());
+
+      if (self.range_transfers - transfers != 5)
+        fail($sformatf("%0d transfers for warp %0d accepted, expected 5", self.range_transfers - transfers, warp));
+      settle_status();
+      expect_register(ADDR_FAULT_STATUS, '0, '1, "FAULT_STATUS after warp numbers out of range");
+      expect_register(ADDR_CORRECTED, '0, '1, "CORRECTED after warp numbers out of range");
+      if (model.errors.size() != 5) fail("model did not log every transfer out of range");
       expect_model_log();
     endtask
 
@@ -1873,6 +2145,7 @@ package gavial_bench_pkg;
     // Core reset alone, in traffic
     task test_core_reset();
       logic [31:0] value;
+      int          tags[3];
 
       ring_write(ADDR_FAULT_MASK, 32'h4);
       ring_write(ADDR_INJECT, 32'h0000_5A3C);
@@ -1882,30 +2155,52 @@ package gavial_bench_pkg;
       start_stream(STREAM_RANDOM, 90);
       core_wait(700);
 
-      // Long reset with ring traffic
+      // Long reset with a packet waiting on the east edge, and ring traffic
+      self.iss_mode       = ISS_LOW;
+      core_wait(30);
       self.offer_in_reset = 1;
       @(core_fall);
       self.core_reset_pin = 0;
-      $display("DEBUG reset asserted before edge %0d", self.edge_count + 1);
       core_wait(6);
+      if (!self.packet_at_reset) fail("no packet stood on the east edge when the core reset was seen");
+      self.iss_mode = ISS_RANDOM;
+      expect_register(ADDR_ID, ID_VALUE, '1, "ID in core reset");
       expect_register(ADDR_FAULT_MASK, 32'h4, '1, "FAULT_MASK in core reset");
       expect_register(ADDR_INJECT, 32'h5A3C, '1, "INJECT in core reset");
       expect_register(ADDR_FAULT_STATUS, 32'h0, '1, "FAULT_STATUS in core reset");
       expect_register(ADDR_ERROR_LOG, 32'h0, '1, "ERROR_LOG in core reset");
       expect_register(ADDR_CORRECTED, 32'h0, '1, "CORRECTED in core reset");
       expect_register(ADDR_BIST_STATUS, 32'h0, '1, "BIST_STATUS in core reset");
+      expect_register(ADDR_FAULT_CLEAR, 32'h0, '1, "FAULT_CLEAR, write-only");
+      expect_register(ADDR_BIST_CTRL, 32'h0, '1, "BIST_CTRL, write-only");
       ring_write(ADDR_FAULT_MASK, 32'hC);
       ring_write(ADDR_BIST_CTRL, 32'h1);
+      ring_write(ADDR_INJECT, inject_word(1, 20, 0, 0, 1));
       ring_wait(4);
 
-      // Transfers waiting for the first cycle after reset
+      // Transfers waiting for the first cycle after reset. Three commands are
+      // queued so that the node takes them 1.5, 2.5 and 3.5 ring cycles after
+      // the reset pin rises, and none of them may act.
       stop_stream();
       send(0, plain_instr());
       stray_release(1, 33);
       stray_outcome(2);
       core_wait(2);
+      self.command_delays.delete();
+      @(ring_fall);
+      tags[0] = ring_post(1, ADDR_BIST_CTRL, 32'h1);
+      tags[1] = ring_post(1, ADDR_INJECT, inject_word(0, 33, 0, 0, 1));
+      tags[2] = ring_post(1, ADDR_FAULT_CLEAR, 32'h1);
       @(core_fall);
       self.core_reset_pin = 1;
+      ring_collect(tags[0], ADDR_BIST_CTRL, value);
+      ring_collect(tags[1], ADDR_INJECT, value);
+      ring_collect(tags[2], ADDR_FAULT_CLEAR, value);
+      if (self.command_delays.size() != 3) fail("commands after the core reset not seen by the bench");
+      foreach (self.command_delays[i])
+        if (self.command_delays[i] <= 0.0 || self.command_delays[i] > 4.0 * RING_PERIOD)
+          fail($sformatf("command taken %0.1f ns after the core reset, not within four ring cycles",
+                         self.command_delays[i]));
       core_wait(8);
       self.offer_in_reset = 0;
       if (!self.first_west || !self.first_wb || !self.first_br)
@@ -1914,16 +2209,21 @@ package gavial_bench_pkg;
                        self.first_wb, self.first_br));
       wait_drained();
 
-      // The BIST request was lost and the new mask reached the core
+      // No command acted and the new mask reached the core. The log holds
+      // three errors of both copies, six entries, or four if both strays
+      // fall in one cycle and each copy counts that cycle once.
       ring_wait(40);
-      expect_register(ADDR_BIST_STATUS, 32'h0, '1, "BIST_STATUS after a request in core reset");
+      expect_register(ADDR_BIST_STATUS, 32'h0, '1, "BIST_STATUS after requests in and after core reset");
+      expect_register(ADDR_INJECT, inject_word(0, 33, 0, 0, 0), '1, "INJECT after arms in and after core reset");
       send_wait(5, pop_instr());
+      send_wait(0, plain_instr());
       core_wait(20);
       settle_status();
       expect_model_status(1);
+      expect_register(ADDR_CORRECTED, 32'h0, '1, "CORRECTED after arms in and after core reset");
       ring_read(ADDR_ERROR_LOG, value);
       if (!value[0] || !(value[4:1] == 4'd9 && value[10:6] == 5'd1 || value[4:1] == 4'd10 && value[10:6] == 5'd2)
-          || value[5] || value[31:16] < 3 || value[31:16] > 6)
+          || value[5] || value[15:11] != 0 || value[31:16] != 6 && value[31:16] != 4)
         fail($sformatf("ERROR_LOG %08h after first-cycle strays and an underflow", value));
       fault_clear();
       ring_write(ADDR_FAULT_MASK, 32'h0);
@@ -1931,13 +2231,13 @@ package gavial_bench_pkg;
       // Short reset in traffic, with a mask written before it
       ring_write(ADDR_FAULT_MASK, 32'h8);
       start_stream(STREAM_RANDOM, 90);
-      stream_warp[15] = 0;
+      stream_warp[LAST_WARP] = 0;
       core_wait(500);
       core_reset(3);
       core_wait(500);
       stop_stream();
       wait_drained();
-      send_wait(15, pop_instr());
+      send_wait(LAST_WARP, pop_instr());
       core_wait(20);
       settle_status();
       expect_model_status(1);
@@ -1961,7 +2261,7 @@ package gavial_bench_pkg;
       self.iss_rate       = 75;
       self.stream_shuffle = 1;
       start_stream(STREAM_RANDOM, 90);
-      stream_warp[15] = 0;
+      stream_warp[LAST_WARP] = 0;
       core_wait(400);
 
       // Reset with two flits stuck in the node and a read waiting for the first cycle
@@ -1997,7 +2297,7 @@ package gavial_bench_pkg;
       // The core returned to an unmasked default
       settle_status();
       self.fault_mode = FAULT_ANY;
-      send_wait(15, pop_instr());
+      send_wait(LAST_WARP, pop_instr());
       wait_fault(200);
       self.fault_mode = FAULT_HIGH;
       settle_status();
@@ -2016,6 +2316,91 @@ package gavial_bench_pkg;
       core_wait(20);
       settle_status();
       expect_clean_status();
+
+      test_mode_case();
+      for (int warp = 0; warp < NUM_WARPS; warp++) send(warp, random_alu(0));
+      wait_drained();
+      settle_status();
+      expect_clean_status();
+    endtask
+
+    // In test mode both reset synchronizers are bypassed and the ring domain
+    // runs on core_clk, so every ready rises at the first core edge after its
+    // reset pin rises. The port checks assume functional clocking and are
+    // paused until both resets have been held again with test mode off.
+    task test_mode_case();
+      bit ring_low;
+      bit ring_high;
+
+      self.iss_mode = ISS_HIGH;
+      wait_drained();
+      @(core_fall);
+      self.core_reset_pin = 0;
+      @(ring_fall);
+      self.ring_reset_pin = 0;
+      ring_wait(4);
+      self.checks_paused  = 1;
+      self.test_mode_pin  = 1;
+      core_wait(8);
+      if (self.now.ring_in_ready !== 1'b0 || self.now.dec_ready !== '0 || self.now.wb_ready !== 1'b0
+          || self.now.br_ready !== 1'b0)
+        fail("ready high in test mode with both resets asserted");
+
+      // Ring reset released
+      self.ring_rise_time   = -1.0;
+      self.edges_after_ring = 0;
+      ring_low              = 0;
+      ring_high             = 0;
+      @(ring_fall);
+      self.ring_reset_pin = 1;
+      while (self.edges_after_ring < 2) begin
+        @(core_fall);
+        if (self.ring_rise_time >= 0.0 && self.edges_after_ring == 0) begin
+          ring_low = 1;
+          if (self.now.ring_in_ready !== 1'b0) fail("ring_in_ready high before the first core edge in test mode");
+        end
+        if (self.edges_after_ring >= 1) begin
+          ring_high = 1;
+          if (self.now.ring_in_ready !== 1'b1)
+            fail("ring_in_ready low after the first core edge past ring_rst_n in test mode");
+        end
+      end
+      self.ring_rise_time = -1.0;
+      if (!ring_low || !ring_high) fail("ring_in_ready not sampled on both sides of the first core edge");
+
+      // Core reset released at the next core edge
+      @(core_fall);
+      self.core_reset_pin = 1;
+      @(core_fall);
+      if (self.now.dec_ready !== '0 || self.now.wb_ready !== 1'b0 || self.now.br_ready !== 1'b0)
+        fail("ready high before the first core edge past core_rst_n in test mode");
+      @(core_fall);
+      if (self.now.dec_ready !== '1 || self.now.wb_ready !== 1'b1 || self.now.br_ready !== 1'b1)
+        fail("ready low after the first core edge past core_rst_n in test mode");
+
+      // Back to functional mode through both resets
+      core_wait(4);
+      @(core_fall);
+      self.core_reset_pin = 0;
+      @(ring_fall);
+      self.ring_reset_pin = 0;
+      ring_wait(2);
+      self.test_mode_pin = 0;
+      ring_wait(4);
+      self.checks_paused = 0;
+      fork
+        begin
+          core_wait(2);
+          self.core_reset_pin = 1;
+        end
+        begin
+          ring_wait(1);
+          self.ring_reset_pin = 1;
+        end
+      join
+      ring_wait(4);
+      core_wait(8);
+      expect_register(ADDR_ID, ID_VALUE, '1, "ID after test mode");
     endtask
 
     // Memory BIST from the ring
@@ -2024,17 +2409,16 @@ package gavial_bench_pkg;
 
       self.iss_mode = ISS_HIGH;
 
-      // Passing run from idle, with a second request while busy
+      // Passing run from idle, with a second request while busy. Until a BIST
+      // has ended only busy, done and refused can be set.
       bist_request();
       while (self.bist_state != BIST_RUN) core_wait(1);
       ring_wait(20);
       ring_write(ADDR_BIST_CTRL, 32'h1);
-      ring_read(ADDR_BIST_STATUS, value);
-      if (self.bist_state == BIST_RUN && self.edge_count - self.bist_run_edge > 200 && !value[0])
-        fail($sformatf("BIST_STATUS %08h not busy during memory BIST", value));
+      expect_register(ADDR_BIST_STATUS, 32'h1, '1, "BIST_STATUS during the first memory BIST");
       wait_bist_end(40000);
       settle_status();
-      expect_register(ADDR_BIST_STATUS, 32'h1A, 32'h1F, "BIST_STATUS after a passing memory BIST");
+      expect_register(ADDR_BIST_STATUS, 32'h1A, '1, "BIST_STATUS after a passing memory BIST");
       ring_wait(30);
       if (self.bist_state != BIST_OFF) fail("request while busy started a second memory BIST");
 
@@ -2042,24 +2426,21 @@ package gavial_bench_pkg;
       ring_write(ADDR_BIST_CTRL, 32'hFFFF_FFFE);
       ring_wait(30);
 
-      // Injected failures in each copy
-      self.fault_mode = FAULT_ANY;
+      // Injected failures in each copy. Armed before the request, the flip
+      // lands on the first write, so the first failing read is at address 0,
+      // and every instruction SRAM fails in that cycle.
       ring_write(ADDR_INJECT, inject_word(0, 9, 0, 0, 1));
       settle_status();
       bist_request();
       wait_bist_end(40000);
       settle_status();
-      ring_read(ADDR_BIST_STATUS, value);
-      if (value[4:0] != 5'b10010 || value[7:5] > 3 || value[15:8] > 63)
-        fail($sformatf("BIST_STATUS %08h after a primary instruction SRAM failure", value));
+      expect_register(ADDR_BIST_STATUS, 32'h12, '1, "BIST_STATUS after a primary instruction SRAM failure");
       ring_write(ADDR_INJECT, inject_word(3, 33, 0, 0, 1));
       settle_status();
       bist_request();
       wait_bist_end(40000);
       settle_status();
-      ring_read(ADDR_BIST_STATUS, value);
-      if (value[4:0] != 5'b01010 || value[18:16] != 4)
-        fail($sformatf("BIST_STATUS %08h after a shadow stack SRAM failure", value));
+      expect_register(ADDR_BIST_STATUS, 32'h0004_000A, '1, "BIST_STATUS after a shadow stack SRAM failure");
 
       // Armed while the engines run, so a later write fails
       bist_request();
@@ -2068,12 +2449,46 @@ package gavial_bench_pkg;
       wait_bist_end(40000);
       settle_status();
       ring_read(ADDR_BIST_STATUS, value);
-      if (value[4:0] != 5'b10010 || value[7:5] != 4)
+      if (value[4:0] != 5'b10010 || value[7:5] != 4 || value[31:16] != 0)
         fail($sformatf("BIST_STATUS %08h after a primary stack SRAM failure", value));
-      core_reset(6);
-      self.fault_mode = FAULT_LOW;
+      bist_window_case(900, 1664);
+      bist_window_case(1800, 2176);
       settle_status();
+      expect_register(ADDR_FAULT_STATUS, '0, '1, "FAULT_STATUS after failing memory BISTs");
+      core_reset(6);
+      settle_status();
+      expect_register(ADDR_BIST_STATUS, '0, '1, "BIST_STATUS after a core reset");
       expect_clean_status();
+
+      // Refused while a warp stays diverged, releases still accepted. No BIST
+      // has ended since the reset, so only refused is set.
+      send_wait(6, push_instr(24'h5E1F00));
+      self.release_min = 400;
+      self.release_max = 400;
+      send_wait(4, alu_instr(1, 3, 0, 0, 0, 0, 0, 0));
+      self.release_min = 1;
+      self.release_max = 12;
+      bist_request();
+      wait_bist_refusal(4000);
+      settle_status();
+      expect_register(ADDR_BIST_STATUS, 32'h4, '1, "BIST_STATUS after a refused request");
+      expect_log(CODE_BIST_REFUSED, 0, 0, 2, 2);
+      send_wait(6, pop_instr());
+      wait_drained();
+
+      // Refused while a write stays outstanding
+      hold_release[9][7] = 1;
+      send_wait(9, alu_instr(1, 7, 0, 0, 0, 0, 0, 0));
+      bist_request();
+      wait_bist_refusal(4000);
+      free_release(9, 7, self.edge_count + 1);
+      send_wait(9, alu_instr(0, 0, 1, 7, 0, 0, 0, 0));
+      wait_drained();
+      settle_status();
+      expect_register(ADDR_BIST_STATUS, 32'h4, '1, "BIST_STATUS after a second refused request");
+      expect_log(CODE_BIST_REFUSED, 0, 0, 4, 4);
+      expect_register(ADDR_FAULT_STATUS, '0, '1, "FAULT_STATUS after refused requests");
+      fault_clear();
 
       // Request in traffic waits for idle
       self.weight_plain   = 30;
@@ -2094,39 +2509,11 @@ package gavial_bench_pkg;
       stop_stream();
       wait_drained();
       settle_status();
-      expect_register(ADDR_BIST_STATUS, 32'h1A, 32'h1F, "BIST_STATUS after a memory BIST in traffic");
-
-      // Refused while a warp stays diverged, releases still accepted
-      self.iss_mode = ISS_HIGH;
-      send_wait(6, push_instr(24'h5E1F00));
-      self.release_min = 400;
-      self.release_max = 400;
-      send_wait(4, alu_instr(1, 3, 0, 0, 0, 0, 0, 0));
-      self.release_min = 1;
-      self.release_max = 12;
-      bist_request();
-      wait_bist_refusal(4000);
-      settle_status();
-      ring_read(ADDR_BIST_STATUS, value);
-      if (!value[2] || value[0]) fail($sformatf("BIST_STATUS %08h after a refused request", value));
-      expect_log(CODE_BIST_REFUSED, 0, -1, 1, 2);
-      send_wait(6, pop_instr());
-      wait_drained();
-
-      // Refused while a write stays outstanding
-      hold_release[9][7] = 1;
-      send_wait(9, alu_instr(1, 7, 0, 0, 0, 0, 0, 0));
-      bist_request();
-      wait_bist_refusal(4000);
-      free_release(9, 7, self.edge_count + 1);
-      send_wait(9, alu_instr(0, 0, 1, 7, 0, 0, 0, 0));
-      wait_drained();
-      settle_status();
-      expect_log(CODE_BIST_REFUSED, 0, -1, 2, 4);
-      expect_register(ADDR_FAULT_STATUS, '0, '1, "FAULT_STATUS after refused requests");
-      fault_clear();
+      expect_register(ADDR_BIST_STATUS, 32'h1A, '1, "BIST_STATUS after a memory BIST in traffic");
 
       // Ring reset in a running memory BIST loses its result
+      self.iss_mode    = ISS_HIGH;
+      self.release_max = 12;
       bist_request();
       while (self.bist_state != BIST_RUN) core_wait(1);
       ring_reset(6);
@@ -2136,6 +2523,28 @@ package gavial_bench_pkg;
       for (int warp = 0; warp < NUM_WARPS; warp++) send(warp, random_alu(0));
       wait_drained();
       expect_clean_status();
+    endtask
+
+    // An arm that reaches the primary in a gap between two writes of its
+    // instruction SRAMs lands on the next one, at address 63. With one
+    // operation a cycle, the gap after up(r1,w0) runs from cycle 896 to 1,664
+    // of the run, and down(r1,w0) reads address 63 first. The gap after
+    // down(r0,w1) runs from cycle 1,792 to 2,176, and the flip is first read
+    // by up(r0). The arm is written from the start of the gap and takes
+    // effect within 16 ring cycles of its response.
+    task bist_window_case(int first, int last);
+      longint effect;
+
+      bist_request();
+      while (self.bist_state != BIST_RUN) core_wait(1);
+      while (self.edge_count < self.bist_run_edge + first) core_wait(1);
+      ring_write(ADDR_INJECT, inject_word(0, 22, 0, 0, 1));
+      effect = self.edge_count - self.bist_run_edge + longint'(16.0 * RING_PERIOD / self.core_period_ns);
+      if (effect > last || self.bist_state != BIST_RUN)
+        fail($sformatf("arm for the address check may act at cycle %0d of the run, after the gap", effect));
+      wait_bist_end(40000);
+      settle_status();
+      expect_register(ADDR_BIST_STATUS, 32'h3F12, '1, "BIST_STATUS after a failure at address 63");
     endtask
 
     // Everything at once

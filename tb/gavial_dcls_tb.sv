@@ -136,6 +136,7 @@ module gavial_dcls_tb;
     view.br_fallthrough_pc = br_fallthrough_pc;
     view.br_ready          = br_ready;
     view.fault_flag        = fault_flag;
+    view.ring_in_ready     = ring_in_ready;
     return view;
   endfunction
 
@@ -167,6 +168,7 @@ module gavial_dcls_tb;
       br_warp           <= next.br_warp;
       br_taken_mask     <= next.br_taken_mask;
       br_fallthrough_pc <= next.br_fallthrough_pc;
+      test_mode         <= next.test_mode;
     end
   end
 
