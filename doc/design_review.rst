@@ -147,7 +147,9 @@ what was done about it.
        ``core_clk``, so the handshake words become same-clock paths that no
        sign-off mode times.
      - Medium
-     - A ``capture`` mode is added to the constraints and to sign-off.
+     - A ``capture`` mode is added to the constraints, the flow's repair and
+       sign-off. The locked limits define no capture mode, so its period,
+       uncertainty and port budgets stand in signoff/pending.
      - Sign-off timing in mode ``capture``
    * - C3
      - Repair or clock buffers of one copy could be placed in the common band
@@ -177,5 +179,6 @@ what was done about it.
        cycle, so even with every changing register alternating the average flop
        toggle is about 25%, below the required 30%.
      - Medium
-     - Open. The figure is measured on the virus run and listed until met.
+     - Open. The virus run measures 6.3% on the placed netlist, and the
+       figure stays in signoff/pending until the target is settled.
      - Toggle script on the virus run

@@ -146,7 +146,12 @@ Mode       core_clk     ring_clk    Case analysis
 func       1.25 ns      10 ns       ``test_mode`` = 0, ``scan_en`` = 0
 shift      10 ns        not used    ``test_mode`` = 1, ``scan_en`` = 1
 mbist      1.25 ns      10 ns       ``test_mode`` = 0, ``scan_en`` = 0, BIST select 1
+capture    10 ns        not used    ``test_mode`` = 1, ``scan_en`` = 0
 =========  ===========  ==========  =============================================
+
+The capture mode times the scan capture cycle. The ring flops are then clocked
+by ``core_clk`` through the mux, so the handshake words between the domains
+become same-clock paths whose setup and hold must be met.
 
 Uncertainty is 35 ps for setup and 8 ps for hold on every clock. Setup is
 signed off at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF, and the

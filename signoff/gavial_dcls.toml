@@ -9,10 +9,14 @@ design  = "design.json"
 # Files
 # ==============================================================================
 
+# The final layout by default; -D layout=build/flow/placed judges the placed one
+[vars]
+layout = "build/flow/final"
+
 [files]
 synth = "build/flow/synth/synth.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+def   = "$layout.def"
+gds   = "$layout.gds"
 
 # ==============================================================================
 # Modes
@@ -29,6 +33,10 @@ sdc  = ["constraints/shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
 
 # ==============================================================================
 # Macros
@@ -51,3 +59,41 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# ==============================================================================
+# Clock-domain crossings
+# ==============================================================================
+
+# In test mode the reset pins bypass their synchronizers and reach every
+# register, so the tester owns their timing there.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester changes the resets only with the clock stopped"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func", "mbist"]
+reason = "each reset pin enters its domain through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clk_rst.u_core_reset_sync.stable", "u_clk_rst.u_ring_reset_sync.stable"]
+reason = "the synchronized reset of each domain passes to the other through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.control_ack", "u_ring.control_toggle", "u_ring.status_ack", "u_ring.status_toggle"]
+reason = "toggle handshake of the control and status words, each toggle through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.control_mask", "u_ring.control_inject", "u_ring.control_arm", "u_ring.control_clear", "u_ring.control_bist"]
+reason = "control word, held from the toggle's change until its acknowledge returns, taken when the synchronized toggle differs"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.status_hold"]
+reason = "status word, held from the toggle's change until its acknowledge returns, taken when the synchronized toggle differs"
