@@ -26,3 +26,22 @@ SYNTHESIS_STEP   = $(SYNTHESIS) tools/synth.tcl
 EQUIVALENCE_STEP = bash tools/equivalence.sh
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version; openroad -version
+
+# Router settings that OpenROAD's own commands cannot make, for the stages
+# from the clock tree on
+export LAYOUT_SETTINGS = tools/layout_settings.tcl
+
+# Final GDS: the routed DEF merged with the kit's cell layouts
+GDS_STEP = klayout -zz -r scripts/def_to_gds.py
+
+# ==============================================================================
+# Own checks
+# ==============================================================================
+
+# Four-state simulation without cell timing, from an all-X start. The top
+# module follows on the command line, then the files and plusargs.
+CHECK_SIMULATION = $(SIMULATOR) sim --threads $(THREADS) -nospecify --seed 1 --top
+
+# Toggle counts of one scope over a window, written as SAIF. The check fills
+# in the file, the scope and both ends of the window in ps.
+CHECK_ACTIVITY   = --activity {file} --activity-scope {scope} --activity-from {start} -timeout {end}
