@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 include tools/tools.mk
+include checks.mk
 
 DESIGN_JSON    ?= design.json
 FLOW_DIR       ?= build/flow
@@ -25,12 +26,13 @@ export EQUIV_NETLIST = $(FLOW_DIR)/placed.v
 
 STAMPED = python3 scripts/stamped_run
 LOGS    = $(FLOW_DIR)/logs
-MODES   = func mbist shift
+MODES   = func mbist shift capture
 
 FLOW_INPUTS = --input flow/settings.tcl --input flow/stage.tcl --input constraints --input tools/tools.mk
 
 .PHONY: ci signoff-bench signoff-early all synth floorplan global-place place timing ci-flow checks eqcheck check-floorplan \
-        check-floorplan-selftest checks-selftest equivalence-selftest picture tool-versions
+        check-floorplan-selftest checks-selftest equivalence-selftest picture tool-versions \
+        cts repair route gds final views picture-final eco
 
 all: place
 
@@ -64,6 +66,66 @@ global-place: floorplan
 
 place: global-place
 	@$(call layout_stage,placed,detail_place,$(FLOW_DIR)/5_stitch.odb,flow/group_buffers.tcl flow/scan_trace.tcl)
+
+# ==============================================================================
+# Back end: clock tree, repair, routing and GDS
+# ==============================================================================
+
+BACKEND_INPUTS = flow/group_buffers.tcl flow/scan_trace.tcl flow/clock_report.tcl \
+                 flow/slack_report.tcl $(LAYOUT_SETTINGS)
+
+cts: place
+	@$(call layout_stage,6_cts,clock_tree,$(FLOW_DIR)/placed.odb,$(BACKEND_INPUTS))
+
+repair: cts
+	@$(call layout_stage,7_repair,repair,$(FLOW_DIR)/6_cts.odb,$(BACKEND_INPUTS))
+
+route: repair
+	@$(call layout_stage,final,route,$(FLOW_DIR)/7_repair.odb,$(BACKEND_INPUTS))
+
+# The kit's cell layouts are merged in by KLayout, with the SRAMs left empty.
+GDS_DEF ?= $(FLOW_DIR)/final.def
+gds: route
+	@$(STAMPED) $(FLOW_DIR)/final_gds.stamp --log $(LOGS)/gds.log \
+	    --input $(GDS_DEF) --input scripts/def_to_gds.py --input tools/tools.mk \
+	    --output $(FLOW_DIR)/final.gds -- \
+	    $(GDS_STEP) -rd def=$(abspath $(GDS_DEF)) -rd out=$(abspath $(FLOW_DIR))/final.gds
+
+final: gds
+
+FINAL_PNG ?= $(abspath $(FLOW_DIR))/final.png
+picture-final: route
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FINAL_PNG) \
+	    PICTURE_WIDTH=$(PICTURE_WIDTH) $(VIEWER) scripts/layout_picture.tcl > $(LOGS)/picture_final.log 2>&1
+	@echo "picture: $(FINAL_PNG)"
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+HANDOFF_DIR ?= build/handoff
+VIEW_CORNERS = SS FF TT
+views: final
+	@$(STAMPED) $(HANDOFF_DIR)/views.stamp --log $(LOGS)/views.log \
+	    --input $(FLOW_DIR)/final.odb --input flow/views.tcl $(FLOW_INPUTS) \
+	    --output $(HANDOFF_DIR)/$(DESIGN_TOP).lef -- env HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/views.tcl
+	@$(foreach corner,$(VIEW_CORNERS),$(STAMPED) $(HANDOFF_DIR)/timing_$(corner).stamp \
+	    --log $(LOGS)/views_$(corner).log --input $(FLOW_DIR)/final.odb --input flow/timing_view.tcl \
+	    $(FLOW_INPUTS) --output $(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib -- \
+	    env HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$(corner) $(LAYOUT) flow/timing_view.tcl &&) true
+	@cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+	@ls $(HANDOFF_DIR)
+
+# ==============================================================================
+# ECO on the routed design, from the sign-off parasitics
+# ==============================================================================
+
+ECO_SPEF_DIR ?= build/signoff/be1/parasitics
+eco: route
+	@$(STAMPED) $(FLOW_DIR)/9_eco.stamp --log $(LOGS)/9_eco.log \
+	    --input $(FLOW_DIR)/final.odb --input $(ECO_SPEF_DIR) --input flow/eco.tcl \
+	    $(FLOW_INPUTS) $(foreach file,$(BACKEND_INPUTS),--input $(file)) \
+	    --output $(FLOW_DIR)/9_eco.odb -- env ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(LAYOUT) flow/eco.tcl
 
 # ==============================================================================
 # CI flow: checks after global placement, then the placed design
@@ -140,7 +202,7 @@ tool-versions:
 
 SIGNOFF_CONFIG   = signoff/gavial_dcls.toml
 SIGNOFF_JOBS    ?= $(THREADS)
-CI_SIGNOFF_CHECK = lock,design,bench,mutants
+CI_SIGNOFF_CHECK = lock,design,bench,coverage,mutants
 
 # The testbench and its mutants, on the RTL alone
 signoff-bench:

@@ -168,7 +168,9 @@ foreach inst [$block getInsts] {
         set pair   [expr {$bank / 2}]
         set sites  [expr {int(ceil($width / $site_width))}]
         set gap    [expr {round($bank_channel / $site_width)}]
-        set x [expr {$core_x0 + $site_width * ($pair * (2 * $sites + $gap) + ($bank % 2) * ($sites + $gap))}]
+        # Banks 1 and 2 abut exactly: on whole sites their obstructions stood
+        # 10 nm apart, which breaks the M1 to M3 spacing rules.
+        set x [expr {$core_x0 + $site_width * ($sites + $gap) * ($pair + $bank % 2) + $pair * $width}]
         set orient [expr {$bank % 2 ? "R0" : "MY"}]
     } elseif {$kind eq "fakeram_256x64" && [string match "*u_stack.*" $name]} {
         set x [expr {$core_x0 + [snap [expr {$stack_west_share * $core_w}] $site_width]}]

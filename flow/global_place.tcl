@@ -26,7 +26,9 @@ group_new_buffers $flow_dir/groups_ports.rpt
 # Global placement
 # ==============================================================================
 
-global_placement -timing_driven -density $place_density
+# Routes are looked at while cells spread, since the full adders of the stack
+# address logic left the global route 36 tracks over capacity without it.
+global_placement -timing_driven -routability_driven -density $place_density
 group_new_buffers $flow_dir/groups_global.rpt
 
 # ==============================================================================

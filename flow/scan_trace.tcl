@@ -31,7 +31,7 @@ proc next_scan_stop {net} {
             }
             if {[regexp {^(BUF|HB)} $master]} {
                 lappend pending [list [output_net $inst] $inversions]
-            } elseif {[regexp {^INV} $master]} {
+            } elseif {[regexp {^(INV|CKINV)} $master]} {
                 lappend pending [list [output_net $inst] [expr {$inversions + 1}]]
             }
         }

@@ -84,3 +84,60 @@ set scan_chains      16
 set sync_pattern     {*_sync.*}
 set signal_layers    M2-M7
 set clock_layers     M4-M7
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+set clock_corners      {SS FF TT}
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_wire_layer   M5
+set clock_max_skew     40
+set clock_max_slew     40
+set clock_path_slew    45
+set sram_clock_pins    {clk wclk rclk}
+set sram_clock_buffer  BUFx12_ASAP7_75t_L
+set gate_slew_aim      40
+
+# Limits held by the clock report, in ps
+set skew_limit         80.0
+set port_spread_limit  62.5
+set clock_slew_limit   60.0
+set clock_slew_corner  TT
+set port_skip          {core_clk ring_clk core_rst_n ring_rst_n test_mode scan_*}
+
+# ==============================================================================
+# Timing repair
+# ==============================================================================
+
+set timing_corners     {SS FF}
+set timing_modes       {func mbist shift capture}
+# Hold at the fast corner lost about 15 ps from placement estimates to global
+# routes, so repair behind the tree keeps that much more in hand.
+set setup_margin       20
+set hold_margin        25
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+# The compare and issue buses run along the band on the horizontal layers,
+# where the global route ran short, while the vertical layers stay under 40%
+# full. The horizontal layers therefore keep more of their tracks, and M6
+# most, since it is the only one left over the SRAMs, whose obstructions take
+# M1 to M4. The last overflow sat over a bank's pin edge.
+set route_adjustments  {M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25}
+set route_setup_margin 10
+set route_hold_margin  10
+set adder_cells        {*/FAx1_ASAP7_75t_*}
+set adder_padding      1
+set route_least_wns    -62
+set fill_cells         {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set eco_hold_margin    5
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+set view_corners       {SS FF TT}

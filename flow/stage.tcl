@@ -4,12 +4,22 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# Layout runs at the slow corner, and only the timing reports read FF.
-proc read_views {{corner SS}} {
+# Layout up to placement runs at the slow corner alone. From the clock tree on,
+# stages load several corners, so that setup and hold are repaired together.
+proc read_views {{corners SS}} {
     global tech_lef cell_lefs macro_lefs
+    if {[llength $corners] > 1} { define_corners {*}$corners }
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-    foreach lib [corner_libs $corner] { read_liberty $lib }
+    foreach corner $corners {
+        foreach lib [corner_libs $corner] {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
+    }
 }
 
 proc read_constraints {} {
@@ -20,9 +30,9 @@ proc read_constraints {} {
 }
 
 # Stages after the floorplan start from the previous checkpoint.
-proc open_stage {previous} {
+proc open_stage {previous {corners SS}} {
     global flow_dir
-    read_views
+    read_views $corners
     read_db $flow_dir/$previous.odb
     read_constraints
 }
@@ -45,6 +55,34 @@ proc keep_port_buffers {} {
         }
     }
     return $kept
+}
+
+# Settings that only the router's own commands can make come from the tool
+# layer, which names the file in LAYOUT_SETTINGS.
+proc apply_layout_settings {} {
+    if {![info exists ::env(LAYOUT_SETTINGS)]} { error "LAYOUT_SETTINGS is not set" }
+    source $::env(LAYOUT_SETTINGS)
+}
+
+# Port budgets follow the tree once it stands, so every mode's SDC is read
+# again with the tree in place. The first mode keeps the corner scenes, and
+# every other mode gets a scene MODE_CORNER for each corner.
+proc read_modes {modes corners} {
+    global sdc_func
+    set ::clock_tree_built 1
+    foreach mode $modes {
+        set_mode $mode
+        read_sdc [file join [file dirname $sdc_func] $mode.sdc]
+        if {$mode eq [lindex $modes 0]} continue
+        foreach corner $corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $corner]
+        }
+    }
+    set_mode [lindex $modes 0]
+}
+
+proc scene_name {mode corner modes} {
+    expr {$mode eq [lindex $modes 0] ? $corner : "${mode}_$corner"}
 }
 
 # New cells of every step take their supply pins from the grid's rules.

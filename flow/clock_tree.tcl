@@ -1,0 +1,353 @@
+# ------------------------------------------------------------------------------
+# clock_tree.tcl    Clock trees of both copies, band and ring
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] group_buffers.tcl]
+source [file join [file dirname [info script]] scan_trace.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+
+open_stage placed $clock_corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+apply_layout_settings
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The platform prices clock wires at 51 ohm/um, but trunks go on M5 (19).
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ==============================================================================
+# SRAM clock pins off the tree
+# ==============================================================================
+
+# The tree builder puts every SRAM on a macro tree of its own, clocked well
+# ahead of the registers, so the pins are taken off here and hung on the
+# register tree once it stands.
+set sram_sinks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni $sram_clock_pins || [$iterm getNet] eq "NULL"} continue
+        lappend sram_sinks $iterm
+        $iterm disconnect
+    }
+}
+
+# ==============================================================================
+# Tree
+# ==============================================================================
+
+# Skew is bounded and none is spent on purpose, since the port budgets count
+# from the mean arrival and the copies must see the same clock. The slew aim
+# binds the register pins only, and the tree builder hung clock gates on
+# trunk nets that reached 80 ps at the typical corner, so a clock-path slew
+# limit for this session covers the gates too.
+set_max_transition $clock_path_slew -clock_path [all_clocks]
+clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew \
+    -useful_skew 0 \
+    -max_slew $clock_max_slew
+
+# ==============================================================================
+# Tree cells of one region each
+# ==============================================================================
+
+proc clock_cell {inst} {
+    if {![is_added_cell $inst]} { return 0 }
+    set net [output_net $inst]
+    expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}
+}
+
+proc sink_region {inst} {
+    set group [unit_group $inst]
+    expr {$group eq "" ? "band" : $group}
+}
+
+proc sink_count {inst} {
+    set count 0
+    foreach iterm [[output_net $inst] getITerms] {
+        if {[$iterm isInputSignal] && ![clock_cell [$iterm getInst]]} { incr count }
+    }
+    return $count
+}
+
+# Loads of a tree cell by region. A load that is itself a tree cell counts by
+# the one region it serves, or as "mixed" while that is open.
+proc loads_by_region {inst served} {
+    set loads [dict create]
+    foreach iterm [[output_net $inst] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {![clock_cell $load]} {
+            set region [sink_region $load]
+        } elseif {[dict exists $served [$load getName]]} {
+            set region [dict get $served [$load getName]]
+        } else {
+            set region mixed
+        }
+        dict lappend loads $region $iterm
+    }
+    return $loads
+}
+
+# A cell that clocks registers or gates of two regions would leave one copy
+# clocked from the band. Working up from the leaves, each minority share of
+# such a cell gets a twin on the same input net. A twin starts on its
+# original's spot, which keeps the input net as the tree builder balanced it,
+# and legalizing then moves it into its region. Cells that drive only other
+# tree cells are shared and stay in the band: splitting them too was tried
+# and left the band's registers 60 ps early.
+proc split_by_region {inst loads} {
+    global block dbu served
+    set shares {}
+    dict for {region iterms} $loads {
+        if {$region ne "mixed"} { lappend shares [list $region [llength $iterms]] }
+    }
+    set regions [lmap share [lsort -integer -decreasing -index 1 $shares] { lindex $share 0 }]
+    if {![dict exists $loads mixed]} { dict set served [$inst getName] [lindex $regions 0] }
+    set twins 0
+    set input_net [[$inst findITerm A] getNet]
+    foreach region [lrange $regions 1 end] {
+        set pins [lmap iterm [dict get $loads $region] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]
+        set location [lmap value [$inst getLocation] { expr {double($value) / $dbu} }]
+        set twin [insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins [get_pins $pins] \
+            -location $location -buffer_name clock_${region}_twin -net_name clock_${region}_twin]
+        set twin [$block findInst [get_full_name $twin]]
+        [$twin findITerm A] disconnect
+        [$twin findITerm A] connect $input_net
+        [output_net $twin] setSigType CLOCK
+        dict set served [$twin getName] $region
+        incr twins
+    }
+    return $twins
+}
+
+# A cell that still drives a tree cell of several regions waits for it. Once
+# none can be settled, such cells give their sink shares to twins alone and
+# keep the tree cells, which leaves them shared.
+set split 0
+set served [dict create]
+set settled [dict create]
+set patient 1
+while {1} {
+    set progress 0
+    foreach inst [$block getInsts] {
+        if {![clock_cell $inst] || [dict exists $settled [$inst getName]] || [sink_count $inst] == 0} continue
+        set loads [loads_by_region $inst $served]
+        if {$patient && [dict exists $loads mixed]} continue
+        dict set settled [$inst getName] 1
+        incr split [split_by_region $inst $loads]
+        set progress 1
+    }
+    if {$progress} {
+        set patient 1
+    } elseif {$patient} {
+        set patient 0
+    } else {
+        break
+    }
+}
+
+# ==============================================================================
+# Clock gates far from their driver
+# ==============================================================================
+
+# The tree builder clocks each gate early from a long trunk net, and a gate at
+# its far end sees a slow edge once the net is routed. Such nets get twice the
+# width and spacing. A twin of the driver placed among the gates mended the
+# edge too, but stretched the trunk so far that other branches came 20 ps
+# late.
+estimate_parasitics -placement
+create_ndr -name clock_wide -width *2 -spacing *2
+set wide_nets {}
+foreach inst [$block getInsts] {
+    if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+    set slew [clock_slew [get_pins [$inst getName]/CLK] $clock_slew_corner]
+    if {$slew ne "" && $slew > $gate_slew_aim} { lappend wide_nets [[[$inst findITerm CLK] getNet] getName] }
+}
+set wide_nets [lsort -unique $wide_nets]
+foreach net $wide_nets { assign_ndr -ndr clock_wide -net $net }
+
+# ==============================================================================
+# SRAM clock pins on the register tree
+# ==============================================================================
+
+group_new_buffers $flow_dir/groups_cts_tree.rpt
+
+# Each SRAM pin gets a buffer of its own beside the macro, driven from the
+# input net of the nearest leaf of its copy, so that it sees the registers'
+# latency. The pin takes 25 fF at the end of a long wire, so the buffer is the
+# strongest of the tree.
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Only the free part of the tree serves: a leaf behind a clock gate would
+# gate the SRAM too. Buffers that feed clock gates sit a whole gated branch
+# higher and are no leaves in this sense.
+set free_cells {}
+set pending [list [[$block findBTerm core_clk] getNet]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || ![clock_cell $load] || $load in $free_cells} continue
+        lappend free_cells $load
+        lappend pending [output_net $load]
+    }
+}
+
+set leaves {}
+foreach inst $free_cells {
+    foreach iterm [[output_net $inst] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && ![is_added_cell $load]
+            && [string match "SDFH*" [[$load getMaster] getName]]} {
+            lappend leaves $inst
+            break
+        }
+    }
+}
+
+set sram_index 0
+foreach iterm $sram_sinks {
+    set macro  [$iterm getInst]
+    set region [sink_region $macro]
+    set box    [$iterm getBBox]
+    set pin_xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+
+    set nearest ""
+    foreach leaf $leaves {
+        if {[sink_region $leaf] ne $region} continue
+        set gap [distance [$leaf getLocation] $pin_xy]
+        if {$nearest eq "" || $gap < $nearest_gap} {
+            set nearest $leaf
+            set nearest_gap $gap
+        }
+    }
+    if {$nearest eq ""} { error "no clock leaf in region $region for [$macro getName]" }
+    set parent [[$nearest findITerm A] getNet]
+    $iterm connect $parent
+
+    # The buffer goes just outside the macro edge that holds the pin.
+    set outline [$macro getBBox]
+    set margin  [expr {round(1.5 * $dbu)}]
+    if {abs([lindex $pin_xy 0] - [$outline xMin]) < abs([lindex $pin_xy 0] - [$outline xMax])} {
+        set x [expr {[$outline xMin] - $margin}]
+    } else {
+        set x [expr {[$outline xMax] + $margin}]
+    }
+    set location [list [expr {double($x) / $dbu}] [expr {double([lindex $pin_xy 1]) / $dbu}]]
+    set buffer [insert_buffer -buffer_cell $sram_clock_buffer \
+        -load_pins [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"] \
+        -location $location -buffer_name sram_clock_$sram_index -net_name sram_clock_$sram_index]
+    [output_net [$block findInst [get_full_name $buffer]]] setSigType CLOCK
+    incr sram_index
+}
+
+# ==============================================================================
+# Regions and legal placement
+# ==============================================================================
+
+detailed_placement
+group_new_buffers $flow_dir/groups_cts.rpt
+check_placement -verbose
+
+# ==============================================================================
+# Scan order by clock leaf
+# ==============================================================================
+
+# Chains were stitched by location before the tree existed, so neighbours on
+# a chain often hang on different leaves, and their shift paths then need
+# hold cells at the fast corner (9,300 of 10,500 hold cells sat in front of SI
+# pins). Within each chain the flops are now taken leaf by leaf, in the order
+# in which the stitched walk first meets each leaf, so that the chain changes
+# leaf once per leaf. Every flop keeps its chain and the last flop stays last,
+# since it drives scan_out. Each SI hangs directly on its new neighbour's QN.
+proc chain_flops {net} {
+    set flops {}
+    while {$net ne "NULL"} {
+        set stop [lindex [next_scan_stop $net] 0]
+        if {$stop eq "" || [string match "port:*" $stop]} break
+        lappend flops $stop
+        set net [[$stop findITerm QN] getNet]
+    }
+    return $flops
+}
+
+set reordered 0
+for {set index 0} {[set bterm [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {incr index} {
+    set flops [chain_flops [$bterm getNet]]
+    if {[llength $flops] < 3} { error "chain $index holds [llength $flops] flops" }
+    set first_net [[[lindex $flops 0] findITerm SI] getNet]
+
+    set leaves [dict create]
+    foreach flop [lrange $flops 0 end-1] {
+        dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set order [concat {*}[dict values $leaves] [list [lindex $flops end]]]
+
+    set previous $first_net
+    foreach flop $order {
+        set si [$flop findITerm SI]
+        if {[$si getNet] ne $previous} {
+            $si disconnect
+            $si connect $previous
+            incr reordered
+        }
+        set previous [[$flop findITerm QN] getNet]
+    }
+}
+
+# Buffers and inverters that only served the old scan paths now drive nothing.
+proc has_loads {net} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { return 1 }
+    }
+    return 0
+}
+
+set dropped 0
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        set net [output_net $inst]
+        if {$net eq "NULL" || [has_loads $net]} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr dropped
+        set removed 1
+    }
+}
+write_scan_chains $flow_dir/scan_chains_cts.txt
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+
+estimate_parasitics -placement
+report_cts -out_file $flow_dir/cts.rpt
+
+set worst [report_clock_tree $flow_dir/clock_tree.rpt {core_clk ring_clk} $clock_corners \
+    $clock_slew_corner $port_skip]
+set report [open $flow_dir/clock_tree.rpt a]
+puts $report [format "%-28s %8d" "tree cells split by region" $split]
+puts $report [format "%-28s %8d" "gate nets on wide wires" [llength $wide_nets]]
+puts $report [format "%-28s %8d" "SRAM clock buffers" $sram_index]
+puts $report [format "%-28s %8d" "scan inputs moved" $reordered]
+puts $report [format "%-28s %8d" "scan path cells dropped" $dropped]
+dict for {region count} [count_clock_cells] { puts $report [format "clock cells %-16s %8d" $region $count] }
+puts $report [format "%-28s %8.1f ps (limit %.1f)" "worst skew" [dict get $worst skew] $skew_limit]
+puts $report [format "%-28s %8.1f ps (limit %.1f)" "port registers off mean" [dict get $worst spread] $port_spread_limit]
+puts $report [format "%-28s %8.1f ps (limit %.1f)" "clock pin slew" [dict get $worst slew] $clock_slew_limit]
+close $report
+
+save_stage 6_cts
