@@ -7,7 +7,7 @@ Gavial-DCLS layout flow
 
 ``gavial_dcls`` is laid out flat in ASAP7 from one synthesized netlist of about
 50,000 cells and ten SRAM macros. The team's own Tcl flow in ``flow/`` takes
-it from the netlist to a legal placement with scan chains. Each stage is one
+it from the netlist to a routed layout, its GDS and the hand-off views. Each stage is one
 script that opens the checkpoint of the stage before it and writes its own
 database and DEF into ``build/flow/``. The router runs every layout script, in
 OpenROAD's commands and variables, and OpenROAD itself reads the placed DEF for
@@ -26,6 +26,12 @@ No.   Script                Checkpoint          Work
 4     ``global_place.tcl``  ``4_global``        Port buffers, global placement, design repair
 5     ``scan_stitch.tcl``   ``5_stitch``        16 chains by location, one region each
 6     ``detail_place.tcl``  ``placed``          Timing repair and legal placement
+7     ``clock_tree.tcl``    ``6_cts``           Clock trees, SRAM clocks, scan order by leaf
+8     ``repair.tcl``        ``7_repair``        Setup and hold repair in every mode and corner
+9     ``route.tcl``         ``8_global_route``  Global route and repair on its wires
+9     ``route.tcl``         ``final``           Detailed route, fill, final netlist
+10    ``def_to_gds.py``     ``final.gds``       Kit cell layouts merged into the routed DEF
+11    ``eco.tcl``           ``9_eco``           Timing ECO from sign-off parasitics
 ====  ====================  ==================  ===============================================
 
 After each placement step ``group_buffers.tcl`` puts every cell that layout
@@ -58,6 +64,13 @@ Target                        Result
 ``checks-selftest``           The flow checks run on broken constraints and layouts
 ``equivalence-selftest``      The equivalence job run on a netlist with a wrong gate
 ``picture``                   PNG of the placed layout
+``cts``                       Clock trees, ``build/flow/6_cts.def``
+``repair``                    Repaired design, ``build/flow/7_repair.def``
+``route``                     Routed design, ``build/flow/final.def`` and ``final.v``
+``gds``, ``final``            Final GDS, ``build/flow/final.gds``
+``views``                     Hand-off views in ``build/handoff/``
+``picture-final``             PNG of the routed layout
+``eco``                       Timing ECO on the routed design (section 13)
 ============================  =====================================================
 
 The flow checks read the stitched checkpoint after global placement in every
