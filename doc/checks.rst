@@ -162,9 +162,78 @@ Make target                Broken input                                         
 5 Results
 =========
 
-RESULTS_TABLE
+The last runs, on the final netlist and DEF, are listed below.
+
+================  =======================  ======  =====================================================
+Make target       Input                    Result  Figure
+================  =======================  ======  =====================================================
+``scan-sim``      ``final.v``              Pass    16 chains as listed: 756 (parity 0) and 755 (1) flops
+                                                   in each copy, 633 (1) and 632 (0) in the band
+``xprop-sim``     ``final.v`` and RTL      Pass    0 unknown outputs at 291 falling edges, 26 of 27
+                                                   control bits unknown at the start
+``bist-sim``      ``final.v``              Pass    ``BIST_STATUS`` 0x1A, 0x12 and 0x92 as expected
+``toggle-rate``   ``final.v``              Fail    6.3% of 11,843 flops over 2,400 cycles
+``slvt-share``    ``final.def``            Pass    0.0% of 58,665 logic cells
+``clock-skew``    ``final.def``            Pass    Skew 68.1 ps (SS) and 40.0 ps (FF), port registers
+                                                   31.7 ps and 18.7 ps off the mean, estimated wires
+``separation``    ``final.def``            Pass    11.07 um
+``outline``       ``final.def``            Pass    Aspect 1.6000, 52.9% at synthesis, 60.9% placed
+``ir-map``        Sign-off IR output       Fail    No sign-off run has IR output
+================  =======================  ======  =====================================================
+
+The final DEF had been written again after the sign-off runs, so the clock
+check estimated the wires. On the DEF that a sign-off run had exported a few
+minutes earlier, with that run's extracted SPEF, it read a skew of 66.2 ps
+(SS) and 40.1 ps (FF) and port registers 27.9 ps and 15.5 ps off the mean,
+with every clock net annotated.
+
+A sign-off run of power and IR on the final DEF stopped before the analysis,
+because its parasitics did not fit the layout (``instance
+scan_in_buffer\[12\]:A not found``). OpenROAD, reading the SPEF of the
+other run, cannot find the 32 scan port buffers either (``scan_in_buffer[i]``
+and ``scan_out_buffer[i]``, whose names hold brackets), and leaves ten nets
+unannotated, none of them a clock net. The IR map was therefore run only on
+its synthetic rails.
+
+Every self-test passed on the final netlist and DEF, and the IR self-test on
+its synthetic rails.
+
+The toggle rate misses the specification's 30% by far. The breakdown below
+shows why: the copies hold most of the flops in per-warp state (buffers,
+heads, stacks and scoreboard). A warp's state changes only when that warp
+is written or granted, and the 20 warps share one issue a cycle.
+
+===============  ======  ==========
+Unit             Flops   Toggle
+===============  ======  ==========
+Primary          5,289   3.2%
+Shadow           5,289   3.2%
+Input stage      226     83.2%
+Comparator       477     32.3%
+Ring             370     0.1%
+East delay       188     38.6%
+Clock and reset  4       0.0%
+===============  ======  ==========
 
 6 Limits
 ========
 
-LIMITS_TEXT
+The points below are not covered or rest on assumptions.
+
+- The IR map has only been run on synthetic rails. It takes the columns of
+  OpenROAD's voltage file (instance, X and Y location, voltage) by name and
+  fails on any other layout, and it assumes the typical supply of 0.70 V.
+- The flow writes no SPEF. The clock check takes a sign-off SPEF only when
+  it is younger than the DEF, and estimates wires from placement otherwise.
+  Its arrivals carry no derate, and they differ by a few ps from those of
+  the flow's clock report, which takes the middle of the derated early and
+  late arrivals.
+- The scan check shifts only. Capture through the functional logic is not
+  simulated.
+- The BIST bench fixes the first failing address at 0. A failure at a later
+  address needs an arm timed into a gap of the test and is left to the
+  project testbench.
+- Simulation uses the kit's zero-delay models, so the unknown-value check
+  carries their pessimism and no timing.
+- Three flops are unknown for part of the toggle window and count only their
+  known transitions.

@@ -51,11 +51,29 @@ set spef_files [lsort -command {apply {{a b} { expr {[file mtime $b] - [file mti
 if {[llength $spef_files]} {
     set run_dir [file dirname [lindex $spef_files 0]]
     foreach corner $corners {
-        set chosen [lsearch -inline -nocase [glob $run_dir/*.spef] "*$corner*"]
-        if {$chosen eq ""} { set chosen [lindex $spef_files 0] }
+        set chosen [lindex $spef_files 0]
+        foreach file [glob $run_dir/*.spef] {
+            if {[string match -nocase "*$corner*" [file tail $file]]} { set chosen $file }
+        }
         read_spef -corner $corner $chosen
         info_line $check "parasitics $corner" $chosen
     }
+
+    # A SPEF that misses a clock net would leave that net ideal, so every
+    # tree net must be annotated. Other nets are only counted.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    set bare_clock {}
+    set bare_other 0
+    foreach line [split $text "\n"] {
+        set name [string trim $line]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK"} { lappend bare_clock $name } else { incr bare_other }
+    }
+    verdict $check "clock nets in the SPEF" [expr {[llength $bare_clock] == 0}] \
+        "[llength $bare_clock] clock nets unannotated [lrange $bare_clock 0 2], $bare_other other nets"
 } else {
     source $rc_script
     set_wire_rc -clock -layer $clock_wire_layer

@@ -10,7 +10,7 @@ import shlex
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_common import SRAM_MODELS, Verdicts, cell_models, chosen_netlist, environment, simulate, verilog_name
+from check_common import Verdicts, cell_models, chosen_netlist, environment, simulate, verilog_name
 
 LIMIT = 0.30
 CORE_PERIOD_PS = 1250
