@@ -4,6 +4,7 @@
     "rtl/sync_2ff.v",
     "rtl/clock_gate.v",
     "rtl/clock_mux.v",
+    "rtl/reset_mux.v",
     "rtl/clock_reset.v",
     "rtl/secded_encode.v",
     "rtl/secded_decode.v",

@@ -45,10 +45,10 @@ Instance             Module                Function
 ``u_clk_rst``        ``clock_reset``       Reset synchronizers, test clock mux
 ===================  ====================  ==================================================
 
-SRAMs, clock gates, the test clock mux and synchronizers stand behind the
-wrappers ``sram_2p_64x64`` (``fakeregfile_64x64``), ``sram_sp_256x64``
-(``fakeram_256x64``), ``clock_gate`` (ICG cell, test enable on ``scan_en``),
-``clock_mux`` and ``sync_2ff``. Every register has a synchronous reset,
+SRAMs, clock gates, the test clock mux, the reset bypass and synchronizers
+stand behind the wrappers ``sram_2p_64x64`` (``fakeregfile_64x64``),
+``sram_sp_256x64`` (``fakeram_256x64``), ``clock_gate`` (ICG cell, test
+enable on ``scan_en``), ``clock_mux``, ``reset_mux`` and ``sync_2ff``. Every register has a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one.
 
 3 Pipeline

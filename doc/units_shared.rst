@@ -15,18 +15,18 @@ registers are reset by the synchronized core reset, or by one of its two
 delayed copies where they feed the shadow, and ring-domain registers by the
 synchronized ring reset.
 
-The flop counts at 16 warps are listed below. They are counted from the RTL
-and agree with the register count of synthesis of each unit alone.
+The flop counts at 20 warps are listed below, as the synthesized netlist of
+the whole block holds them.
 
 ====================  ====================  ======  ===========
 Instance              Module                Flops   Clock gates
 ====================  ====================  ======  ===========
 ``u_clk_rst``         ``clock_reset``       4       0
-``u_input``           ``input_stage``       222     0
-``u_east_delay``      ``east_delay``        184     0
-``u_compare``         ``lockstep_compare``  462     0
-``u_ring``            ``ring_node``         368     2
-Total                                       1,240   2
+``u_input``           ``input_stage``       226     0
+``u_east_delay``      ``east_delay``        188     0
+``u_compare``         ``lockstep_compare``  477     0
+``u_ring``            ``ring_node``         370     2
+Total                                       1,265   2
 ====================  ====================  ======  ===========
 
 The top itself holds no registers. It decodes the injection controls for
@@ -52,7 +52,8 @@ controllable. The synchronized resets are active high.
 
 The ring domain clock is ``ring_clk`` in functional mode and ``core_clk`` in
 test mode. The mux instance is ``u_ring_clock_mux`` (``clock_mux``), whose
-select is ``test_mode``.
+select is ``test_mode``. The reset bypasses are ``u_core_reset_mux`` and
+``u_ring_reset_mux`` (``reset_mux``).
 
 2.2 Reset timing
 ----------------
@@ -436,6 +437,11 @@ both. ``clock_gate`` holds one ``ICGx1_ASAP7_75t_R`` with its test enable on
 ``scan_en``. ``clock_mux`` is built from an inverter and an ``AO22x2``
 because the library has no multiplexer cell. Its select must only change
 while both clocks are stopped, which holds for ``test_mode``.
+``reset_mux`` takes a reset pin in test mode and its synchronized copy
+otherwise. It is built from three inverters and an ``AO22x2``, so that
+``test_mode`` held low blocks the pin at one gate input. When synthesis built
+the same mux, it chose one complex gate with a consensus term, through which
+the raw pin still reached the registers in functional mode.
 
 9 Timing
 ========

@@ -39,8 +39,19 @@ module clock_reset (
         .q   (ring_rst_n_sync)
     );
 
-    // Test mode bypass
-    assign core_reset = test_mode ? ~core_rst_n : ~core_rst_n_sync;
-    assign ring_reset = test_mode ? ~ring_rst_n : ~ring_rst_n_sync;
+    // Test mode bypass: the pin in test mode, the synchronizer otherwise
+    reset_mux u_core_reset_mux (
+        .rst_n_pin  (core_rst_n),
+        .rst_n_sync (core_rst_n_sync),
+        .test_mode  (test_mode),
+        .reset      (core_reset)
+    );
+
+    reset_mux u_ring_reset_mux (
+        .rst_n_pin  (ring_rst_n),
+        .rst_n_sync (ring_rst_n_sync),
+        .test_mode  (test_mode),
+        .reset      (ring_reset)
+    );
 
 endmodule
