@@ -107,8 +107,9 @@ they are defined.
    * - ``fault_flag``
      - Low, except where a run injects a fault or masks a raised category.
        Once a fault is expected the flag must rise and stay high until
-       ``FAULT_CLEAR``, a core reset or a mask change. A failing memory BIST
-       leaves it low.
+       ``FAULT_CLEAR``, a core reset or a mask change. It is low from the
+       first edge at which the synchronized core reset acts until the reset
+       ends. A failing memory BIST leaves it low.
    * - Unknown values
      - None on a control output, nor on a packet or flit marked valid, after
        reset (for four-state simulators).
@@ -224,7 +225,8 @@ interface specification.
    * - ``diverge``
      - 40 trials in which two warps' splitting outcomes are accepted from 2
        cycles before to 3 cycles after a third warp's push or ``.pop`` grant.
-       Then random nesting on all warps.
+       Two nested splits for every warp, the inner queued with lanes 30 and
+       0 to 7, unwound. Then random nesting on all warps.
      - Masks and redirect PCs of every later packet.
      - R7
      - Outcome and issued push on the stack port. Outcome while the queue is
@@ -264,6 +266,7 @@ interface specification.
        during it, a BIST request and an injection arm. ``BIST_CTRL``, an
        ``INJECT`` arm and ``FAULT_CLEAR`` taken by the node 1.5, 2.5 and 3.5
        ring cycles after ``core_rst_n`` rises. A 3-cycle reset in traffic.
+       Resets of 1, 2 and 4 ring cycles 0 to 5 cycles after an underflow.
      - A packet stood on the east edge when the reset was seen. No ready high
        in reset, no false fault. ``ID`` and control registers kept, status and
        write-only registers 0. Transfer in the first cycle on the west, release
@@ -382,6 +385,14 @@ specification states.
 - In test mode only the reset bypass and the ring clock are checked, through
   the readies. Flits, shifting and scan are not exercised, nor is the
   saturation of the counts.
+- A core reset shorter than the three ring cycles of interface section 8
+  can leave an underflow that the shadow raised just before its own reset
+  in ``FAULT_STATUS`` (0x108, ``fault_flag`` high, log code 7 for the
+  shadow), because the comparator's categories follow the primary's reset
+  and the shadow's error pulses arrive two cycles later. This was seen on
+  the RTL with resets of 1 and 2 cycles 3 and 4 cycles after the underflow.
+  The specification does not say whether a reset under three cycles must
+  drop such an error, and these cases are not checked.
 
 6 Results
 =========
@@ -425,12 +436,17 @@ The same twelve runs pass at 12 to 19 warps, with the model's localparam and
 the design's parameter set together in a copy outside the repository, and at
 20 warps with seeds 2 to 10. No run has been made on a netlist.
 
-Of the mutants drawn by the sign-off, 28 of 30 over all modules and 20 of 20
+Of the mutants drawn by the sign-off, 29 of 30 over all modules and 20 of 20
 in control logic are caught. A first draw caught 23 and 19, and the slot,
 decoder and test mode checks were added for its six survivors that a port
-can show. The two left cannot change a port.
-One removes the reset of a copy's error event register, which reloads from
-sources that are themselves in reset, so it is cleared by the second reset
-edge, and a reset lasts at least three ring cycles. The other cuts one bit of
-the accumulated mask in the outcome queue's warp multiplexer, which is zero
-whenever that term is selected, because the queue head selects one warp.
+can show. One of the two later survivors removed the reset of a copy's error
+event register. The ``core_reset`` run now resets the block 0 to 5 cycles
+after an underflow is captured, with resets of 1, 2 and 4 ring cycles, and a
+1-cycle reset that reaches the primary in the cycle in which it decides the
+underflow catches it. The survivor left cuts lane 30 of the accumulated mask
+in the outcome queue's warp multiplexer. That term is the OR of the lower
+warps' masks and is selected only while a higher warp is at the queue head,
+when it is zero, so no port can show the cut. The ``diverge`` run queues a
+mask with lane 30 set for every warp without catching it, and the sign-off's
+equivalence search did not prove it either, so it stays listed as a
+survivor.

@@ -200,6 +200,8 @@ package gavial_bench_pkg;
     bit          core_allowed_sample = 0;
     bit          core_allowed_last   = 0;
     bit          core_reset_seen_now = 0;
+    bit          core_reset_last     = 1;
+    bit          flag_cleared_sample = 0;
     bit          first_cycle_sample  = 0;
     bit          first_west          = 0;
     bit          first_wb            = 0;
@@ -508,6 +510,8 @@ package gavial_bench_pkg;
       core_sync2          = core_sync1;
       core_sync1          = v.core_rst_n;
       core_reset_seen_now = sync2_before && !core_sync2;
+      flag_cleared_sample = core_reset_last;
+      core_reset_last     = !sync2_before;
       if (!v.core_rst_n) core_low_edges++;
       if (core_low_edges >= 4) core_ok = 1;
     endfunction
@@ -606,6 +610,9 @@ package gavial_bench_pkg;
       end
       if (v.iss_redirect !== 1'b1 && v.iss_redirect_pc !== '0)
         fail($sformatf("iss_redirect_pc %06h without redirect", v.iss_redirect_pc));
+
+      // The flag register is cleared at the first edge of a core reset
+      if (flag_cleared_sample && v.fault_flag !== 1'b0) fail("fault_flag high after the first edge of a core reset");
 
       if (v.fault_flag && fault_rise_edge < 0) fault_rise_edge = edge_count - 1;
       if (fault_mode == FAULT_LOW && v.fault_flag !== 1'b0) fail("fault_flag raised");
@@ -1728,6 +1735,9 @@ package gavial_bench_pkg;
       self.iss_mode       = ISS_HIGH;
       self.outcome_policy = OUTCOME_SPLIT;
 
+      // Lane 30 on both sides of a split
+      for (int warp = 0; warp < NUM_WARPS; warp++) lane_split_case(warp);
+
       for (int trial = 0; trial < 40; trial++) begin
         holder  = random_range(0, 5);
         other   = random_range(6, 9);
@@ -1778,6 +1788,33 @@ package gavial_bench_pkg;
       stop_stream();
       wait_drained();
       expect_clean_status();
+    endtask
+
+    // Two nested splits, the inner one queued with a mask of lanes 30 and
+    // 0 to 7, then unwound so that every level's mask and PC reaches the
+    // east edge.
+    task lane_split_case(int warp);
+      taken_override_on[warp] = 1;
+      taken_override[warp]    = 32'h4000_00FF;
+      send(warp, push_instr(24'(random32())));
+      send_wait(warp, branch_instr());
+      while (wait_branch[warp]) core_wait(1);
+
+      taken_override[warp] = 32'h0000_000F;
+      send(warp, push_instr(24'(random32())));
+      send_wait(warp, branch_instr());
+      while (wait_branch[warp]) core_wait(1);
+      if (model.warps[warp].active != 32'h0000_000F) fail("model mask after the inner split is not lanes 0 to 3");
+
+      repeat (4) begin
+        send(warp, plain_instr());
+        send(warp, pop_instr());
+      end
+      send(warp, plain_instr());
+      wait_drained();
+      if (model.warps[warp].active != '1 || model.warps[warp].depth() != 0)
+        fail("model stack not unwound after the lane 30 splits");
+      taken_override_on[warp] = 0;
     endtask
 
     // Overflow and underflow
@@ -2146,6 +2183,7 @@ package gavial_bench_pkg;
     task test_core_reset();
       logic [31:0] value;
       int          tags[3];
+      int          full_length;
 
       ring_write(ADDR_FAULT_MASK, 32'h4);
       ring_write(ADDR_INJECT, 32'h0000_5A3C);
@@ -2246,7 +2284,44 @@ package gavial_bench_pkg;
       ring_write(ADDR_FAULT_MASK, 32'h0);
       settle_status();
       expect_clean_status();
-      if (self.core_resets_seen != 2) fail("core resets not seen by the bench");
+
+      // Resets around an underflow, short ones only up to its decision
+      for (int lead = 0; lead <= 2; lead++) begin
+        reset_event_case(lead, lead, 1);
+        reset_event_case(lead + 3, lead, 2);
+      end
+      full_length = int'(4.0 * RING_PERIOD / self.core_period_ns);
+      for (int lead = 0; lead <= 5; lead++) reset_event_case(lead + 6, lead, full_length);
+      if (self.core_resets_seen != 14) fail("core resets not seen by the bench");
+    endtask
+
+    // The pin falls lead cycles after a .pop at depth 0 is captured. At lead
+    // 2 the reset reaches the primary in the cycle in which the underflow is
+    // decided, and the shadow two cycles later in its own, so neither copy
+    // holds the error when its reset arrives. Later leads get only a reset of
+    // full length, because whether a short reset drops an error that the
+    // shadow raised just before its own reset is not defined.
+    task reset_event_case(int warp, int lead, int length);
+      self.iss_mode   = ISS_HIGH;
+      self.fault_mode = FAULT_ANY;
+      send(warp, pop_instr());
+      wait_directed();
+      core_wait(lead);
+      self.core_reset_pin = 0;
+      fork
+        begin
+          core_wait(length);
+          self.core_reset_pin = 1;
+        end
+        begin
+          core_wait(4);
+          self.fault_mode      = FAULT_LOW;
+          self.fault_rise_edge = -1;
+        end
+      join
+      core_wait(30);
+      settle_status();
+      expect_clean_status();
     endtask
 
     // Ring reset alone, in traffic
