@@ -30,9 +30,9 @@ MODES   = func mbist shift capture
 
 FLOW_INPUTS = --input flow/settings.tcl --input flow/stage.tcl --input constraints --input tools/tools.mk
 
-.PHONY: ci signoff-bench signoff-early all synth floorplan global-place place timing ci-flow checks eqcheck check-floorplan \
+.PHONY: ci signoff-bench signoff-early all synth floorplan global-place place timing ci-flow checks equivalence check-floorplan \
         check-floorplan-selftest checks-selftest equivalence-selftest picture tool-versions \
-        cts repair route gds final views picture-final eco
+        cts repair route gds final views picture-final eco signoff
 
 all: place
 
@@ -120,12 +120,14 @@ views: final
 # ECO on the routed design, from the sign-off parasitics
 # ==============================================================================
 
-ECO_SPEF_DIR ?= build/signoff/be1/parasitics
+# ECO_SIGNOFF_DIR names a sign-off run on the present final.def, whose
+# parasitics and timing reports the ECO reads.
 eco: route
+	@$(if $(ECO_SIGNOFF_DIR),,$(error ECO_SIGNOFF_DIR must name a sign-off run on final.def))
 	@$(STAMPED) $(FLOW_DIR)/9_eco.stamp --log $(LOGS)/9_eco.log \
-	    --input $(FLOW_DIR)/final.odb --input $(ECO_SPEF_DIR) --input flow/eco.tcl \
-	    $(FLOW_INPUTS) $(foreach file,$(BACKEND_INPUTS),--input $(file)) \
-	    --output $(FLOW_DIR)/9_eco.odb -- env ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(LAYOUT) flow/eco.tcl
+	    --input $(FLOW_DIR)/final.odb --input $(ECO_SIGNOFF_DIR)/parasitics --input $(ECO_SIGNOFF_DIR)/timing \
+	    --input flow/eco.tcl $(FLOW_INPUTS) $(foreach file,$(BACKEND_INPUTS),--input $(file)) \
+	    --output $(FLOW_DIR)/9_eco.odb -- env ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) $(LAYOUT) flow/eco.tcl
 
 # ==============================================================================
 # CI flow: checks after global placement, then the placed design
@@ -139,10 +141,10 @@ checks: global-place
 	    --input flow/checks.tcl $(FLOW_INPUTS) -- \
 	    env CHECK_STAGE=5_stitch CHECK_MODE=$(mode) $(LAYOUT) flow/checks.tcl &&) true
 
-ci-flow: checks check-floorplan eqcheck
+ci-flow: checks check-floorplan equivalence
 
 # The placed netlist against the RTL, with scan held off
-eqcheck: place
+equivalence: place
 	@$(STAMPED) $(FLOW_DIR)/equivalence.stamp --log $(LOGS)/equivalence.log \
 	    --input $(EQUIV_NETLIST) --input $(SYNTH_DIR)/stages --input tools/equivalence.sh \
 	    --input tools/equivalence.yaml --input tools/drop_ports.py \
@@ -160,7 +162,7 @@ timing: place
 	    head -4 $(FLOW_DIR)/timing_placed_$(mode)_$(corner).rpt &&)) true
 
 # The same job must refuse a placed netlist with one wrong gate.
-equivalence-selftest: eqcheck
+equivalence-selftest: equivalence
 	@EQUIVALENCE_STEP="$(EQUIVALENCE_STEP)" bash tests/cases/equivalence_selftest.sh
 
 # ==============================================================================
@@ -211,6 +213,16 @@ signoff-bench:
 # Constraints and taps of the placed design, in every mode and corner
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/ci_early -j $(SIGNOFF_JOBS)
+
+# Every result from a clean checkout: layout to GDS and views, the whole
+# sign-off, then the own checks, which read sign-off's parasitics and IR
+# output. Both parts always run, and the target fails if either fails.
+SIGNOFF_OUT ?= build/signoff/full
+signoff: views picture-final
+	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); signoff_code=$$?; \
+	    $(MAKE) --no-print-directory -k own-checks IR_DIR=$(SIGNOFF_OUT)/ir; own_code=$$?; \
+	    echo "signoff: sign-off exit code $$signoff_code, own checks exit code $$own_code"; \
+	    [ $$signoff_code -eq 0 ] && [ $$own_code -eq 0 ]
 
 ci: signoff-bench ci-flow signoff-early check-floorplan-selftest checks-selftest
 	@echo "ci: 5 passed, 0 failed"

@@ -5,13 +5,15 @@
 CHECK_WORK    ?= build/checks
 FINAL_NETLIST ?= $(FLOW_DIR)/final.v
 FINAL_DEF     ?= $(FLOW_DIR)/final.def
-SCAN_CHAINS   ?= $(FLOW_DIR)/scan_chains.txt
 
 # Until layout writes the final netlist and DEF, the placed ones stand in.
 # The clock check needs a tree and takes the final DEF alone.
 SIM_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(FLOW_DIR)/placed.v)
 CHECK_DEF   ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(FLOW_DIR)/placed.def)
 CLOCK_DEF   ?= $(FINAL_DEF)
+
+# The clock tree orders each chain by leaf, so the routed design has its own list.
+SCAN_CHAINS ?= $(if $(wildcard $(FLOW_DIR)/scan_chains_final.txt),$(FLOW_DIR)/scan_chains_final.txt,$(FLOW_DIR)/scan_chains.txt)
 CLOCK_SELFTEST_DEF ?= $(firstword $(wildcard $(FINAL_DEF) $(FLOW_DIR)/6_cts.def))
 
 # IR output of the newest sign-off run that has one, at the typical corner

@@ -58,7 +58,7 @@ Target                        Result
 ``place``                     Placed design, ``build/flow/placed.def``
 ``timing``                    Setup and hold of the placed design in each mode
 ``ci-flow``                   Flow checks, floorplan check and equivalence
-``eqcheck``                   Placed netlist proved equal to the RTL
+``equivalence``               Placed netlist proved equal to the RTL
 ``check-floorplan``           Floorplan and scan rules on the placed design
 ``check-floorplan-selftest``  The floorplan check run on broken layouts
 ``checks-selftest``           The flow checks run on broken constraints and layouts
@@ -121,7 +121,9 @@ only be placed in the band.
 
 Each copy's instruction SRAMs stand on its outer core edge in the western
 half. Banks 0 and 2 are turned MY and banks 1 and 3 stay R0, so that each pair
-faces a 15 um pin channel, and banks 1 and 2 stand back to back. The stack SRAM
+faces a 15 um pin channel, and banks 1 and 2 stand back to back. These two
+abut exactly, because on whole sites their obstructions stood 10 nm apart,
+which breaks the spacing rules of M1 to M3. The stack SRAM
 stands on the same edge at 62% of the core width, R0, with its pins facing
 west. The shadow's macros are the primary's mirrored about the core's centre
 line (MX). A macro moves off the core edge by less than one M4 track (48 nm) so
@@ -326,5 +328,229 @@ Equivalence               24 to 34
 
 The equivalence self-test takes about 15 minutes, because the search on the
 wrong netlist runs long before it gives up. No hold repair runs before clock
-tree synthesis. Clock tree synthesis, routing and a whole sign-off timing run
-were not run on this placement.
+tree synthesis. The figures above predate the routability-driven global
+placement of section 11, and the back end is described in sections 9 to 14.
+
+9 Clock tree
+============
+
+``clock_tree.tcl`` builds the trees of both clocks from the placed design,
+with the SS, FF and TT views loaded. ``core_clk`` enters at the south edge and
+clocks both copies, the band, the SRAMs and, through the test clock mux
+(``u_clk_rst.u_ring_clock_mux``), the ring domain in shift and capture.
+``ring_clk`` reaches the same mux through one buffer of its own, and the
+registers behind the mux form a small tree that both clocks share.
+
+The tree is built with the settings below.
+
+==============================  ===========================================
+Setting                         Value
+==============================  ===========================================
+Tree cells                      BUFx4, BUFx8, BUFx12 (LVT), root BUFx12
+Clock wire estimate             M5 (``set_wire_rc -clock -layer M5``)
+Skew bound                      40 ps, none spent on purpose
+Slew aim at register pins       40 ps
+Slew limit on the clock path    45 ps, for this stage only
+Wide rule on gate nets          width and spacing x2 where a gate sees
+                                more than 40 ps at TT
+SRAM clock buffers              BUFx12, one for each of the 18 pins
+==============================  ===========================================
+
+The SRAM clock pins are taken off their nets before the tree is built, since
+the tree builder would put them on a macro tree of their own. Afterwards each
+pin gets a BUFx12 beside its macro, driven from the input net of the nearest
+leaf of its copy. Only leaves that the port reaches without a clock gate
+serve, so that no SRAM is clocked through a gate.
+
+A tree cell whose registers or gates lie in two regions would clock one copy
+from the band. Each minority share of such a cell moves to a twin on the same
+input net, and the twin is legalized into its region. Trunk cells that feed
+both copies are shared logic and stay in the band. After the split the flow's
+grouping runs again, as after every placement step.
+
+The scan chains were stitched before the tree existed. Each chain is then
+taken again leaf by leaf, so that a shift path crosses from one leaf to the
+next only once per leaf, which cut the hold cells from 9,626 to 3,422. Every
+flop keeps its chain, and the last flop stays last. The order is written to
+``build/flow/scan_chains_cts.txt``, and the route stage writes that of the
+final netlist to ``build/flow/scan_chains_final.txt``.
+
+``clock_report.tcl`` reports the latency of every register and SRAM clock
+pin at each corner, midway between early and late arrival, and the clock
+gates apart. Its limits are those of the specification and of sign-off.
+
+==============================================  ==============
+Figure                                          Limit
+==============================================  ==============
+Skew over all core_clk sinks, every corner      80 ps
+Port registers off the mean arrival             62.5 ps
+Clock pin slew at TT                            60 ps
+==============================================  ==============
+
+10 Timing repair
+================
+
+``repair.tcl`` sets ``clock_tree_built`` and reads the SDC of all four modes
+(func, mbist, shift, capture) again, so that the port budgets count from the
+register nearest the mean arrival of the tree. Each mode is timed at SS and
+FF in one session, eight scenes in all. The first mode keeps the corner
+scenes, and the others are named ``MODE_CORNER``. Repair then runs as below.
+
+============================  ==============================================
+Step                          Setting
+============================  ==============================================
+Electrical repair             slew, capacitance and fanout limits
+Setup repair                  margin 20 ps, LVT and RVT cells
+Hold repair                   margin 25 ps, all scenes at once
+Legal placement               cells regrouped by copy before and after
+============================  ==============================================
+
+Hold at FF lost about 15 ps from placement estimates to global routes, which
+sets the 25 ps. The cells barred in synthesis stay barred, and SLVT cells are
+not loaded. The router's own cure of crosstalk is turned off for every stage
+from the tree on, since no limit asks for it. That setting is a command of the
+router's, so it lies in ``tools/layout_settings.tcl``, which the flow sources
+from ``LAYOUT_SETTINGS``.
+
+11 Routing
+==========
+
+Global placement spreads the cells with regard to routes
+(``-routability_driven``), which took the overflow of a placed design from 36
+to 11 tracks. Signals route on M2 to M7 and clocks on M4 to M7. The
+specification allows M1 too, but M1 holds the cell pins and added only
+vertical tracks where the shortage was horizontal. The global route takes the
+adjustments below.
+
+=====  ==========  ==========================================================
+Layer  Adjustment  Reason
+=====  ==========  ==========================================================
+M2     0.15        Horizontal, carries the buses along the band
+M3     0.25        Vertical, under 40% full
+M4     0.15        Horizontal
+M5     0.25        Vertical
+M6     0.10        Horizontal, the only layer left over the SRAMs
+M7     0.25        Vertical
+=====  ==========  ==========================================================
+
+``route.tcl`` runs the global route and reads the SDC again, since the
+reference register of the port budgets moves with the wires. It repairs setup
+(margin 10 ps) and hold (margin 10 ps) on the global routes, with one free
+site on each side of the full adders, whose pin density caused the last
+overflow of the stack address logic, and routes the touched nets again. On
+global routes the router's timer read hold on paths from input ports up to
+30 ps better at FF than sign-off did, so every endpoint of an input port with
+less than 45 ps of hold at FF gets one more BUFx2 in front of it, where its
+setup slack is at least 60 ps (358 endpoints). The
+stage stops after the global route unless the overflow is 0 and the setup WNS
+of func and mbist is -62 ps or better. It then routes in detail, fills every
+row with RVT and LVT fill cells, connects the supplies and writes
+``final.odb``, ``final.def`` and ``final.v``, ahead of any extraction.
+Extracted timing, the clock report on extracted wires and the router's
+violation count close the stage, which fails on any violation.
+
+12 GDS and hand-off views
+=========================
+
+``scripts/def_to_gds.py`` runs in KLayout. It reads ``final.def`` with the
+platform's technology file and layer map, hands the LEF files to the reader
+by absolute path, so that the DEF keeps its vias wherever it lies, and
+replaces every cell by its layout from the kit's RVT and LVT cell GDS. The
+SRAM models have no layout and stay empty. Any other empty cell, an orphan
+cell, or a via of the technology LEF that the wiring names but the layout
+lacks stops the step with exit code 1.
+
+``make views`` writes the hand-off views below into ``build/handoff/``.
+
+=====================================  =======================================
+File                                   Content
+=====================================  =======================================
+``gavial_dcls.gds``                    Copy of ``final.gds``
+``gavial_dcls.lef``                    Abstract, occupied layers blocked
+``gavial_dcls.v``                      Routed netlist
+``gavial_dcls_{SS,FF,TT}.spef``        Extracted parasitics
+``gavial_dcls_{SS,FF,TT}.lib``         Timing model, one session each
+``gavial_dcls_{func,...}.sdc``         Constraints of each mode, as read
+                                       behind the tree
+=====================================  =======================================
+
+The kit has one set of extraction rules, so the three SPEF files hold the same
+parasitics under the names that the timing views read. Each timing model is
+written in a session of its own corner, since with several corners loaded the
+fast model takes the slow clock-to-output delays. It reads a run-time copy of
+the constraints without ``set_driving_cell``, which would otherwise be counted
+into every arc.
+
+13 Timing ECO
+=============
+
+``eco.tcl`` mends the last violations that sign-off finds on the routed
+design. ``ECO_SIGNOFF_DIR`` names a sign-off run on ``final.def``. The stage
+reads that run's parasitics of each corner (``parasitics/SS.spef`` and
+``FF.spef``) before the constraints, so that the port budgets take the
+reference register that sign-off takes. It removes the fill and puts one
+BUFx2 in front of every data pin that the run's hold reports show on a
+violated path, since the router's timer can read such a path better than
+sign-off does. It then repairs setup (margin 0) and hold (margin 5 ps),
+legalizes only new and resized cells, deletes the wires of every net whose
+pins changed and routes these nets again. It writes ``9_eco.odb``, ``9_eco.def`` and
+``9_eco.v`` beside the final views, which it leaves as they are.
+
+14 Back-end results
+===================
+
+The run recorded here used the netlist of section 8's flow at 8 threads, from
+the routability-driven placement on. The routed design has 58,220 standard
+cells and no SLVT cell. Of its 7,319 buffers, 1,299 are clock tree cells,
+3,596 hold cells and 358 stand in front of endpoints of input ports. Its
+cells and macros fill 61.1% of the core.
+Standard cell area grew from 7,529.8 um2 at synthesis to 9,151.5 um2.
+
+The clock tree gives the figures below. Those at SS and FF come from the
+team's skew script on sign-off's parasitics, the TT figures from the flow's
+clock report on the router's extraction.
+
+==============================================  =========  =========  =========
+Figure                                          SS         FF         TT
+==============================================  =========  =========  =========
+core_clk latency of the registers (ps)          298..360   161..200   208..255
+Skew over all core_clk sinks (ps)               62.9       39.6       47.3
+Port registers off the mean arrival (ps)        27.5       15.5       19.6
+Largest clock pin slew (ps)                     -          -          51.2
+==============================================  =========  =========  =========
+
+Sign-off's slack and electrical checks passed on this ``final.def``, and the
+table below gives its worst slacks in ps.
+
+=========  ========  =========  ========  ========  =========  ========
+Mode       Setup SS  Setup TT   Setup FF  Hold SS   Hold TT    Hold FF
+=========  ========  =========  ========  ========  =========  ========
+func       +67.3     +246.3     +327.5    +48.6     +30.6      +17.8
+mbist      +67.3     +246.3     +327.5    +48.6     +30.6      +17.8
+shift      +5169     +5273      +5325     +34.3     +19.5      +6.6
+capture    +4588     +4874      +5028     +48.6     +30.6      +17.8
+=========  ========  =========  ========  ========  =========  ========
+
+The global route ended without overflow, and detailed routing without a
+violation. The router rates the tightest area, over the shadow's stack SRAM,
+at 119% of what detailed routing can fill, which routing did not bear out.
+
+The back-end stages took the times below at 8 threads on a shared 15-core
+machine.
+
+==============================  ==========
+Stage                           Time (s)
+==============================  ==========
+Clock tree and reports          26 to 37
+Repair                          118 to 194
+Global route to final views     300 to 440
+GDS                             23 to 25
+Hand-off views                  59, and 16 to 31 a corner
+ECO                             71 to 80
+Sign-off slack and electrical   750 to 800
+Sign-off clocks                 3,377
+==============================  ==========
+
+The figures rest on the SRAMs' typical-only views. A sign-off ECO result is
+written to ``9_eco.def`` and is not signed off as such, since sign-off reads
+``final.def``.

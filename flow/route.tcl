@@ -50,6 +50,7 @@ proc checked_global_route {report_name title args} {
 checked_global_route $report_name "global route" -allow_congestion \
     -guide_file $flow_dir/route.guide -congestion_report_file $flow_dir/congestion.rpt
 estimate_parasitics -global_routing
+reread_modes $timing_modes
 report_slack $report_name $timing_modes $timing_corners "global route"
 
 # ==============================================================================
@@ -60,6 +61,30 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+
+# On global routes the router's timer reads hold on paths from input ports
+# up to 30 ps better at FF than sign-off does (scan_in to SI came out at
+# +25 ps here and -5.5 ps there), so every port endpoint below the port
+# margin gets one more buffer in front of it, where setup leaves room.
+set port_pins [dict create]
+foreach mode $timing_modes {
+    set scene [scene_name $mode FF $timing_modes]
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -scenes $scene \
+                      -group_path_count 100000 -endpoint_path_count 1 -slack_max $port_hold_margin] {
+        set pin [get_property $path endpoint]
+        dict set port_pins [get_full_name $pin] $pin
+    }
+}
+set port_buffers 0
+dict for {name pin} $port_pins {
+    set room [get_property $pin slack_max]
+    if {[string is double -strict $room] && $room < $port_hold_setup_room} continue
+    insert_buffer -buffer_cell $port_hold_buffer -load_pins $pin -buffer_name port_hold -net_name port_hold
+    incr port_buffers
+}
+set report [open $report_name a]
+puts $report [format "%-28s %10d of %d" "port hold buffers" $port_buffers [dict size $port_pins]]
+close $report
 group_new_buffers $flow_dir/groups_route_repair.rpt
 
 # The full adders of the stack address logic crowd the last overflowing
@@ -117,12 +142,14 @@ check_placement -verbose
 # The DEF is written ahead of extraction, which drops the router's patches.
 save_stage final
 write_verilog $flow_dir/final.v
+write_scan_chains $flow_dir/scan_chains_final.txt
 
 # ==============================================================================
 # Timing on extracted wires
 # ==============================================================================
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+reread_modes $timing_modes
 report_slack $report_name $timing_modes $timing_corners "routed, extracted"
 report_cell_mix $report_name "routed"
 

@@ -123,8 +123,8 @@ set index 0
 foreach chain $order {
     lassign $chain region walk
     set in_net  [port_net "scan_in\[$index\]"]
-    set first   [odb::dbNet_create $block "scan_in_buffered\[$index\]"]
-    port_buffer "scan_in_buffer\[$index\]" $in_net $first [lindex $walk 0]
+    set first   [odb::dbNet_create $block "scan_in_buffered_$index"]
+    port_buffer "scan_in_buffer_$index" $in_net $first [lindex $walk 0]
     set previous $first
     foreach inst $walk {
         move_pin [$inst findITerm SI] $previous
@@ -135,9 +135,9 @@ foreach chain $order {
     # buffer behind the last flop of the chain.
     set bterm [$block findBTerm "scan_out\[$index\]"]
     $bterm disconnect
-    set out_net [odb::dbNet_create $block "scan_out_buffered\[$index\]"]
+    set out_net [odb::dbNet_create $block "scan_out_buffered_$index"]
     $bterm connect $out_net
-    port_buffer "scan_out_buffer\[$index\]" $previous $out_net [lindex $walk end]
+    port_buffer "scan_out_buffer_$index" $previous $out_net [lindex $walk end]
     incr index
 }
 

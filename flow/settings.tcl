@@ -130,6 +130,9 @@ set hold_margin        25
 set route_adjustments  {M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25}
 set route_setup_margin 10
 set route_hold_margin  10
+set port_hold_margin   45
+set port_hold_setup_room 60
+set port_hold_buffer   BUFx2_ASAP7_75t_R
 set adder_cells        {*/FAx1_ASAP7_75t_*}
 set adder_padding      1
 set route_least_wns    -62

@@ -66,8 +66,10 @@ proc apply_layout_settings {} {
 
 # Port budgets follow the tree once it stands, so every mode's SDC is read
 # again with the tree in place. The first mode keeps the corner scenes, and
-# every other mode gets a scene MODE_CORNER for each corner.
-proc read_modes {modes corners} {
+# every other mode gets a scene MODE_CORNER for each corner. Parasitics read
+# from files reach the other modes' scenes only by name (spef_names holds a
+# name for each corner).
+proc read_modes {modes corners {spef_names {}}} {
     global sdc_func
     set ::clock_tree_built 1
     foreach mode $modes {
@@ -75,8 +77,20 @@ proc read_modes {modes corners} {
         read_sdc [file join [file dirname $sdc_func] $mode.sdc]
         if {$mode eq [lindex $modes 0]} continue
         foreach corner $corners {
-            define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $corner]
+            set parasitics [expr {[dict exists $spef_names $corner] ? [list -spef [dict get $spef_names $corner]] : {}}]
+            define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $corner] {*}$parasitics
         }
+    }
+    set_mode [lindex $modes 0]
+}
+
+# The SDC picks the register nearest the mean clock arrival as the reference
+# of the port budgets, so it is read again once the wires are better known.
+proc reread_modes {modes} {
+    global sdc_func
+    foreach mode $modes {
+        set_mode $mode
+        read_sdc [file join [file dirname $sdc_func] $mode.sdc]
     }
     set_mode [lindex $modes 0]
 }

@@ -32,11 +32,19 @@ CELL_GDS = [
 ]
 EMPTY_ALLOWED = re.compile(r"fake(ram|regfile)_.*")
 
+
+# KLayout ends a script with exit code 0 whatever sys.exit was given, so a
+# fault leaves the process at once with code 1.
+def fail(message):
+    print(f"def_to_gds: {message}", file=sys.stderr, flush=True)
+    sys.stdout.flush()
+    os._exit(1)
+
 # Set by klayout -rd
 def_path = globals().get("def")
 out_path = globals().get("out")
 if not def_path or not out_path:
-    sys.exit(__doc__)
+    fail(__doc__)
 
 # ==============================================================================
 # DEF with the technology's layer map
@@ -52,11 +60,19 @@ layout = pya.Layout()
 layout.read(def_path, options)
 top = layout.cell(TOP)
 if top is None:
-    sys.exit(f"def_to_gds: no cell {TOP} in {def_path}")
+    fail(f"no cell {TOP} in {def_path}")
 
-via_cells = sum(1 for cell in layout.each_cell() if cell.name.startswith("VIA_"))
-if via_cells == 0:
-    sys.exit("def_to_gds: the DEF brought no via cells, so its LEF files were not read")
+# Every via of the technology LEF that the DEF's wiring names must come out as
+# a cell, or the LEF was not read and the signal vias are lost.
+with open(os.path.join(PLATFORM, LEF_FILES[0])) as handle:
+    lef_vias = re.findall(r"^VIA (\S+)", handle.read(), re.MULTILINE)
+with open(def_path) as handle:
+    wiring = handle.read()
+used_vias = [name for name in lef_vias if re.search(rf"\s{re.escape(name)}\s", wiring)]
+via_cells = {cell.name for cell in layout.each_cell() if cell.name.startswith("VIA_")}
+missing = [name for name in used_vias if f"VIA_{name}" not in via_cells]
+if not used_vias or missing:
+    fail(f"vias of the technology LEF missing from the layout: {missing or 'all'}")
 
 # Cells from LEF carry only outlines and pins: empty them, keeping the vias.
 for cell in layout.each_cell():
@@ -82,11 +98,11 @@ for cell in final.each_cell():
         errors.append(f"cell {cell.name} is not placed in {TOP}")
 
 shapes = sum(final.cell(TOP).shapes(layer).size() for layer in final.layer_indexes())
-print(f"def_to_gds: {final.cells()} cells, {via_cells} via cells, {shapes} shapes in {TOP}")
+print(f"def_to_gds: {final.cells()} cells, {len(via_cells)} via cells, {shapes} shapes in {TOP}")
 if errors:
     for error in errors[:50]:
         print(f"def_to_gds: {error}")
-    sys.exit(f"def_to_gds: {len(errors)} faults")
+    fail(f"{len(errors)} faults")
 
 final.write(out_path)
 print(f"def_to_gds: wrote {out_path}")
