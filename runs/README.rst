@@ -8,7 +8,9 @@ Gavial-DCLS runs
 Every run that decided something is listed below, newest last. Slacks are in
 picoseconds at the slow corner (setup) and the fast corner (hold), func mode
 unless stated. Area is the synthesized area of standard cells and macros. A
-dash means that the stage was not reached.
+dash means that the stage was not reached. From run 12 the slacks are those of
+sign-off where a sign-off run is named, else of the router's timer, and the
+hold of runs 13 to 16 is the worst over all modes (shift at FF).
 
 ====  ==========================  ===========  ========  ======  ======  ========  =====  =========  ==========================
 No.   Run                         Stage        WNS       TNS     Hold    Overflow  DRC    Area um2   Record
@@ -19,6 +21,17 @@ No.   Run                         Stage        WNS       TNS     Hold    Overflo
 04    Early sign-off, placed      placed       -         -       -       -         -      10,807     ``02_placement.rst``
 05    Clock tree and repair       repaired     +71.0     0       +24.4   -         -      12,961     ``03_back_end.rst``
 06    Global route and repair     global rte   +30.1     0       +19.6   0         -      12,961     ``03_back_end.rst``
+07    Planned clock tree          6_cts        -         -       -       -         -      10,807     ``04_clock_tree.rst``
+08    Repair, stitched order      7_repair     +6.2      0       +23.7   -         -      10,807     ``05_hold_and_scan_order.rst``
+09    Repair, order by leaf       7_repair     +24.3     0       +21.8   -         -      10,807     ``05_hold_and_scan_order.rst``
+10    Global route, flat 0.25     global rte   +42.1     0       +1.8    48        -      10,807     ``06_routing.rst``
+11    First detailed route        final        -         -       -       0         6      10,807     ``06_routing.rst``
+12    Banks 1 and 2 abutted       final        +63.7     0       +13.4   0         0      10,807     ``06_routing.rst``
+13    Sign-off be1                final        +93.8     0       -10.9   0         0      10,807     ``07_signoff_timing.rst``
+14    Sign-off be2, SDC reread    final        +96.9     0       -3.9    0         0      10,807     ``07_signoff_timing.rst``
+15    Sign-off be3, port 25 ps    final        +95.1     0       -5.5    0         0      10,807     ``07_signoff_timing.rst``
+16    Sign-off be4, port 45 ps    final        +67.3     0       +6.6    0         0      10,807     ``07_signoff_timing.rst``
+17    ECO test on be4             9_eco        -         -       -       0         0      10,807     ``07_signoff_timing.rst``
 ====  ==========================  ===========  ========  ======  ======  ========  =====  =========  ==========================
 
 2 Pictures
