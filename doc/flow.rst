@@ -154,20 +154,30 @@ Layer  Width (um)  Pitch      Use
 M1     0.018       0.54       Cell rails
 M2     0.018       0.54       Cell rails
 M5     0.120       5.4        Straps over the core, joined to the rails
-M5     0.120       2.16       Straps over each SRAM, joined to its M4 supply bars
+M5     0.120       1.08       Straps over each SRAM, joined to its M4 supply bars
 M6     0.288       5.4        Straps joining M5
-M7     0.544       10.8       Straps feeding down from the mesh
-M8     1.6         25         VDD and VSS pairs under every bump row
-M9     1.6         50         VDD and VSS pairs under every bump column
+M7     0.544       5.4        Straps feeding down from the mesh
+M8     2.0         6          VDD and VSS straps alternating, 3 um apart
+M9     2.0         6          VDD and VSS straps alternating, 3 um apart
 =====  ==========  =========  ===========================================================
 
 The bumps form one 50 um array starting 25 um from the die's lower-left corner,
-VDD and VSS alternating in both directions. Each M9 pair (M8 likewise) has its
-straps 3 um apart, centred 5 um west (south) of the bump, so that both lie
-under the 16 um pad even where the die edge cuts the pad, as it does for the
-column at x = 175 um on a die narrower than 183 um. The M6 to M7 vias are cut at a pitch of 0.078 um and the
-M8 to M9 vias at 0.114 um, because the default via arrays break the kit's V6
-and V8 spacing.
+VDD and VSS alternating in both directions, so each rail has four bumps and
+each bump carries about a quarter of its rail's current (26 mA at the virus
+load). The first grid had one VDD and VSS pair of M9 straps under each bump
+column and of M8 straps under each bump row. Under the virus load it dropped
+14.0% on VDD and 9.8% on VSS, and the drop grew steadily with the distance
+from the nearest bump of the rail, so the resistance lay along the mesh and
+not in the vias down to the cells. M8 and M9 now carry straps of both nets
+alternating across the whole die, VSS at 6.5 um and VDD at 9.5 um from the
+die corner and every 6 um after, so that each 16 um pad covers two or three
+straps of its own net and the current spreads over the whole top of the
+block. The straps are 2 um wide, the widest that the kit allows on M8 and
+M9, at its 1 um spacing for long edges. M7 straps stand at half the first pitch, and the M5 straps over the
+SRAMs at half theirs, because the SRAMs at the western die edge are the
+largest loads farthest from the bumps. The M6 to M7 vias are cut at a pitch
+of 0.078 um and the M8 to M9 vias at 0.114 um, because the default via arrays
+break the kit's V6 and V8 spacing.
 
 5 Scan
 ======

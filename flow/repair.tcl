@@ -30,6 +30,11 @@ report_cell_mix $report_name "after the clock tree"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Setup repair splits loads behind small buffers and leaves slews that the
+# first design repair never saw (0.42 ns against 0.32 at SS on the scan
+# enable tree), so the limits are repaired again last.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 group_new_buffers $flow_dir/groups_repair_tree.rpt
 
 # ==============================================================================

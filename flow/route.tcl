@@ -61,6 +61,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # On global routes the router's timer reads hold on paths from input ports
 # up to 30 ps better at FF than sign-off does (scan_in to SI came out at

@@ -72,8 +72,9 @@ set tap_cell         TAPCELL_ASAP7_75t_R
 set bump_pitch       50.0
 set bump_offset      25.0
 set bump_pad         16.0
-set strap_pair_gap   3.0
-set strap_pair_shift -5.0
+set mesh_shift       -5.0
+set mesh_pitch       6.0
+set m7_pitch         5.4
 
 # ==============================================================================
 # Placement and scan
@@ -117,6 +118,8 @@ set timing_modes       {func mbist shift capture}
 # routes, so repair behind the tree keeps that much more in hand.
 set setup_margin       20
 set hold_margin        25
+set slew_margin        10
+set cap_margin         10
 
 # ==============================================================================
 # Routing
