@@ -32,7 +32,7 @@ FLOW_INPUTS = --input flow/settings.tcl --input flow/stage.tcl --input constrain
 
 .PHONY: ci signoff-bench signoff-early all synth floorplan global-place place timing ci-flow checks equivalence check-floorplan \
         check-floorplan-selftest checks-selftest equivalence-selftest picture tool-versions \
-        cts repair route gds final views picture-final eco signoff
+        cts repair route gds final views picture-final eco signoff ir-spec-power
 
 all: place
 
@@ -214,15 +214,29 @@ signoff-bench:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/ci_early -j $(SIGNOFF_JOBS)
 
+# Power and IR drop with each SRAM at exactly the specification's power: the
+# macro Liberty loses its own power tables in a run-time copy.
+SPEC_POWER_OUT ?= build/signoff/spec_power
+MACRO_LIBS      = fakeregfile_64x64 fakeram_256x64
+ir-spec-power: final
+	@mkdir -p build/ir_spec
+	@$(foreach macro,$(MACRO_LIBS),python3 scripts/macro_power_view.py \
+	    $(PLATFORM_DIR)/lib/NLDM/$(macro).lib build/ir_spec/$(macro).lib &&) true
+	signoff run signoff/gavial_dcls_spec_power.toml --only power,ir --out $(SPEC_POWER_OUT) -j $(SIGNOFF_JOBS)
+
 # Every result from a clean checkout: layout to GDS and views, the whole
 # sign-off, then the own checks, which read sign-off's parasitics and IR
 # output. Both parts always run, and the target fails if either fails.
 SIGNOFF_OUT ?= build/signoff/full
 signoff: views picture-final
 	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); signoff_code=$$?; \
+	    $(MAKE) --no-print-directory ir-spec-power; spec_code=$$?; \
 	    $(MAKE) --no-print-directory -k own-checks IR_DIR=$(SIGNOFF_OUT)/ir; own_code=$$?; \
-	    echo "signoff: sign-off exit code $$signoff_code, own checks exit code $$own_code"; \
-	    [ $$signoff_code -eq 0 ] && [ $$own_code -eq 0 ]
+	    $(MAKE) --no-print-directory ir-map IR_DIR=$(SPEC_POWER_OUT)/ir CHECK_WORK=build/checks/spec_power; \
+	    spec_map_code=$$?; \
+	    echo "signoff: exit codes: sign-off $$signoff_code, specified SRAM power $$spec_code," \
+	        "own checks $$own_code, IR map at the specified SRAM power $$spec_map_code"; \
+	    [ $$signoff_code -eq 0 ] && [ $$spec_code -eq 0 ] && [ $$own_code -eq 0 ] && [ $$spec_map_code -eq 0 ]
 
 ci: signoff-bench ci-flow signoff-early check-floorplan-selftest checks-selftest
 	@echo "ci: 5 passed, 0 failed"

@@ -2,7 +2,7 @@
 # gavial_dcls.toml    Sign-off configuration of the Gavial-DCLS block
 # ------------------------------------------------------------------------------
 
-include = "signoff/gavial_dcls.limits.toml"
+include = ["signoff/gavial_dcls.limits.toml", "signoff/bumps.toml"]
 design  = "design.json"
 
 # ==============================================================================
@@ -37,6 +37,15 @@ sdc  = ["constraints/mbist.sdc"]
 [[mode]]
 name = "capture"
 sdc  = ["constraints/capture.sdc"]
+
+# ==============================================================================
+# Power and IR drop
+# ==============================================================================
+
+# Activity comes from the virus run, and the bumps from signoff/bumps.toml.
+[power]
+mode     = "func"
+workload = "test=virus"
 
 # ==============================================================================
 # Macros
