@@ -162,7 +162,10 @@ Make target                Broken input                                         
 5 Results
 =========
 
-The last runs, on the final netlist and DEF, are listed below.
+The last runs, on the final netlist and DEF of the layout with the full-die
+M8 and M9 mesh, are listed below. The clock check read the SPEF of sign-off
+run ``full2`` and the IR maps the output of runs ``pdn3`` and
+``spec_power`` (``runs/08_first_full_pass.rst``).
 
 ================  =======================  ======  =====================================================
 Make target       Input                    Result  Figure
@@ -173,30 +176,23 @@ Make target       Input                    Result  Figure
                                                    control bits unknown at the start
 ``bist-sim``      ``final.v``              Pass    ``BIST_STATUS`` 0x1A, 0x12 and 0x92 as expected
 ``toggle-rate``   ``final.v``              Fail    6.3% of 11,843 flops over 2,400 cycles
-``slvt-share``    ``final.def``            Pass    0.0% of 58,665 logic cells
-``clock-skew``    ``final.def``            Pass    Skew 68.1 ps (SS) and 40.0 ps (FF), port registers
-                                                   31.7 ps and 18.7 ps off the mean, estimated wires
+``slvt-share``    ``final.def``            Pass    0.0% of 61,443 logic cells
+``clock-skew``    ``final.def``            Pass    Skew 71.5 ps (SS) and 44.6 ps (FF), port registers
+                                                   30.6 ps and 17.9 ps off the mean, sign-off SPEF
 ``separation``    ``final.def``            Pass    11.07 um
-``outline``       ``final.def``            Pass    Aspect 1.6000, 52.9% at synthesis, 60.9% placed
-``ir-map``        Sign-off IR output       Fail    No sign-off run has IR output
+``outline``       ``final.def``            Pass    Aspect 1.6000, 52.9% at synthesis, 62.9% routed
+``ir-map``        Sign-off IR, ``pdn3``    Fail    4.12% (VDD) and 3.29% (VSS) at 1.25 times the
+                                                   analysed virus power of 72.0 mW
+``ir-map``        ``spec_power``           Pass    1.58% (VDD) and 1.40% (VSS) at 1.25 times 31.9 mW
 ================  =======================  ======  =====================================================
 
-The final DEF had been written again after the sign-off runs, so the clock
-check estimated the wires. On the DEF that a sign-off run had exported a few
-minutes earlier, with that run's extracted SPEF, it read a skew of 66.2 ps
-(SS) and 40.1 ps (FF) and port registers 27.9 ps and 15.5 ps off the mean,
-with every clock net annotated.
-
-A sign-off run of power and IR on the final DEF stopped before the analysis,
-because its parasitics did not fit the layout (``instance
-scan_in_buffer\[12\]:A not found``). OpenROAD, reading the SPEF of the
-other run, cannot find the 32 scan port buffers either (``scan_in_buffer[i]``
-and ``scan_out_buffer[i]``, whose names hold brackets), and leaves ten nets
-unannotated, none of them a clock net. The IR map was therefore run only on
-its synthetic rails.
-
-Every self-test passed on the final netlist and DEF, and the IR self-test on
-its synthetic rails.
+The IR map of the first grid, with one strap pair under each bump row and
+column, read 14.02% (VDD) and 9.79% (VSS) at the virus power, 17.53% and
+12.24% at 1.25 times. The worst instance was the primary's bank 0 SRAM on VDD
+and the shadow's on VSS, at the western die edge, farthest from the bumps of
+each rail. Both stay the worst after the mesh was spread over the die. At
+the specification's SRAM power the worst instances are clock leaf buffers
+in the band (``clkbuf_leaf_51_core_clk`` on VDD, 8.83 mV).
 
 The toggle rate misses the specification's 30% by far. The breakdown below
 shows why: the copies hold most of the flops in per-warp state (buffers,
@@ -220,9 +216,9 @@ Clock and reset  4       0.0%
 
 The points below are not covered or rest on assumptions.
 
-- The IR map has only been run on synthetic rails. It takes the columns of
-  OpenROAD's voltage file (instance, X and Y location, voltage) by name and
-  fails on any other layout, and it assumes the typical supply of 0.70 V.
+- The IR map takes the columns of OpenROAD's voltage file (instance, X and
+  Y location, voltage) by name and fails on any other layout, and it assumes
+  the typical supply of 0.70 V.
 - The flow writes no SPEF. The clock check takes a sign-off SPEF only when
   it is younger than the DEF, and estimates wires from placement otherwise.
   Its arrivals carry no derate, and they differ by a few ps from those of

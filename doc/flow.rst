@@ -509,56 +509,53 @@ pins changed and routes these nets again. It writes ``9_eco.odb``, ``9_eco.def``
 14 Back-end results
 ===================
 
-The run recorded here used the netlist of section 8's flow at 8 threads, from
-the routability-driven placement on. The routed design has 58,220 standard
-cells and no SLVT cell. Of its 7,319 buffers, 1,299 are clock tree cells,
-3,596 hold cells and 358 stand in front of endpoints of input ports. Its
-cells and macros fill 61.1% of the core.
-Standard cell area grew from 7,529.8 um2 at synthesis to 9,151.5 um2.
+The figures below are those of the layout that sign-off judged in run 22
+(``runs/08_first_full_pass.rst``), built at 8 threads. The routed design has
+60,931 standard cells, 9,765 of them buffers, and no SLVT cell. 374 buffers
+stand in front of endpoints of input ports. Its cells and macros fill 62.9%
+of the core.
 
-The clock tree gives the figures below. Those at SS and FF come from the
-team's skew script on sign-off's parasitics, the TT figures from the flow's
-clock report on the router's extraction.
+The clock tree gives the figures below. Those at SS and FF come from the own
+skew script on sign-off's parasitics, the TT slew from the flow's clock
+report on the router's extraction.
 
-==============================================  =========  =========  =========
-Figure                                          SS         FF         TT
-==============================================  =========  =========  =========
-core_clk latency of the registers (ps)          298..360   161..200   208..255
-Skew over all core_clk sinks (ps)               62.9       39.6       47.3
-Port registers off the mean arrival (ps)        27.5       15.5       19.6
-Largest clock pin slew (ps)                     -          -          51.2
-==============================================  =========  =========  =========
+==============================================  =========  =========
+Figure                                          SS         FF
+==============================================  =========  =========
+core_clk latency of the registers (ps)          283..355   153..198
+Skew over all core_clk sinks (ps)               71.5       44.6
+Port registers off the mean arrival (ps)        30.6       17.9
+==============================================  =========  =========
 
-Sign-off's slack and electrical checks passed on this ``final.def``, and the
-table below gives its worst slacks in ps.
+The table below gives sign-off's worst slacks in ps.
 
 =========  ========  =========  ========  ========  =========  ========
 Mode       Setup SS  Setup TT   Setup FF  Hold SS   Hold TT    Hold FF
 =========  ========  =========  ========  ========  =========  ========
-func       +67.3     +246.3     +327.5    +48.6     +30.6      +17.8
-mbist      +67.3     +246.3     +327.5    +48.6     +30.6      +17.8
-shift      +5169     +5273      +5325     +34.3     +19.5      +6.6
-capture    +4588     +4874      +5028     +48.6     +30.6      +17.8
+func       +75.6     +245.7     +332.7    +54.8     +32.4      +18.8
+mbist      +75.6     +245.7     +332.7    +54.8     +32.4      +18.8
+shift      +5171     +5272      +5328     +54.8     +32.4      +18.8
+capture    +4473     +4808      +4992     +54.8     +32.4      +18.8
 =========  ========  =========  ========  ========  =========  ========
 
 The global route ended without overflow, and detailed routing without a
-violation. The router rates the tightest area, over the shadow's stack SRAM,
-at 119% of what detailed routing can fill, which routing did not bear out.
+violation.
 
-The back-end stages took the times below at 8 threads on a shared 15-core
-machine.
+The stages of the runs in ``runs/08_first_full_pass.rst`` took the times
+below at 8 threads on a shared 15-core machine, about 6 minutes from
+synthesis to the hand-off views.
 
 ==============================  ==========
 Stage                           Time (s)
 ==============================  ==========
-Clock tree and reports          26 to 37
-Repair                          118 to 194
-Global route to final views     300 to 440
-GDS                             23 to 25
-Hand-off views                  59, and 16 to 31 a corner
-ECO                             71 to 80
-Sign-off slack and electrical   750 to 800
-Sign-off clocks                 3,377
+Synthesis                       9
+Floorplan to placed design      27 to 35
+Clock tree and reports          21 to 27
+Repair                          85 to 99
+Global route to final views     184 to 256
+GDS                             18 to 25
+Hand-off views                  27 to 34, and 6 to 10 a corner
+Whole sign-off                  2,450 to 2,700
 ==============================  ==========
 
 The figures rest on the SRAMs' typical-only views. A sign-off ECO result is
