@@ -8,9 +8,12 @@ Gavial-DCLS runs
 Every run that decided something is listed below, newest last. Slacks are in
 picoseconds at the slow corner (setup) and the fast corner (hold), func mode
 unless stated. Area is the synthesized area of standard cells and macros. A
-dash means that the stage was not reached. From run 12 the slacks are those of
-sign-off where a sign-off run is named, else of the router's timer, and the
-hold of runs 13 to 16 is the worst over all modes (shift at FF).
+dash means that the stage was not reached or the figure was not judged. From
+run 12 the slacks are those of sign-off where a sign-off run is named, else of
+the router's timer, and the hold of runs 13 to 22 is the worst over all modes
+and corners. The DRC column counts the router's violations up to run 17 and
+sign-off's judged markers from run 18. The IR drop of runs 18 to 22 is given
+in their record.
 
 ====  ==========================  ===========  ========  ======  ======  ========  =====  =========  ==========================
 No.   Run                         Stage        WNS       TNS     Hold    Overflow  DRC    Area um2   Record
@@ -32,6 +35,11 @@ No.   Run                         Stage        WNS       TNS     Hold    Overflo
 15    Sign-off be3, port 25 ps    final        +95.1     0       -5.5    0         0      10,807     ``07_signoff_timing.rst``
 16    Sign-off be4, port 45 ps    final        +67.3     0       +6.6    0         0      10,807     ``07_signoff_timing.rst``
 17    ECO test on be4             9_eco        -         -       -       0         0      10,807     ``07_signoff_timing.rst``
+18    Sign-off full1              final        +82.8     0       +19.6   0         0      10,805     ``08_first_full_pass.rst``
+19    Mesh 1.6 um, pdn2           final        -         -       -       0         0      10,805     ``08_first_full_pass.rst``
+20    Mesh 2.0 um, pdn3           final        -         -       -       0         0      10,805     ``08_first_full_pass.rst``
+21    Specified SRAM power        final        -         -       -       -         -      10,805     ``08_first_full_pass.rst``
+22    Sign-off full2, recorded    final        +75.6     0       +18.8   0         0      10,805     ``08_first_full_pass.rst``
 ====  ==========================  ===========  ========  ======  ======  ========  =====  =========  ==========================
 
 2 Pictures
@@ -41,3 +49,16 @@ No.   Run                         Stage        WNS       TNS     Hold    Overflo
 the flow's picture script at 720 pixels and reduced to a 64-colour palette by
 ``scripts/png_palette.py``. The primary copy fills the north half, the shadow
 the south half, and the common band runs between them.
+
+``final.png`` shows the routed layout of runs 20 to 22, drawn and reduced in
+the same way as ``placed.png``. ``ir/`` holds the IR maps of the own script
+(``make ir-map``), blue at no drop and red at the worst drop of the map:
+``first_grid_VDD.png`` and ``first_grid_VSS.png`` for run 18,
+``mesh_VDD.png`` and ``mesh_VSS.png`` for run 20, and
+``spec_power_VDD.png`` and ``spec_power_VSS.png`` for run 21.
+
+3 Recorded figures
+==================
+
+``signoff.csv`` is written by the sign-off command with ``--record``, here by
+run 22, and its record check compares later runs with it.
