@@ -62,9 +62,13 @@ of the SRAM Liberty stripped of its power, so that each macro draws exactly
 the specified figure. The block then draws 31.9 mW, and the drop is 1.26% on
 VDD and 1.12% on VSS (1.58% and 1.40% at 1.25 times), with clock leaf
 buffers in the band as the worst instances (``runs/ir/spec_power_VDD.png``).
-A mesh estimate of the grid with the SRAM power that sign-off analyses found
-no layout of the M6 to M9 straps that brings that case under 2.4%, so the two
-drop items stay in ``signoff/pending``.
+A rough resistor-sheet estimate of the M6 to M9 straps, a scratch script
+that is not kept in the repository, read 5 to 22% above sign-off on runs 19
+and 20. With the power that sign-off analyses it put the best variants tried
+(two VDD straps for each VSS strap in the north half and the reverse in the
+south, or three to one, with M7 at twice the width) at 2.87% to 2.96% on
+VDD, so even after its margin none reached 2.4%. They were not built, and
+the two drop items stay in ``signoff/pending``.
 
 The own IR map of each run gives the worst instances:
 
