@@ -84,3 +84,11 @@ The block is fed from the chip's bump array over its M8 and M9 mesh, at a
 block's lower-left corner. Every instance must be placed on that phase. The
 static drop inside the block is held to 2.4% at the virus power, so a drop of
 3% at 1.25 times that power is reached only with no drop above the block.
+
+Each bump pad lands on the M9 straps of its own net. The straps are 2 um
+wide and alternate every 3 um, VSS at 6.5 um and VDD at 9.5 um from the
+block's lower-left corner and every 6 um after, so that each 16 um pad covers
+two or three straps of its net. With the specification's SRAM power the
+block's own drop at the virus power is 1.26% on VDD and 1.12% on VSS (run 21
+in ``runs/README.rst``). With the SRAM models' own power tables added, as the
+sign-off analyses it, the drop is 3.29% and 2.63% (run 22).
