@@ -129,6 +129,14 @@ four-state run, memory BIST with and without an injected failure, SLVT share
 pass. The toggle rate fails at 6.3% against 30%, and the IR map at the
 analysed power fails as in section 2.
 
+``make signoff`` was then run once as one command on a clean clone of commit
+2cba944 with an empty HOME (about 70 minutes). It rebuilt the layout, and the
+whole sign-off again ended OPEN with 26 checks passed and its record check
+passing (18 of 18 figures within 2% of ``runs/signoff.csv``). The IR run at
+the specified SRAM power passed, and the own checks failed only on the toggle
+rate and the IR map at the analysed power, so the target ended with exit
+code 2, as it must while those stay open.
+
 5 RTL freeze
 ============
 
@@ -145,6 +153,5 @@ specification's 53% utilization gives is 183.60 um by 114.75 um
   the models' own power tables.
 - The virus toggle target of 30% needs a decision, since the planned
   registers cannot reach it.
-- ``make signoff`` has not yet been run end to end as one command. Its parts
-  (layout, whole sign-off, IR run at the specified SRAM power, own checks)
-  were run one by one for this record.
+- Once the SRAM power is settled, the IR items leave the pending list, or the
+  grid is rebuilt for the figure that is decided.

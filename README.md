@@ -86,6 +86,9 @@ sign-off run on the placed DEF and the self-tests of the project's own checks.
 `make signoff` rebuilds every result from a clean checkout: the layout to
 GDS and the hand-off views, the whole sign-off, the IR run at the
 specified SRAM power and the own checks. It fails while any of them fails.
+Run on a clean clone of commit 2cba944, it took about 70 minutes, matched
+the recorded figures and ended with exit code 2 on the two open own checks
+(toggle rate and IR map at the analysed power).
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off, configured in `signoff/`), the synthesis, place-and-route,
