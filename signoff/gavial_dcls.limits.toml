@@ -19,17 +19,22 @@ ir_drop_pct = 2.4
 top_layer        = "M7"
 top_supply_layer = "M9"
 
+# Each figure is the SRAM's whole power in the analysis, at 800 MHz. Sign-off
+# adds it to whatever power the macro's Liberty carries, so the Liberty that
+# the configuration names for a macro must carry no power of its own.
 [power]
-macro_mw.fakeregfile_64x64 = 1.2    # 64x64 two-port, at 800 MHz
-macro_mw.fakeram_256x64    = 2.0    # 256x64 single-port, at 800 MHz
+macro_mw.fakeregfile_64x64 = 1.2    # 64x64 two-port
+macro_mw.fakeram_256x64    = 2.0    # 256x64 single-port
 
 # ==============================================================================
 # Clocks
 # ==============================================================================
 
+# Scan shift and scan capture run at 100 MHz on the core clock pin. In both,
+# the test clock mux puts the ring domain on core_clk.
 [[timing.clock]]
 name           = "core_clk"
-modes          = ["shift"]
+modes          = ["shift", "capture"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.035]
 
@@ -93,33 +98,98 @@ output_ns = [0.0, 0.680]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
-# South: register ring, on ring_clk
+# South: register ring, 4.5 ns each way. Each link is valid/ready, so the
+# ready of the incoming link is an output and that of the outgoing link an
+# input. In capture the ring domain runs on core_clk at the scan period.
+[[timing.port]]
+name      = "ring_in_ready"
+modes     = ["func", "mbist", "capture"]
+output_ns = [0.0, 4.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "ring_out_ready"
+modes     = ["func", "mbist", "capture"]
+input_ns  = [0.0, 4.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
 [[timing.port]]
 name      = "ring_in_*"
-modes     = ["func", "mbist"]
+modes     = ["func", "mbist", "capture"]
 input_ns  = [0.0, 4.5]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "ring_out_*"
-modes     = ["func", "mbist"]
+modes     = ["func", "mbist", "capture"]
 output_ns = [0.0, 4.5]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "ring_id"
-modes     = ["func", "mbist"]
+modes     = ["func", "mbist", "capture"]
 input_ns  = [0.0, 4.5]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
-# South: scan, shifted at 100 MHz on core_clk
+# South: scan, shifted at 100 MHz on core_clk; scan_out is also strobed after
+# a capture cycle
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["capture"]
+output_ns = [0.0, 4.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# Scan capture: the tester applies the functional inputs and strobes the
+# functional outputs once a 10 ns cycle, with the scan pins' 4.5 ns
+[[timing.port]]
+name      = "dec_*"
+modes     = ["capture"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "iss_*"
+modes     = ["capture"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "wb_*"
+modes     = ["capture"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "br_*"
+modes     = ["capture"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "fault_flag"
+modes     = ["capture"]
 output_ns = [0.0, 4.5]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
@@ -129,6 +199,16 @@ load_ff   = 4.0
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# ==============================================================================
+# Outline, fixed at RTL freeze
+# ==============================================================================
+
+# 1.6:1 at 53% utilization of the frozen netlist: 183.60 um by 114.75 um
+[[goal]]
+figure = "die_area_um2"
+min    = 21060
+max    = 21075
 
 # ==============================================================================
 # Goals measured by the testbench
