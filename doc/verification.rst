@@ -182,10 +182,12 @@ interface specification.
      - Findings
      - Meetings
    * - ``virus``
-     - Every warp ready. Each warp pushes twice, then alternates ``.pop`` and
-       push, so each cycle writes or reads the stack SRAM, all four
-       instruction SRAMs are used, and consecutive packets carry complementary
-       data.
+     - Every warp ready, sent bank by bank. Each warp is split once,
+       neighbours in that order taking opposite lanes, then alternates push
+       and ``.pop`` in opposite phase to its neighbours, a push being the
+       complement of a ``.pop``. Every cycle writes or reads the stack SRAM,
+       all four instruction SRAMs are used, and idle release and outcome
+       payloads flip every cycle.
      - One issue in each of 2,400 cycles. ``issue_mips``.
      -
      -

@@ -34,6 +34,7 @@ package gavial_bench_pkg;
   localparam int STREAM_RANDOM  = 0;
   localparam int STREAM_VIRUS   = 1;
   localparam int STREAM_PLAIN   = 2;
+  localparam int STREAM_STACK   = 3;
 
   localparam int OFFER_NONE     = 0;
   localparam int OFFER_DIRECTED = 1;
@@ -234,8 +235,9 @@ package gavial_bench_pkg;
     int          weight_push         = 12;
     int          weight_pop          = 13;
     int          register_pool       = 64;
-    int          virus_count[NUM_WARPS];
-    bit          virus_parity        = 0;
+    int          stream_count[NUM_WARPS];
+    bit          stack_parity        = 0;
+    bit          complement_idle     = 0;
 
     // Counters and logs
     int          accepted[NUM_WARPS];
@@ -452,15 +454,42 @@ package gavial_bench_pkg;
     // Every warp pushes twice, then alternates .pop and push, so every push
     // writes the stack SRAM and every .pop refills from it. Consecutive
     // instructions carry complementary data.
-    function logic [55:0] virus_instr(int warp);
-      logic [7:0]  noise   = virus_parity ? 8'hAA : 8'h55;
-      logic [23:0] pattern = virus_parity ? 24'hAAAAAA : 24'h555555;
+    function logic [55:0] stack_instr(int warp);
+      logic [7:0]  noise   = stack_parity ? 8'hAA : 8'h55;
+      logic [23:0] pattern = stack_parity ? 24'hAAAAAA : 24'h555555;
       logic [55:0] instr;
-      if (virus_count[warp] < 2 || virus_count[warp] % 2 == 1) instr = make_push(pattern, pattern, noise);
+      if (stream_count[warp] < 2 || stream_count[warp] % 2 == 1) instr = make_push(pattern, pattern, noise);
       else instr = make_pop(pattern, pattern, noise);
-      virus_count[warp]++;
-      virus_parity = !virus_parity;
+      stream_count[warp]++;
+      stack_parity = !stack_parity;
       return instr;
+    endfunction
+
+    // Virus order, bank by bank. A bank then serves neighbours in the order,
+    // which are in opposite phase, so its read register flips every bit.
+    function int virus_warp(int position);
+      int bank = 0;
+      while (position >= (NUM_WARPS - bank + 3) / 4) begin
+        position -= (NUM_WARPS - bank + 3) / 4;
+        bank++;
+      end
+      return bank + 4 * position;
+    endfunction
+
+    function int virus_position(int warp);
+      int position = warp / 4;
+      for (int bank = 0; bank < warp % 4; bank++) position += (NUM_WARPS - bank + 3) / 4;
+      return position;
+    endfunction
+
+    // Each warp alternates push and .pop, in opposite phase to its neighbours
+    // in the order. The phase follows the warp's own count, so it holds while
+    // every warp is sent once a round. A push is the exact complement of a
+    // .pop.
+    function logic [55:0] virus_instr(int warp);
+      bit push = (virus_position(warp) + stream_count[warp]) % 2 == 1;
+      stream_count[warp]++;
+      return push ? make_push('1, '1, '1) : make_pop('0, '0, '0);
     endfunction
 
     function bit generate_instr(int warp);
@@ -473,6 +502,7 @@ package gavial_bench_pkg;
       if (stream_budget > 0) stream_budget--;
       case (stream_kind)
         STREAM_VIRUS: next_instr[warp] = virus_instr(warp);
+        STREAM_STACK: next_instr[warp] = stack_instr(warp);
         STREAM_PLAIN: next_instr[warp] = plain_instr();
         default:      next_instr[warp] = random_instr(warp);
       endcase
@@ -522,12 +552,12 @@ package gavial_bench_pkg;
       outcomes.delete();
       outcome_edges.delete();
       foreach (wait_branch[w]) begin
-        wait_branch[w] = 0;
-        wait_pop[w]    = 0;
-        next_valid[w]  = 0;
-        accepted[w]    = 0;
-        transferred[w] = 0;
-        virus_count[w] = 0;
+        wait_branch[w]  = 0;
+        wait_pop[w]     = 0;
+        next_valid[w]   = 0;
+        accepted[w]     = 0;
+        transferred[w]  = 0;
+        stream_count[w] = 0;
       end
       east_held          = 0;
       last_progress_edge = edge_count;
@@ -644,7 +674,9 @@ package gavial_bench_pkg;
       if (is_branch(packet.instr)) begin
         outcome_entry.warp        = warp;
         outcome_entry.taken       = choose_taken(warp, packet.mask);
-        outcome_entry.fallthrough = 24'(random32());
+        // The virus pushes all-ones PCs, and a zero fall-through makes every
+        // swap of a split level with the top flip all its PC bits.
+        outcome_entry.fallthrough = stream_kind == STREAM_VIRUS ? '0 : 24'(random32());
         outcome_entry.due         = edge_count + longint'(random_range(outcome_min, outcome_max));
         outcome_entry.held        = hold_outcome[warp];
         outcome_entry.stray       = 0;
@@ -767,16 +799,18 @@ package gavial_bench_pkg;
 
     function int pick_stream_warp();
       int warp;
+      int position;
       if (probe_warp >= 0 && chance(30) && !blocked(probe_warp)
           && (next_valid[probe_warp] || generate_instr(probe_warp)))
         return probe_warp;
       if (stream_shuffle) round_robin = random_range(0, NUM_WARPS - 1);
       for (int step = 1; step <= NUM_WARPS; step++) begin
-        warp = (round_robin + step) % NUM_WARPS;
+        position = (round_robin + step) % NUM_WARPS;
+        warp     = stream_kind == STREAM_VIRUS ? virus_warp(position) : position;
         if (!stream_warp[warp] || blocked(warp)) continue;
         if (!v.dec_ready[warp] && !offer_in_reset) continue;
         if (!next_valid[warp] && !generate_instr(warp)) continue;
-        round_robin = warp;
+        round_robin = position;
         return warp;
       end
       if (probe_warp >= 0 && !blocked(probe_warp) && (next_valid[probe_warp] || generate_instr(probe_warp)))
@@ -788,11 +822,14 @@ package gavial_bench_pkg;
     function void core_drive();
       int warp;
 
+      // Idle payloads flip in the virus, because the input stage and the
+      // delay lines load them whether valid or not.
+
       // West
       offer_kind      = OFFER_NONE;
       drive.dec_valid = 0;
-      drive.dec_warp  = W'(random32());
-      drive.dec_instr = random56();
+      drive.dec_warp  = complement_idle ? ~drive.dec_warp : W'(random32());
+      drive.dec_instr = complement_idle ? ~drive.dec_instr : random56();
       if (core_ok && !failed) begin
         if (west_directed.size() != 0) begin
           if (!blocked(west_directed[0].warp)) begin
@@ -825,8 +862,8 @@ package gavial_bench_pkg;
       // Releases
       wb_offer       = -1;
       drive.wb_valid = 0;
-      drive.wb_warp  = W'(random32());
-      drive.wb_reg   = 6'(random32());
+      drive.wb_warp  = complement_idle ? ~drive.wb_warp : W'(random32());
+      drive.wb_reg   = complement_idle ? ~drive.wb_reg : 6'(random32());
       if (core_ok && chance(wb_rate)) begin
         for (int i = 0; i < releases.size() && wb_offer < 0; i++)
           if (!releases[i].held && releases[i].due <= edge_count + 1) wb_offer = i;
@@ -840,9 +877,9 @@ package gavial_bench_pkg;
       // Outcomes
       br_offer                = -1;
       drive.br_valid          = 0;
-      drive.br_warp           = W'(random32());
-      drive.br_taken_mask     = random32();
-      drive.br_fallthrough_pc = 24'(random32());
+      drive.br_warp           = complement_idle ? ~drive.br_warp : W'(random32());
+      drive.br_taken_mask     = complement_idle ? ~drive.br_taken_mask : random32();
+      drive.br_fallthrough_pc = complement_idle ? ~drive.br_fallthrough_pc : 24'(random32());
       if (core_ok && chance(br_rate)) begin
         for (int i = 0; i < outcomes.size() && br_offer < 0; i++)
           if (!outcomes[i].held && outcomes[i].due <= edge_count + 1) br_offer = i;
@@ -1347,7 +1384,28 @@ package gavial_bench_pkg;
     // Power workload and throughput
     task test_virus();
       real mips;
-      self.iss_mode = ISS_HIGH;
+      int  position;
+
+      // One split per warp, neighbours taking opposite lanes. The push comes
+      // first at odd positions, so that every warp ends two levels deep with
+      // the split level where its first push or .pop swaps it with the top.
+      self.iss_mode        = ISS_HIGH;
+      self.outcome_min     = 0;
+      self.outcome_max     = 0;
+      self.stream_kind     = STREAM_VIRUS;
+      for (int w = 0; w < NUM_WARPS; w++) begin
+        position             = virus_position(w);
+        taken_override[w]    = position % 2 ? 32'hAAAA_AAAA : 32'h5555_5555;
+        taken_override_on[w] = 1;
+        if (position % 2) send(w, make_push('1, '1, '1));
+      end
+      for (int w = 0; w < NUM_WARPS; w++) send(w, branch_instr());
+      for (int w = 0; w < NUM_WARPS; w++) if (virus_position(w) % 2 == 0) send(w, make_push('1, '1, '1));
+      wait_drained();
+
+      // Stream in bank order from position 0
+      self.complement_idle = 1;
+      self.round_robin     = NUM_WARPS - 1;
       start_stream(STREAM_VIRUS, 100);
       core_wait(300);
       self.window_on = 1;
@@ -1702,8 +1760,8 @@ package gavial_bench_pkg;
         for (int bank = 0; bank < (stack_target ? 1 : 4); bank++) begin
           unwind_stacks();
           foreach (stream_warp[w]) stream_warp[w] = stack_target || w % 4 == bank;
-          foreach (virus_count[w]) virus_count[w] = 0;
-          self.stream_kind   = stack_target ? STREAM_VIRUS : STREAM_PLAIN;
+          foreach (stream_count[w]) stream_count[w] = 0;
+          self.stream_kind   = stack_target ? STREAM_STACK : STREAM_PLAIN;
           self.west_rate     = 100;
           self.stream_budget = -1;
           self.stream_on     = 1;
@@ -2679,7 +2737,7 @@ package gavial_bench_pkg;
         next_valid[w]        = 0;
         wait_branch[w]       = 0;
         wait_pop[w]          = 0;
-        virus_count[w]       = 0;
+        stream_count[w]      = 0;
         accepted[w]          = 0;
         transferred[w]       = 0;
         last_capture_edge[w] = -1;
