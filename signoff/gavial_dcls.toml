@@ -51,13 +51,17 @@ workload = "test=virus"
 # Macros
 # ==============================================================================
 
+# The specification's SRAM figures are each macro's whole power, so sign-off
+# reads the kit's SRAM Liberty without its power groups (make macro-views).
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
+lib   = "build/macro_views/fakeregfile_64x64.lib"
 
 [[macro]]
 name  = "fakeram_256x64"
 model = ["macros/fakeram_256x64.v"]
+lib   = "build/macro_views/fakeram_256x64.lib"
 
 # ==============================================================================
 # Scan
