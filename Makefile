@@ -13,12 +13,16 @@ PICTURE_PNG    ?= $(abspath $(FLOW_DIR))/placed.png
 PICTURE_WIDTH  ?= 800
 EQUIV_BUDGET_S ?= 3600
 
+# The base power grid is built only for its drop map, in a folder of its own:
+# make final POWER_GRID=base FLOW_DIR=build/flow_base
+POWER_GRID     ?= repaired
+
 # Top and RTL files come from the design description. The SRAM models are for
 # simulation only, since synthesis takes the SRAMs from their Liberty views.
 DESIGN_TOP   := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['top'])")
 DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('$(DESIGN_JSON)'))['files'] if not f.startswith('macros/')))")
 
-export DESIGN_TOP DESIGN_FILES FLOW_DIR SYNTH_DIR PLATFORM_DIR THREADS EQUIV_BUDGET_S
+export DESIGN_TOP DESIGN_FILES FLOW_DIR SYNTH_DIR PLATFORM_DIR THREADS EQUIV_BUDGET_S POWER_GRID
 export SYNTH_SDC     = constraints/func.sdc
 export SDC_FUNC      = constraints/func.sdc
 export SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
@@ -32,7 +36,8 @@ FLOW_INPUTS = --input flow/settings.tcl --input flow/stage.tcl --input constrain
 
 .PHONY: ci signoff-bench signoff-early all synth floorplan global-place place timing ci-flow checks equivalence check-floorplan \
         check-floorplan-selftest checks-selftest equivalence-selftest picture tool-versions \
-        cts repair route gds final views picture-final eco signoff ir-spec-power
+        cts repair route gds final views picture-final eco signoff macro-views macro-views-selftest bumps bumps-check bumps-check-selftest \
+        pin-table pin-table-selftest picture-floorplan
 
 all: place
 
@@ -53,7 +58,7 @@ synth:
 # $(call layout_stage,checkpoint,script,previous output,more inputs)
 layout_stage = $(STAMPED) $(FLOW_DIR)/$(1).stamp --log $(LOGS)/$(1).log \
     --input $(3) --input flow/$(2).tcl $(FLOW_INPUTS) $(foreach file,$(4),--input $(file)) \
-    --output $(FLOW_DIR)/$(1).odb -- $(LAYOUT) flow/$(2).tcl
+    --output $(FLOW_DIR)/$(1).odb -- env POWER_GRID=$(POWER_GRID) $(LAYOUT) flow/$(2).tcl
 
 floorplan: synth
 	@$(call layout_stage,1_floorplan,floorplan,$(SYNTH_DIR)/synth.v)
@@ -100,19 +105,74 @@ picture-final: route
 	@echo "picture: $(FINAL_PNG)"
 
 # ==============================================================================
+# Bump feed points
+# ==============================================================================
+
+# Sign-off feeds each rail at the M9 straps under its bump pads, so the feed
+# points follow the grid stage. bumps writes them, and bumps-check fails when
+# the committed file no longer matches the grid.
+BUMPS_TOML ?= signoff/bumps.toml
+bumps: floorplan
+	python3 scripts/bump_sources.py $(FLOW_DIR)/2_pdn.def $(BUMPS_TOML) --settings flow/settings.tcl
+
+bumps-check: floorplan
+	@mkdir -p build/checks
+	@python3 scripts/bump_sources.py $(FLOW_DIR)/2_pdn.def build/checks/$(notdir $(BUMPS_TOML)) \
+	    --settings flow/settings.tcl
+	@cmp build/checks/$(notdir $(BUMPS_TOML)) $(BUMPS_TOML) && echo "bumps-check: $(BUMPS_TOML) matches the grid"
+
+bumps-check-selftest: floorplan
+	@CHECK_WORK=$(CHECK_WORK) FLOW_DIR=$(FLOW_DIR) bash tests/cases/bumps_check_selftest.sh
+
+# ==============================================================================
+# Pin table and floorplan picture
+# ==============================================================================
+
+# The integration notes' pin table is generated from the routed DEF.
+pin-table: route
+	@python3 scripts/pin_table.py --def $(FLOW_DIR)/final.def --sdc func=constraints/func.sdc \
+	    --sdc shift=constraints/shift.sdc --output doc/pin_table.rst
+
+pin-table-selftest: route
+	@CHECK_WORK=$(CHECK_WORK) FLOW_DIR=$(FLOW_DIR) bash tests/cases/pin_table_selftest.sh
+
+# The README's picture leaves out the routing and the mesh, so that the
+# regions, the band, the macros and the placement can be read.
+FLOORPLAN_HIDE = M1 M2 M3 M4 M5 M6 M7 M8 M9 {Instances/Physical/Fill cell}
+FLOORPLAN_PNG ?= $(abspath $(FLOW_DIR))/floorplan.png
+picture-floorplan: route
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOORPLAN_PNG) \
+	    PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_HIDE="$(FLOORPLAN_HIDE)" $(VIEWER) scripts/layout_picture.tcl \
+	    > $(LOGS)/picture_floorplan.log 2>&1
+	@python3 scripts/png_palette.py $(FLOORPLAN_PNG) runs/floorplan.png
+	@echo "picture: runs/floorplan.png"
+
+# ==============================================================================
 # Hand-off views
 # ==============================================================================
 
-HANDOFF_DIR ?= build/handoff
-VIEW_CORNERS = SS FF TT
+HANDOFF_DIR  ?= build/handoff
+HANDOFF_WORK  = $(HANDOFF_DIR)/work
+VIEW_CORNERS  = SS FF TT
+VIEW_MODES    = func shift
+
+# $(call view_name,mode,corner): the functional model keeps the plain name
+view_name = $(DESIGN_TOP)_$(if $(filter func,$(1)),,$(1)_)$(2)
+
 views: final
-	@$(STAMPED) $(HANDOFF_DIR)/views.stamp --log $(LOGS)/views.log \
+	@$(STAMPED) $(HANDOFF_WORK)/views.stamp --log $(HANDOFF_WORK)/views.log \
 	    --input $(FLOW_DIR)/final.odb --input flow/views.tcl $(FLOW_INPUTS) \
-	    --output $(HANDOFF_DIR)/$(DESIGN_TOP).lef -- env HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/views.tcl
-	@$(foreach corner,$(VIEW_CORNERS),$(STAMPED) $(HANDOFF_DIR)/timing_$(corner).stamp \
-	    --log $(LOGS)/views_$(corner).log --input $(FLOW_DIR)/final.odb --input flow/timing_view.tcl \
-	    $(FLOW_INPUTS) --output $(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib -- \
-	    env HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$(corner) $(LAYOUT) flow/timing_view.tcl &&) true
+	    --output $(HANDOFF_DIR)/$(DESIGN_TOP).lef --output $(HANDOFF_DIR)/$(DESIGN_TOP).v \
+	    --output $(HANDOFF_DIR)/$(DESIGN_TOP)_lvs.v \
+	    $(foreach corner,$(VIEW_CORNERS),--output $(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).spef) \
+	    $(foreach mode,$(MODES),--output $(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode).sdc) -- \
+	    env HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/views.tcl
+	@$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(STAMPED) \
+	    $(HANDOFF_WORK)/$(call view_name,$(mode),$(corner)).stamp \
+	    --log $(HANDOFF_WORK)/$(call view_name,$(mode),$(corner)).log --input $(FLOW_DIR)/final.odb \
+	    --input $(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).spef --input flow/timing_view.tcl $(FLOW_INPUTS) \
+	    --output $(HANDOFF_DIR)/$(call view_name,$(mode),$(corner)).lib -- \
+	    env HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$(corner) VIEW_MODE=$(mode) $(LAYOUT) flow/timing_view.tcl &&)) true
 	@cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 	@ls $(HANDOFF_DIR)
 
@@ -207,36 +267,43 @@ SIGNOFF_JOBS    ?= $(THREADS)
 CI_SIGNOFF_CHECK = lock,design,bench,coverage,mutants
 
 # The testbench and its mutants, on the RTL alone
-signoff-bench:
+signoff-bench: macro-views
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECK) --out build/signoff/ci_bench -j $(SIGNOFF_JOBS)
 
 # Constraints and taps of the placed design, in every mode and corner
-signoff-early: place
+signoff-early: place macro-views
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/ci_early -j $(SIGNOFF_JOBS)
 
-# Power and IR drop with each SRAM at exactly the specification's power: the
-# macro Liberty loses its own power tables in a run-time copy.
-SPEC_POWER_OUT ?= build/signoff/spec_power
-MACRO_LIBS      = fakeregfile_64x64 fakeram_256x64
-ir-spec-power: final
-	@mkdir -p build/ir_spec
+# The specification's SRAM figures are each macro's whole power, and sign-off
+# adds them to the power that the macro's Liberty carries. Sign-off therefore
+# reads run-time copies of the kit's SRAM Liberty without power groups, and
+# each copy must equal the kit's file in every other group and attribute.
+MACRO_VIEW_DIR = build/macro_views
+MACRO_LIBS     = fakeregfile_64x64 fakeram_256x64
+macro-views:
+	@mkdir -p $(MACRO_VIEW_DIR)
 	@$(foreach macro,$(MACRO_LIBS),python3 scripts/macro_power_view.py \
-	    $(PLATFORM_DIR)/lib/NLDM/$(macro).lib build/ir_spec/$(macro).lib &&) true
-	signoff run signoff/gavial_dcls_spec_power.toml --only power,ir --out $(SPEC_POWER_OUT) -j $(SIGNOFF_JOBS)
+	    $(PLATFORM_DIR)/lib/NLDM/$(macro).lib $(MACRO_VIEW_DIR)/$(macro).lib && \
+	    python3 scripts/liberty_compare.py $(PLATFORM_DIR)/lib/NLDM/$(macro).lib $(MACRO_VIEW_DIR)/$(macro).lib &&) true
+
+macro-views-selftest: macro-views
+	@MACRO_VIEW_DIR=$(MACRO_VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) bash tests/cases/liberty_compare_selftest.sh
 
 # Every result from a clean checkout: layout to GDS and views, the whole
 # sign-off, then the own checks, which read sign-off's parasitics and IR
 # output. Both parts always run, and the target fails if either fails.
-SIGNOFF_OUT ?= build/signoff/full
-signoff: views picture-final
-	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); signoff_code=$$?; \
-	    $(MAKE) --no-print-directory ir-spec-power; spec_code=$$?; \
-	    $(MAKE) --no-print-directory -k own-checks IR_DIR=$(SIGNOFF_OUT)/ir; own_code=$$?; \
-	    $(MAKE) --no-print-directory ir-map IR_DIR=$(SPEC_POWER_OUT)/ir CHECK_WORK=build/checks/spec_power; \
-	    spec_map_code=$$?; \
-	    echo "signoff: exit codes: sign-off $$signoff_code, specified SRAM power $$spec_code," \
-	        "own checks $$own_code, IR map at the specified SRAM power $$spec_map_code"; \
-	    [ $$signoff_code -eq 0 ] && [ $$spec_code -eq 0 ] && [ $$own_code -eq 0 ] && [ $$spec_map_code -eq 0 ]
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The
+# drop at 30% flop toggle is an estimate and fails only when it cannot run.
+SIGNOFF_OUT   ?= build/signoff/full
+SIGNOFF_FLAGS ?=
+signoff: views picture-final macro-views bumps-check
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); signoff_code=$$?; \
+	    $(MAKE) --no-print-directory -k own-checks check-views IR_DIR=$(SIGNOFF_OUT)/ir; own_code=$$?; \
+	    $(MAKE) --no-print-directory ir-estimate IR_DIR=$(SIGNOFF_OUT)/ir \
+	        IR_ESTIMATE_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef; estimate_code=$$?; \
+	    echo "signoff: exit codes: sign-off $$signoff_code, own checks $$own_code, estimate $$estimate_code"; \
+	    [ $$signoff_code -eq 0 ] && [ $$own_code -eq 0 ] && [ $$estimate_code -eq 0 ]
 
-ci: signoff-bench ci-flow signoff-early check-floorplan-selftest checks-selftest
-	@echo "ci: 5 passed, 0 failed"
+ci: signoff-bench ci-flow signoff-early check-floorplan-selftest checks-selftest macro-views-selftest \
+    bumps-check bumps-check-selftest
+	@echo "ci: 8 passed, 0 failed"

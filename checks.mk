@@ -22,7 +22,8 @@ IR_SUPPLY_V ?= 0.70
 
 OWN_CHECKS = scan-sim xprop-sim bist-sim toggle-rate slvt-share clock-skew separation outline ir-map
 
-.PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS)) \
+        check-views check-views-selftest
 
 # $(call own_check,name,command) keeps the whole log and prints the verdicts.
 own_check = mkdir -p $(CHECK_WORK) && { $(2) > $(CHECK_WORK)/$(1).log 2>&1; code=$$?; \
@@ -80,6 +81,24 @@ ir-map:
 	    --work $(CHECK_WORK)/ir_map)
 
 # ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+# The views need the routed layout, so the check stays out of OWN_CHECKS and
+# its self-test out of own-checks-selftest. KLayout's Python module reads the GDS.
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECK_VIEWS   = $(VIEWS_PYTHON) scripts/check_views.py --top $(DESIGN_TOP) --corners $(VIEW_CORNERS) \
+                --modes $(MODES) --liberty-modes $(VIEW_MODES) --settings flow/settings.tcl
+
+check-views:
+	@$(call own_check,views,$(CHECK_VIEWS) --views $(HANDOFF_DIR))
+
+# Each case links the views into a folder of its own with one file broken.
+check-views-selftest:
+	@HANDOFF_DIR=$(HANDOFF_DIR) DESIGN_TOP=$(DESIGN_TOP) CHECK_VIEWS="$(CHECK_VIEWS)" \
+	    VIEWS_WORK=$(CHECK_WORK)/views_selftest bash tests/cases/check_views_selftest.sh
+
+# ==============================================================================
 # Self-tests: each check on a broken copy of its input must fail on its rule
 # ==============================================================================
 
@@ -112,3 +131,43 @@ clock-skew-selftest:
 
 ir-map-selftest:
 	@$(SELFTEST_ENV) bash tests/cases/ir_map_selftest.sh
+
+# ==============================================================================
+# IR drop estimate at 30% flop toggle
+# ==============================================================================
+
+# The virus SAIF of toggle-rate, on the same final netlist, feeds three
+# activity cases of the routed design. The ratio of the 30% case's drop to
+# the virus case's then scales sign-off's drop, read from IR_DIR or given per
+# rail in mV, for example IR_SIGNOFF_DROP_MV="VDD=11.85 VSS=12.79". IR_ESTIMATE_SPEF may name
+# a sign-off run's SPEF of the same layout in place of placement estimates.
+IR_ESTIMATE_WORK    = $(CHECK_WORK)/ir_estimate
+IR_ESTIMATE_SAIF   ?= $(CHECK_WORK)/toggle_rate/virus.saif
+IR_ESTIMATE_SCOPE  ?= toggle_window/tb/dut
+IR_ESTIMATE_BUMPS  ?= signoff/bumps.toml
+IR_ESTIMATE_SPEF   ?=
+IR_SIGNOFF_DROP_MV ?=
+
+.PHONY: ir-estimate ir-estimate-selftest
+
+# $(call ir_estimate_case,case,SAIF)
+ir_estimate_case = env IR_ESTIMATE_CASE=$(1) IR_ESTIMATE_SAIF=$(2) IR_ESTIMATE_DIR=$(IR_ESTIMATE_WORK) \
+    IR_ESTIMATE_SCOPE=$(IR_ESTIMATE_SCOPE) IR_ESTIMATE_SPEF=$(IR_ESTIMATE_SPEF) IR_SUPPLY_V=$(IR_SUPPLY_V) \
+    MACRO_VIEW_DIR=$(MACRO_VIEW_DIR) $(LAYOUT) flow/ir_estimate.tcl
+
+# A step that stops, even without a verdict of its own, leaves a FAIL line.
+ir-estimate:
+	@$(call own_check,ir_estimate,( python3 scripts/ir_estimate_inputs.py --saif $(IR_ESTIMATE_SAIF) \
+	    --scope $(IR_ESTIMATE_SCOPE) --netlist $(FINAL_NETLIST) --bumps $(IR_ESTIMATE_BUMPS) \
+	    --rules $(PLATFORM_DIR)/rcx_patterns.rules --work $(IR_ESTIMATE_WORK) && \
+	    $(call ir_estimate_case,virus,$(IR_ESTIMATE_WORK)/virus_pins.saif) && \
+	    $(call ir_estimate_case,virus_flops,$(IR_ESTIMATE_WORK)/virus_registers.saif) && \
+	    $(call ir_estimate_case,toggle30,$(IR_ESTIMATE_SAIF)) && \
+	    python3 scripts/ir_estimate_report.py $(IR_ESTIMATE_WORK) --supply $(IR_SUPPLY_V) \
+	    $(foreach drop,$(IR_SIGNOFF_DROP_MV),--signoff-drop $(drop)) --signoff-ir "$(IR_DIR)" || \
+	    { code=$$?; printf 'FAIL  ir-estimate: %-34s %s\n' "every step finished" "no, exit code $$code"; exit $$code; } ))
+
+# Each case runs the estimate on a broken SAIF, bump file or summary.
+ir-estimate-selftest:
+	@$(SELFTEST_ENV) LAYOUT="$(LAYOUT)" MACRO_VIEW_DIR=$(MACRO_VIEW_DIR) IR_ESTIMATE_BUMPS=$(IR_ESTIMATE_BUMPS) \
+	    bash tests/cases/ir_estimate_selftest.sh

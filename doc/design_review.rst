@@ -179,6 +179,9 @@ what was done about it.
        cycle, so even with every changing register alternating the average flop
        toggle is about 25%, below the required 30%.
      - Medium
-     - Open. The virus run measures 6.3% on the placed netlist, and the
-       figure stays in signoff/pending until the target is settled.
+     - Open. The register budget of the specification (section 7.5) bounds
+       the average at 17.9%, and at 14.8% for a push or ``.pop`` every cycle.
+       The virus run, rebuilt to that budget, measures 11.4% on the final
+       netlist (run 25), and the figure stays in signoff/pending. Its IR
+       drop at 30% is estimated in run 30.
      - Toggle script on the virus run

@@ -146,38 +146,46 @@ South      ring, scan, ``test_mode``, clocks and resets     Centre of the edge, 
 ============
 
 Signals route on M2 to M7 (clock trees on M4 to M7), and M8 and M9 carry power
-only. The grid layers are these.
+only. The specification derives the base grid from the average current
+density and gives the repaired grid in its section 7. The flow builds the
+repaired grid by default and the base grid with ``POWER_GRID=base`` in a
+folder of its own, for its drop map:
 
-=====  ==========  =========  ===========================================================
-Layer  Width (um)  Pitch      Use
-=====  ==========  =========  ===========================================================
-M1     0.018       0.54       Cell rails
-M2     0.018       0.54       Cell rails
-M5     0.120       5.4        Straps over the core, joined to the rails
-M5     0.120       1.08       Straps over each SRAM, joined to its M4 supply bars
-M6     0.288       5.4        Straps joining M5
-M7     0.544       5.4        Straps feeding down from the mesh
-M8     2.0         6          VDD and VSS straps alternating, 3 um apart
-M9     2.0         6          VDD and VSS straps alternating, 3 um apart
-=====  ==========  =========  ===========================================================
+    make final POWER_GRID=base FLOW_DIR=build/flow_base SYNTH_DIR=build/flow/synth
 
-The bumps form one 50 um array starting 25 um from the die's lower-left corner,
-VDD and VSS alternating in both directions, so each rail has four bumps and
-each bump carries about a quarter of its rail's current (26 mA at the virus
-load). The first grid had one VDD and VSS pair of M9 straps under each bump
-column and of M8 straps under each bump row. Under the virus load it dropped
-14.0% on VDD and 9.8% on VSS, and the drop grew steadily with the distance
-from the nearest bump of the rail, so the resistance lay along the mesh and
-not in the vias down to the cells. M8 and M9 now carry straps of both nets
-alternating across the whole die, VSS at 6.5 um and VDD at 9.5 um from the
-die corner and every 6 um after, so that each 16 um pad covers two or three
-straps of its own net and the current spreads over the whole top of the
-block. The straps are 2 um wide, the widest that the kit allows on M8 and
-M9, at its 1 um spacing for long edges. M7 straps stand at half the first pitch, and the M5 straps over the
-SRAMs at half theirs, because the SRAMs at the western die edge are the
-largest loads farthest from the bumps. The M6 to M7 vias are cut at a pitch
-of 0.078 um and the M8 to M9 vias at 0.114 um, because the default via arrays
-break the kit's V6 and V8 spacing.
+The grid stage draws the layers below.
+
+=====  ==========  ===========================  ===========================================
+Layer  Width (um)  Pitch (um)                   Use
+=====  ==========  ===========================  ===========================================
+M1     0.018       0.54                         Cell rails
+M2     0.018       0.54                         Cell rails
+M5     0.120       5.4, 2.7 over one channel    Straps over the core, joined to the rails
+M5     0.120       1.08 (base 2.16)             Straps over each SRAM, joined to its M4 bars
+M6     0.288       5.4                          Straps joining M5
+M7     0.544       10.8                         VDD and VSS alternating, feeding down
+M8     2.0         12 per rail, 6 in one band   VDD and VSS alternating
+M9     2.0         12 per rail, 6 in one band   VDD and VSS alternating
+=====  ==========  ===========================  ===========================================
+
+The M8 and M9 straps stand on one lattice of 6 um per rail whose first VSS
+strap lies a quarter of the base pitch before the first bump's shifted
+centre. A band of half pitch keeps to that lattice and starts one strap
+spacing after the band before it, because two stripe sets on one layer must
+not overlap. The M5 straps keep one 5.4 um lattice, with one more strap of
+each net between lattice straps over the pin channel of banks 2 and 3. The
+M6 to M7 vias are cut at a pitch of 0.078 um and the M8 to M9 vias at
+0.114 um, because the default via arrays break the kit's V6 and V8 spacing.
+The clock tree stage gives each clock leaf buffer eight free sites on either
+side before legal placement (``clock_leaf_padding``), and only in the
+repaired grid.
+
+The feed points for sign-off follow the M9 straps. ``make bumps`` writes
+``signoff/bumps.toml`` from the grid stage's DEF with
+``scripts/bump_sources.py``, and ``make bumps-check``, which ``make signoff``
+runs first, fails when the committed file no longer matches the grid. The
+base grid's points are in ``signoff/bumps_base.toml`` (``make bumps
+POWER_GRID=base FLOW_DIR=build/flow_base BUMPS_TOML=signoff/bumps_base.toml``).
 
 5 Scan
 ======

@@ -195,21 +195,180 @@ South      Ring, scan, ``test_mode``, clocks and resets, near the centre
 7 Power
 =======
 
+7.1 Grid
+--------
+
 Standard cells have M1 and M2 rails. M5 and M6 straps join the rails and the
-macros' M4 pins, and M7 straps carry current down from a mesh on M8 and M9.
-Signals route on M1 to M7. The bumps form one array at a 50 um pitch, VDD and
-VSS alternating in a checkerboard, so each rail's nearest bumps are 70.7 um
-apart diagonally. The first VDD bump sits 25 um in from the die's lower-left
-corner in x and y, and the chip places every instance on that phase. Each bump
-is modelled as source points on the M9 straps under a 16 um square pad.
+macros' M4 pins, M7 straps carry current down from a mesh on M8 and M9, and
+signals route on M1 to M7. The bumps form one array at a 50 um pitch, VDD and
+VSS alternating in a checkerboard, so each rail has four bumps over the block
+and its nearest bumps are 70.7 um apart diagonally. The first VDD bump sits
+25 um in from the die's lower-left corner in x and y, and the chip places
+every instance on that phase. Each bump is a 16 um square pad that lands on
+every M9 strap of its own net lying wholly under it.
+
+The M8 and M9 straps are 2 um wide, alternate between VDD and VSS on one
+lattice, and stand 1 um apart where the pitch is halved. The grid is given
+below for the base design of section 7.3 and after the repair of section 7.4.
+
+=====  ==========  =====================  ==========================================
+Layer  Width (um)  Pitch (um)             Repaired grid
+=====  ==========  =====================  ==========================================
+M1     0.018       0.54                   Rails, unchanged
+M2     0.018       0.54                   Rails, unchanged
+M5     0.120       5.4                    2.7 over the pin channel of banks 2 and 3
+M5     0.120       2.16 over each SRAM    1.08 over each SRAM
+M6     0.288       5.4                    Unchanged
+M7     0.544       10.8                   Unchanged
+M8     2.0         12 per rail            6 per rail for y from 40 to 74 um
+M9     2.0         12 per rail            6 per rail for x from 0 to 112 um
+=====  ==========  =====================  ==========================================
+
+7.2 Analysis power
+------------------
 
 Static IR drop must stay within 3% at 1.25 times the virus power. Static drop
 is linear in load current, so the drop at the virus power itself is held to
-3% / 1.25 = 2.4%. SRAM power for the analysis is 1.2 mW for each 64x64 macro
-and 2.0 mW for each 256x64 macro at 800 MHz. Hot spots are expected at the
-comparator, the selection multiplexers and the macros, and are cleared by
-local straps, via arrays and spread clock buffers, never by lowering the
-workload.
+3% / 1.25 = 2.4%, which sign-off judges on each rail. The power is that of
+the final netlist with extracted parasitics under the virus run of the
+testbench at the TT corner.
+
+Each SRAM draws exactly its specified power in the analysis, 1.2 mW for a
+64x64 two-port macro and 2.0 mW for a 256x64 macro at 800 MHz. Sign-off adds
+these figures to whatever power the macro's Liberty carries, and the kit's
+SRAM models carry power tables of their own (1.345 pJ on each clock edge,
+4.3 mW for a 64x64 macro under the virus load). Sign-off therefore reads
+copies of the kit's SRAM Liberty without power groups, which are otherwise
+equal to the kit's files (``make macro-views``). With the kit's power tables
+added, sign-off analysed 72.0 mW and the drop read 3.29% on VDD in run 22;
+that figure is kept for information only.
+
+7.3 Base grid
+-------------
+
+The base grid is sized from the average current density at the analysis
+power. The figures below take the 35.8 mW of run 27, which is 51.1 mA on each
+rail and 2.43 uA/um2 over the 21,068 um2 die. Each of a rail's four bumps
+feeds about 5,270 um2, a disc of radius R = 41 um, with 12.8 mA. Sign-off
+gives M8 and M9 0.401 ohm per square.
+
+A mesh of 2 um straps of one rail every p microns on both layers spreads the
+current like a sheet of 0.401 p / 2 ohm per square. A uniformly loaded disc
+fed over a pad of radius r0 = 8 um drops I R_s (ln(R / r0) - 0.5) / 2 pi at
+its rim, which is 0.46 p mV here. Half of the 16.8 mV allowed at the virus
+power is given to the mesh, which bounds p at 18 um. The base grid takes
+p = 12 um, a multiple of the 6 um lattice on which each pad covers at least
+one whole strap of its net, and so keeps a margin of 1.5 for a workload
+above the present virus run. The mesh then drops about 5.5 mV.
+
+The layers below the mesh carry each strap's share sideways over half the
+distance to the next strap of the layer above. At the average density this
+adds about 0.35 mV on M7, 0.25 mV on M6, 0.18 mV on M5 and 0.07 mV on the
+rails, about 0.9 mV in all. The rest of the bar, near 10 mV, is left for the
+places where the density is several times the average.
+
+==================  ==========================  =====================================
+Part                Base grid                   Drop at the average density
+==================  ==========================  =====================================
+M8 and M9 mesh      2 um, 12 um per rail        5.5 mV
+M7                  0.544 um every 10.8 um      0.35 mV
+M6                  0.288 um every 5.4 um       0.25 mV
+M5                  0.120 um every 5.4 um       0.18 mV
+Rails               M1 and M2                   0.07 mV
+Left for hot spots                              10 mV of the 16.8 mV bar
+==================  ==========================  =====================================
+
+7.4 Hot-spot repair
+-------------------
+
+The virus current is not spread evenly. The common band holds the
+comparator, the selection multiplexers and most clock leaf buffers at 2.5 to
+4 W/mm2 against 1.7 W/mm2 on average, the logic along the pin edge of bank 3
+of each copy draws about as much, and the western SRAMs and the band's west
+end are the farthest loads from their rails' bumps. The base grid's drop map
+(run 28) puts its worst spots there. They are cleared locally, never by a
+lower workload, as the table in section 7.1 gives: the M8 pitch is halved
+over the band's rows, the M9 pitch over the columns of the band's hot west
+and middle part and of the western SRAMs, the M5 pitch over the pin channel
+of banks 2 and 3, and the M5 straps over every SRAM. Each clock leaf buffer
+keeps eight free sites on either side, so that the leaf buffers of
+neighbouring clusters no longer stand side by side. M7 keeps the base pitch,
+which leaves half of the M7 tracks of the earlier uniform mesh to signals.
+Setup, hold and skew are held by the whole sign-off run on the repaired
+layout. The drop before and after is recorded in ``runs/09_power_grid.rst``.
+
+7.5 Flop toggle budget
+----------------------
+
+The final netlist holds 11,843 flops, all of them scan flops. In the virus
+workload one packet issues every cycle, so the state held for each warp
+changes for one or two warps a cycle, and several groups cannot change at
+all. The table below gives each register group of the final netlist, its
+flops, and the most of them that can change in a cycle of the workload. A
+group of the copies is counted over ``u_primary`` and ``u_shadow`` together,
+and its registers are named inside the copy.
+
+=============================  ==============================================  ======  =======  ===============================================
+Group                          Registers                                       Flops   Most a   Limited by
+                                                                                       cycle
+=============================  ==============================================  ======  =======  ===============================================
+Heads                          ``u_ibuf.g_head[*].data``                        2,240     112   One head refilled for each packet
+Bank read registers            ``u_ibuf.g_bank[*].read_data``                     512     128   One SRAM read for each refill
+Pointers and fill counts       ``u_ibuf.g_warp[*]`` tail, head pointer, fill      480      32   One write, one read and two fill counts of
+                                                                                                4 bits
+Buffer flags                   ``u_ibuf.g_warp[*]`` read flags, valid, ready      160      12   One flag raised and one cleared, ready held
+Bank arbiters                  ``u_ibuf.g_bank[*].higher``                         40       8   One bank grants, 4 bits of its mask move
+Buffer error registers         ``u_ibuf.ecc_*``                                    24       0   No error in the workload
+Slots                          ``u_score.g_warp[*].g_slot[*].pending``            960      12   One slot allocated for each packet
+Slot valid and match           ``u_score.g_warp[*].valid``, ``matched``           200       8   One slot taken and one released
+Applied release                ``u_score.applied_*``                               24      24   Loaded from the release pins every cycle
+Signature                      ``u_score.signature``                               64      32   No more bits than the 16 state bits that
+                                                                                                change
+Scoreboard ready and range     ``u_score.ready``, ``range_error``                   4       0   Ready held, no protocol error
+Age matrix                     ``u_select.g_row[*].g_pair[*].first``              380      38   The 19 pairs of the refilled warp
+Grant                          ``u_select.grant``                                  40       4   One-hot
+Output register                ``u_issue.entry0``, ``valid0``                     238     236   Every packet field, valid held
+Skid entries                   ``u_issue.entry1``, ``entry2``                     476       0   Loaded only while ``iss_ready`` is low
+Top levels                     ``u_stack.g_warp[*].top``                        2,240     112   One top loaded for each use of the SRAM port
+Active masks                   ``u_stack.g_warp[*].mask``                       1,280      64   One mask loaded for each ``.pop`` or split
+Depths, waits and refill       ``u_stack.g_warp[*]`` depth, waits, refill         360      28   One depth, two waits, three refill stages
+Outcome queue                  ``u_stack.entry0_*``, ``entry1_*``, ``ready``      250     248   One outcome a cycle, through one or both
+                                                                                                entries
+Stack port register            ``u_stack.access_*``                               148     148   Loaded for each use of the port
+Stack read register            ``u_stack.read_data``                              128     128   One SRAM read a cycle
+Applied outcome and warps      ``u_stack.applied_*``, ``range_*``,                 40      34   Outcome warp and split, outcome pin warp,
+                               ``ecc_*``, ``refill_warp``                                       refill warp
+Memory BIST                    ``u_mbist``                                        130       0   Idle outside memory BIST
+Copy errors and injection      ``inject_*``, ``event_*`` and error flags          160       0   No injection and no error
+Input register and delay line  ``u_input`` input and stage registers              213     210   Three stages of code, warp and parity, valid
+                                                                                                held
+Input injection                ``u_input`` armed flags, bit numbers                13       0   No injection
+East delay, link stages        ``u_east_delay`` release, outcome, ready           150      148  Loaded from the pins every cycle,
+                                                                                                ``iss_ready`` held
+East delay, control and reset  ``u_east_delay`` others                             38       0   No ring command
+Compare delay                  ``u_compare.primary_delay1``, ``2``                388     306   153 of the 194 vector bits, readies and flags
+                                                                                                held, signature as above
+Compare, log and counters      ``u_compare`` others                                89       0   No fault and no error
+Ring node                      ``u_ring``                                         370      46   Ring-domain flops change at most once in 8
+                                                                                                core cycles, the others on a command
+Reset synchronizers            ``u_clk_rst``                                        4       0   Reset held
+Total                                                                          11,843   2,118
+=============================  ==============================================  ======  =======  ===============================================
+
+The groups allow at most 2,118 flop changes a cycle, an average toggle of
+17.9%, while the 30% target of section 9 needs 3,553. The sum takes every
+group at its own maximum in the same cycle, which no workload reaches,
+because a packet is either a push or ``.pop`` or an instruction that may
+write a register, and the stack SRAM port serves either the granted push or
+``.pop`` or the outcome queue. A workload with a push or ``.pop`` in every
+cycle, as the virus is defined, leaves the slots and the outcome queue idle
+and changes the active masks only by unwinding splits made before it, so
+over a long window it is bounded at 1,754 changes a cycle (14.8%). The heads,
+top levels, masks and slots hold 6,720 of the flops and allow 300 changes a
+cycle between them (4.5%), and the skid entries, error, injection and BIST
+registers cannot change at all. The 30% target therefore cannot be met by
+any workload on these registers. The virus run measures 11.4% on the final
+netlist (run 25).
 
 8 Test
 ======

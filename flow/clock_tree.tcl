@@ -254,6 +254,13 @@ foreach iterm $sram_sinks {
 # Regions and legal placement
 # ==============================================================================
 
+# The tree builder sets the leaf buffers of neighbouring clusters side by
+# side, and those rows were the worst spots of the band's drop map. Each leaf
+# buffer therefore keeps free sites on either side.
+if {$clock_leaf_padding > 0} {
+    set_placement_padding -instances [get_cells clkbuf_leaf_*] \
+        -left $clock_leaf_padding -right $clock_leaf_padding
+}
 detailed_placement
 group_new_buffers $flow_dir/groups_cts.rpt
 check_placement -verbose

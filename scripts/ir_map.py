@@ -21,11 +21,14 @@ WORKLOAD_SCALE = 1.25
 BIN_UM = 1.0
 PIXELS_PER_BIN = 3
 GROUND_NETS = ("VSS", "GND", "VGND")
+PHYSICAL_ONLY = ("FILLER_", "TAP_", "PHY_EDGE_", "DECAP_")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("ir_dir", help="the ir folder of a sign-off run")
 parser.add_argument("--supply", type=float, required=True, help="supply of the analysed corner in V")
 parser.add_argument("--work", default="build/checks/ir_map")
+parser.add_argument("--scale-mv", type=float, default=0.0, help="drop shown red, for maps compared side by side")
+parser.add_argument("--marks", type=int, default=5, help="worst spots outlined in white")
 options = parser.parse_args()
 
 verdicts = Verdicts("ir-map")
@@ -104,9 +107,12 @@ for path in files:
     worst_pct = 100.0 * worst / options.supply
     scaled_pct = WORKLOAD_SCALE * worst_pct
 
-    # Worst drop of each instance over its pins
+    # Worst drop of each instance over its pins. Fill, taps and row ends draw
+    # no current, so they only sample the rail and are not ranked.
     by_instance = {}
     for name, drop, x, y in zip(names, drops, xs, ys):
+        if name.startswith(PHYSICAL_ONLY):
+            continue
         if name not in by_instance or drop > by_instance[name][0]:
             by_instance[name] = (float(drop), float(x), float(y))
     ranked = sorted(by_instance.items(), key=lambda item: -item[1][0])[:10]
@@ -118,15 +124,33 @@ for path in files:
     columns = (xs / BIN_UM).astype(int)
     rows = height - 1 - (ys / BIN_UM).astype(int)
     numpy.maximum.at(worst_map, (rows, columns), drops)
+    red = options.scale_mv / 1000 if options.scale_mv > 0 else worst
     pixels = numpy.full((height, width, 3), 24, dtype=numpy.uint8)
     covered = worst_map >= 0
-    pixels[covered] = colour(worst_map[covered] / worst if worst > 0 else worst_map[covered] * 0)
+    pixels[covered] = colour(worst_map[covered] / red if red > 0 else worst_map[covered] * 0)
     pixels = pixels.repeat(PIXELS_PER_BIN, axis=0).repeat(PIXELS_PER_BIN, axis=1)
+
+    # Hot spots: the worst instances at least 10 um apart, outlined
+    spots = []
+    for name, (drop, x, y) in sorted(by_instance.items(), key=lambda item: -item[1][0]):
+        if len(spots) == options.marks:
+            break
+        if all(abs(x - other_x) > 10 or abs(y - other_y) > 10 for _, other_x, other_y in spots):
+            spots.append((drop, x, y))
+    for drop, x, y in spots:
+        centre_x = int(x / BIN_UM) * PIXELS_PER_BIN
+        centre_y = (height - 1 - int(y / BIN_UM)) * PIXELS_PER_BIN
+        half = 4 * PIXELS_PER_BIN
+        top, bottom = max(centre_y - half, 0), min(centre_y + half, pixels.shape[0] - 1)
+        left, right = max(centre_x - half, 0), min(centre_x + half, pixels.shape[1] - 1)
+        pixels[top:bottom + 1, [left, right]] = 255
+        pixels[[top, bottom], left:right + 1] = 255
     picture = os.path.join(options.work, f"{net}_drop.png")
     write_png(picture, pixels)
 
-    verdicts.info(f"{net} pins", f"{len(volts)} pins of {len(by_instance)} instances, map {picture} "
-                                 f"({pixels.shape[1]} x {pixels.shape[0]} px, blue 0 to red {1000 * worst:.2f} mV)")
+    verdicts.info(f"{net} pins", f"{len(volts)} pins, {len(by_instance)} ranked instances, map {picture} "
+                                 f"({pixels.shape[1]} x {pixels.shape[0]} px, blue 0 to red {1000 * red:.2f} mV, "
+                                 f"{len(spots)} hot spots outlined)")
     for place, (name, (drop, x, y)) in enumerate(ranked, start=1):
         verdicts.info(f"{net} worst {place:2d}", f"{1000 * drop:6.2f} mV  {100 * drop / options.supply:5.2f}%  "
                                                   f"({x:7.2f}, {y:7.2f})  {name}")

@@ -1,33 +1,58 @@
 # ------------------------------------------------------------------------------
-# bumps.toml    Bump feed points of the Gavial-DCLS power grid
+# bumps.toml                Bump feed points of the Gavial-DCLS power grid
 # ------------------------------------------------------------------------------
 
-# The bumps stand on a 50 um array from (25, 25) um, VDD and VSS alternating,
-# and each 16 um pad lands on the M9 straps of its own net that lie wholly
-# under it (VDD straps at 9.5 um plus multiples of 6 um, VSS at 6.5 um plus
-# multiples of 6 um). Each pad feeds each such strap at three points along
-# its length.
+# Written by scripts/bump_sources.py from the grid of 2_pdn.def.
+# The bumps stand on a 50 um array from (25, 25) um, VDD and VSS
+# alternating, and each 16 um pad feeds every M9 strap of its own net that lies
+# wholly under it at three points along its length.
 [power]
 sources.VDD = [
-    ["M9", 21.5, 18.0], ["M9", 21.5, 25.0], ["M9", 21.5, 32.0],
-    ["M9", 27.5, 18.0], ["M9", 27.5, 25.0], ["M9", 27.5, 32.0],
-    ["M9", 123.5, 18.0], ["M9", 123.5, 25.0], ["M9", 123.5, 32.0],
-    ["M9", 129.5, 18.0], ["M9", 129.5, 25.0], ["M9", 129.5, 32.0],
-    ["M9", 69.5, 68.0], ["M9", 69.5, 75.0], ["M9", 69.5, 82.0],
-    ["M9", 75.5, 68.0], ["M9", 75.5, 75.0], ["M9", 75.5, 82.0],
-    ["M9", 81.5, 68.0], ["M9", 81.5, 75.0], ["M9", 81.5, 82.0],
-    ["M9", 171.5, 68.0], ["M9", 171.5, 75.0], ["M9", 171.5, 82.0],
-    ["M9", 177.5, 68.0], ["M9", 177.5, 75.0], ["M9", 177.5, 82.0],
+    ["M9", 20.000, 18.000],
+    ["M9", 20.000, 25.000],
+    ["M9", 20.000, 32.000],
+    ["M9", 26.000, 18.000],
+    ["M9", 26.000, 25.000],
+    ["M9", 26.000, 32.000],
+    ["M9", 32.000, 18.000],
+    ["M9", 32.000, 25.000],
+    ["M9", 32.000, 32.000],
+    ["M9", 68.000, 68.000],
+    ["M9", 68.000, 75.000],
+    ["M9", 68.000, 82.000],
+    ["M9", 74.000, 68.000],
+    ["M9", 74.000, 75.000],
+    ["M9", 74.000, 82.000],
+    ["M9", 80.000, 68.000],
+    ["M9", 80.000, 75.000],
+    ["M9", 80.000, 82.000],
+    ["M9", 119.000, 18.000],
+    ["M9", 119.000, 25.000],
+    ["M9", 119.000, 32.000],
+    ["M9", 131.000, 18.000],
+    ["M9", 131.000, 25.000],
+    ["M9", 131.000, 32.000],
+    ["M9", 179.000, 68.000],
+    ["M9", 179.000, 75.000],
+    ["M9", 179.000, 82.000],
 ]
 sources.VSS = [
-    ["M9", 72.5, 18.0], ["M9", 72.5, 25.0], ["M9", 72.5, 32.0],
-    ["M9", 78.5, 18.0], ["M9", 78.5, 25.0], ["M9", 78.5, 32.0],
-    ["M9", 168.5, 18.0], ["M9", 168.5, 25.0], ["M9", 168.5, 32.0],
-    ["M9", 174.5, 18.0], ["M9", 174.5, 25.0], ["M9", 174.5, 32.0],
-    ["M9", 180.5, 18.0], ["M9", 180.5, 25.0], ["M9", 180.5, 32.0],
-    ["M9", 18.5, 68.0], ["M9", 18.5, 75.0], ["M9", 18.5, 82.0],
-    ["M9", 24.5, 68.0], ["M9", 24.5, 75.0], ["M9", 24.5, 82.0],
-    ["M9", 30.5, 68.0], ["M9", 30.5, 75.0], ["M9", 30.5, 82.0],
-    ["M9", 120.5, 68.0], ["M9", 120.5, 75.0], ["M9", 120.5, 82.0],
-    ["M9", 126.5, 68.0], ["M9", 126.5, 75.0], ["M9", 126.5, 82.0],
+    ["M9", 23.000, 68.000],
+    ["M9", 23.000, 75.000],
+    ["M9", 23.000, 82.000],
+    ["M9", 29.000, 68.000],
+    ["M9", 29.000, 75.000],
+    ["M9", 29.000, 82.000],
+    ["M9", 71.000, 18.000],
+    ["M9", 71.000, 25.000],
+    ["M9", 71.000, 32.000],
+    ["M9", 77.000, 18.000],
+    ["M9", 77.000, 25.000],
+    ["M9", 77.000, 32.000],
+    ["M9", 125.000, 68.000],
+    ["M9", 125.000, 75.000],
+    ["M9", 125.000, 82.000],
+    ["M9", 173.000, 18.000],
+    ["M9", 173.000, 25.000],
+    ["M9", 173.000, 32.000],
 ]

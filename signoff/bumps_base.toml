@@ -1,0 +1,40 @@
+# ------------------------------------------------------------------------------
+# bumps_base.toml           Bump feed points of the Gavial-DCLS power grid
+# ------------------------------------------------------------------------------
+
+# Written by scripts/bump_sources.py from the grid of 2_pdn.def.
+# The bumps stand on a 50 um array from (25, 25) um, VDD and VSS
+# alternating, and each 16 um pad feeds every M9 strap of its own net that lies
+# wholly under it at three points along its length.
+[power]
+sources.VDD = [
+    ["M9", 23.000, 18.000],
+    ["M9", 23.000, 25.000],
+    ["M9", 23.000, 32.000],
+    ["M9", 71.000, 68.000],
+    ["M9", 71.000, 75.000],
+    ["M9", 71.000, 82.000],
+    ["M9", 119.000, 18.000],
+    ["M9", 119.000, 25.000],
+    ["M9", 119.000, 32.000],
+    ["M9", 131.000, 18.000],
+    ["M9", 131.000, 25.000],
+    ["M9", 131.000, 32.000],
+    ["M9", 179.000, 68.000],
+    ["M9", 179.000, 75.000],
+    ["M9", 179.000, 82.000],
+]
+sources.VSS = [
+    ["M9", 29.000, 68.000],
+    ["M9", 29.000, 75.000],
+    ["M9", 29.000, 82.000],
+    ["M9", 77.000, 18.000],
+    ["M9", 77.000, 25.000],
+    ["M9", 77.000, 32.000],
+    ["M9", 125.000, 68.000],
+    ["M9", 125.000, 75.000],
+    ["M9", 125.000, 82.000],
+    ["M9", 173.000, 18.000],
+    ["M9", 173.000, 25.000],
+    ["M9", 173.000, 32.000],
+]
