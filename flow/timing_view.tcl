@@ -6,6 +6,11 @@ source [file join [file dirname [info script]] stage.tcl]
 
 set handoff $::env(HANDOFF_DIR)
 set corner  $::env(VIEW_CORNER)
+set mode    $::env(VIEW_MODE)
+
+# The functional model keeps the plain name. The shift model gives the scan
+# ports the setup and hold that func leaves out under case analysis.
+set view_name [expr {$mode eq "func" ? "${design_top}_$corner" : "${design_top}_${mode}_$corner"}]
 
 # One corner a session, since with several loaded the fast model takes the
 # slow clock-to-output delays.
@@ -16,8 +21,9 @@ read_spef $handoff/${design_top}_$corner.spef
 
 # The model must not count the driving cell of the boundary into its arcs, so
 # it reads a run-time copy of the constraints without set_driving_cell.
-set copy_dir $handoff/view_constraints_$corner
+set copy_dir $handoff/work/constraints_$view_name
 file delete -force $copy_dir
+file mkdir [file dirname $copy_dir]
 file copy [file dirname $sdc_func] $copy_dir
 set common [open $copy_dir/common.sdc]
 set text [read $common]
@@ -29,6 +35,74 @@ puts -nonewline $common [join $kept "\n"]
 close $common
 
 set ::clock_tree_built 1
-read_sdc $copy_dir/func.sdc
+read_sdc $copy_dir/$mode.sdc
 
-write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $handoff/${design_top}_$corner.lib
+write_timing_model -library_name $view_name -cell_name $design_top $handoff/$view_name.lib
+
+# ==============================================================================
+# Derates on the delays
+# ==============================================================================
+
+# write_timing_model applies the derates of the constraints to the port checks
+# but leaves them off every delay, so that clock to output came out about 5%
+# short late and 5% long early against sign-off. The delay tables are scaled
+# here instead: the early group of each arc (the one with an sdf_cond) and
+# min_clock_tree_path by the early derate, every other by the late one. This
+# holds only while cells and nets carry the same derates.
+set derates [dict create]
+foreach line $kept {
+    if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-(cell|net)_delay\s*$} $line -> when value kind]} {
+        dict set derates $when $kind $value
+    }
+}
+foreach when {early late} {
+    if {![dict exists $derates $when cell] || ![dict exists $derates $when net] ||
+        [dict get $derates $when cell] != [dict get $derates $when net]} {
+        error "common.sdc gives no single $when derate to cells and nets"
+    }
+}
+
+proc scaled_values {line factor} {
+    set parts [split $line "\""]
+    for {set index 1} {$index < [llength $parts]} {incr index 2} {
+        lset parts $index [join [lmap number [split [lindex $parts $index] ","] {
+            format %.2f [expr {$number * $factor}]
+        }] ","]
+    }
+    return [join $parts "\""]
+}
+
+set model [open $handoff/$view_name.lib]
+set text [read $model]
+close $model
+set early 0
+set factor ""
+set in_values 0
+set tables 0
+set written {}
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+        set early 0
+    } elseif {[regexp {^\s*sdf_cond\s*:|^\s*timing_type\s*:\s*min_clock_tree_path\s*;} $line]} {
+        set early 1
+    } elseif {[regexp {^\s*cell_(rise|fall)\s*\(} $line]} {
+        set factor [dict get $derates [expr {$early ? "early" : "late"}] cell]
+        incr tables
+    } elseif {[regexp {^\s*\}} $line]} {
+        set factor ""
+    } elseif {[regexp {^\s*comment\s*:\s*""\s*;} $line]} {
+        set line "  comment : \"Delays scaled by the derates of the constraints, early [dict get $derates early cell],\
+            late [dict get $derates late cell]\";"
+    }
+    if {$factor ne "" && [regexp {^\s*values\s*\(} $line]} { set in_values 1 }
+    if {$in_values} {
+        set line [scaled_values $line $factor]
+        if {[string first ")" $line] >= 0} { set in_values 0 }
+    }
+    lappend written $line
+}
+if {!$tables} { error "$view_name.lib has no delay table to scale" }
+set model [open $handoff/$view_name.lib w]
+puts -nonewline $model [join $written "\n"]
+close $model
+puts "scaled $tables delay tables of $view_name.lib by the derates"
