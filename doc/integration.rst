@@ -1,94 +1,424 @@
-=============================
-Gavial-DCLS integration notes
-=============================
+=================================
+Gavial-DCLS integration datasheet
+=================================
 
 1 Block
 =======
 
-Gavial-DCLS is one flat ASAP7 hard block, ``gavial_dcls``, with its pins on
-the west, east and south edges. The chip carries sixteen instances, four in
-each shader core. Each instance is delivered as GDS, LEF, Liberty, netlist,
-SPEF and SDC (section 7). Port behaviour and registers are given in the
-interface specification.
+Gavial-DCLS is the dual-core-lockstep warp scheduler of an ASIL-D automotive
+GPU, delivered as one flat ASAP7 hard block, ``gavial_dcls``. The GPU has four
+shader cores with four schedulers each, so the chip carries sixteen instances.
+Each instance takes decoded instructions on its west edge, issues warp
+instructions on its east edge, and is configured and tested over a register
+ring on its south edge. The block is built with ``NUM_WARPS`` = 20, so warp
+numbers are 5 bits wide and ``dec_ready`` has 20 bits.
 
-2 Clocks and resets
-===================
+The main figures of the delivered layout are listed below. They come from the
+layout that sign-off judged in run 22 (``runs/README.rst``).
 
-``core_clk`` must be driven at 1.25 ns in functional use and 10 ns for scan
-shift. ``ring_clk`` runs at 10 ns and may have any phase relation to
-``core_clk``. Both resets are asynchronous and active low, and each may be
-asserted alone. The block synchronizes them, so the chip needs no reset
-synchronizer of its own. A reset must be held for at least three cycles of its
-clock.
+==============================  ===========================================
+Figure                          Value
+==============================  ===========================================
+Outline                         183.600 um by 114.750 um (21,068 um2)
+Core clock                      800 MHz (``core_clk``, 1.25 ns)
+Ring clock                      100 MHz (``ring_clk``, 10 ns), asynchronous
+Throughput                      One warp instruction a cycle, 800 M/s
+Issue latency                   6 cycles
+Fault latency                   4 cycles
+Worst setup slack, every mode   +75.6 ps (SS, 5% OCV)
+Worst hold slack, every mode    +18.8 ps (FF)
+SRAM macros                     Eight 64x64 two-port, two 256x64 single-port
+==============================  ===========================================
 
-3 Links
-=======
+Port behaviour and registers are defined in the interface specification. This
+datasheet gives what the chip needs to place, feed, clock, connect and test
+the sixteen instances. The block is not yet signed off (section 12).
 
-The west and east links are valid/ready and registered at the block boundary
-on both sides of each transfer, so they can abut the decoder and the execution
-units directly. The port budgets that the chip must meet are listed below,
-counted from the mean clock arrival at the block's port registers.
+2 Views and placement
+=====================
 
-==============================  ===========  =================================
-Ports                           Budget       Side of the chip
-==============================  ===========  =================================
-``dec_*`` in                    0.500 ns     Decoder, west
-``dec_ready`` out               0.500 ns     Decoder, west
-``iss_*`` out                   0.625 ns     Execution units, east
-``iss_ready`` in                0.600 ns     Execution units, east
-``wb_*``, ``br_*`` in           0.600 ns     Execution units, east
-``wb_ready``, ``br_ready`` out  0.625 ns     Execution units, east
-``fault_flag`` out              0.680 ns     Safety manager
-``ring_*``                      4.5 ns       Register ring, south
-``scan_*``                      4.5 ns       Tester, shift mode
-==============================  ===========  =================================
+``make views`` writes the hand-off views below into ``build/handoff/``.
 
-The decoder must keep the front-end contract of the interface specification
-(section 3.2): nothing is sent for a warp past a branch or a ``.pop`` until the
-outcome has been sent or the redirect has been seen. The execution units must
-send one release for each issued instruction that writes a register and one
-outcome for each issued branch, and must be reset with the core domain.
+=====================================  ==============================================
+File                                   Content
+=====================================  ==============================================
+``gavial_dcls.gds``                    Layout, with the SRAMs as empty cells
+``gavial_dcls.lef``                    Abstract, M1 to M9 blocked over the outline
+``gavial_dcls.v``                      Routed netlist without fill and tap cells
+``gavial_dcls_lvs.v``                  Routed netlist of every cell, with supplies
+``gavial_dcls_{SS,FF,TT}.lib``         Timing model of the func mode at each corner
+``gavial_dcls_shift_{SS,FF,TT}.lib``   Timing model of the shift mode, which times
+                                       the scan ports
+``gavial_dcls_{SS,FF,TT}.spef``        Extracted parasitics
+``gavial_dcls_MODE.sdc``               Constraints of func, mbist, shift and capture,
+                                       as read after the clock tree
+=====================================  ==============================================
 
-4 Register ring
-===============
+The abstract blocks every metal layer over the whole outline, so the chip
+routes nothing across an instance and reaches it only at its pins. Signal pins
+stand on M4 on the west and east edges and on M5 on the south edge. The north
+edge has no pins. The supply pins are the block's M9 straps (section 4).
 
-The ring node passes every flit that is not addressed to it through one
-register stage, so the chip's ring latency grows by one ``ring_clk`` cycle for
-each instance. ``ring_id`` is tied at chip level to a number that is unique on
-the ring. ``ring_in_ready`` and ``ring_out_ready`` must be connected to the
-neighbouring nodes, because the node holds flits while it is in reset.
+The grid was designed and analysed with the block in R0 only. Every instance
+is therefore placed unrotated and unmirrored, and on the phase of the bump
+array that section 4 gives.
 
-5 Safety
-========
-
-``fault_flag`` is sticky and must be routed to the safety manager, which
-clears it by a core reset or through ``FAULT_CLEAR``. The category masks should
-stay at their reset value of 0 in operation. Error injection and memory BIST
-are for start-up and periodic tests, and a BIST request is refused while warps
-are diverged or writes are pending, so the scheduler must be drained first.
-
-6 Test
+3 Pins
 ======
 
-``test_mode`` is tied to 0 in functional use. In test mode the ring domain is
-clocked by ``core_clk`` and both reset synchronizers are bypassed. The 16 scan
-chains run from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have an
-inverted output, so the value shifted out of each chain is inverted once for
-every cell of odd position, as recorded with each layout in its chain file.
+Buses are grouped in the pin table, and the budgets count from the mean clock
+arrival at the block's own port registers. The clocks, the resets and
+``test_mode`` have no budget. ``test_mode`` is static, and the resets are
+asynchronous, so the block's constraints bound them only from the pin to the
+registers behind it.
 
-7 Power
+.. include:: pin_table.rst
+
+4 Power grid and bumps
+======================
+
+4.1 Supply pins
+---------------
+
+The block carries its own grid from the cell rails up to a mesh of 2 um VDD
+and VSS straps alternating on M8 (horizontal) and M9 (vertical). Signals route
+on M2 to M7, and M8 and M9 carry power only. The M9 straps are the block's
+supply pins, and the abstract gives the position of each (section 2). The
+layers below the mesh are described in the layout flow document, section 4.
+
+4.2 Bumps above the block
+-------------------------
+
+The chip's bumps form one array at a 50 um pitch, VDD and VSS alternating in
+both directions, so the nearest bumps of one rail stand 70.7 um apart on the
+diagonal. Each bump has a 16 um square pad, which lands on the M9 straps of
+its own net that lie wholly under it. The first VDD bump must stand 25 um in
+from the block's lower-left corner in x and in y. Eight bumps then fall on
+each instance, at the positions below. Sign-off feeds the grid at points on
+the M9 straps under each pad (``signoff/bumps.toml``).
+
+======  ==================================================
+Net     Bump centres over the block (um)
+======  ==================================================
+VDD     (25, 25), (125, 25), (75, 75), (175, 75)
+VSS     (75, 25), (175, 25), (25, 75), (125, 75)
+======  ==================================================
+
+The phase holds when the origin of an instance lies a whole number of bump
+pitches from the origin of another, with the two numbers (in x and in y)
+adding up to an even number. Instances stepped by 200 um in x and 200 um in y
+keep the phase, for example. A step of 150 um in y (three pitches) keeps it
+only if the row is also shifted by an odd number of pitches in x.
+
+5 Power
 =======
 
-The block is fed from the chip's bump array over its M8 and M9 mesh, at a
-50 um pitch, VDD and VSS alternating, with the first VDD bump 25 um in from the
-block's lower-left corner. Every instance must be placed on that phase. The
-static drop inside the block is held to 2.4% at the virus power, so a drop of
-3% at 1.25 times that power is reached only with no drop above the block.
+5.1 Power at the virus workload
+-------------------------------
 
-Each bump pad lands on the M9 straps of its own net. The straps are 2 um
-wide and alternate every 3 um, VSS at 6.5 um and VDD at 9.5 um from the
-block's lower-left corner and every 6 um after, so that each 16 um pad covers
-two or three straps of its net. With the specification's SRAM power the
-block's own drop at the virus power is 1.26% on VDD and 1.12% on VSS (run 21
-in ``runs/README.rst``). With the SRAM models' own power tables added, as the
-sign-off analyses it, the drop is 3.29% and 2.63% (run 22).
+Power is analysed at the typical corner (0.70 V) on the activity of the
+project testbench's virus run, in which every warp is ready and the block
+issues one instruction each cycle at 800 MHz. The SRAM power in that analysis
+is the specification's: 1.2 mW for each 64x64 macro and 2.0 mW for each
+256x64 macro, each figure being the macro's whole power. The kit's SRAM
+Liberty models carry power tables of their own (4.3 mW for a 64x64 macro under
+the virus load), and sign-off adds the specification's figure to whatever a
+macro's Liberty carries. Sign-off therefore reads a copy of the SRAM Liberty
+without its power groups (``make macro-views``), so that each macro draws
+exactly the specification's figure.
+
+Run 21 made this analysis with such a copy, in a configuration of its own.
+Its breakdown is listed below.
+
+===================================  ==========
+Part                                 Power (mW)
+===================================  ==========
+Clock network                        5.86
+Registers                            7.27
+Combinational logic                  5.19
+SRAMs, 8 x 1.2 mW and 2 x 2.0 mW     13.6
+Total                                31.9
+===================================  ==========
+
+Leakage is 0.02 mW of the total. The sign-off run on the delivered layout that
+reads the same copy gives <figure: virus power mW, run N>.
+
+Run 22 was made before sign-off read the copy. It added the specification's
+figures to the models' own tables, analysed 72.0 mW (53.7 mW of it SRAM) and
+is superseded for power and IR drop.
+
+5.2 Current and static drop per rail
+------------------------------------
+
+The block has one supply, VDD with its ground VSS, and each rail carries the
+whole current. The figures of run 21 are listed below. The drop is the block's
+own, from ideal sources at the pads, and the 1.25 times figure is the own IR
+map's scaling of it. The specification's limits are 2.4% at the virus power
+and 3% at 1.25 times.
+
+======  ===========  =====  ===================  ==================
+Rail    Current      Bumps  Drop, virus power    Drop, 1.25 times
+======  ===========  =====  ===================  ==================
+VDD     45.6 mA      4      1.26% (8.83 mV)      1.58%
+VSS     45.6 mA      4      1.12% (7.83 mV)      1.40%
+======  ===========  =====  ===================  ==================
+
+The current is the 31.9 mW total at 0.70 V, so each bump carries about
+11 mA. The sign-off run that reads the copy of the SRAM Liberty gives a drop
+of <figure: IR drop VDD %, run N> on VDD and <figure: IR drop VSS %, run N> on
+VSS. Drop above the pads (package and chip redistribution) is not in these
+figures.
+
+6 Clocks and resets
+===================
+
+6.1 Clocks
+----------
+
+The clocks and the modes in which they run are listed below.
+
+============  ==========================  ==========================================
+Clock         Period                      Notes
+============  ==========================  ==========================================
+``core_clk``  1.25 ns in func and mbist,  Clocks both copies, the band and the
+              10 ns in shift and capture  SRAMs, and the ring domain in test mode
+``ring_clk``  10 ns in func and mbist     Any phase relation to ``core_clk``. Held
+                                          low by the tester in test mode
+============  ==========================  ==========================================
+
+The block is timed with 35 ps of setup and 8 ps of hold uncertainty on every
+clock. Its ``core_clk`` tree reaches the registers 283 ps to 355 ps after the
+pin at SS and 153 ps to 198 ps at FF, with a skew of 71.5 ps at SS over every
+sink, SRAM clock pins included (run 22). The port budgets of section 3 count
+from the mean arrival at the port registers, so the chip's timing of the links
+uses the timing models of section 2, which carry the insertion delay.
+
+6.2 Resets
+----------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low, and either
+may be asserted alone. Each passes through its own two-flop synchronizer in
+the block, so the chip needs no reset synchronizer. The readies rise at the
+third rising edge of their clock after the reset input rises.
+
+A reset must be held for at least three cycles of the slower clock, 30 ns at
+the ring clock's 10 ns. The synchronized reset of each domain reaches the other
+domain through a further two-flop synchronizer, and a shorter reset may not be
+seen there. A core reset shorter than this can also leave in ``FAULT_STATUS``
+a stack underflow that the shadow raised just before its own reset, since the
+shadow runs two cycles behind the primary.
+
+A core reset alone clears every core register, the fault flag and any BIST in
+progress, and keeps the ring registers, which are sent to the core again when
+the reset ends. A command written over the ring during a core reset, or within
+four ring cycles after it, is not acted on. A ring reset alone returns the
+masks and injection to their defaults and leaves the core scheduling. A BIST
+in progress then runs to its end, and its result is lost.
+
+In test mode the synchronizers are bypassed, and the tester changes the resets
+only while the clock is stopped.
+
+7 Links and front-end contract
+==============================
+
+The west and east links are valid/ready and are registered inside the block on
+both sides of each transfer, so they can abut the decoder and the execution
+units directly. A transfer happens at a rising ``core_clk`` edge at which valid
+and ready are both high. The block never requires a valid to be held, and it
+holds its own ``iss_valid`` and packet until the transfer. ``iss_ready`` may
+fall at any time without loss.
+
+The block relies on the rules below, and the chip must keep them. They are
+defined in the interface specification, section 3.2.
+
+- The decoder sends nothing for a warp past a branch until the branch outcome
+  has been sent, and nothing past a ``.pop`` until the ``.pop`` packet has left
+  the east edge. The block has no flush.
+- The execution units send exactly one release for every issued instruction
+  that writes a register, and exactly one outcome for every issued branch.
+- The execution units are reset with the core domain, so that no release or
+  outcome from before a core reset arrives after it.
+
+A warp number of 20 to 31 on ``dec_warp``, ``wb_warp`` or ``br_warp`` is a
+protocol error. The transfer is accepted, dropped and logged, and raises no
+fault.
+
+8 Register ring
+===============
+
+``ring_id`` is tied at chip level to a number that is unique on the ring. The
+field is 4 bits wide, so one ring holds at most sixteen nodes, and a ring of all
+sixteen instances uses every number. A flit is 46 bits: response, write, node,
+8-bit register address and 32-bit data.
+
+The behaviour of a node is listed below.
+
+============================  ====================================================
+Item                          Behaviour
+============================  ====================================================
+Latency                       A flit leaves at the earliest one ``ring_clk`` cycle
+                              (10 ns) after it was accepted, in arrival order
+Buffer                        Two flits
+``ring_in_ready``             Low while both entries are full and while the node
+                              is in reset
+``ring_out_ready``            Stalls the node's output, so it must be connected
+                              to the next node
+Request to this node          Consumed and returned as a response
+Control register write        Acts in the core within 16 ``ring_clk`` cycles
+Status register read          Shows the core at most 16 ``ring_clk`` cycles earlier
+============================  ====================================================
+
+A request therefore needs at least one ring cycle for each node it passes on
+the way to its node and back to the master. The registers (``ID``,
+``FAULT_MASK``, ``FAULT_STATUS``, ``FAULT_CLEAR``, ``INJECT``, ``BIST_CTRL``,
+``BIST_STATUS``, ``ERROR_LOG`` and ``CORRECTED``) are defined in the interface
+specification, section 7.2. ``ID`` reads 0x47440114 at 20 warps.
+
+9 Fault flag
+============
+
+``fault_flag`` is a register holding the OR of four sticky categories, and it
+is routed to the chip's safety manager. A mismatch in a primary packet raises
+it at the fourth edge after that packet appeared on the east edge (run 22,
+against the specification's 5). The categories are listed below.
+
+===  ===============  ==============================================================
+Bit  Category         Raised by
+===  ===============  ==============================================================
+0    lockstep         Any difference between the delayed primary and the shadow
+1    uncorrectable P  Double-bit error or input parity error in the primary
+2    uncorrectable S  The same in the shadow
+3    stack            Overflow or underflow in either copy
+===  ===============  ==============================================================
+
+``FAULT_MASK`` (reset 0) keeps a category off the flag and stays at 0 in
+operation. ``FAULT_STATUS`` shows every category, masked or not, and the flag
+in bit 8. A corrected single-bit error is counted in ``CORRECTED`` and never
+raises the flag.
+
+The flag and the categories are cleared by a core reset, or by any write to
+``FAULT_CLEAR``, which also clears the error log and the corrected-error
+counts. A clear written during a core reset or within four ring cycles after
+it is dropped, and commands written within one handshake round (about four
+ring cycles) of each other merge into one.
+
+10 Scan test
+============
+
+10.1 Test mode and chains
+-------------------------
+
+``test_mode`` is tied to 0 in functional use. With ``test_mode`` at 1 the ring
+domain runs on ``core_clk`` through the block's clock mux, both reset
+synchronizers are bypassed and ``ring_clk`` is held low. Every flop is a scan
+flop on one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each inside
+one region. ``scan_en`` at 1 shifts every chain once a ``core_clk`` cycle at
+10 ns, and clock gates take ``scan_en`` on their test enable, so every gated
+register shifts.
+
+The scan flop has only an inverted output, so data inverts at every flop. A
+chain of parity 1 shows at ``scan_out`` the complement of what entered at
+``scan_in``, and a chain of parity 0 shows it true. The chains of the final
+netlist are listed below, as measured by the shift simulation (run 22).
+
+========  =======  ======  ======
+Chains    Region   Flops   Parity
+========  =======  ======  ======
+0 to 3    Primary  756     0
+4 to 6    Primary  755     1
+7 to 10   Shadow   756     0
+11 to 13  Shadow   755     1
+14        Band     633     1
+15        Band     632     0
+========  =======  ======  ======
+
+The chains hold 11,843 flops. The route stage writes the order of every chain,
+flop by flop from ``scan_in``, to ``build/flow/scan_chains_final.txt``.
+
+10.2 Shift and capture
+----------------------
+
+The longest chain sets the shift time. One load takes 756 cycles, 7.56 us at
+100 MHz. The unload of one pattern overlaps the load of the next, so a pattern
+costs 757 cycles (756 shifts and one capture cycle) when ``scan_en`` changes
+within one cycle, and N patterns take 757 N + 756 cycles with the last unload.
+The shorter chains take leading pad bits.
+
+For capture, ``scan_en`` falls and one ``core_clk`` cycle of 10 ns captures
+through the functional logic, with the ring domain on ``core_clk`` as in
+shift. The tester applies the functional inputs and strobes the functional
+outputs and ``scan_out`` within 4.5 ns of that cycle. Sign-off times the
+capture mode at every corner (run 22). Capture through the logic has not been
+simulated, and no ATPG patterns are delivered (section 12).
+
+11 Memory BIST
+==============
+
+Memory BIST covers all ten SRAMs with a March C- test at core speed, each
+copy's engine testing its own five. It runs through the ring in the steps
+below.
+
+====  ===========================================================================
+Step  Action
+====  ===========================================================================
+1     Write 1 to ``BIST_CTRL`` (0x05). ``dec_ready`` falls at once.
+2     The copy goes on issuing and accepting releases and outcomes until it is
+      idle. ``wb_ready`` and ``br_ready`` then fall, and the test runs.
+3     Poll ``BIST_STATUS`` (0x06) until bit 1 (done) is set.
+4     Read the result. The readies rise again and all scheduling state is
+      cleared.
+====  ===========================================================================
+
+The test makes 10 operations on each of 256 addresses, about 2,560 core cycles
+(3.2 us) after the copy is idle. A request that has not found the copy idle
+within 2,048 core cycles of the ``dec_ready`` fall is refused, and nothing is
+cleared. The front end should therefore stop sending and let the warps drain
+before it requests BIST.
+
+The results of the final netlist are listed below (run 22). A BIST failure is reported in ``BIST_STATUS`` only, and
+``FAULT_STATUS`` and ``fault_flag`` stay clear.
+
+==========================  ===============  ==================================
+Case                        ``BIST_STATUS``  Meaning
+==========================  ===============  ==================================
+Passing run                 0x0000001A       Done, primary and shadow pass
+Injection target 0, bit 9   0x00000012       Primary fails, SRAM 0, address 0
+Injection target 2, bit 61  0x00000092       Primary fails, SRAM 4, address 0
+==========================  ===============  ==================================
+
+An armed injection of targets 0 to 3 acts on the engine's next write and makes
+the test fail, so the failure path can be exercised at start-up as well.
+
+12 Limits and open items
+========================
+
+The block is not signed off. The full sign-off of run 22 ended open, and the
+items that remain on ``signoff/pending`` are listed below with their figures.
+
+==============================  ==============================================  =====  ===
+Item                            Figure                                          Limit  Run
+==============================  ==============================================  =====  ===
+Virus flop toggle rate          6.3% of 11,843 flops over 2,400 cycles          30%    22
+Static drop on VDD, sign-off    3.29% (23.1 mV) at 72.0 mW                      2.4%   22
+Static drop on VSS, sign-off    2.63% (18.4 mV) at 72.0 mW                      2.4%   22
+Static drop, own IR map         4.12% (VDD) and 3.29% (VSS) at 1.25 x 72.0 mW   3%     20
+==============================  ==============================================  =====  ===
+
+The toggle rate misses because most flops hold per-warp state, which changes
+only in the one warp that is written or granted in a cycle. The three drop
+items come from the 72.0 mW of section 5.1, in which the SRAM power was
+counted twice. At the specification's SRAM power the drop is 1.26% and 1.12%
+(run 21). The verdict of the sign-off run that reads the copy of the SRAM
+Liberty is <figure: sign-off verdict and IR items, run N>.
+
+The points below are not covered by any run.
+
+- Scan capture through the functional logic is not simulated, and no ATPG
+  patterns or fault coverage exist. Only shifting is checked on the netlist.
+- The netlist BIST run checks failures at address 0 only.
+- The grid is analysed in R0 only, with ideal sources at the pads and without
+  the package.
+- The SRAM power figures are the specification's, not measured, and the SRAM
+  timing views are typical only, which the constraints cover with a 10%
+  derate.
+- A reset shorter than three ring cycles is not checked (section 6.2).

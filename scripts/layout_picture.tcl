@@ -11,7 +11,20 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(PICTURE_DEF)
 
 # Cells and macros without the supply mesh over them
-save_image -width $::env(PICTURE_WIDTH) \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    $::env(PICTURE_PNG)
+set display {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+
+# PICTURE_HIDE lists more to leave out, each a layer or the path of a display
+# control (Instances/Physical/Fill cell)
+if {[info exists ::env(PICTURE_HIDE)]} {
+    foreach item $::env(PICTURE_HIDE) {
+        if {[string first / $item] >= 0} {
+            lappend display -display_option [list $item false]
+        } elseif {[[ord::get_db_tech] findLayer $item] ne "NULL"} {
+            lappend display -display_option [list Layers/$item false]
+        } else {
+            error "PICTURE_HIDE names $item, which is neither a layer nor a display control"
+        }
+    }
+}
+
+save_image -width $::env(PICTURE_WIDTH) {*}$display $::env(PICTURE_PNG)
