@@ -98,6 +98,7 @@ the testbench (doc/verification.rst) and of the flow (runs/).
      - Medium
      - One 50 um array, VDD and VSS alternating, is assumed.
      - IR analysis with sources at those bumps only, before and after repair
+       (runs 28 and 27)
    * - R12
      - Sixteen chains balanced to one flop cannot each stay in one region.
      - Low
@@ -148,8 +149,9 @@ what was done about it.
        sign-off mode times.
      - Medium
      - A ``capture`` mode is added to the constraints, the flow's repair and
-       sign-off. The locked limits define no capture mode, so its period,
-       uncertainty and port budgets stand in signoff/pending.
+       sign-off. The locked limits now define it (10 ns, 35 ps and 8 ps,
+       4.5 ns on every functional, ring and scan port), and the constraints
+       meet them.
      - Sign-off timing in mode ``capture``
    * - C3
      - Repair or clock buffers of one copy could be placed in the common band

@@ -160,7 +160,7 @@ Layer  Width (um)  Pitch (um)                   Use
 =====  ==========  ===========================  ===========================================
 M1     0.018       0.54                         Cell rails
 M2     0.018       0.54                         Cell rails
-M5     0.120       5.4, 2.7 over one channel    Straps over the core, joined to the rails
+M5     0.120       5.4                          Straps over the core, joined to the rails
 M5     0.120       1.08 (base 2.16)             Straps over each SRAM, joined to its M4 bars
 M6     0.288       5.4                          Straps joining M5
 M7     0.544       10.8                         VDD and VSS alternating, feeding down
@@ -172,8 +172,10 @@ The M8 and M9 straps stand on one lattice of 6 um per rail whose first VSS
 strap lies a quarter of the base pitch before the first bump's shifted
 centre. A band of half pitch keeps to that lattice and starts one strap
 spacing after the band before it, because two stripe sets on one layer must
-not overlap. The M5 straps keep one 5.4 um lattice, with one more strap of
-each net between lattice straps over the pin channel of banks 2 and 3. The
+not overlap. The M5 straps keep one 5.4 um lattice, and
+``m5_dense_columns`` can add one more strap of each net between lattice
+straps over given columns. Run 29 used it over the pin channel of banks 2
+and 3, and it is left empty because that tree missed the skew limit. The
 M6 to M7 vias are cut at a pitch of 0.078 um and the M8 to M9 vias at
 0.114 um, because the default via arrays break the kit's V6 and V8 spacing.
 The clock tree stage gives each clock leaf buffer eight free sites on either

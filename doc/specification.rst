@@ -216,7 +216,7 @@ Layer  Width (um)  Pitch (um)             Repaired grid
 =====  ==========  =====================  ==========================================
 M1     0.018       0.54                   Rails, unchanged
 M2     0.018       0.54                   Rails, unchanged
-M5     0.120       5.4                    2.7 over the pin channel of banks 2 and 3
+M5     0.120       5.4                    Unchanged
 M5     0.120       2.16 over each SRAM    1.08 over each SRAM
 M6     0.288       5.4                    Unchanged
 M7     0.544       10.8                   Unchanged
@@ -289,13 +289,16 @@ end are the farthest loads from their rails' bumps. The base grid's drop map
 (run 28) puts its worst spots there. They are cleared locally, never by a
 lower workload, as the table in section 7.1 gives: the M8 pitch is halved
 over the band's rows, the M9 pitch over the columns of the band's hot west
-and middle part and of the western SRAMs, the M5 pitch over the pin channel
-of banks 2 and 3, and the M5 straps over every SRAM. Each clock leaf buffer
-keeps eight free sites on either side, so that the leaf buffers of
-neighbouring clusters no longer stand side by side. M7 keeps the base pitch,
-which leaves half of the M7 tracks of the earlier uniform mesh to signals.
-Setup, hold and skew are held by the whole sign-off run on the repaired
-layout. The drop before and after is recorded in ``runs/09_power_grid.rst``.
+and middle part and of the western SRAMs, and the M5 pitch over every SRAM.
+Each clock leaf buffer keeps eight free sites on either side, so that the
+leaf buffers of neighbouring clusters no longer stand side by side. M7 keeps
+the base pitch, which leaves half of the M7 tracks of the earlier uniform
+mesh to signals. Half-pitch M5 straps over the pin channel of banks 2 and 3
+cleared the last spot at the read and ECC logic there, but the clock tree
+built over them had 15 ps more skew and missed the 80 ps limit, so they are
+not used. Setup, hold and skew are held by the whole sign-off run on the
+repaired layout. The drop before and after is recorded in
+``runs/10_power_grid.rst``.
 
 7.5 Flop toggle budget
 ----------------------

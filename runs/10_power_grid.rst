@@ -1,6 +1,6 @@
-==========================================
+============================================
 Runs 26 to 30: base grid and hot-spot repair
-==========================================
+============================================
 
 1 Base grid
 ===========
@@ -77,57 +77,68 @@ of each net between the lattice straps over that channel cleared it.
 
 The repaired grid (``POWER_GRID=repaired``, the default) halves the M8 pitch
 over y 40 to 74 um (the band's rows), the M9 pitch over x 0 to 112 um (the
-band's hot west and middle part and the western SRAMs), the M5 pitch over
-x 44.5 to 55.4 um (the pin channel of banks 2 and 3) and the SRAM straps,
-and gives each clock leaf buffer eight free sites on either side. Against the
-uniform mesh of run 22, M7 gives back half of its power tracks to signals.
-Run 27 was the first cut without the M5 channel straps, and run 29 is the
-final grid.
+band's hot west and middle part and the western SRAMs) and the SRAM straps,
+and gives each clock leaf buffer eight free sites on either side. Against
+the uniform mesh of run 22, M7 gives back half of its power tracks to
+signals. Run 27 is this grid.
 
 .. code-block:: text
 
-   PASS  power        4 of 4 items passed, 567 s
-   figures: power_mw=35.717
-         drop/VDD 1.405 % (at most 2.4), 9.83 mV at sram_clock_17202 (11.34, 111.51)
-         drop/VSS 1.5129 % (at most 2.4), 10.6 mV at sram_clock_107211 (11.286, 3.24)
-   PASS  ir-map: VDD drop at 1.25x the virus power  1.76% (at most 3.0%), linear in load current
-   PASS  ir-map: VSS drop at 1.25x the virus power  1.89% (at most 3.0%), linear in load current
+   PASS  power        4 of 4 items passed, 596 s
+   figures: power_mw=35.825
+         drop/VDD pass 1.6927 % (at most 2.4), 11.8 mV at u_primary._33033_ (54.405, 102.87)
+         drop/VSS pass 1.827 % (at most 2.4), 12.8 mV at hold13322 (54.837, 102.6)
+   PASS  ir-map: VDD drop at 1.25x the virus power  2.12% (at most 3.0%), linear in load current
+   PASS  ir-map: VSS drop at 1.25x the virus power  2.28% (at most 3.0%), linear in load current
+
+Its worst spot is the read and ECC logic along the pin edge of bank 3 of the
+primary. Run 29 added one M5 strap of each net between the lattice straps
+over that pin channel (x 44.5 to 55.4 um), which cleared it: 1.40% on VDD
+and 1.51% on VSS, 1.76% and 1.89% at 1.25 times. The whole sign-off on that
+layout (run 31) passed, but the own clock check read 82.1 ps of skew at SS
+against the 80 ps limit, and the flow's own report had gone from 58.7 ps to
+74 ps at the tree stage. Two more builds without the leaf padding and with
+two sites of it read 73.7 ps and 74.5 ps at the tree stage, so the padding
+is not the cause. The latest sinks of those trees hang on a leaf buffer and
+the SRAM clock buffer in that channel. The channel straps are therefore not
+used, and the final layout is run 27's.
 
 The table gives both rails before and after, from sign-off's ``ir`` check at
 the virus power (2.4% bar) and from the own script ``make ir-map`` at 1.25
 times that power (3% bar).
 
-====  ==============  ========  ===============  ===============  ===============  ===============
-Run   Grid            Power     VDD, sign-off    VSS, sign-off    VDD at 1.25x     VSS at 1.25x
-====  ==============  ========  ===============  ===============  ===============  ===============
-28    Base            35.9 mW   2.55% (fail)     2.29%            3.18% (fail)     2.86%
-27    First repair    35.8 mW   1.69%            1.83%            2.12%            2.28%
-29    Repaired        35.7 mW   1.40%            1.51%            1.76%            1.89%
-====  ==============  ========  ===============  ===============  ===============  ===============
+====  ======================  ========  ===============  ===============  ===============  ===============
+Run   Grid                    Power     VDD, sign-off    VSS, sign-off    VDD at 1.25x     VSS at 1.25x
+====  ======================  ========  ===============  ===============  ===============  ===============
+28    Base                    35.9 mW   2.55% (fail)     2.29%            3.18% (fail)     2.86%
+27    Repaired                35.8 mW   1.69%            1.83%            2.12%            2.28%
+29    M5 channel, not kept    35.7 mW   1.40%            1.51%            1.76%            1.89%
+====  ======================  ========  ===============  ===============  ===============  ===============
 
 The maps are ``runs/ir/base_grid_VDD.png``, ``base_grid_VSS.png``,
 ``repaired_grid_VDD.png`` and ``repaired_grid_VSS.png``, drawn by
 ``make ir-map`` with ``--scale-mv 18``, so that one colour means one drop in
 all four: blue at no drop, red at 18 mV. The five worst spots at least 10 um
-apart are outlined in white. After the repair the worst spots are the SRAM
-clock buffers at the far corner of each rail (north-west for VDD, south-west
-for VSS), and the band no longer stands out.
+apart are outlined in white. After the repair the band no longer stands
+out, and the worst spots are the pin channel of bank 3 and the SRAM clock
+buffers at the far corner of each rail.
 
-Timing and skew on the repaired layout are those of the whole sign-off run
-(run 31, ``runs/11_closure.rst``).
+Timing and skew on the repaired layout are those of the final sign-off run
+(``runs/11_closure.rst``).
 
 4 Drop at 30% flop toggle
 =========================
 
 The virus stream reaches 11.4% flop toggle against the specified 30%
 (``runs/09_virus_toggle.rst``). Run 30 estimates the drop at 30% with
-``make ir-estimate`` (``flow/ir_estimate.tcl``) on the repaired layout and
-sign-off's TT parasitics of run 29. It solves the grid with the router's
+``make ir-estimate`` (``flow/ir_estimate.tcl``) on the layout of run 29 and
+its sign-off TT parasitics. It solves the grid with the router's
 static analysis in three activity cases: the virus activity on every pin;
 the virus activity on the flop outputs with the logic propagated by the
 timer; and every flop output at 0.3 transitions a core cycle (duty 0.5) with
 the logic propagated. Each SRAM keeps its specified power. The ratio of the
-30% case to either virus case scales sign-off's drop of run 29.
+30% case to either virus case scales sign-off's drop of run 29. The final
+sign-off run repeats the estimate on the final layout.
 
 .. code-block:: text
 
@@ -147,7 +158,7 @@ power by about a fifth at the virus activity. Both are pessimistic in one
 more way: the enables of the 122 clock gates come from flops at duty 0.5, so
 the gates pass the clock in most cycles, against 4% in the virus run. The
 margin that the toggle miss hides is therefore not covered by the repaired
-grid at 30%, while the register budget of the specification bounds any real
+grid at 30%, and less so without the channel straps of run 29, while the register budget of the specification bounds any real
 workload at 17.9%.
 
 5 Not checked
