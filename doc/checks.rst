@@ -45,6 +45,13 @@ Outline                         Die aspect, synthesized area over the core     1
                                                                                53% within 0.5
 Static IR drop                  Worst drop of each rail at 1.25 times the      At most 3%           ``ir-map``
                                 virus power
+SRAM power views                Groups and attributes of the SRAM Liberty      Equal outside the    ``macro-views``
+                                copies against the kit's files                 power groups
+Bump feed points                Committed feed points against those of the     Equal                ``bumps-check``
+                                grid stage
+Hand-off views                  Ports, pin layers and edges, die of the views  Equal                ``check-views``
+Pin table                       Pins of the routed DEF against the SDC         Every port found     ``pin-table``
+Drop at 30% flop toggle         Worst drop of each rail at 30% flop toggle     Estimate only        ``ir-estimate``
 ==============================  =============================================  ===================  ================
 
 ``make own-checks`` runs them all and ``make own-checks-selftest`` runs every
@@ -130,9 +137,39 @@ utilization of the layout itself without holding it to a limit.
 The map reads ``NET.voltage.csv`` of the newest sign-off run under
 ``build/signoff`` (``IR_DIR`` names another), takes the drop of each pin from
 the typical supply of 0.70 V (from 0 V for VSS), and draws the worst drop in
-each 1 um bin as ``build/checks/ir_map/NET_drop.png``. It lists the ten worst
-instances and scales the worst drop by 1.25, since static drop is linear in
-load current.
+each 1 um bin as ``build/checks/ir_map/NET_drop.png``, red at the map's worst
+drop or at ``--scale-mv`` for maps compared side by side. The five worst
+instances at least 10 um apart are outlined in white. It lists the ten worst
+instances, leaving out fill, taps and row ends, which draw no current, and
+scales the worst drop by 1.25, since static drop is linear in load current.
+
+3.8 SRAM power views and bump feed points
+-----------------------------------------
+
+``make macro-views`` writes the copies of the kit's SRAM Liberty that
+sign-off reads, without internal power groups and with the cell leakage at
+0, and ``scripts/liberty_compare.py`` then parses both files into groups and
+attributes and compares them item by item. Any difference outside the power
+groups fails, as does a file that ends inside a group or holds text that it
+cannot read. ``make bumps-check`` writes the feed points of the grid stage's
+DEF with ``scripts/bump_sources.py`` and fails when they differ from
+``signoff/bumps.toml``, and the generator fails when a pad covers no whole
+M9 strap of its net.
+
+3.9 Drop at 30% flop toggle
+---------------------------
+
+``make ir-estimate`` reads the routed database at TT with sign-off's TT SPEF
+(``IR_ESTIMATE_SPEF``) or placement estimates, and the virus SAIF that
+``toggle-rate`` wrote. It solves the grid with the router's static drop
+analysis, fed at the points of ``signoff/bumps.toml``, in three activity
+cases: the SAIF on every pin, the SAIF on the flop outputs with the logic
+propagated by the timer, and every flop output at 0.3 transitions a core
+cycle with the logic propagated. Each SRAM draws its specified power. The
+ratios of the third case to the first two scale sign-off's worst drop from
+``IR_DIR``, and every such line says ``estimate``. It fails when fewer than
+90% of the flop outputs are annotated, a feed point is off its strap, or a
+step ends without its summary.
 
 4 Self-tests
 ============
@@ -157,6 +194,15 @@ Make target                Broken input                                         
 ``outline-selftest``       Die narrowed by a tenth                                 Aspect 1.44
 ``ir-map-selftest``        Synthetic rails peaking at 12 mV and 20 mV, and one     2.14% passes, 3.57%
                            unparsed line                                           fails, unparsed line fails
+``macro-views-selftest``   One table index changed, one pin direction flipped,     Each fails
+                           one pin renamed, the file cut short, and the kit's
+                           file with its power
+``bumps-check-selftest``   A feed point dropped from the committed file, and the   Both fail
+                           M9 straps under one pad taken out of the grid
+``pin-table-selftest``     DEF cut inside PINS, an unknown pin field, a delay      Each fails
+                           without its clock, a port missing from the DEF
+``ir-estimate-selftest``   SAIF under a wrong scope, SAIF without flop outputs,    Each fails
+                           a feed point off the straps, an unparsed summary
 =========================  ======================================================  ==========================
 
 5 Results

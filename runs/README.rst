@@ -10,10 +10,10 @@ picoseconds at the slow corner (setup) and the fast corner (hold), func mode
 unless stated. Area is the synthesized area of standard cells and macros. A
 dash means that the stage was not reached or the figure was not judged. From
 run 12 the slacks are those of sign-off where a sign-off run is named, else of
-the router's timer, and the hold of runs 13 to 22 is the worst over all modes
+the router's timer, and the hold of runs 13 to 22 and from run 31 is the worst over all modes
 and corners. The DRC column counts the router's violations up to run 17 and
-sign-off's judged markers from run 18. The IR drop of runs 18 to 22 is given
-in their record.
+sign-off's judged markers from run 18. The IR drop of runs 18 to 22 and 26 to
+31 is given in their record.
 
 ====  ==========================  ===========  ========  ======  ======  ========  =====  =========  ==========================
 No.   Run                         Stage        WNS       TNS     Hold    Overflow  DRC    Area um2   Record
@@ -40,6 +40,14 @@ No.   Run                         Stage        WNS       TNS     Hold    Overflo
 20    Mesh 2.0 um, pdn3           final        -         -       -       0         0      10,805     ``08_first_full_pass.rst``
 21    Specified SRAM power        final        -         -       -       -         -      10,805     ``08_first_full_pass.rst``
 22    Sign-off full2, recorded    final        +75.6     0       +18.8   0         0      10,805     ``08_first_full_pass.rst``
+23    Virus, register writes      final        -         -       -       -         -      10,805     ``09_virus_toggle.rst``
+24    Toggle count check          final        -         -       -       -         -      10,805     ``09_virus_toggle.rst``
+25    Virus by bank order         final        -         -       -       -         -      10,805     ``09_virus_toggle.rst``
+26    Grid trials                 final        -         -       -       -         -      10,805     ``10_power_grid.rst``
+27    Repaired grid, first cut    final        -         -       -       0         -      10,805     ``10_power_grid.rst``
+28    Base grid                   final        -         -       -       0         -      10,805     ``10_power_grid.rst``
+29    Repaired grid               final        -         -       -       0         -      10,805     ``10_power_grid.rst``
+30    Drop at 30% toggle          final        -         -       -       -         -      10,805     ``10_power_grid.rst``
 ====  ==========================  ===========  ========  ======  ======  ========  =====  =========  ==========================
 
 2 Pictures
