@@ -208,10 +208,9 @@ Make target                Broken input                                         
 5 Results
 =========
 
-The last runs, on the final netlist and DEF of the layout with the full-die
-M8 and M9 mesh, are listed below. The clock check read the SPEF of sign-off
-run ``full2`` and the IR maps the output of runs ``pdn3`` and
-``spec_power`` (``runs/08_first_full_pass.rst``).
+The own checks of ``make signoff`` on a clean clone of the release commit
+(run 32) are listed below. The clock check read the SPEF of that run's
+sign-off, and the IR map its ``ir`` output.
 
 ================  =======================  ======  =====================================================
 Make target       Input                    Result  Figure
@@ -221,39 +220,37 @@ Make target       Input                    Result  Figure
 ``xprop-sim``     ``final.v`` and RTL      Pass    0 unknown outputs at 291 falling edges, 26 of 27
                                                    control bits unknown at the start
 ``bist-sim``      ``final.v``              Pass    ``BIST_STATUS`` 0x1A, 0x12 and 0x92 as expected
-``toggle-rate``   ``final.v``              Fail    6.3% of 11,843 flops over 2,400 cycles
-``slvt-share``    ``final.def``            Pass    0.0% of 61,443 logic cells
-``clock-skew``    ``final.def``            Pass    Skew 71.5 ps (SS) and 44.6 ps (FF), port registers
-                                                   30.6 ps and 17.9 ps off the mean, sign-off SPEF
+``toggle-rate``   ``final.v``              Fail    11.4% of 11,843 flops over 2,400 cycles
+``slvt-share``    ``final.def``            Pass    0.0% of 61,527 logic cells
+``clock-skew``    ``final.def``            Pass    Skew 60.3 ps (SS) and 37.8 ps (FF), port registers
+                                                   20.8 ps and 10.0 ps off the mean, sign-off SPEF
 ``separation``    ``final.def``            Pass    11.07 um
-``outline``       ``final.def``            Pass    Aspect 1.6000, 52.9% at synthesis, 62.9% routed
-``ir-map``        Sign-off IR, ``pdn3``    Fail    4.12% (VDD) and 3.29% (VSS) at 1.25 times the
-                                                   analysed virus power of 72.0 mW
-``ir-map``        ``spec_power``           Pass    1.58% (VDD) and 1.40% (VSS) at 1.25 times 31.9 mW
+``outline``       ``final.def``            Pass    Aspect 1.6000, 52.9% at synthesis
+``ir-map``        Sign-off IR, run 32      Pass    2.12% (VDD) and 2.28% (VSS) at 1.25 times 35.8 mW
+``check-views``   ``build/handoff``        Pass    Every rule on 17 views
+``ir-estimate``   ``final.odb``, run 32    Ran     2.2% to 2.7% (VDD), 2.5% to 3.1% (VSS) at 30% flop
+                                                   toggle, estimates
 ================  =======================  ======  =====================================================
 
-The IR map of the first grid, with one strap pair under each bump row and
-column, read 14.02% (VDD) and 9.79% (VSS) at the virus power, 17.53% and
-12.24% at 1.25 times. The worst instance was the primary's bank 0 SRAM on VDD
-and the shadow's on VSS, at the western die edge, farthest from the bumps of
-each rail. Both stay the worst after the mesh was spread over the die. At
-the specification's SRAM power the worst instances are clock leaf buffers
-in the band (``clkbuf_leaf_51_core_clk`` on VDD, 8.83 mV).
+The base grid's map (run 28) read 3.18% (VDD) and 2.86% (VSS) at 1.25 times
+its power, and the maps before and after the repair are in ``runs/ir/``
+(``runs/10_power_grid.rst``).
 
-The toggle rate misses the specification's 30% by far. The breakdown below
-shows why: the copies hold most of the flops in per-warp state (buffers,
-heads, stacks and scoreboard). A warp's state changes only when that warp
-is written or granted, and the 20 warps share one issue a cycle.
+The toggle rate misses the specification's 30%. The breakdown below shows
+why: the copies hold most of the flops in per-warp state (buffers, heads,
+stacks and scoreboard), and a warp's state changes only when that warp is
+written or granted, while the 20 warps share one issue a cycle. The
+specification's register budget (section 7.5) bounds the average at 17.9%.
 
 ===============  ======  ==========
 Unit             Flops   Toggle
 ===============  ======  ==========
-Primary          5,289   3.2%
-Shadow           5,289   3.2%
-Input stage      226     83.2%
-Comparator       477     32.3%
+Primary          5,289   7.2%
+Shadow           5,289   7.2%
+Input stage      226     84.2%
+Comparator       477     52.1%
 Ring             370     0.1%
-East delay       188     38.6%
+East delay       188     76.6%
 Clock and reset  4       0.0%
 ===============  ======  ==========
 

@@ -480,26 +480,36 @@ SRAM models have no layout and stay empty. Any other empty cell, an orphan
 cell, or a via of the technology LEF that the wiring names but the layout
 lacks stops the step with exit code 1.
 
-``make views`` writes the hand-off views below into ``build/handoff/``.
+``make views`` writes the hand-off views below into ``build/handoff/``, and
+its logs, stamps and run-time constraint copies into ``build/handoff/work/``.
 
-=====================================  =======================================
-File                                   Content
-=====================================  =======================================
-``gavial_dcls.gds``                    Copy of ``final.gds``
-``gavial_dcls.lef``                    Abstract, occupied layers blocked
-``gavial_dcls.v``                      Routed netlist
-``gavial_dcls_{SS,FF,TT}.spef``        Extracted parasitics
-``gavial_dcls_{SS,FF,TT}.lib``         Timing model, one session each
-``gavial_dcls_{func,...}.sdc``         Constraints of each mode, as read
-                                       behind the tree
-=====================================  =======================================
+=========================================  ===========================================
+File                                       Content
+=========================================  ===========================================
+``gavial_dcls.gds``                        Copy of ``final.gds``
+``gavial_dcls.lef``                        Abstract, occupied layers blocked
+``gavial_dcls.v``                          Simulation netlist, no fill, taps or caps
+``gavial_dcls_lvs.v``                      LVS netlist, every cell, supplies joined
+``gavial_dcls_{SS,FF,TT}.spef``            Extracted parasitics
+``gavial_dcls_{SS,FF,TT}.lib``             Functional timing model, one session each
+``gavial_dcls_shift_{SS,FF,TT}.lib``       Shift-mode model with the scan ports' checks
+``gavial_dcls_{func,...}.sdc``             Constraints of each mode, as read behind
+                                           the tree
+=========================================  ===========================================
 
 The kit has one set of extraction rules, so the three SPEF files hold the same
 parasitics under the names that the timing views read. Each timing model is
 written in a session of its own corner, since with several corners loaded the
 fast model takes the slow clock-to-output delays. It reads a run-time copy of
 the constraints without ``set_driving_cell``, which would otherwise be counted
-into every arc.
+into every arc. The model writer applies the derates of the constraints to
+the port checks but not to the delays, so every delay table is scaled after
+writing: the early group of each arc and the minimum clock-tree path by
+0.95, every other by 1.05. The written SDC names no corner's library on its
+driving cells, so that it loads with any one corner. ``make check-views``
+holds the views to each other (``doc/checks.rst``), and
+``scripts/liberty_port_table.py`` compares the models' port timing with
+sign-off's (``runs/12_views.rst``).
 
 13 Timing ECO
 =============
@@ -519,22 +529,21 @@ pins changed and routes these nets again. It writes ``9_eco.odb``, ``9_eco.def``
 14 Back-end results
 ===================
 
-The figures below are those of the layout that sign-off judged in run 22
-(``runs/08_first_full_pass.rst``), built at 8 threads. The routed design has
-60,931 standard cells, 9,765 of them buffers, and no SLVT cell. 374 buffers
-stand in front of endpoints of input ports. Its cells and macros fill 62.9%
-of the core.
+The figures below are those of release 1.0, built by ``make signoff`` on a
+clean clone of the release commit at 8 threads (run 32,
+``runs/11_closure.rst``). The routed design has 61,015 standard cells after
+the repair on global routes, 9,780 of them buffers, and no SLVT cell. Its
+cells and macros fill 62.9% of the core.
 
-The clock tree gives the figures below. Those at SS and FF come from the own
-skew script on sign-off's parasitics, the TT slew from the flow's clock
-report on the router's extraction.
+The clock tree gives the figures below, from the own skew script on
+sign-off's parasitics.
 
 ==============================================  =========  =========
 Figure                                          SS         FF
 ==============================================  =========  =========
-core_clk latency of the registers (ps)          283..355   153..198
-Skew over all core_clk sinks (ps)               71.5       44.6
-Port registers off the mean arrival (ps)        30.6       17.9
+core_clk latency of the registers (ps)          275..335   149..187
+Skew over all core_clk sinks (ps)               60.3       37.8
+Port registers off the mean arrival (ps)        20.8       10.0
 ==============================================  =========  =========
 
 The table below gives sign-off's worst slacks in ps.
@@ -542,30 +551,29 @@ The table below gives sign-off's worst slacks in ps.
 =========  ========  =========  ========  ========  =========  ========
 Mode       Setup SS  Setup TT   Setup FF  Hold SS   Hold TT    Hold FF
 =========  ========  =========  ========  ========  =========  ========
-func       +75.6     +245.7     +332.7    +54.8     +32.4      +18.8
-mbist      +75.6     +245.7     +332.7    +54.8     +32.4      +18.8
-shift      +5171     +5272      +5328     +54.8     +32.4      +18.8
-capture    +4473     +4808      +4992     +54.8     +32.4      +18.8
+func       +67.0     +244.4     +334.3    +52.5     +34.5      +20.4
+mbist      +67.0     +244.4     +334.3    +52.5     +34.5      +20.4
+shift      +5176     +5276      +5328     +52.5     +34.5      +20.4
+capture    +4447     +4789      +4976     +52.5     +34.5      +20.4
 =========  ========  =========  ========  ========  =========  ========
 
 The global route ended without overflow, and detailed routing without a
-violation.
+violation. No timing ECO was needed.
 
-The stages of the runs in ``runs/08_first_full_pass.rst`` took the times
-below at 8 threads on a shared 15-core machine, about 6 minutes from
-synthesis to the hand-off views.
+The stages of run 32 took the times below at 8 threads on a shared 15-core
+machine, about 7 minutes from synthesis to the hand-off views.
 
 ==============================  ==========
 Stage                           Time (s)
 ==============================  ==========
-Synthesis                       9
-Floorplan to placed design      27 to 35
-Clock tree and reports          21 to 27
-Repair                          85 to 99
-Global route to final views     184 to 256
-GDS                             18 to 25
-Hand-off views                  27 to 34, and 6 to 10 a corner
-Whole sign-off                  2,450 to 2,700
+Synthesis                       11
+Floorplan to placed design      29
+Clock tree and reports          25
+Repair                          92
+Global route to final views     253
+GDS                             19
+Hand-off views                  28, and 6 to 7 a model
+Whole sign-off                  2,520
 ==============================  ==========
 
 The figures rest on the SRAMs' typical-only views. A sign-off ECO result is

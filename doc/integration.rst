@@ -14,7 +14,7 @@ ring on its south edge. The block is built with ``NUM_WARPS`` = 20, so warp
 numbers are 5 bits wide and ``dec_ready`` has 20 bits.
 
 The main figures of the delivered layout are listed below. They come from the
-layout that sign-off judged in run 22 (``runs/README.rst``).
+layout of release 1.0, which sign-off judged in run 32 (``runs/README.rst``).
 
 ==============================  ===========================================
 Figure                          Value
@@ -25,14 +25,15 @@ Ring clock                      100 MHz (``ring_clk``, 10 ns), asynchronous
 Throughput                      One warp instruction a cycle, 800 M/s
 Issue latency                   6 cycles
 Fault latency                   4 cycles
-Worst setup slack, every mode   +75.6 ps (SS, 5% OCV)
-Worst hold slack, every mode    +18.8 ps (FF)
+Worst setup slack, every mode   +67.0 ps (SS, 5% OCV)
+Worst hold slack, every mode    +20.4 ps (FF)
 SRAM macros                     Eight 64x64 two-port, two 256x64 single-port
 ==============================  ===========================================
 
 Port behaviour and registers are defined in the interface specification. This
 datasheet gives what the chip needs to place, feed, clock, connect and test
-the sixteen instances. The block is not yet signed off (section 12).
+the sixteen instances. Release 1.0 is signed off, and section 12 lists what
+stays open.
 
 2 Views and placement
 =====================
@@ -53,6 +54,10 @@ File                                   Content
 ``gavial_dcls_MODE.sdc``               Constraints of func, mbist, shift and capture,
                                        as read after the clock tree
 =====================================  ==============================================
+
+``make check-views`` holds these views to each other (ports, pin layers and
+edges, die, supplies), and the port timing of the models is compared with
+sign-off's in ``runs/12_views.rst``.
 
 The abstract blocks every metal layer over the whole outline, so the chip
 routes nothing across an instance and reaches it only at its pins. Signal pins
@@ -127,21 +132,22 @@ macro's Liberty carries. Sign-off therefore reads a copy of the SRAM Liberty
 without its power groups (``make macro-views``), so that each macro draws
 exactly the specification's figure.
 
-Run 21 made this analysis with such a copy, in a configuration of its own.
-Its breakdown is listed below.
+The sign-off run of release 1.0 (run 32) gives the breakdown below.
 
 ===================================  ==========
 Part                                 Power (mW)
 ===================================  ==========
-Clock network                        5.86
-Registers                            7.27
-Combinational logic                  5.19
-SRAMs, 8 x 1.2 mW and 2 x 2.0 mW     13.6
-Total                                31.9
+Clock network                        5.76
+Registers                            8.81
+Combinational logic                  7.60
+SRAMs, 8 x 1.2 mW and 2 x 2.0 mW     13.67
+Total                                35.8
 ===================================  ==========
 
-Leakage is 0.02 mW of the total. The sign-off run on the delivered layout that
-reads the same copy gives <figure: virus power mW, run N>.
+Leakage is 0.02 mW of the total. The virus run reaches 11.4% flop toggle, not
+the 30% of the specification (section 12), so a workload with more toggle
+would draw more. An estimate at 30% flop toggle puts the block at about
+66 mW (``runs/10_power_grid.rst``).
 
 Run 22 was made before sign-off read the copy. It added the specification's
 figures to the models' own tables, analysed 72.0 mW (53.7 mW of it SRAM) and
@@ -151,23 +157,25 @@ is superseded for power and IR drop.
 ------------------------------------
 
 The block has one supply, VDD with its ground VSS, and each rail carries the
-whole current. The figures of run 21 are listed below. The drop is the block's
-own, from ideal sources at the pads, and the 1.25 times figure is the own IR
-map's scaling of it. The specification's limits are 2.4% at the virus power
-and 3% at 1.25 times.
+whole current. The figures of run 32 are listed below. The drop is the
+block's own, from ideal sources at the pads, and the 1.25 times figure is the
+own IR map's scaling of it. The specification's limits are 2.4% at the virus
+power and 3% at 1.25 times.
 
 ======  ===========  =====  ===================  ==================
 Rail    Current      Bumps  Drop, virus power    Drop, 1.25 times
 ======  ===========  =====  ===================  ==================
-VDD     45.6 mA      4      1.26% (8.83 mV)      1.58%
-VSS     45.6 mA      4      1.12% (7.83 mV)      1.40%
+VDD     51.2 mA      4      1.69% (11.8 mV)      2.12%
+VSS     51.2 mA      4      1.83% (12.8 mV)      2.28%
 ======  ===========  =====  ===================  ==================
 
-The current is the 31.9 mW total at 0.70 V, so each bump carries about
-11 mA. The sign-off run that reads the copy of the SRAM Liberty gives a drop
-of <figure: IR drop VDD %, run N> on VDD and <figure: IR drop VSS %, run N> on
-VSS. Drop above the pads (package and chip redistribution) is not in these
-figures.
+The current is the 35.8 mW total at 0.70 V, so each bump carries about
+13 mA. The worst spot of both rails is the read and ECC logic along the pin
+edge of the primary's bank 3, at (54.4, 102.9) um. At 30% flop toggle the
+drop is estimated at 2.2% to 2.7% on VDD and 2.5% to 3.1% on VSS. Drop above
+the pads (package and chip redistribution) is not in these figures, and the
+chip must share the specification's limit between its levels with this
+block's own drop in mind.
 
 6 Clocks and resets
 ===================
@@ -187,9 +195,9 @@ Clock         Period                      Notes
 ============  ==========================  ==========================================
 
 The block is timed with 35 ps of setup and 8 ps of hold uncertainty on every
-clock. Its ``core_clk`` tree reaches the registers 283 ps to 355 ps after the
-pin at SS and 153 ps to 198 ps at FF, with a skew of 71.5 ps at SS over every
-sink, SRAM clock pins included (run 22). The port budgets of section 3 count
+clock. Its ``core_clk`` tree reaches the registers 275 ps to 335 ps after the
+pin at SS and 149 ps to 187 ps at FF, with a skew of 60.3 ps at SS over every
+sink, SRAM clock pins included (run 32). The port budgets of section 3 count
 from the mean arrival at the port registers, so the chip's timing of the links
 uses the timing models of section 2, which carry the insertion delay.
 
@@ -279,7 +287,7 @@ specification, section 7.2. ``ID`` reads 0x47440114 at 20 warps.
 
 ``fault_flag`` is a register holding the OR of four sticky categories, and it
 is routed to the chip's safety manager. A mismatch in a primary packet raises
-it at the fourth edge after that packet appeared on the east edge (run 22,
+it at the fourth edge after that packet appeared on the east edge (run 32,
 against the specification's 5). The categories are listed below.
 
 ===  ===============  ==============================================================
@@ -319,7 +327,7 @@ register shifts.
 The scan flop has only an inverted output, so data inverts at every flop. A
 chain of parity 1 shows at ``scan_out`` the complement of what entered at
 ``scan_in``, and a chain of parity 0 shows it true. The chains of the final
-netlist are listed below, as measured by the shift simulation (run 22).
+netlist are listed below, as measured by the shift simulation (run 32).
 
 ========  =======  ======  ======
 Chains    Region   Flops   Parity
@@ -348,7 +356,7 @@ For capture, ``scan_en`` falls and one ``core_clk`` cycle of 10 ns captures
 through the functional logic, with the ring domain on ``core_clk`` as in
 shift. The tester applies the functional inputs and strobes the functional
 outputs and ``scan_out`` within 4.5 ns of that cycle. Sign-off times the
-capture mode at every corner (run 22). Capture through the logic has not been
+capture mode at every corner (run 32). Capture through the logic has not been
 simulated, and no ATPG patterns are delivered (section 12).
 
 11 Memory BIST
@@ -375,7 +383,8 @@ within 2,048 core cycles of the ``dec_ready`` fall is refused, and nothing is
 cleared. The front end should therefore stop sending and let the warps drain
 before it requests BIST.
 
-The results of the final netlist are listed below (run 22). A BIST failure is reported in ``BIST_STATUS`` only, and
+The results of the final netlist are listed below (run 32). A BIST failure
+is reported in ``BIST_STATUS`` only, and
 ``FAULT_STATUS`` and ``fault_flag`` stay clear.
 
 ==========================  ===============  ==================================
@@ -392,24 +401,23 @@ the test fail, so the failure path can be exercised at start-up as well.
 12 Limits and open items
 ========================
 
-The block is not signed off. The full sign-off of run 22 ended open, and the
-items that remain on ``signoff/pending`` are listed below with their figures.
+Release 1.0 is signed off: the whole sign-off of run 32 passed every check on
+the release commit, and the own checks passed apart from the one item
+below, which stands on ``signoff/pending``.
 
 ==============================  ==============================================  =====  ===
 Item                            Figure                                          Limit  Run
 ==============================  ==============================================  =====  ===
-Virus flop toggle rate          6.3% of 11,843 flops over 2,400 cycles          30%    22
-Static drop on VDD, sign-off    3.29% (23.1 mV) at 72.0 mW                      2.4%   22
-Static drop on VSS, sign-off    2.63% (18.4 mV) at 72.0 mW                      2.4%   22
-Static drop, own IR map         4.12% (VDD) and 3.29% (VSS) at 1.25 x 72.0 mW   3%     20
+Virus flop toggle rate          11.4% of 11,843 flops over 2,400 cycles         30%    32
+Drop at 30% flop toggle         2.2% to 2.7% (VDD), 2.5% to 3.1% (VSS),         2.4%   32
+                                estimates
 ==============================  ==============================================  =====  ===
 
 The toggle rate misses because most flops hold per-warp state, which changes
-only in the one warp that is written or granted in a cycle. The three drop
-items come from the 72.0 mW of section 5.1, in which the SRAM power was
-counted twice. At the specification's SRAM power the drop is 1.26% and 1.12%
-(run 21). The verdict of the sign-off run that reads the copy of the SRAM
-Liberty is <figure: sign-off verdict and IR items, run N>.
+only in the one warp that is written or granted in a cycle. The register
+budget of the specification (section 7.5) bounds any workload at 17.9%. The
+drop at 30% is an estimate of the margin that the toggle miss hides, and not
+a sign-off figure.
 
 The points below are not covered by any run.
 
@@ -422,3 +430,9 @@ The points below are not covered by any run.
   timing views are typical only, which the constraints cover with a 10%
   derate.
 - A reset shorter than three ring cycles is not checked (section 6.2).
+- The timing models read the router's extraction, and their early
+  clock-to-output arcs are up to 23 ps (SS) and 14 ps (FF) shorter than
+  sign-off's on the ports compared (``runs/12_views.rst``). The chip should
+  keep that much hold margin on the block's outputs.
+- No chip-level route has reached the pins through the abstract, and no LVS
+  deck ran on the LVS netlist (the kit has none; sign-off traced the GDS).

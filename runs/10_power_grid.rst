@@ -115,6 +115,26 @@ Run   Grid                    Power     VDD, sign-off    VSS, sign-off    VDD at
 29    M5 channel, not kept    35.7 mW   1.40%            1.51%            1.76%            1.89%
 ====  ======================  ========  ===============  ===============  ===============  ===============
 
+The worst instances of each rail before and after are listed below, with
+their drop at the virus power and at 1.25 times it (own script).
+
+======  ======  =============================  ==================  ========  ========
+Grid    Rail    Instance                       Place (um)          Virus     1.25x
+======  ======  =============================  ==================  ========  ========
+Base    VDD     ``sram_clock_17956``           (11.34, 111.51)     2.55%     3.18%
+Base    VDD     ``sram_clock_07955``           (11.39, 111.51)     2.53%     3.16%
+Base    VDD     ``u_primary._34624_``          (11.93, 111.51)     2.47%     3.09%
+Base    VSS     ``clkbuf_5_1__f_core_clk``     (9.77, 63.18)       2.29%     2.86%
+Base    VSS     ``clkbuf_leaf_167_core_clk``   (9.83, 63.18)       2.29%     2.86%
+Base    VSS     ``rebuffer761``                (9.31, 63.18)       2.27%     2.84%
+Repair  VDD     ``u_primary._33033_``          (54.41, 102.87)     1.69%     2.12%
+Repair  VDD     ``u_primary._30624_``          (54.76, 102.87)     1.69%     2.11%
+Repair  VDD     ``u_primary._37402_``          (54.13, 102.87)     1.68%     2.10%
+Repair  VSS     ``hold13322``                  (54.84, 102.60)     1.83%     2.28%
+Repair  VSS     ``rebuffer5878``               (54.57, 102.60)     1.83%     2.28%
+Repair  VSS     ``u_primary._33033_``          (54.41, 102.60)     1.83%     2.28%
+======  ======  =============================  ==================  ========  ========
+
 The maps are ``runs/ir/base_grid_VDD.png``, ``base_grid_VSS.png``,
 ``repaired_grid_VDD.png`` and ``repaired_grid_VSS.png``, drawn by
 ``make ir-map`` with ``--scale-mv 18``, so that one colour means one drop in
@@ -158,8 +178,9 @@ power by about a fifth at the virus activity. Both are pessimistic in one
 more way: the enables of the 122 clock gates come from flops at duty 0.5, so
 the gates pass the clock in most cycles, against 4% in the virus run. The
 margin that the toggle miss hides is therefore not covered by the repaired
-grid at 30%, and less so without the channel straps of run 29, while the register budget of the specification bounds any real
-workload at 17.9%.
+grid at 30%. On the released layout, without the channel straps, run 32
+estimates 2.2% to 2.7% on VDD and 2.5% to 3.1% on VSS, while the register
+budget of the specification bounds any real workload at 17.9%.
 
 5 Not checked
 =============
