@@ -44,10 +44,13 @@ No.   Run                         Stage        WNS       TNS     Hold    Overflo
 24    Toggle count check          final        -         -       -       -         -      10,805     ``09_virus_toggle.rst``
 25    Virus by bank order         final        -         -       -       -         -      10,805     ``09_virus_toggle.rst``
 26    Grid trials                 final        -         -       -       -         -      10,805     ``10_power_grid.rst``
-27    Repaired grid, first cut    final        -         -       -       0         -      10,805     ``10_power_grid.rst``
+27    Repaired grid               final        -         -       -       0         -      10,805     ``10_power_grid.rst``
 28    Base grid                   final        -         -       -       0         -      10,805     ``10_power_grid.rst``
-29    Repaired grid               final        -         -       -       0         -      10,805     ``10_power_grid.rst``
+29    M5 channel straps           final        -         -       -       0         -      10,805     ``10_power_grid.rst``
 30    Drop at 30% toggle          final        -         -       -       -         -      10,805     ``10_power_grid.rst``
+31    Sign-off full3, M5 channel  final        +56.2     0       +20.3   0         0      10,805     ``11_closure.rst``
+32    make signoff, release 1.0   final        +67.0     0       +20.4   0         0      10,805     ``11_closure.rst``
+33    Release bars                final        +67.0     0       +20.4   0         0      10,805     ``11_closure.rst``
 ====  ==========================  ===========  ========  ======  ======  ========  =====  =========  ==========================
 
 2 Pictures
@@ -58,15 +61,30 @@ the flow's picture script at 720 pixels and reduced to a 64-colour palette by
 ``scripts/png_palette.py``. The primary copy fills the north half, the shadow
 the south half, and the common band runs between them.
 
-``final.png`` shows the routed layout of runs 20 to 22, drawn and reduced in
-the same way as ``placed.png``. ``ir/`` holds the IR maps of the own script
-(``make ir-map``), blue at no drop and red at the worst drop of the map:
-``first_grid_VDD.png`` and ``first_grid_VSS.png`` for run 18,
-``mesh_VDD.png`` and ``mesh_VSS.png`` for run 20, and
-``spec_power_VDD.png`` and ``spec_power_VSS.png`` for run 21.
+``final.png`` shows the routed layout of release 1.0 (run 32), drawn and
+reduced in the same way. ``floorplan.png`` shows the same layout without
+routing, fill and power mesh (``make picture-floorplan``), so that the
+regions, the band, the macros and the placement can be read.
+
+``ir/`` holds the IR maps of the own script (``make ir-map``), blue at no
+drop and red at the worst drop of the map: ``first_grid_VDD.png`` and
+``first_grid_VSS.png`` for run 18, ``mesh_VDD.png`` and ``mesh_VSS.png`` for
+run 20, and ``spec_power_VDD.png`` and ``spec_power_VSS.png`` for run 21.
+``base_grid_VDD.png`` and ``base_grid_VSS.png`` (run 28) and
+``repaired_grid_VDD.png`` and ``repaired_grid_VSS.png`` (run 27, the layout
+of release 1.0) share one scale, red at 18 mV, and outline the five worst
+spots.
 
 3 Recorded figures
 ==================
 
 ``signoff.csv`` is written by the sign-off command with ``--record``, here by
-run 22, and its record check compares later runs with it.
+run 32 on the release commit, and its record check compares later runs with
+it.
+
+4 Reports
+=========
+
+``reports/`` holds short excerpts of the sign-off reports of run 32: the
+summary lines of the whole run and the worst setup and hold paths of each
+mode.

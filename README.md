@@ -1,76 +1,76 @@
 # Gavial-DCLS
 
 Gavial-DCLS is the dual-core-lockstep warp scheduler of an ASIL-D automotive
-GPU, one flat ASAP7 block (`gavial_dcls`) at 800 MHz. A primary scheduler and
-a shadow copy running two cycles behind take the same decoded instructions on
-the west edge. Each copy holds 20 resident warps of 32 threads, with an
-instruction buffer in four 64x64 two-port SRAMs, a divergence stack in one
-256x64 SRAM, a four-slot scoreboard per warp and oldest-ready selection that
-issues one warp instruction per cycle on the east edge. A comparator matches
-the delayed primary against the shadow and raises `fault_flag`. A register
-ring on its own clock sets fault masks, error injection and memory BIST.
+GPU, one flat ASAP7 block (`gavial_dcls`) at 800 MHz, of which the chip
+carries sixteen instances. A primary scheduler and a shadow copy running two
+cycles behind take the same decoded instructions on the west edge. Each copy
+holds 20 resident warps of 32 threads, with an instruction buffer in four
+64x64 two-port SRAMs, a divergence stack in one 256x64 SRAM, a four-slot
+scoreboard per warp and oldest-ready selection that issues one warp
+instruction per cycle on the east edge. A comparator matches the delayed
+primary against the shadow and raises `fault_flag`. A register ring on its
+own clock sets fault masks, error injection and memory BIST.
 
-![Routed layout (run 22)](runs/final.png)
+![Floorplan of the released layout (run 32)](runs/floorplan.png)
 
-The design is **not signed off**. The full sign-off run on the routed GDS
-(run 22) ends OPEN: every check passes except the items listed in
-`signoff/pending`, which are the IR drop at the power that sign-off analyses
-and the port budgets and capture mode that the locked limits do not cover.
-
-## Targets and results
-
-Each figure names the run that produced it (`runs/README.rst`). All layout
-figures come from the layout built from commit 4f0fa60.
-
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Setup slack, every mode, SS with 5% OCV | 0 ps or more | +75.6 ps, worst of func, mbist, shift and capture at SS, TT and FF (sign-off) | 22 |
-| Hold slack, every mode and corner | 0 ps or more | +18.8 ps at FF (sign-off) | 22 |
-| Throughput | 800 M warp instr./s | 800 (`bench_issue_mips`) | 22 |
-| Issue latency | 8 cycles | 6 (`bench_issue_latency_cycles`) | 22 |
-| Fault latency | 5 cycles | 4 (`bench_fault_latency_cycles`) | 22 |
-| Core clock skew, SRAM clock pins included | 80 ps | 71.5 ps at SS, 44.6 ps at FF (own script, sign-off SPEF) | 22 |
-| Port registers from mean arrival | 62.5 ps | 30.6 ps at SS (own script); sign-off clocks check passes | 22 |
-| Static IR drop, 3% at 1.25 times virus power | 2.4% at virus power | 3.29% VDD, 2.63% VSS at the 72.0 mW that sign-off analyses (open); 1.26% and 1.12% at the specification's SRAM power, 31.9 mW | 20, 21 |
-| SLVT share | 28% of cells | 0% | 22 |
-| Copy separation | 5 um | 11.07 um cell to cell, routed | 22 |
-| Outline and utilization | 1.6:1, 53% | 183.60 x 114.75 um (21,068 um2), 1.600, 52.9% | 22 |
-| Cells | about 50,000 (ceiling 100,000) | 49,850 synthesized, 49,483 counted by sign-off | 22 |
-| Virus flop toggle | 30% a cycle | 6.3% (open, see `signoff/pending`) | 22 |
-| Coverage, lines and branches | 90% | 100% and 99.7% | 22 |
-| Mutants, all and control | 85% and 70% | 97% (29 of 30) and 100% (20 of 20) | 22 |
-| Scan shift through 16 chains, final netlist | every chain | 16 of 16 | 22 |
-| Memory BIST on the final netlist | pass and injected failure | both as expected | 22 |
+The picture shows the released layout without its routing and power mesh:
+the primary copy in the north half, the shadow in the south half, the common
+band between them with the input stage, ring node, east delay and
+comparator, each copy's four instruction SRAMs in two facing pairs along its
+outer edge in the west, and its stack SRAM in the east. The routed layout is
+`runs/final.png`.
 
 ## Status
 
-Closed: the specification and interface, the design review with both
-readings, the reference model, the RTL at full size (20 warps, ten SRAMs),
-the testbench with its twelve runs, coverage and mutants, the constraints of
-the modes func, shift, mbist and capture, and the flow from synthesis to a
-routed GDS and the hand-off views (LEF, Liberty and SPEF at three corners,
-netlist, SDC of every mode). On the routed layout, sign-off passes timing in
-every mode and corner, clocks, electrical rules, crossings, equivalence, the
-gate-level bench, routing, DRC, LVS and the power grid. The own checks pass
-for scan shift, unknown values, memory BIST, clock skew, SLVT share, copy
-separation and the outline.
+Release 1.0 is commit 12899cd (`doc/release.rst`). `make signoff` on a
+clean clone of that commit (run 32) rebuilt the layout and ended
+**SIGNOFF PASS**: every check of the sign-off command passed in every mode
+(func, shift, mbist, capture) at SS, TT and FF, and its figures are recorded
+in `runs/signoff.csv`. Every figure below comes from that run unless its row
+names another.
 
-Open, each with its figure in `signoff/pending`:
+Open, and listed in `signoff/pending`:
 
-- IR drop at the power that sign-off analyses. Sign-off adds the
-  specification's SRAM power to the power tables of the kit's SRAM models,
-  which already give 4.3 mW for each 64x64 macro under the virus load, so it
-  analyses 72.0 mW where the specification's figures give 31.9 mW. At the
-  specification's figures (`make ir-spec-power`) the drop is 1.26%.
-- The ring readies (`ring_in_ready`, `ring_out_ready`) and the capture mode,
-  which the locked limits give no budget and no clock.
-- The virus flop toggle rate (6.3% against 30%), which the per-warp state of
-  the planned registers cannot reach.
+- The virus flop toggle rate, 11.4% against the specification's 30%. The
+  register budget of the specification (section 7.5) bounds any workload on
+  these registers at 17.9%, so the own check `toggle-rate` fails and
+  `make signoff` exits non-zero for it alone. An estimate of the drop at 30%
+  flop toggle (2.2% to 2.7% on VDD and 2.5% to 3.1% on VSS) is above the
+  2.4% bar and is given as information (`runs/10_power_grid.rst`).
 
-RTL freeze is declared at commit a4649f6 (`runs/08_first_full_pass.rst`).
-The outline that 53% utilization gives is 183.60 um by 114.75 um, a die area
-(`die_area_um2`) of 21,068 um2. Later RTL changes need a reason from a
-report, a review or a failing test.
+`signoff run signoff/gavial_dcls.toml --release` on the same clone (run 33)
+passed the release bars with exit code 0, its record check within 2% of the
+figures of run 32. The records are `runs/11_closure.rst` (sign-off and
+release), `runs/10_power_grid.rst` (base grid and hot-spot repair),
+`runs/09_virus_toggle.rst`, `runs/12_views.rst` and
+`runs/13_test_deliverables.rst`.
+
+## Targets and results
+
+Each figure names the run that produced it (`runs/README.rst`).
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Setup slack, every mode, SS with 5% OCV | 0 ps or more | +67.0 ps, worst of func, mbist, shift and capture at SS, TT and FF (sign-off) | 32 |
+| Hold slack, every mode and corner | 0 ps or more | +20.4 ps at FF (sign-off) | 32 |
+| Throughput | 800 M warp instr./s | 800 (`bench_issue_mips`) | 32 |
+| Issue latency | 8 cycles | 6 (`bench_issue_latency_cycles`) | 32 |
+| Fault latency | 5 cycles | 4 (`bench_fault_latency_cycles`) | 32 |
+| Core clock skew, SRAM clock pins included | 80 ps | 60.3 ps at SS, 37.8 ps at FF (own script, sign-off SPEF) | 32 |
+| Port registers from mean arrival | 62.5 ps | 20.8 ps at SS (own script); sign-off clocks check passes | 32 |
+| Static IR drop at the virus power (35.8 mW) | 2.4% a rail | 1.69% VDD (11.8 mV), 1.83% VSS (12.8 mV) (sign-off) | 32 |
+| Static IR drop at 1.25 times the virus power | 3% a rail | 2.12% VDD, 2.28% VSS (own script) | 32 |
+| Static IR drop of the base grid, before repair | 2.4% a rail | 2.55% VDD (fail), 2.29% VSS | 28 |
+| SLVT share | 28% of cells | 0% | 32 |
+| Copy separation | 5 um | 11.07 um cell to cell, routed | 32 |
+| Outline and utilization | 1.6:1, 53%, 21,060 to 21,075 um2 | 183.60 x 114.75 um (21,068 um2), 1.600, 52.9% | 32 |
+| Cells | about 50,000 (ceiling 100,000) | 49,850 synthesized | 32 |
+| Virus flop toggle | 30% a cycle | 11.4% (open, bound 17.9%) | 32 |
+| Coverage, lines and branches | 90% | 100% and 99.7% | 32 |
+| Mutants, all and control | 85% and 70% | 97% (29 of 30) and 100% (20 of 20) | 32 |
+| Scan shift through 16 chains, final netlist | every chain | 16 of 16, longest 756 flops, 7.56 us at 100 MHz | 32 |
+| Memory BIST on the final netlist | pass and injected failure | 0x1A, 0x12 and 0x92 as expected | 32 |
+| Hand-off views agree | every rule | `check-views` passes | 32 |
 
 ## Building and testing
 
@@ -81,14 +81,20 @@ The test command, which CI runs, is:
 It runs the sign-off command on the lock, the design description, the
 testbench and its mutants, then the flow through placement with its checks,
 the equivalence proof of the placed netlist against the RTL, the early
-sign-off run on the placed DEF and the self-tests of the project's own checks.
+sign-off run on the placed DEF, the self-tests of the project's own checks,
+the SRAM power views against the kit's files and the bump feed points
+against the grid.
 
 `make signoff` rebuilds every result from a clean checkout: the layout to
-GDS and the hand-off views, the whole sign-off, the IR run at the
-specified SRAM power and the own checks. It fails while any of them fails.
-Run on a clean clone of commit 2cba944, it took about 70 minutes, matched
-the recorded figures and ended with exit code 2 on the two open own checks
-(toggle rate and IR map at the analysed power).
+GDS, the hand-off views, the whole sign-off (`SIGNOFF_FLAGS=--record`
+records its figures), the own checks, the view check and the estimate of the
+drop at 30% flop toggle. It fails while any of them fails. On a clean clone
+of the release commit it took 54 minutes at 8 threads. `make views` alone writes
+the hand-off views to `build/handoff` (GDS, abstract LEF, Liberty of func
+and shift at SS, TT and FF, the simulation and LVS netlists, SPEF at three
+corners and the SDC of every mode), and `make final POWER_GRID=base
+FLOW_DIR=build/flow_base SYNTH_DIR=build/flow/synth` builds the base grid
+for its drop map.
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off, configured in `signoff/`), the synthesis, place-and-route,
@@ -106,10 +112,10 @@ from the checkout with one make call.
 | `model/` | Reference model used by the testbench |
 | `tb/` | Self-checking testbench |
 | `constraints/` | SDC for the modes func, shift, mbist and capture |
-| `flow/` | Tcl flow, one script per stage |
+| `flow/` | Tcl flow, one script per stage, hand-off views and the drop estimate |
 | `tools/` | Tool commands, synthesis script, tool versions |
-| `scripts/` | Own checks, GDS merge, layout picture, stage stamps |
+| `scripts/` | Own checks, view check, pin table, bump feed points, GDS merge, pictures |
 | `signoff/` | Sign-off configurations, locked limits, bump points, pending list |
-| `doc/` | Specification, interface, design review, flow, checks, verification |
-| `runs/` | Table of runs, their records, layout picture and IR maps |
+| `doc/` | Specification, interface, integration datasheet, design review, flow, checks, verification, release note |
+| `runs/` | Table of runs, their records, layout pictures and IR maps |
 | `tests/cases/` | Broken inputs for the self-tests of the own checks |
