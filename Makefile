@@ -293,7 +293,7 @@ macro-views-selftest: macro-views
 # sign-off, then the own checks, which read sign-off's parasitics and IR
 # output. Both parts always run, and the target fails if either fails.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The
-# drop at 30% flop toggle is an estimate and fails only when it cannot run.
+# estimate at the grid's design point fails above 3% at 1.25 times.
 SIGNOFF_OUT   ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 signoff: views picture-final macro-views bumps-check

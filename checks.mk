@@ -141,31 +141,34 @@ ir-map-selftest:
 # the virus case's then scales sign-off's drop, read from IR_DIR or given per
 # rail in mV, for example IR_SIGNOFF_DROP_MV="VDD=11.85 VSS=12.79". IR_ESTIMATE_SPEF may name
 # a sign-off run's SPEF of the same layout in place of placement estimates.
-IR_ESTIMATE_WORK    = $(CHECK_WORK)/ir_estimate
+IR_ESTIMATE_WORK   ?= $(CHECK_WORK)/ir_estimate
 IR_ESTIMATE_SAIF   ?= $(CHECK_WORK)/toggle_rate/virus.saif
 IR_ESTIMATE_SCOPE  ?= toggle_window/tb/dut
 IR_ESTIMATE_BUMPS  ?= signoff/bumps.toml
+IR_ESTIMATE_ODB    ?= $(FLOW_DIR)/final.odb
 IR_ESTIMATE_SPEF   ?=
 IR_SIGNOFF_DROP_MV ?=
+IR_ESTIMATE_FLAGS  ?=
 
 .PHONY: ir-estimate ir-estimate-selftest
 
 # $(call ir_estimate_case,case,SAIF)
 ir_estimate_case = env IR_ESTIMATE_CASE=$(1) IR_ESTIMATE_SAIF=$(2) IR_ESTIMATE_DIR=$(IR_ESTIMATE_WORK) \
     IR_ESTIMATE_SCOPE=$(IR_ESTIMATE_SCOPE) IR_ESTIMATE_SPEF=$(IR_ESTIMATE_SPEF) IR_SUPPLY_V=$(IR_SUPPLY_V) \
-    MACRO_VIEW_DIR=$(MACRO_VIEW_DIR) $(LAYOUT) flow/ir_estimate.tcl
+    IR_ESTIMATE_ODB=$(IR_ESTIMATE_ODB) MACRO_VIEW_DIR=$(MACRO_VIEW_DIR) $(LAYOUT) flow/ir_estimate.tcl
 
 # A step that stops, even without a verdict of its own, leaves a FAIL line.
+# The report fails when the design point of either rail is above its bar.
 ir-estimate:
-	@$(call own_check,ir_estimate,( python3 scripts/ir_estimate_inputs.py --saif $(IR_ESTIMATE_SAIF) \
+	@$(call own_check,ir_estimate,( ( python3 scripts/ir_estimate_inputs.py --saif $(IR_ESTIMATE_SAIF) \
 	    --scope $(IR_ESTIMATE_SCOPE) --netlist $(FINAL_NETLIST) --bumps $(IR_ESTIMATE_BUMPS) \
 	    --rules $(PLATFORM_DIR)/rcx_patterns.rules --work $(IR_ESTIMATE_WORK) && \
 	    $(call ir_estimate_case,virus,$(IR_ESTIMATE_WORK)/virus_pins.saif) && \
 	    $(call ir_estimate_case,virus_flops,$(IR_ESTIMATE_WORK)/virus_registers.saif) && \
-	    $(call ir_estimate_case,toggle30,$(IR_ESTIMATE_SAIF)) && \
-	    python3 scripts/ir_estimate_report.py $(IR_ESTIMATE_WORK) --supply $(IR_SUPPLY_V) \
-	    $(foreach drop,$(IR_SIGNOFF_DROP_MV),--signoff-drop $(drop)) --signoff-ir "$(IR_DIR)" || \
-	    { code=$$?; printf 'FAIL  ir-estimate: %-34s %s\n' "every step finished" "no, exit code $$code"; exit $$code; } ))
+	    $(call ir_estimate_case,toggle30,$(IR_ESTIMATE_SAIF)) || \
+	    { code=$$?; printf 'FAIL  ir-estimate: %-34s %s\n' "every step finished" "no, exit code $$code"; exit $$code; } ) && \
+	    python3 scripts/ir_estimate_report.py $(IR_ESTIMATE_WORK) --supply $(IR_SUPPLY_V) $(IR_ESTIMATE_FLAGS) \
+	    $(foreach drop,$(IR_SIGNOFF_DROP_MV),--signoff-drop $(drop)) --signoff-ir "$(IR_DIR)" ))
 
 # Each case runs the estimate on a broken SAIF, bump file or summary.
 ir-estimate-selftest:

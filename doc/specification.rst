@@ -373,6 +373,53 @@ registers cannot change at all. The 30% target therefore cannot be met by
 any workload on these registers. The virus run measures 11.4% on the final
 netlist (run 25).
 
+7.6 Grid design point
+---------------------
+
+The virus run cannot reach the 30% flop toggle of section 9 (section 7.5),
+so the grid is sized for that activity by estimate. Its design point is the
+drop at 30% flop toggle, and it must stay within 3% on each rail at 1.25
+times the power of that case, the same bar that section 7.2 sets for the
+virus power. The estimate is ``make ir-estimate`` (``flow/ir_estimate.tcl``
+and ``scripts/ir_estimate_report.py``), which solves the routed grid with
+the router's static analysis in three activity cases at the TT corner.
+
+===========  ==================================================================
+Case         Activity
+===========  ==================================================================
+Virus        Every pin from the virus run's SAIF
+Virus flops  Ports, SRAM pins and flop outputs from the SAIF, the logic
+             propagated by the timer
+30% toggle   Ports and SRAM pins from the SAIF, every flop output at 0.3
+             transitions a core cycle with a duty of 0.5, the logic propagated
+===========  ==================================================================
+
+The estimate rests on the assumptions below.
+
+- The flop outputs exclude the SRAMs' read data, which keep their SAIF
+  activity.
+- The timer propagates activity through each gate from its Liberty function
+  with its inputs taken as independent, and counts no glitch.
+- A clock gate passes the clock at its enable's propagated probability. The
+  enables come from flops, so at 30% toggle the gates pass the clock in most
+  cycles, against 4% in the virus run.
+- Each SRAM draws its specified power of section 7.2 plus the switching of
+  the nets that it drives.
+- The parasitics are sign-off's TT extraction of the same layout, and the
+  feed points are those of sign-off (``signoff/bumps.toml``).
+
+The figure held to the bar compares like with like. Sign-off's worst drop of
+each rail at the virus power is scaled by the ratio of the worst drop of the
+30% case to that of the virus flops case, since both propagate the logic by
+the same timer and differ only in the flop activity. The ratio of the 30%
+case to the virus case, which scales against the simulated activity and also
+carries the timer's propagation model, is reported beside it for
+information. ``make signoff`` fails when the held figure exceeds 3% at 1.25
+times on either rail.
+
+The design point is an estimate. Sign-off's ``ir`` check at the virus power
+stays the signed-off figure, and the toggle target stays a listed miss.
+
 8 Test
 ======
 

@@ -20,9 +20,10 @@ set saif_scope     $::env(IR_ESTIMATE_SCOPE)
 set spef           [optional_env IR_ESTIMATE_SPEF ""]
 set macro_view_dir [optional_env MACRO_VIEW_DIR build/macro_views]
 set supply         [optional_env IR_SUPPLY_V 0.70]
+set layout_db      [optional_env IR_ESTIMATE_ODB $flow_dir/final.odb]
 if {$case ni {virus virus_flops toggle30}} { fail "IR_ESTIMATE_CASE must be virus, virus_flops or toggle30, not $case" }
 
-foreach path [list $flow_dir/final.odb $saif $work/inputs.txt] {
+foreach path [list $layout_db $saif $work/inputs.txt] {
     if {![file isfile $path]} { fail "$path is missing" }
 }
 set case_dir $work/$case
@@ -46,7 +47,8 @@ foreach lib [corner_libs TT] {
     }
     read_liberty $lib
 }
-read_db $flow_dir/final.odb
+read_db $layout_db
+puts $summary "layout $layout_db"
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $rc_script

@@ -15,6 +15,8 @@ CASES = [("virus", "virus"), ("virus_flops", "virus flops"), ("toggle30", "30% t
 NETS = ("VDD", "VSS")
 LEAST_ANNOTATED = 0.9
 LIMIT_PCT = 2.4
+DESIGN_POINT_FACTOR = 1.25
+DESIGN_POINT_LIMIT_PCT = 3.0
 
 parser = argparse.ArgumentParser()
 parser.add_argument("work", help="output folder of flow/ir_estimate.tcl")
@@ -22,6 +24,8 @@ parser.add_argument("--supply", type=float, required=True, help="supply of the a
 parser.add_argument("--signoff-drop", action="append", default=[], metavar="NET=MV",
                     help="sign-off's worst drop of a rail at the virus power, in mV")
 parser.add_argument("--signoff-ir", default="", help="ir folder of a sign-off run, read for each rail's worst drop")
+parser.add_argument("--trial", action="store_true",
+                    help="a trial grid without a sign-off run: the virus case's drop stands in for sign-off's")
 options = parser.parse_args()
 
 verdicts = Verdicts("ir-estimate")
@@ -69,7 +73,7 @@ def read_summary(case):
             key = words[0]
             if key == "case" and words[1] == case:
                 continue
-            if key == "parasitics":
+            if key in ("parasitics", "layout"):
                 summary[key] = " ".join(words[1:])
             elif key == "sources":
                 summary[key][words[1]] = int(words[2])
@@ -90,7 +94,7 @@ def read_summary(case):
                 raise ValueError
         except (IndexError, ValueError):
             verdicts.abort(f"unparsed line {number} of {path}: {line.strip()[:80]}")
-    wanted = ("parasitics", "register_outputs", "annotated", "flop_toggle", "cell_mw", "sram_mw", "done")
+    wanted = ("layout", "parasitics", "register_outputs", "annotated", "flop_toggle", "cell_mw", "sram_mw", "done")
     missing = [key for key in wanted if key not in summary]
     if missing:
         verdicts.abort(f"{path} lacks {', '.join(missing)}, the run ended early")
@@ -134,6 +138,7 @@ def worst_drop(case, net):
 
 summaries = {case: read_summary(case) for case, _ in CASES}
 first = summaries["virus"]
+verdicts.info("layout", first["layout"])
 verdicts.info("parasitics", first["parasitics"])
 for layer, ohms, origin in first["resistance"]:
     verdicts.info(f"{layer} resistance", f"{ohms:.4f} ohm/sq ({'RC script' if origin == 'script' else 'extraction rules'})")
@@ -173,15 +178,25 @@ for net in NETS:
     if min(drops[case][0] for case, _ in CASES) <= 0.0:
         verdicts.abort(f"{net} shows no drop in some case")
     ratio = drops["toggle30"][0] / drops["virus"][0]
-    model_ratio = drops["toggle30"][0] / drops["virus_flops"][0]
+    flop_ratio = drops["toggle30"][0] / drops["virus_flops"][0]
     verdicts.info(f"{net} ratio 30% to virus", f"estimate, {ratio:.3f}")
-    verdicts.info(f"{net} ratio 30% to virus flops", f"estimate, {model_ratio:.3f}")
-    if net not in signoff:
-        verdicts.line(f"{net} sign-off drop x ratio", False, f"no sign-off drop of {net} given (IR_SIGNOFF_DROP_MV)")
+    verdicts.info(f"{net} ratio 30% to virus flops", f"estimate, {flop_ratio:.3f}")
+    if options.trial:
+        reference, source = 1000 * drops["virus"][0], "virus case of this trial"
+    elif net in signoff:
+        reference, source = signoff[net], "sign-off"
+    else:
+        verdicts.line(f"{net} design point at {DESIGN_POINT_FACTOR}x", False,
+                      f"no sign-off drop of {net} given (IR_DIR or IR_SIGNOFF_DROP_MV)")
         continue
-    for rule, factor in (("sign-off drop x ratio", ratio), ("sign-off drop x ratio to flops", model_ratio)):
-        scaled = signoff[net] * factor
-        verdicts.info(f"{net} {rule}", f"estimate, {signoff[net]:.2f} mV x {factor:.3f} = {scaled:.2f} mV, "
-                                       f"{100 * scaled / (1000 * options.supply):.2f}% (the specification's "
-                                       f"{LIMIT_PCT}% at the virus power)")
+    scaled = reference * ratio
+    verdicts.info(f"{net} {source} drop x ratio to virus", f"estimate, {reference:.2f} mV x {ratio:.3f} = "
+                                                           f"{scaled:.2f} mV, {100 * scaled / (1000 * options.supply):.2f}%")
+    design_point = reference * flop_ratio
+    design_pct = 100 * design_point / (1000 * options.supply)
+    verdicts.info(f"{net} design point", f"estimate, {source} {reference:.2f} mV x {flop_ratio:.3f} = "
+                                         f"{design_point:.2f} mV, {design_pct:.2f}%")
+    verdicts.line(f"{net} design point at {DESIGN_POINT_FACTOR}x", DESIGN_POINT_FACTOR * design_pct <=
+                  DESIGN_POINT_LIMIT_PCT, f"estimate, {DESIGN_POINT_FACTOR * design_pct:.2f}% "
+                  f"(at most {DESIGN_POINT_LIMIT_PCT:.1f}%)")
 verdicts.finish()

@@ -80,4 +80,33 @@ elif grep -q "^FAIL  ir-estimate: check ran .*unparsed line 3 of" "$work/summary
 else
     echo "FAIL  an unparsed summary line failed for another reason"; failed=1
 fi
+
+# Complete summaries whose 30% case drops 20 mV against 12 mV for the virus
+# flops, so that 14 mV of sign-off drop scales to 4.2% at 1.25 times
+mkdir -p "$work/design_point"
+for case in virus virus_flops toggle30; do
+    mkdir -p "$work/design_point/$case"
+    case $case in
+        virus) volts=0.690 ;;
+        virus_flops) volts=0.688 ;;
+        toggle30) volts=0.680 ;;
+    esac
+    {
+        printf 'case %s\nlayout final.odb\nparasitics read_spef TT.spef\nsources VDD 1\nsources VSS 1\n' $case
+        printf 'register_outputs 10\nannotated 10\nflop_toggle 0.3\ncell_mw 1.0 2\nsram_mw 1.0 1 0.0\ndone\n'
+    } > "$work/design_point/$case/summary.txt"
+    printf 'Instance,Terminal,Layer,X location,Y location,Voltage\ncell,VDD,M1,1.0,1.0,%s\n' $volts \
+        > "$work/design_point/$case/VDD.voltage.csv"
+    printf 'Instance,Terminal,Layer,X location,Y location,Voltage\ncell,VSS,M1,1.0,1.0,%s\n' \
+        "$(python3 -c "print(f'{0.7 - $volts:.3f}')")" > "$work/design_point/$case/VSS.voltage.csv"
+done
+if python3 scripts/ir_estimate_report.py "$work/design_point" --supply 0.7 --signoff-drop VDD=14 \
+        --signoff-drop VSS=14 > "$work/design_point.log" 2>&1; then
+    echo "FAIL  a design point over the bar passed"; failed=1
+elif grep -q "^FAIL  ir-estimate: VDD design point at 1.25x .* 4.17% (at most 3.0%)" "$work/design_point.log" &&
+        grep -q "^FAIL  ir-estimate: VSS design point at 1.25x .* 4.17% (at most 3.0%)" "$work/design_point.log"; then
+    echo "PASS  a design point over the bar fails on both rails"
+else
+    echo "FAIL  a design point over the bar failed, but not on the bar"; failed=1
+fi
 exit $failed
