@@ -62,7 +62,7 @@ layout_stage = $(STAMPED) $(FLOW_DIR)/$(1).stamp --log $(LOGS)/$(1).log \
 
 floorplan: synth
 	@$(call layout_stage,1_floorplan,floorplan,$(SYNTH_DIR)/synth.v)
-	@$(call layout_stage,2_pdn,pdn,$(FLOW_DIR)/1_floorplan.odb)
+	@$(call layout_stage,2_pdn,pdn,$(FLOW_DIR)/1_floorplan.odb,flow/pdn_grid.tcl)
 
 global-place: floorplan
 	@$(call layout_stage,3_scan,scan_insert,$(FLOW_DIR)/2_pdn.odb)

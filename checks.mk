@@ -150,7 +150,7 @@ IR_ESTIMATE_SPEF   ?=
 IR_SIGNOFF_DROP_MV ?=
 IR_ESTIMATE_FLAGS  ?=
 
-.PHONY: ir-estimate ir-estimate-selftest
+.PHONY: ir-estimate ir-estimate-selftest grid-trial
 
 # $(call ir_estimate_case,case,SAIF)
 ir_estimate_case = env IR_ESTIMATE_CASE=$(1) IR_ESTIMATE_SAIF=$(2) IR_ESTIMATE_DIR=$(IR_ESTIMATE_WORK) \
@@ -174,3 +174,24 @@ ir-estimate:
 ir-estimate-selftest:
 	@$(SELFTEST_ENV) LAYOUT="$(LAYOUT)" MACRO_VIEW_DIR=$(MACRO_VIEW_DIR) IR_ESTIMATE_BUMPS=$(IR_ESTIMATE_BUMPS) \
 	    bash tests/cases/ir_estimate_selftest.sh
+
+# ==============================================================================
+# Power grid trials
+# ==============================================================================
+
+# A trial redraws the grid of the routed layout from the settings in
+# GRID_TRIAL (flow/grid_trials/NAME.tcl), finds its feed points and runs the
+# estimate on it, with the trial's own virus drop in place of sign-off's. The
+# SAIF and the parasitics are those of the layout that the trial starts from.
+GRID_TRIAL     ?=
+GRID_TRIAL_DIR  = $(CHECK_WORK)/grid_trials/$(basename $(notdir $(GRID_TRIAL)))
+
+grid-trial:
+	@$(if $(GRID_TRIAL),,$(error GRID_TRIAL must name a file of flow/grid_trials))
+	@mkdir -p $(GRID_TRIAL_DIR)
+	@env GRID_TRIAL=$(GRID_TRIAL) GRID_TRIAL_DIR=$(GRID_TRIAL_DIR) $(LAYOUT) flow/grid_trial.tcl \
+	    > $(GRID_TRIAL_DIR)/grid.log 2>&1 || { echo "grid-trial: see $(GRID_TRIAL_DIR)/grid.log"; exit 1; }
+	@python3 scripts/bump_sources.py $(GRID_TRIAL_DIR)/grid.def $(GRID_TRIAL_DIR)/bumps.toml --settings flow/settings.tcl
+	@$(MAKE) --no-print-directory ir-estimate CHECK_WORK=$(GRID_TRIAL_DIR) IR_ESTIMATE_SAIF=$(IR_ESTIMATE_SAIF) \
+	    IR_ESTIMATE_ODB=$(GRID_TRIAL_DIR)/grid.odb IR_ESTIMATE_BUMPS=$(GRID_TRIAL_DIR)/bumps.toml \
+	    IR_ESTIMATE_FLAGS=--trial IR_DIR=

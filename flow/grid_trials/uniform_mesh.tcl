@@ -1,0 +1,9 @@
+# ------------------------------------------------------------------------------
+# uniform_mesh.tcl    M8 and M9 at half pitch over the whole die
+# ------------------------------------------------------------------------------
+
+set mesh_rows        [list {0 115 6.0}]
+set mesh_columns     [list {0 184 6.0}]
+set m7_pitch         10.8
+set sram_strap_pitch 1.08
+set m5_dense_columns {}
