@@ -305,5 +305,25 @@ signoff: views picture-final macro-views bumps-check
 	    [ $$signoff_code -eq 0 ] && [ $$own_code -eq 0 ] && [ $$estimate_code -eq 0 ]
 
 ci: signoff-bench ci-flow signoff-early check-floorplan-selftest checks-selftest macro-views-selftest \
-    bumps-check bumps-check-selftest
-	@echo "ci: 8 passed, 0 failed"
+    bumps-check bumps-check-selftest rst-check rst-check-selftest virus-order-selftest
+	@echo "ci: 11 passed, 0 failed"
+
+# ==============================================================================
+# Documents and the virus run
+# ==============================================================================
+
+# The Debian package python3-docutils serves the system Python only.
+RST_PYTHON ?= /usr/bin/python3
+
+.PHONY: rst-check rst-check-selftest virus-order-selftest
+
+rst-check:
+	@$(RST_PYTHON) scripts/check_rst.py doc runs
+
+rst-check-selftest:
+	@CHECK_WORK=$(CHECK_WORK) RST_PYTHON=$(RST_PYTHON) bash tests/cases/rst_check_selftest.sh
+
+# The virus run must fail on its issue order with the RTL's bank read arbiter
+# replaced by a fixed turn of six cycles.
+virus-order-selftest:
+	@CHECK_WORK=$(CHECK_WORK) CHECK_SIMULATION="$(CHECK_SIMULATION)" bash tests/cases/virus_order_selftest.sh

@@ -84,8 +84,8 @@ Item                          Figure                      Cause
 ============================  ==========================  ==================================================
 Virus flop toggle             11.4% against 30%           The register budget bounds any workload at 17.9%
                                                           (specification, section 7.5)
-Drop at 30% flop toggle       2.2% to 2.7% VDD, 2.5% to 3.1% VSS (estimate)            Not a sign-off figure. The toggle miss hides this
-                                                          margin (``runs/10_power_grid.rst``)
+Drop at 30% flop toggle       2.2% to 2.7% VDD, 2.5% to   Not a sign-off figure. The toggle miss hides this
+                              3.1% VSS (estimate)         margin (``runs/10_power_grid.rst``)
 ============================  ==========================  ==================================================
 
 The points that no run covers are listed in the integration datasheet,

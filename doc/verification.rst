@@ -165,6 +165,16 @@ order, and once ``iss_ready`` rises the packets must leave in capture order on
 consecutive cycles. In the virus run every cycle of the measurement window
 must carry a transfer.
 
+The virus stream sends one instruction a cycle in bank order, and a warp's
+previous packet has left a round before its next instruction arrives. Each
+head is therefore loaded a fixed time after capture, in the order sent, and
+oldest-first selection issues the packets in that order. A round is
+``NUM_WARPS`` consecutive issue slots. In the measurement window every packet
+must be of the warp that follows the previous packet's warp in the bank
+order, so every round carries exactly one instruction of each warp. The
+stream's toggle depends on this order, because the stream puts neighbours in
+the bank order in opposite phase.
+
 3 Runs
 ======
 
@@ -188,7 +198,7 @@ interface specification.
        complement of a ``.pop``. Every cycle writes or reads the stack SRAM,
        all four instruction SRAMs are used, and idle release and outcome
        payloads flip every cycle.
-     - One issue in each of 2,400 cycles. ``issue_mips``.
+     - One issue in each of 2,400 cycles, in bank order. ``issue_mips``.
      -
      -
    * - ``latency``

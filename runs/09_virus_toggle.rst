@@ -125,15 +125,72 @@ block then draws 35.8 mW, of which 13.7 mW are the specified SRAM power,
 against 31.9 mW for the former stream at the specified SRAM power in run 21
 (an earlier layout). The drop is recorded in ``runs/10_power_grid.rst``.
 
-5 Open
+5 Issue order
+=============
+
+The stream stays in phase only while the packets leave in bank order, one
+instruction of each warp a round. The virus run now fails when a packet in
+its window is not of the warp that follows the previous one in the bank order
+(verification plan, section 2.4). The check was run on the RTL and on copies
+of the RTL with a changed arbitration. Selection by lowest warp number instead
+of age, selection of the youngest head, and a bank read arbiter that serves
+its warps in a fixed turn of five cycles left the stream's packets
+unchanged, since the heads are loaded in the order sent. The youngest-first
+copy differs only in the set-up before the stream, and the other two give
+the same 2,740 packets as the RTL. A bank read arbiter with a fixed turn of six
+cycles delays the refills unevenly, and the packets then leave out of bank
+order at full rate. The run passed on that copy before the check and now
+fails:
+
+.. code-block:: text
+
+   BENCH FAIL virus order: warp 2 issued after warp 1 in round 1 of the window, bank order gives warp 5 (test virus, core edge 496, 619.375 ns)
+
+The two cases are compared below over the 2,400 packets of the window, with
+the bench before the check.
+
+==============  ==============================  =================  ==================  ===============
+Read arbiter    Virus run                       Virus run          Bits changed a      Complementary
+                before the check                with the check     packet on the       instruction
+                                                                   issue port          pairs
+==============  ==============================  =================  ==================  ===============
+RTL             Pass, ``issue_mips`` 800.0      Pass               108.9               2,279 of 2,399
+Six-cycle turn  Pass, ``issue_mips`` 800.0      Fail, virus order  92.8                1,960 of 2,399
+==============  ==============================  =================  ==================  ===============
+
+The port figures count the bits of instruction, mask, redirect and PC that
+change from one packet to the next, taken from the bench's trace in
+Verilator. They stand in for the flop toggle, which was not measured on the
+changed copy.
+
+``make virus-order-selftest`` writes the six-cycle copy of
+``rtl/instr_buffer.v`` at run time and makes the virus run on it and on the
+RTL in the four-state simulator, in about 3 s. With the check it reports:
+
+.. code-block:: text
+
+   PASS  virus run passes on the RTL
+   PASS  time-slot bank arbiter fails on the virus order
+
+With the bench before the check it reports
+``FAIL  virus run passed with a time-slot bank arbiter`` and exits 1.
+
+With the check, all twelve runs pass on the RTL in sign-off's bench check
+(16 of 16 items, ``issue_mips`` 800, ``issue_latency_cycles`` 6,
+``fault_latency_cycles`` 4) and in the four-state simulator, and the virus
+and ``ecc`` runs pass at 12, 13, 16 and 17 warps in copies of the RTL and
+model. Sign-off's mutant check still catches 29 of 30 mutants over all
+modules and 20 of 20 in control logic, the same survivor left, and none of
+them first fails in the virus run.
+
+6 Open
 ======
 
 - The toggle target stays failed at 11.4%, below the budget's 17.9%, and
   stands in signoff/pending with the budget's bound as its cause.
 - Ring traffic was not added to the virus. The ring node's flops change at
   most once in eight core cycles, which the budget puts at 0.4% at most.
-- The stream stays in phase only while every warp gets one instruction per
-  round. The bench does not check this, so a change of the arbitration could
-  lower the toggle without failing the run.
+- The issue order is checked at the ports only. The flop toggle of a netlist
+  with a changed arbitration was not measured.
 - Three injection flops are partly unknown in the window of the netlist
   simulation (eleven in run 23).

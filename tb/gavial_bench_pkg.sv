@@ -748,8 +748,12 @@ package gavial_bench_pkg;
       end
       if (window_on) begin
         window_cycles++;
-        if (east) window_transfers++;
-        else window_gaps++;
+        if (east) begin
+          window_transfers++;
+          check_virus_order();
+        end else begin
+          window_gaps++;
+        end
       end
       east_held   = v.iss_valid && !v.iss_ready;
       held_packet = packet;
@@ -795,6 +799,26 @@ package gavial_bench_pkg;
         outcome_edges.push_back(edge_count);
         outcomes.delete(br_offer);
       end
+    endfunction
+
+    // Oldest-first selection keeps the order in which the stream is sent, so
+    // every round of NUM_WARPS packets takes each warp once, in bank order.
+    // Any other order breaks the opposite phase of neighbouring packets.
+    function void check_virus_order();
+      int count = transfer_log.size();
+      int round = int'((window_transfers - 1) / NUM_WARPS) + 1;
+      int previous;
+      int expected;
+
+      if (count < 2) begin
+        fail("virus window opened before the stream issued");
+        return;
+      end
+      previous = transfer_log[count - 2];
+      expected = virus_warp((virus_position(previous) + 1) % NUM_WARPS);
+      if (transfer_log[count - 1] != expected)
+        fail($sformatf("virus order: warp %0d issued after warp %0d in round %0d of the window, bank order gives warp %0d",
+                       transfer_log[count - 1], previous, round, expected));
     endfunction
 
     function int pick_stream_warp();
