@@ -159,14 +159,24 @@ VIEW_MODES    = func shift
 # $(call view_name,mode,corner): the functional model keeps the plain name
 view_name = $(DESIGN_TOP)_$(if $(filter func,$(1)),,$(1)_)$(2)
 
+# VIEW_SPEF_DIR names the parasitics folder of a sign-off run on the present
+# final.def. The hand-off SPEF are copies of its files, and the models are
+# written from them. view-files builds the views of a layout that is already
+# routed, without its stages.
+.PHONY: view-files
 views: final
+	@$(MAKE) --no-print-directory view-files
+
+view-files:
+	@$(if $(VIEW_SPEF_DIR),,$(error VIEW_SPEF_DIR must name the parasitics of a sign-off run on final.def))
 	@$(STAMPED) $(HANDOFF_WORK)/views.stamp --log $(HANDOFF_WORK)/views.log \
 	    --input $(FLOW_DIR)/final.odb --input flow/views.tcl $(FLOW_INPUTS) \
+	    $(foreach corner,$(VIEW_CORNERS),--input $(VIEW_SPEF_DIR)/$(corner).spef) \
 	    --output $(HANDOFF_DIR)/$(DESIGN_TOP).lef --output $(HANDOFF_DIR)/$(DESIGN_TOP).v \
 	    --output $(HANDOFF_DIR)/$(DESIGN_TOP)_lvs.v \
 	    $(foreach corner,$(VIEW_CORNERS),--output $(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).spef) \
 	    $(foreach mode,$(MODES),--output $(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode).sdc) -- \
-	    env HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/views.tcl
+	    env HANDOFF_DIR=$(HANDOFF_DIR) VIEW_SPEF_DIR=$(VIEW_SPEF_DIR) $(LAYOUT) flow/views.tcl
 	@$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(STAMPED) \
 	    $(HANDOFF_WORK)/$(call view_name,$(mode),$(corner)).stamp \
 	    --log $(HANDOFF_WORK)/$(call view_name,$(mode),$(corner)).log --input $(FLOW_DIR)/final.odb \
@@ -289,20 +299,23 @@ macro-views:
 macro-views-selftest: macro-views
 	@MACRO_VIEW_DIR=$(MACRO_VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) bash tests/cases/liberty_compare_selftest.sh
 
-# Every result from a clean checkout: layout to GDS and views, the whole
-# sign-off, then the own checks, which read sign-off's parasitics and IR
-# output. Both parts always run, and the target fails if either fails.
+# Every result from a clean checkout: layout to GDS, the whole sign-off, then
+# the views and the own checks, which read sign-off's parasitics and IR
+# output. Every part always runs, and the target fails if any fails.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The
 # estimate at the grid's design point fails above 3% at 1.25 times.
 SIGNOFF_OUT   ?= build/signoff/full
 SIGNOFF_FLAGS ?=
-signoff: views picture-final macro-views bumps-check
+SIGNOFF_SPEF   = VIEW_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+signoff: final picture-final macro-views bumps-check
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); signoff_code=$$?; \
-	    $(MAKE) --no-print-directory -k own-checks check-views IR_DIR=$(SIGNOFF_OUT)/ir; own_code=$$?; \
+	    $(MAKE) --no-print-directory view-files $(SIGNOFF_SPEF); views_code=$$?; \
+	    $(MAKE) --no-print-directory -k own-checks check-views IR_DIR=$(SIGNOFF_OUT)/ir $(SIGNOFF_SPEF); own_code=$$?; \
 	    $(MAKE) --no-print-directory ir-estimate IR_DIR=$(SIGNOFF_OUT)/ir \
 	        IR_ESTIMATE_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef; estimate_code=$$?; \
-	    echo "signoff: exit codes: sign-off $$signoff_code, own checks $$own_code, estimate $$estimate_code"; \
-	    [ $$signoff_code -eq 0 ] && [ $$own_code -eq 0 ] && [ $$estimate_code -eq 0 ]
+	    echo "signoff: exit codes: sign-off $$signoff_code, views $$views_code, own checks $$own_code," \
+	        "estimate $$estimate_code"; \
+	    [ $$signoff_code -eq 0 ] && [ $$views_code -eq 0 ] && [ $$own_code -eq 0 ] && [ $$estimate_code -eq 0 ]
 
 ci: signoff-bench ci-flow signoff-early check-floorplan-selftest checks-selftest macro-views-selftest \
     bumps-check bumps-check-selftest rst-check rst-check-selftest virus-order-selftest

@@ -86,17 +86,34 @@ ir-map:
 
 # The views need the routed layout, so the check stays out of OWN_CHECKS and
 # its self-test out of own-checks-selftest. KLayout's Python module reads the GDS.
-VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
-CHECK_VIEWS   = $(VIEWS_PYTHON) scripts/check_views.py --top $(DESIGN_TOP) --corners $(VIEW_CORNERS) \
-                --modes $(MODES) --liberty-modes $(VIEW_MODES) --settings flow/settings.tcl
+VIEWS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+VIEW_REFERENCE ?= $(HANDOFF_DIR)/work/reference
+CHECK_VIEWS     = $(VIEWS_PYTHON) scripts/check_views.py --top $(DESIGN_TOP) --corners $(VIEW_CORNERS) \
+                  --modes $(MODES) --liberty-modes $(VIEW_MODES) --settings flow/settings.tcl \
+                  --reference $(VIEW_REFERENCE)
 
-check-views:
+# The models are held to port tables of the routed netlist with the
+# parasitics of VIEW_SPEF_DIR, one session for each mode and corner.
+.PHONY: view-reference
+view-reference:
+	@$(if $(VIEW_SPEF_DIR),,$(error VIEW_SPEF_DIR must name the parasitics of a sign-off run on final.def))
+	@$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(STAMPED) \
+	    $(VIEW_REFERENCE)/port_$(mode)_$(corner).stamp --log $(VIEW_REFERENCE)/port_$(mode)_$(corner).log \
+	    --input $(FLOW_DIR)/final.odb --input $(VIEW_SPEF_DIR)/$(corner).spef --input flow/port_reference.tcl \
+	    $(FLOW_INPUTS) --output $(VIEW_REFERENCE)/port_$(mode)_$(corner).tsv -- \
+	    env VIEW_CORNER=$(corner) VIEW_MODE=$(mode) VIEW_SPEF_DIR=$(VIEW_SPEF_DIR) \
+	    REFERENCE_TABLE=$(VIEW_REFERENCE)/port_$(mode)_$(corner).tsv $(LAYOUT) flow/port_reference.tcl &&)) true
+
+check-views: view-reference
 	@$(call own_check,views,$(CHECK_VIEWS) --views $(HANDOFF_DIR))
 
 # Each case links the views into a folder of its own with one file broken.
-check-views-selftest:
+# VIEWS_RELEASE names a set of models written from the router's extraction.
+VIEWS_RELEASE ?= build/handoff
+check-views-selftest: view-reference
 	@HANDOFF_DIR=$(HANDOFF_DIR) DESIGN_TOP=$(DESIGN_TOP) CHECK_VIEWS="$(CHECK_VIEWS)" \
-	    VIEWS_WORK=$(CHECK_WORK)/views_selftest bash tests/cases/check_views_selftest.sh
+	    VIEWS_RELEASE=$(VIEWS_RELEASE) VIEWS_REFERENCE=$(VIEW_REFERENCE) VIEWS_WORK=$(CHECK_WORK)/views_selftest \
+	    bash tests/cases/check_views_selftest.sh
 
 # ==============================================================================
 # Self-tests: each check on a broken copy of its input must fail on its rule

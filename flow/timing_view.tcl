@@ -19,6 +19,13 @@ read_db $flow_dir/final.odb
 source $rc_script
 read_spef $handoff/${design_top}_$corner.spef
 
+# A file from another layout leaves nets partly annotated (STA-1647), which
+# read_spef only warns about.
+sta::with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial != 0} {
+    error "$handoff/${design_top}_$corner.spef does not fit $flow_dir/final.odb: [string trim $annotation]"
+}
+
 # The model must not count the driving cell of the boundary into its arcs, so
 # it reads a run-time copy of the constraints without set_driving_cell.
 set copy_dir $handoff/work/constraints_$view_name
@@ -62,11 +69,25 @@ foreach when {early late} {
     }
 }
 
-proc scaled_values {line factor} {
+# Margins (ps) on top of the derates, late delays and checks lengthened and
+# early delays shortened. Timed against the routed netlist with the same
+# parasitics, the models without them read optimistic by up to 9.7 ps on
+# hold and 2.5 ps on setup. The record of the hand-off views from sign-off
+# parasitics derives the figures, and check-views holds every arc to that
+# reference.
+set margins [dict create \
+    rising_edge_late    2.0 \
+    rising_edge_early   2.0 \
+    combinational_late  2.0 \
+    combinational_early 3.0 \
+    setup_rising        5.0 \
+    hold_rising         12.0]
+
+proc scaled_values {line factor offset} {
     set parts [split $line "\""]
     for {set index 1} {$index < [llength $parts]} {incr index 2} {
         lset parts $index [join [lmap number [split [lindex $parts $index] ","] {
-            format %.2f [expr {$number * $factor}]
+            format %.2f [expr {$number * $factor + $offset}]
         }] ","]
     }
     return [join $parts "\""]
@@ -76,27 +97,40 @@ set model [open $handoff/$view_name.lib]
 set text [read $model]
 close $model
 set early 0
+set timing_type combinational
 set factor ""
+set offset 0.0
 set in_values 0
 set tables 0
 set written {}
 foreach line [split $text "\n"] {
     if {[regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
         set early 0
-    } elseif {[regexp {^\s*sdf_cond\s*:|^\s*timing_type\s*:\s*min_clock_tree_path\s*;} $line]} {
+        set timing_type combinational
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> timing_type]} {
+        if {$timing_type eq "min_clock_tree_path"} { set early 1 }
+    } elseif {[regexp {^\s*sdf_cond\s*:} $line]} {
         set early 1
     } elseif {[regexp {^\s*cell_(rise|fall)\s*\(} $line]} {
-        set factor [dict get $derates [expr {$early ? "early" : "late"}] cell]
+        set when [expr {$early ? "early" : "late"}]
+        set factor [dict get $derates $when cell]
+        set offset 0.0
+        if {[dict exists $margins ${timing_type}_$when]} {
+            set offset [expr {$early ? -[dict get $margins ${timing_type}_$when] : [dict get $margins ${timing_type}_$when]}]
+        }
         incr tables
+    } elseif {[regexp {^\s*(rise|fall)_constraint\s*\(} $line] && [dict exists $margins $timing_type]} {
+        set factor 1.0
+        set offset [dict get $margins $timing_type]
     } elseif {[regexp {^\s*\}} $line]} {
         set factor ""
     } elseif {[regexp {^\s*comment\s*:\s*""\s*;} $line]} {
         set line "  comment : \"Delays scaled by the derates of the constraints, early [dict get $derates early cell],\
-            late [dict get $derates late cell]\";"
+            late [dict get $derates late cell], with margins (ps) [join [lmap {kind value} $margins { string cat $kind " " $value }] {, }]\";"
     }
     if {$factor ne "" && [regexp {^\s*values\s*\(} $line]} { set in_values 1 }
     if {$in_values} {
-        set line [scaled_values $line $factor]
+        set line [scaled_values $line $factor $offset]
         if {[string first ")" $line] >= 0} { set in_values 0 }
     }
     lappend written $line

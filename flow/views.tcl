@@ -36,11 +36,14 @@ write_verilog -include_pwr_gnd $handoff/${design_top}_lvs.v
 # Parasitics
 # ==============================================================================
 
-# The kit has one set of extraction rules, so every corner's file holds the
-# same parasitics, under the name that the corner's timing view reads.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The hand-off parasitics are those that sign-off judged, copied one file a
+# corner. The router's own extraction read up to 23 ps optimistic on early
+# clock-to-output arcs against them.
+set spef_dir $::env(VIEW_SPEF_DIR)
 foreach corner $view_corners {
-    write_spef $handoff/${design_top}_$corner.spef
+    set spef [file join $spef_dir $corner.spef]
+    if {![file isfile $spef]} { error "$spef is missing" }
+    file copy -force $spef $handoff/${design_top}_$corner.spef
 }
 
 # ==============================================================================

@@ -26,6 +26,12 @@ File                                            Content
 ``gavial_dcls_{func,mbist,shift,capture}.sdc``  Constraints of each mode, as read behind the tree
 ==============================================  ===================================================
 
+Since record 14 (hand-off views from sign-off parasitics), ``make views``
+takes ``VIEW_SPEF_DIR``, the parasitics folder of a sign-off run on the same
+``final.def``. The SPEF files are then copies of sign-off's, one a corner, and
+each model is written from its corner's copy. The figures of this record
+were taken with the router's extraction.
+
 The simulation netlist leaves out every master of class CORE SPACER, CORE
 WELLTAP and ENDCAP (fill, decap and taps, which have no timing view). The
 LVS netlist keeps all cells and adds the supply ports. The functional model
@@ -64,6 +70,8 @@ Pin edges                           West, east and south edge, M4 or M5, and the
 Constraints                         Every port and cell that an SDC names exists in the netlist, and
                                     no SDC names a corner's library
 Models                              Library and cell names, and every ``related_pin`` a port
+Port timing (since record 14)       Every arc and check of every model against a port table of the
+                                    routed netlist with sign-off's parasitics, none optimistic
 ==================================  =================================================================
 
 On the views of run 32 the check passed every rule.
@@ -227,8 +235,9 @@ runs six OpenROAD sessions at 4 threads, about 4 minutes.
   ``core_clk`` and ``ring_clk``.
 - The shift model holds ``scan_en`` by case analysis and gives it no check.
   No model was written for mbist or capture.
-- The pin spans of the check repeat the offsets of ``floorplan.tcl``, and the
-  check compares no timing figure.
+- The pin spans of the check repeat the offsets of ``floorplan.tcl``. The
+  check of this record compared no timing figure. Record 14 adds the port
+  timing rule.
 - The table script reads sign-off's own timing reports and exported
   netlist, and stops when their form changes. It has no self-test, since it
   writes a table and judges nothing.
