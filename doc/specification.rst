@@ -220,8 +220,8 @@ M5     0.120       5.4                    Unchanged
 M5     0.120       2.16 over each SRAM    1.08 over each SRAM
 M6     0.288       5.4                    Unchanged
 M7     0.544       10.8                   Unchanged
-M8     2.0         12 per rail            6 per rail for y from 40 to 74 um
-M9     2.0         12 per rail            6 per rail for x from 0 to 112 um
+M8     2.0         12 per rail            6 per rail over the whole die
+M9     2.0         12 per rail            6 per rail over the whole die
 =====  ==========  =====================  ==========================================
 
 7.2 Analysis power

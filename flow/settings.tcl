@@ -77,12 +77,11 @@ set mesh_width       2.0
 set m7_pitch         10.8
 
 # The base grid carries M8 and M9 straps of each rail every 12 um. The
-# repaired grid halves that pitch in bands over the hot spots of the base
-# grid's drop map (the common band's rows, and the columns of the band's hot
-# west and middle part and of the west SRAMs), halves the SRAM straps, and
-# spreads the clock leaf buffers. Bands and columns are in die microns, bands
-# as {low high pitch}. Half-pitch M5 over the pin channel of banks 2 and 3
-# ({44.5 55.4}) cleared its drop but cost the clock tree 15 ps of skew.
+# repaired grid halves that pitch over the whole die, since those layers carry
+# no signals and the design point's worst spots lie in both the common band
+# and the north-east, halves the SRAM straps, and spreads the clock leaf
+# buffers. Bands and columns are in die microns, as {low high pitch}. The
+# channel grid adds half-pitch M5 over the pin channel of banks 2 and 3.
 set power_grid       [expr {[info exists ::env(POWER_GRID)] ? $::env(POWER_GRID) : "repaired"}]
 set mesh_pitch       12.0
 if {$power_grid eq "base"} {
@@ -91,14 +90,14 @@ if {$power_grid eq "base"} {
     set sram_strap_pitch 2.16
     set m5_dense_columns {}
     set clock_leaf_padding 0
-} elseif {$power_grid eq "repaired"} {
-    set mesh_rows        [list {0 40 12.0} {40 74 6.0} {74 115 12.0}]
-    set mesh_columns     [list {0 112 6.0} {112 184 12.0}]
+} elseif {$power_grid in {repaired channel}} {
+    set mesh_rows        [list {0 115 6.0}]
+    set mesh_columns     [list {0 184 6.0}]
     set sram_strap_pitch 1.08
-    set m5_dense_columns {}
+    set m5_dense_columns [expr {$power_grid eq "channel" ? {{44.5 55.4}} : {}}]
     set clock_leaf_padding 8
 } else {
-    error "POWER_GRID must be base or repaired, not $power_grid"
+    error "POWER_GRID must be base, repaired or channel, not $power_grid"
 }
 
 # ==============================================================================

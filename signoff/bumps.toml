@@ -26,15 +26,21 @@ sources.VDD = [
     ["M9", 80.000, 68.000],
     ["M9", 80.000, 75.000],
     ["M9", 80.000, 82.000],
-    ["M9", 119.000, 18.000],
-    ["M9", 119.000, 25.000],
-    ["M9", 119.000, 32.000],
-    ["M9", 131.000, 18.000],
-    ["M9", 131.000, 25.000],
-    ["M9", 131.000, 32.000],
-    ["M9", 179.000, 68.000],
-    ["M9", 179.000, 75.000],
-    ["M9", 179.000, 82.000],
+    ["M9", 122.000, 18.000],
+    ["M9", 122.000, 25.000],
+    ["M9", 122.000, 32.000],
+    ["M9", 128.000, 18.000],
+    ["M9", 128.000, 25.000],
+    ["M9", 128.000, 32.000],
+    ["M9", 170.000, 68.000],
+    ["M9", 170.000, 75.000],
+    ["M9", 170.000, 82.000],
+    ["M9", 176.000, 68.000],
+    ["M9", 176.000, 75.000],
+    ["M9", 176.000, 82.000],
+    ["M9", 182.000, 68.000],
+    ["M9", 182.000, 75.000],
+    ["M9", 182.000, 82.000],
 ]
 sources.VSS = [
     ["M9", 23.000, 68.000],
@@ -49,10 +55,19 @@ sources.VSS = [
     ["M9", 77.000, 18.000],
     ["M9", 77.000, 25.000],
     ["M9", 77.000, 32.000],
+    ["M9", 119.000, 68.000],
+    ["M9", 119.000, 75.000],
+    ["M9", 119.000, 82.000],
     ["M9", 125.000, 68.000],
     ["M9", 125.000, 75.000],
     ["M9", 125.000, 82.000],
+    ["M9", 131.000, 68.000],
+    ["M9", 131.000, 75.000],
+    ["M9", 131.000, 82.000],
     ["M9", 173.000, 18.000],
     ["M9", 173.000, 25.000],
     ["M9", 173.000, 32.000],
+    ["M9", 179.000, 18.000],
+    ["M9", 179.000, 25.000],
+    ["M9", 179.000, 32.000],
 ]
