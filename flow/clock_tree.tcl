@@ -266,6 +266,182 @@ group_new_buffers $flow_dir/groups_cts.rpt
 check_placement -verbose
 
 # ==============================================================================
+# Tree ends by arrival
+# ==============================================================================
+
+# The tree builder balances every placement anew, and a small shift of the
+# placement left whole gated branches and SRAM pins 15 to 35 ps off the
+# register mean. The ends of the free tree (clock gates, SRAM clock buffers
+# and leaves that drive no tree cell) whose sinks lie outside the window
+# around the mean are therefore hung, round by round, on the tree net near
+# them whose arrival brings their sinks closest to the mean. The new driver
+# must serve the same region, and a leaf never hangs on another leaf, so the
+# copies keep their own leaves and no loop can form.
+proc pin_name {iterm} {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}
+
+proc pin_xy {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc end_sinks {inst sink_pins} {
+    set sinks {}
+    set pending [list [output_net $inst]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[clock_cell $load] || [string match "ICG*" [[$load getMaster] getName]]} {
+                lappend pending [output_net $load]
+            } elseif {[[$load getMaster] isBlock]} {
+                lappend sinks [list [pin_name $iterm] 0]
+            } elseif {[dict exists $sink_pins [get_full_name [get_pins [pin_name $iterm]]]]} {
+                lappend sinks [list [pin_name $iterm] 1]
+            }
+        }
+    }
+    return $sinks
+}
+
+set ends_moved 0
+if {[info exists clock_rehang_window] && $clock_rehang_window > 0} {
+    set sink_pins [dict create]
+    foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+        dict set sink_pins [get_full_name $pin] 1
+    }
+    set free_nets [lmap inst $free_cells { output_net $inst }]
+
+    set ends {}
+    set leaf_ends [dict create]
+    set sinks_of [dict create]
+    foreach inst [$block getInsts] {
+        set input [$inst findITerm [expr {[string match "ICG*" [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [$input getNet] ni $free_nets} continue
+        set leaf [expr {[clock_cell $inst] && [string match "sram_clock_*" [$inst getName]] == 0}]
+        if {$leaf} {
+            foreach iterm [[output_net $inst] getITerms] {
+                if {[$iterm isInputSignal] && [clock_cell [$iterm getInst]]} { set leaf -1; break }
+            }
+            if {$leaf < 0} continue
+            dict set leaf_ends [$inst getName] 1
+        }
+        set sinks [end_sinks $inst $sink_pins]
+        if {![llength $sinks]} continue
+        lappend ends [list $inst $input]
+        dict set sinks_of [$inst getName] $sinks
+    }
+
+    set reach_um      15.0
+    set sram_reach_um 40.0
+    set square        [expr {round($reach_um * $dbu)}]
+    for {set round 1} {$round <= 6} {incr round} {
+        estimate_parasitics -placement
+        array unset arrival
+        set register_sum 0.0
+        set register_count 0
+        dict for {name sinks} $sinks_of {
+            foreach sink $sinks {
+                lassign $sink pin register
+                set time [clock_arrival [get_pins $pin] core_clk SS]
+                if {$time eq ""} { error "tree ends: no clock at $pin after round [expr {$round - 1}]" }
+                set arrival($pin) $time
+                if {$register} {
+                    set register_sum [expr {$register_sum + $time}]
+                    incr register_count
+                }
+            }
+        }
+        set mean [expr {$register_sum / $register_count}]
+
+        set outside {}
+        foreach end $ends {
+            lassign $end inst input
+            set times [lsort -real [lmap sink [dict get $sinks_of [$inst getName]] { set arrival([lindex $sink 0]) }]]
+            set first [lindex $times 0]
+            set last  [lindex $times end]
+            set excess [expr {max($last - $mean - $clock_rehang_window, $mean - $clock_rehang_window - $first)}]
+            if {$excess > 0} { lappend outside [list $excess $inst $input $first $last] }
+        }
+        if {![llength $outside]} break
+
+        # Tree nets by region and by square of the reach
+        array unset bucket
+        array unset net_region
+        array unset net_driver
+        foreach net $free_nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set net_driver($net) [$iterm getInst] }
+            }
+            set net_region($net) [sink_region $net_driver($net)]
+            foreach iterm [$net getITerms] {
+                lassign [pin_xy $iterm] x y
+                lappend bucket([expr {$x / $square}],[expr {$y / $square}]) [list $net $x $y [pin_name $iterm]]
+            }
+        }
+
+        # Each net takes two new loads a round at most.
+        set added [dict create]
+        set moved 0
+        array unset pin_time
+        foreach item [lsort -real -decreasing -index 0 $outside] {
+            lassign $item excess inst input first last
+            set current [$input getNet]
+            set time_in [clock_arrival [get_pins [pin_name $input]] core_clk SS]
+            set reach [expr {([string match "sram_clock_*" [$inst getName]] ? $sram_reach_um : $reach_um) * $dbu}]
+            set span [expr {int(ceil($reach / $square))}]
+            set region [sink_region $inst]
+            lassign [pin_xy $input] end_x end_y
+
+            set nearest [dict create]
+            for {set dx -$span} {$dx <= $span} {incr dx} {
+                for {set dy -$span} {$dy <= $span} {incr dy} {
+                    set key "[expr {$end_x / $square + $dx}],[expr {$end_y / $square + $dy}]"
+                    if {![info exists bucket($key)]} continue
+                    foreach entry $bucket($key) {
+                        lassign $entry net x y pin
+                        set gap [expr {abs($x - $end_x) + abs($y - $end_y)}]
+                        if {$gap > $reach} continue
+                        if {![dict exists $nearest $net] || $gap < [lindex [dict get $nearest $net] 0]} {
+                            dict set nearest $net [list $gap $pin]
+                        }
+                    }
+                }
+            }
+
+            set best ""
+            set best_excess [expr {$excess - 2.0}]
+            dict for {net near} $nearest {
+                if {$net eq $current || $net_region($net) ne $region || $net_driver($net) eq $inst} continue
+                if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 2} continue
+                if {[dict exists $leaf_ends [$inst getName]] && [dict exists $leaf_ends [$net_driver($net) getName]]} continue
+                set pin [lindex $near 1]
+                if {![info exists pin_time($pin)]} { set pin_time($pin) [clock_arrival [get_pins $pin] core_clk SS] }
+                if {$pin_time($pin) eq ""} continue
+                set shift [expr {$pin_time($pin) - $time_in}]
+                set new_excess [expr {max($last + $shift - $mean - $clock_rehang_window,
+                                          $mean - $clock_rehang_window - $first - $shift)}]
+                if {$new_excess < $best_excess} {
+                    set best $net
+                    set best_excess $new_excess
+                }
+            }
+            if {$best eq ""} continue
+            $input disconnect
+            $input connect $best
+            dict incr added [$best getName]
+            dict set added [$current getName] 2
+            incr moved
+        }
+        incr ends_moved $moved
+        if {$moved == 0} break
+    }
+    estimate_parasitics -placement
+}
+
+# ==============================================================================
 # Scan order by clock leaf
 # ==============================================================================
 
@@ -351,6 +527,7 @@ puts $report [format "%-28s %8d" "gate nets on wide wires" [llength $wide_nets]]
 puts $report [format "%-28s %8d" "SRAM clock buffers" $sram_index]
 puts $report [format "%-28s %8d" "scan inputs moved" $reordered]
 puts $report [format "%-28s %8d" "scan path cells dropped" $dropped]
+puts $report [format "%-28s %8d" "tree ends moved by arrival" $ends_moved]
 dict for {region count} [count_clock_cells] { puts $report [format "clock cells %-16s %8d" $region $count] }
 puts $report [format "%-28s %8.1f ps (limit %.1f)" "worst skew" [dict get $worst skew] $skew_limit]
 puts $report [format "%-28s %8.1f ps (limit %.1f)" "port registers off mean" [dict get $worst spread] $port_spread_limit]

@@ -79,25 +79,40 @@ set m7_pitch         10.8
 # The base grid carries M8 and M9 straps of each rail every 12 um. The
 # repaired grid halves that pitch over the whole die, since those layers carry
 # no signals and the design point's worst spots lie in both the common band
-# and the north-east, halves the SRAM straps, and spreads the clock leaf
-# buffers. Bands and columns are in die microns, as {low high pitch}. The
-# channel grid adds half-pitch M5 over the pin channel of banks 2 and 3.
+# and the north-east. It halves the SRAM straps and the M5 pitch over the pin
+# channel of banks 2 and 3, and spreads the clock leaf buffers. Bands and
+# columns are in die microns, as {low high pitch}. The grid of release 1.0
+# halved M8 and M9 in bands only and had no channel straps, and the channel
+# grid is that grid with the channel straps, as built in runs 29 and 31.
+#
+# The channel straps shift the routability-driven placement a little, and
+# the tree built on that placement lost 16 ps of skew, so the repaired grid
+# also hangs the ends of the tree by arrival, within clock_rehang_window ps
+# of the register mean.
 set power_grid       [expr {[info exists ::env(POWER_GRID)] ? $::env(POWER_GRID) : "repaired"}]
 set mesh_pitch       12.0
+set clock_rehang_window 0.0
 if {$power_grid eq "base"} {
     set mesh_rows        [list [list 0 115 $mesh_pitch]]
     set mesh_columns     [list [list 0 184 $mesh_pitch]]
     set sram_strap_pitch 2.16
     set m5_dense_columns {}
     set clock_leaf_padding 0
-} elseif {$power_grid in {repaired channel}} {
+} elseif {$power_grid eq "repaired"} {
     set mesh_rows        [list {0 115 6.0}]
     set mesh_columns     [list {0 184 6.0}]
     set sram_strap_pitch 1.08
-    set m5_dense_columns [expr {$power_grid eq "channel" ? {{44.5 55.4}} : {}}]
+    set m5_dense_columns [list {44.5 55.4}]
+    set clock_leaf_padding 8
+    set clock_rehang_window 27.0
+} elseif {$power_grid in {release_1_0 channel}} {
+    set mesh_rows        [list {0 40 12.0} {40 74 6.0} {74 115 12.0}]
+    set mesh_columns     [list {0 112 6.0} {112 184 12.0}]
+    set sram_strap_pitch 1.08
+    set m5_dense_columns [expr {$power_grid eq "channel" ? [list {44.5 55.4}] : {}}]
     set clock_leaf_padding 8
 } else {
-    error "POWER_GRID must be base, repaired or channel, not $power_grid"
+    error "POWER_GRID must be base, repaired, release_1_0 or channel, not $power_grid"
 }
 
 # ==============================================================================
