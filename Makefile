@@ -306,7 +306,7 @@ macro-views-selftest: macro-views
 # estimate at the grid's design point fails above 3% at 1.25 times.
 SIGNOFF_OUT   ?= build/signoff/full
 SIGNOFF_FLAGS ?=
-SIGNOFF_SPEF   = VIEW_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+SIGNOFF_SPEF   = VIEW_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 signoff: final picture-final macro-views bumps-check
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); signoff_code=$$?; \
 	    $(MAKE) --no-print-directory view-files $(SIGNOFF_SPEF); views_code=$$?; \

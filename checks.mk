@@ -73,8 +73,10 @@ outline:
 	@$(call stand_in,$(FINAL_DEF),$(CHECK_DEF)) $(call own_check,outline,CHECK_DEF=$(CHECK_DEF) \
 	    CHECK_FLOORPLAN_REPORT=$(FLOW_DIR)/floorplan.rpt $(VIEWER) scripts/outline.tcl)
 
+# CLOCK_SPEF_DIR names the parasitics of a sign-off run on CLOCK_DEF.
+CLOCK_SPEF_DIR ?=
 clock-skew:
-	@$(call own_check,clock_skew,CLOCK_DEF=$(CLOCK_DEF) $(VIEWER) scripts/clock_skew.tcl)
+	@$(call own_check,clock_skew,CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) $(VIEWER) scripts/clock_skew.tcl)
 
 ir-map:
 	@$(call own_check,ir_map,python3 scripts/ir_map.py "$(IR_DIR)" --supply $(IR_SUPPLY_V) \

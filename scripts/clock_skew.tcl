@@ -41,13 +41,22 @@ set_disable_timing -from A1 -to Y [get_cells u_clk_rst.u_ring_clock_mux.u_mux]
 # Parasitics
 # ==============================================================================
 
-# The newest sign-off run's SPEF is read when it is younger than the DEF,
+# CLOCK_SPEF_DIR names the parasitics of a sign-off run on this DEF. Without
+# it, the newest sign-off run's SPEF is read when it is younger than the DEF,
 # one file a corner where the names tell the corner apart.
 set spef_files {}
-foreach file [glob -nocomplain build/signoff/*/parasitics/*.spef] {
-    if {[file mtime $file] >= [file mtime $::env(CLOCK_DEF)]} { lappend spef_files $file }
+if {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
+    foreach corner $corners {
+        set file $::env(CLOCK_SPEF_DIR)/$corner.spef
+        if {![file isfile $file]} { abort $check "$file is missing" }
+    }
+    set spef_files [glob $::env(CLOCK_SPEF_DIR)/*.spef]
+} else {
+    foreach file [glob -nocomplain build/signoff/*/parasitics/*.spef] {
+        if {[file mtime $file] >= [file mtime $::env(CLOCK_DEF)]} { lappend spef_files $file }
+    }
+    set spef_files [lsort -command {apply {{a b} { expr {[file mtime $b] - [file mtime $a]} }}} $spef_files]
 }
-set spef_files [lsort -command {apply {{a b} { expr {[file mtime $b] - [file mtime $a]} }}} $spef_files]
 if {[llength $spef_files]} {
     set run_dir [file dirname [lindex $spef_files 0]]
     foreach corner $corners {
@@ -60,7 +69,8 @@ if {[llength $spef_files]} {
     }
 
     # A SPEF that misses a clock net would leave that net ideal, so every
-    # tree net must be annotated. Other nets are only counted.
+    # tree net must be annotated. A net of any kind left out means a SPEF of
+    # another layout.
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
     set text [sta::redirect_string_end]
@@ -72,7 +82,7 @@ if {[llength $spef_files]} {
         if {$net eq "NULL"} continue
         if {[$net getSigType] eq "CLOCK"} { lappend bare_clock $name } else { incr bare_other }
     }
-    verdict $check "clock nets in the SPEF" [expr {[llength $bare_clock] == 0}] \
+    verdict $check "clock nets in the SPEF" [expr {[llength $bare_clock] == 0 && $bare_other == 0}] \
         "[llength $bare_clock] clock nets unannotated [lrange $bare_clock 0 2], $bare_other other nets"
 } else {
     source $rc_script
