@@ -50,8 +50,14 @@ SRAM power views                Groups and attributes of the SRAM Liberty      E
 Bump feed points                Committed feed points against those of the     Equal                ``bumps-check``
                                 grid stage
 Hand-off views                  Ports, pin layers and edges, die of the views  Equal                ``check-views``
+Hand-off timing                 Every arc and check of every port bit against  Never optimistic     ``check-views``
+                                the routed netlist on sign-off's parasitics
 Pin table                       Pins of the routed DEF against the SDC         Every port found     ``pin-table``
-Drop at 30% flop toggle         Worst drop of each rail at 30% flop toggle     Estimate only        ``ir-estimate``
+Grid design point               Sign-off drop scaled to 30% flop toggle, each  At most 3% at 1.25   ``ir-estimate``
+                                rail, estimate                                 times
+Virus issue order               Warp of each packet in the virus window        Bank order           ``virus-order-selftest``
+Documents                       Parser messages of every document in doc/ and  None                 ``rst-check``
+                                runs/
 ==============================  =============================================  ===================  ================
 
 ``make own-checks`` runs them all and ``make own-checks-selftest`` runs every
@@ -156,20 +162,43 @@ DEF with ``scripts/bump_sources.py`` and fails when they differ from
 ``signoff/bumps.toml``, and the generator fails when a pad covers no whole
 M9 strap of its net.
 
-3.9 Drop at 30% flop toggle
----------------------------
+3.9 Grid design point
+---------------------
 
 ``make ir-estimate`` reads the routed database at TT with sign-off's TT SPEF
 (``IR_ESTIMATE_SPEF``) or placement estimates, and the virus SAIF that
 ``toggle-rate`` wrote. It solves the grid with the router's static drop
-analysis, fed at the points of ``signoff/bumps.toml``, in three activity
-cases: the SAIF on every pin, the SAIF on the flop outputs with the logic
-propagated by the timer, and every flop output at 0.3 transitions a core
-cycle with the logic propagated. Each SRAM draws its specified power. The
-ratios of the third case to the first two scale sign-off's worst drop from
-``IR_DIR``, and every such line says ``estimate``. It fails when fewer than
-90% of the flop outputs are annotated, a feed point is off its strap, or a
-step ends without its summary.
+analysis, fed at the points of ``signoff/bumps.toml``, in the three activity
+cases of the specification (section 7.6). The ratio of the 30% case to the
+virus flops case scales sign-off's worst drop from ``IR_DIR``, and the
+result at 1.25 times must stay within 3% on each rail. The ratio to the
+virus case is reported for information. Every figure says ``estimate``. The
+check also fails when fewer than 90% of the flop outputs are annotated, a
+feed point is off its strap, or a step ends without its summary.
+``make grid-trial`` runs the same estimate on a routed layout whose grid is
+redrawn from a file of ``flow/grid_trials``, with the trial's own virus drop
+in place of sign-off's.
+
+3.10 Hand-off timing
+--------------------
+
+``flow/port_reference.tcl`` times the routed netlist with sign-off's SPEF of
+one corner and the constraints of one mode in a session of its own, and
+writes every arc and check that the timer finds for every port bit, with the
+boundary's driving cell left out as in the models. ``check-views`` looks up
+each figure in the Liberty model at the same slews and load and fails when a
+late delay or a check is smaller than the reference, or an early delay
+larger, by more than 0.01 ps. A missing or short table, a missing bit and an
+arc without its counterpart fail too.
+
+3.11 Virus order and documents
+------------------------------
+
+The testbench's virus run checks that every packet of the measurement
+window belongs to the warp after its predecessor's in the bank order
+(``doc/verification.rst``, section 2.4). ``make rst-check`` parses every
+document of ``doc/`` and ``runs/`` with docutils and fails on any message
+from a warning up.
 
 4 Self-tests
 ============
@@ -202,7 +231,15 @@ Make target                Broken input                                         
 ``pin-table-selftest``     DEF cut inside PINS, an unknown pin field, a delay      Each fails
                            without its clock, a port missing from the DEF
 ``ir-estimate-selftest``   SAIF under a wrong scope, SAIF without flop outputs,    Each fails
-                           a feed point off the straps, an unparsed summary
+                           a feed point off the straps, an unparsed summary, a
+                           design point at 4.17%
+``check-views-selftest``   The broken views of ``runs/12_views.rst``, the models   Each fails
+                           of release 1.0, one late arc cut by 3%, a reference
+                           table missing, cut short or without a bit
+``rst-check-selftest``     A broken simple table, a broken grid table and an       Each fails
+                           unknown role
+``virus-order-selftest``   The bank read arbiter replaced by a fixed turn of six   Virus run fails on its
+                           cycles                                                  order
 =========================  ======================================================  ==========================
 
 5 Results

@@ -68,7 +68,8 @@ Target                        Result
 ``repair``                    Repaired design, ``build/flow/7_repair.def``
 ``route``                     Routed design, ``build/flow/final.def`` and ``final.v``
 ``gds``, ``final``            Final GDS, ``build/flow/final.gds``
-``views``                     Hand-off views in ``build/handoff/``
+``views``                     Hand-off views in ``build/handoff/`` (section 12)
+``grid-trial``                IR estimate of a trial grid on the routed layout
 ``picture-final``             PNG of the routed layout
 ``eco``                       Timing ECO on the routed design (section 13)
 ============================  =====================================================
@@ -160,27 +161,36 @@ Layer  Width (um)  Pitch (um)                   Use
 =====  ==========  ===========================  ===========================================
 M1     0.018       0.54                         Cell rails
 M2     0.018       0.54                         Cell rails
-M5     0.120       5.4                          Straps over the core, joined to the rails
+M5     0.120       5.4, 2.7 in one channel      Straps over the core, joined to the rails
 M5     0.120       1.08 (base 2.16)             Straps over each SRAM, joined to its M4 bars
 M6     0.288       5.4                          Straps joining M5
 M7     0.544       10.8                         VDD and VSS alternating, feeding down
-M8     2.0         12 per rail, 6 in one band   VDD and VSS alternating
-M9     2.0         12 per rail, 6 in one band   VDD and VSS alternating
+M8     2.0         6 per rail (base 12)         VDD and VSS alternating
+M9     2.0         6 per rail (base 12)         VDD and VSS alternating
 =====  ==========  ===========================  ===========================================
 
 The M8 and M9 straps stand on one lattice of 6 um per rail whose first VSS
 strap lies a quarter of the base pitch before the first bump's shifted
-centre. A band of half pitch keeps to that lattice and starts one strap
+centre. A band of another pitch keeps to that lattice and starts one strap
 spacing after the band before it, because two stripe sets on one layer must
 not overlap. The M5 straps keep one 5.4 um lattice, and
-``m5_dense_columns`` can add one more strap of each net between lattice
-straps over given columns. Run 29 used it over the pin channel of banks 2
-and 3, and it is left empty because that tree missed the skew limit. The
-M6 to M7 vias are cut at a pitch of 0.078 um and the M8 to M9 vias at
+``m5_dense_columns`` adds one more strap of each net between lattice straps
+over the pin channel of banks 2 and 3. ``POWER_GRID=release_1_0`` builds the
+grid of release 1.0 (M8 and M9 halved in bands only, no channel straps), and
+``POWER_GRID=channel`` that grid with the channel straps, as in runs 29 and
+31. The grid definition lies in ``flow/pdn_grid.tcl``, which the grid stage
+and the grid trials share. The M6 to M7 vias are cut at a pitch of 0.078 um and the M8 to M9 vias at
 0.114 um, because the default via arrays break the kit's V6 and V8 spacing.
 The clock tree stage gives each clock leaf buffer eight free sites on either
-side before legal placement (``clock_leaf_padding``), and only in the
-repaired grid.
+side before legal placement (``clock_leaf_padding``), in every grid but the
+base one.
+
+``make grid-trial GRID_TRIAL=flow/grid_trials/NAME.tcl`` judges a grid
+before it is built. ``flow/grid_trial.tcl`` reads the routed database, rips
+up its grid and draws the trial's, ``scripts/bump_sources.py`` finds the
+trial's feed points, and the IR estimate of ``doc/checks.rst`` runs on the
+result. The trial's straps are not checked against the signal wires, so a
+trial layout serves the drop analysis and nothing else.
 
 The feed points for sign-off follow the M9 straps. ``make bumps`` writes
 ``signoff/bumps.toml`` from the grid stage's DEF with
@@ -388,6 +398,19 @@ input net, and the twin is legalized into its region. Trunk cells that feed
 both copies are shared logic and stay in the band. After the split the flow's
 grouping runs again, as after every placement step.
 
+The tree builder balances each placement anew, and a small shift of the
+placement can leave whole gated branches and SRAM pins 15 to 35 ps off the
+register mean (``runs/16_channel_skew.rst``). After legal placement the
+stage therefore hangs the ends of the free tree (clock gates, SRAM clock
+buffers and leaves that drive no tree cell) by arrival when
+``clock_rehang_window`` is above zero, which the repaired grid sets to
+27 ps. Every end whose sinks lie further than the window from the register
+mean at SS moves to the tree net within 15 um (40 um for an SRAM clock
+buffer) that brings them closest, if that gains 2 ps. The new driver must
+serve the same region, a leaf never hangs on another leaf, and each net
+takes two new loads a round, for up to six rounds on fresh estimates. The
+number of moves goes to ``clock_tree.rpt``.
+
 The scan chains were stitched before the tree existed. Each chain is then
 taken again leaf by leaf, so that a shift path crosses from one leaf to the
 next only once per leaf, which cut the hold cells from 9,626 to 3,422. Every
@@ -480,8 +503,12 @@ SRAM models have no layout and stay empty. Any other empty cell, an orphan
 cell, or a via of the technology LEF that the wiring names but the layout
 lacks stops the step with exit code 1.
 
-``make views`` writes the hand-off views below into ``build/handoff/``, and
-its logs, stamps and run-time constraint copies into ``build/handoff/work/``.
+``make views VIEW_SPEF_DIR=DIR`` writes the hand-off views below into
+``build/handoff/``, and its logs, stamps and run-time constraint copies into
+``build/handoff/work/``. ``DIR`` is the ``parasitics`` folder of a sign-off
+run on the same ``final.def``, and ``make signoff`` builds the views after
+its sign-off run from that run's folder. ``make view-files`` does the same
+without the layout stages.
 
 =========================================  ===========================================
 File                                       Content
@@ -490,26 +517,30 @@ File                                       Content
 ``gavial_dcls.lef``                        Abstract, occupied layers blocked
 ``gavial_dcls.v``                          Simulation netlist, no fill, taps or caps
 ``gavial_dcls_lvs.v``                      LVS netlist, every cell, supplies joined
-``gavial_dcls_{SS,FF,TT}.spef``            Extracted parasitics
+``gavial_dcls_{SS,FF,TT}.spef``            Sign-off's extracted parasitics
 ``gavial_dcls_{SS,FF,TT}.lib``             Functional timing model, one session each
 ``gavial_dcls_shift_{SS,FF,TT}.lib``       Shift-mode model with the scan ports' checks
 ``gavial_dcls_{func,...}.sdc``             Constraints of each mode, as read behind
                                            the tree
 =========================================  ===========================================
 
-The kit has one set of extraction rules, so the three SPEF files hold the same
-parasitics under the names that the timing views read. Each timing model is
+The three SPEF files are copies of sign-off's, which hold the same
+parasitics because the kit has one set of extraction rules. A model session
+stops when its SPEF leaves a net partly annotated. Each timing model is
 written in a session of its own corner, since with several corners loaded the
 fast model takes the slow clock-to-output delays. It reads a run-time copy of
 the constraints without ``set_driving_cell``, which would otherwise be counted
 into every arc. The model writer applies the derates of the constraints to
 the port checks but not to the delays, so every delay table is scaled after
 writing: the early group of each arc and the minimum clock-tree path by
-0.95, every other by 1.05. The written SDC names no corner's library on its
-driving cells, so that it loads with any one corner. ``make check-views``
-holds the views to each other (``doc/checks.rst``), and
-``scripts/liberty_port_table.py`` compares the models' port timing with
-sign-off's (``runs/12_views.rst``).
+0.95, every other by 1.05, and small margins are added on top: 2 ps on
+clock-to-output delays, 2 ps (late) and 3 ps (early) on input-to-output
+delays, 5 ps on setup and 12 ps on hold, which cover the residuals of the
+model writer (``runs/15_views_signoff_parasitics.rst``). The written SDC
+names no corner's library on its driving cells, so that it loads with any
+one corner. ``make check-views`` holds the views to each other and every
+arc of every port to a port table of the routed netlist on the same
+parasitics (``doc/checks.rst``).
 
 13 Timing ECO
 =============

@@ -287,18 +287,24 @@ comparator, the selection multiplexers and most clock leaf buffers at 2.5 to
 of each copy draws about as much, and the western SRAMs and the band's west
 end are the farthest loads from their rails' bumps. The base grid's drop map
 (run 28) puts its worst spots there. They are cleared locally, never by a
-lower workload, as the table in section 7.1 gives: the M8 pitch is halved
-over the band's rows, the M9 pitch over the columns of the band's hot west
-and middle part and of the western SRAMs, and the M5 pitch over every SRAM.
-Each clock leaf buffer keeps eight free sites on either side, so that the
-leaf buffers of neighbouring clusters no longer stand side by side. M7 keeps
-the base pitch, which leaves half of the M7 tracks of the earlier uniform
-mesh to signals. Half-pitch M5 straps over the pin channel of banks 2 and 3
-cleared the last spot at the read and ECC logic there, but the clock tree
-built over them had 15 ps more skew and missed the 80 ps limit, so they are
-not used. Setup, hold and skew hold on the repaired layout: +67.0 ps,
-+20.4 ps and 60.3 ps at SS in the release run (run 32). The drop before and after is recorded in
-``runs/10_power_grid.rst``.
+lower workload, as the table in section 7.1 gives. The M8 and M9 pitch was
+first halved only over the band's rows and over the columns of the band's
+hot west and middle part and of the western SRAMs (release 1.0). At the
+design point of section 7.6 the worst spots moved to the east pin edge of
+the stack SRAM in the north-east, outside those bands, so the pitch of both
+layers is now halved over the whole die, which costs no signal track. The
+M5 pitch is halved over every SRAM, and each clock leaf buffer keeps eight
+free sites on either side, so that the leaf buffers of neighbouring clusters
+no longer stand side by side. M7 keeps the base pitch, which leaves half of
+the M7 tracks of the earlier uniform mesh to signals. Half-pitch M5 straps over the pin channel of banks 2 and 3
+clear the last spot at the virus power, the read and ECC logic along the pin
+edge of bank 3. They shift the routability-driven placement a little, and
+the clock tree built on the shifted placement hung a third more of the clock
+gates one level deeper and missed the 80 ps skew limit in release 1.0. The
+clock tree stage therefore hangs the ends of the tree whose sinks lie more
+than 27 ps from the register mean on a nearby tree net of better arrival.
+The drop before and after is recorded in ``runs/10_power_grid.rst`` and
+``runs/14_design_point.rst``, and the skew in ``runs/16_channel_skew.rst``.
 
 7.5 Flop toggle budget
 ----------------------

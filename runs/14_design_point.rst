@@ -1,0 +1,117 @@
+=================================================
+Runs 34, 35 and 37: the grid at its design point
+=================================================
+
+1 Design point
+==============
+
+The specification (section 7.6) sizes the grid for 30% flop toggle, which
+the virus run cannot reach. ``make ir-estimate`` solves the routed grid in
+three activity cases and scales sign-off's worst drop of each rail by the
+ratio of the 30% case to the virus flops case. That figure must stay within
+3% at 1.25 times, and ``make signoff`` fails when it does not.
+
+Run 34 judged the layout of release 1.0 with sign-off's ``timing``, ``power``
+and ``ir`` checks (``--only``) and then ran the estimate on its TT
+parasitics, with the virus SAIF of ``make toggle-rate`` on the same netlist
+and the feed points of the 1.0 grid. The check fails on VSS, as it must.
+
+.. code-block:: text
+
+   info  ir-estimate: VDD design point                   estimate, sign-off 11.85 mV x 1.307 = 15.49 mV, 2.21%
+   PASS  ir-estimate: VDD design point at 1.25x          estimate, 2.77% (at most 3.0%)
+   info  ir-estimate: VSS design point                   estimate, sign-off 12.79 mV x 1.372 = 17.55 mV, 2.51%
+   FAIL  ir-estimate: VSS design point at 1.25x          estimate, 3.13% (at most 3.0%)
+
+The maps of the 30% case on the 1.0 layout are ``runs/ir/design_point_1_0_VDD.png``
+and ``design_point_1_0_VSS.png``, drawn by ``scripts/ir_map.py`` with
+``--scale-mv 21``. They show the drop of the case itself, before the scaling
+to sign-off. Unlike the virus power, whose worst spot is the pin channel of
+bank 3, the 30% case puts its worst spots along the east pin edge of the
+primary's stack SRAM, where the stack read register and its ECC logic are
+packed. That corner lies outside the half-pitch bands of the 1.0 mesh, which
+covered the band's rows and the western columns only. The five worst
+instances of each rail follow.
+
+======  ==================================================  ==================  ========
+Rail    Instance                                            Place (um)          30% case
+======  ==================================================  ==================  ========
+VDD     ``remap6244``                                       (134.87, 89.91)     19.38 mV
+VDD     ``u_primary.u_stack.read_data[36]``                 (132.81, 89.91)     19.21 mV
+VDD     ``u_primary.u_stack.read_data[49]``                 (132.81, 89.91)     19.21 mV
+VDD     ``u_primary._36125_``                               (131.65, 89.91)     19.17 mV
+VDD     ``u_primary._29653_``                               (46.66, 98.55)      17.39 mV
+VSS     ``remap6244``                                       (134.87, 89.64)     20.80 mV
+VSS     ``rebuffer1296``                                    (131.92, 89.64)     20.54 mV
+VSS     ``u_primary.u_stack.read_data[49]``                 (132.81, 89.64)     20.54 mV
+VSS     ``u_primary._36133_``                               (131.65, 89.64)     20.54 mV
+VSS     ``hold11333``                                       (132.71, 89.64)     20.53 mV
+======  ==================================================  ==================  ========
+
+2 Trials
+========
+
+``make grid-trial GRID_TRIAL=flow/grid_trials/NAME.tcl`` redraws the grid of
+a routed layout from the trial's settings, finds its feed points with
+``scripts/bump_sources.py`` and runs the estimate on it. The trial's own
+virus drop stands in for sign-off's, so a trial reads slightly differently
+from the check on the built layout. Run 35 took the 1.0 layout with the
+parasitics and SAIF of run 34.
+
+=============================================  ====================  ====================
+Trial (``flow/grid_trials/``)                  VDD at 1.25x          VSS at 1.25x
+=============================================  ====================  ====================
+``release_1_0.tcl``, the 1.0 grid redrawn      2.84%                 3.00% (fail)
+``uniform_mesh.tcl``, M8 and M9 6 per rail     2.38%                 2.00%
+=============================================  ====================  ====================
+
+The redrawn 1.0 grid reads within 0.13% of run 34, so the trial flow stands
+for the built grid. M8 and M9 carry no signals, so the first repair halves
+their pitch over the whole die rather than only in new bands. It clears the
+bar with 0.6% to spare on the worse rail, and no strap on M5 to M7 was
+needed.
+
+3 Repair
+========
+
+The repaired grid (``POWER_GRID=repaired``) now has 2 um M8 and M9 straps of
+each rail every 6 um over the whole die, as the specification's table in
+section 7.1 gives. Run 37 built it (``make final``) and judged it as run 34
+did. Placement and the clock tree barely moved: the tree stage read 58.7 ps
+of skew at SS, as for 1.0. All ten checks of the run passed, with +66.3 ps
+of setup and +18.0 ps of hold slack against +67.0 ps and +20.4 ps in run 34.
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed, 605 s
+   PASS  power        4 of 4 items passed, 700 s
+   PASS  ir           2 of 2 items passed, 884 s
+   PASS  clocks       26 of 26 items passed, 2216 s
+   figures: power_mw=35.875 period_ns=1.25 setup_slack_ns=0.066289 hold_slack_ns=0.017988
+   PASS  ir-estimate: VDD design point at 1.25x          estimate, 2.15% (at most 3.0%)
+   PASS  ir-estimate: VSS design point at 1.25x          estimate, 1.80% (at most 3.0%)
+
+The table gives both rails before and after: sign-off's ``ir`` check at the
+virus power (2.4% bar), the own script ``make ir-map`` at 1.25 times that
+power (3% bar), and the design point at 1.25 times (3% bar).
+
+====  ==========  ===============  ===============  ===============  ===============  ===============  ===============
+Run   Grid        VDD, virus       VSS, virus       VDD, 1.25x       VSS, 1.25x       VDD, design pt   VSS, design pt
+====  ==========  ===============  ===============  ===============  ===============  ===============  ===============
+34    1.0         1.69%            1.83%            2.12%            2.28%            2.77%            3.13% (fail)
+37    Repaired    1.33%            1.32%            1.66%            1.65%            2.15%            1.80%
+====  ==========  ===============  ===============  ===============  ===============  ===============  ===============
+
+After the repair the worst spots of the 30% case are still those at the
+stack SRAM's east pin edge, 16.4 mV on VDD and 14.1 mV on VSS against 19.4 mV
+and 20.8 mV before, and the worst spot at the virus power stays in the pin
+channel of bank 3 of the primary (9.3 mV on VDD at (54.67, 99.09) um).
+
+4 Not checked
+=============
+
+- The design point is an estimate, not a sign-off figure. Sign-off ran at
+  the virus power only.
+- A trial's straps are not checked against the routed signal wires, so a
+  trial layout serves the drop analysis alone. Only the chosen grid was
+  built and judged by sign-off.
