@@ -246,8 +246,8 @@ Make target                Broken input                                         
 =========
 
 The own checks of ``make signoff`` on a clean clone of the release commit
-(run 32) are listed below. The clock check read the SPEF of that run's
-sign-off, and the IR map its ``ir`` output.
+(run 41) are listed below. The clock check read the SPEF of that run's
+sign-off, and the IR map and the estimate its ``ir`` output.
 
 ================  =======================  ======  =====================================================
 Make target       Input                    Result  Figure
@@ -258,20 +258,22 @@ Make target       Input                    Result  Figure
                                                    control bits unknown at the start
 ``bist-sim``      ``final.v``              Pass    ``BIST_STATUS`` 0x1A, 0x12 and 0x92 as expected
 ``toggle-rate``   ``final.v``              Fail    11.4% of 11,843 flops over 2,400 cycles
-``slvt-share``    ``final.def``            Pass    0.0% of 61,527 logic cells
-``clock-skew``    ``final.def``            Pass    Skew 60.3 ps (SS) and 37.8 ps (FF), port registers
-                                                   20.8 ps and 10.0 ps off the mean, sign-off SPEF
+``slvt-share``    ``final.def``            Pass    0.0% of 61,362 logic cells
+``clock-skew``    ``final.def``            Pass    Skew 60.1 ps (SS) and 40.7 ps (FF), port registers
+                                                   29.0 ps and 16.6 ps off the mean, sign-off SPEF
 ``separation``    ``final.def``            Pass    11.07 um
 ``outline``       ``final.def``            Pass    Aspect 1.6000, 52.9% at synthesis
-``ir-map``        Sign-off IR, run 32      Pass    2.12% (VDD) and 2.28% (VSS) at 1.25 times 35.8 mW
-``check-views``   ``build/handoff``        Pass    Every rule on 17 views
-``ir-estimate``   ``final.odb``, run 32    Ran     2.2% to 2.7% (VDD), 2.5% to 3.1% (VSS) at 30% flop
-                                                   toggle, estimates
+``ir-map``        Sign-off IR, run 41      Pass    1.46% (VDD) and 1.35% (VSS) at 1.25 times 35.8 mW
+``check-views``   ``build/handoff``        Pass    Every rule on 17 views, 0 of 8,850 arcs and checks
+                                                   optimistic
+``ir-estimate``   ``final.odb``, run 41    Pass    Design point 1.97% (VDD) and 1.87% (VSS) at 1.25
+                                                   times, estimates
 ================  =======================  ======  =====================================================
 
 The base grid's map (run 28) read 3.18% (VDD) and 2.86% (VSS) at 1.25 times
-its power, and the maps before and after the repair are in ``runs/ir/``
-(``runs/10_power_grid.rst``).
+its power, and the 1.0 grid's design point 2.77% and 3.13% (run 34). The
+maps before and after each repair are in ``runs/ir/``
+(``runs/10_power_grid.rst`` and ``runs/14_design_point.rst``).
 
 The toggle rate misses the specification's 30%. The breakdown below shows
 why: the copies hold most of the flops in per-warp state (buffers, heads,

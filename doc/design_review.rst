@@ -184,6 +184,7 @@ what was done about it.
      - Open. The register budget of the specification (section 7.5) bounds
        the average at 17.9%, and at 14.8% for a push or ``.pop`` every cycle.
        The virus run, rebuilt to that budget, measures 11.4% on the final
-       netlist (run 25), and the figure stays in signoff/pending. Its IR
-       drop at 30% is estimated in run 30.
+       netlist (run 41), and the figure stays in signoff/pending. The grid
+       is sized for 30% by estimate (specification, section 7.6), and
+       ``make signoff`` holds that estimate to the drop limit.
      - Toggle script on the virus run

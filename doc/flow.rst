@@ -560,11 +560,11 @@ pins changed and routes these nets again. It writes ``9_eco.odb``, ``9_eco.def``
 14 Back-end results
 ===================
 
-The figures below are those of release 1.0, built by ``make signoff`` on a
-clean clone of the release commit at 8 threads (run 32,
-``runs/11_closure.rst``). The routed design has 61,015 standard cells after
-the repair on global routes, 9,780 of them buffers, and no SLVT cell. Its
-cells and macros fill 62.9% of the core.
+The figures below are those of release 1.1, built by ``make signoff`` on a
+clean clone of the release commit at 8 threads (run 41,
+``runs/17_release_1_1.rst``). The routed design has 61,362 standard cells,
+9,179 of them BUF cells, and no SLVT cell. Its cells and macros fill 62.8%
+of the core. The clock tree stage moved 12 tree ends by arrival.
 
 The clock tree gives the figures below, from the own skew script on
 sign-off's parasitics.
@@ -572,9 +572,9 @@ sign-off's parasitics.
 ==============================================  =========  =========
 Figure                                          SS         FF
 ==============================================  =========  =========
-core_clk latency of the registers (ps)          275..335   149..187
-Skew over all core_clk sinks (ps)               60.3       37.8
-Port registers off the mean arrival (ps)        20.8       10.0
+core_clk latency of the sinks (ps)              287..347   156..197
+Skew over all core_clk sinks (ps)               60.1       40.7
+Port registers off the mean arrival (ps)        29.0       16.6
 ==============================================  =========  =========
 
 The table below gives sign-off's worst slacks in ps.
@@ -582,29 +582,30 @@ The table below gives sign-off's worst slacks in ps.
 =========  ========  =========  ========  ========  =========  ========
 Mode       Setup SS  Setup TT   Setup FF  Hold SS   Hold TT    Hold FF
 =========  ========  =========  ========  ========  =========  ========
-func       +67.0     +244.4     +334.3    +52.5     +34.5      +20.4
-mbist      +67.0     +244.4     +334.3    +52.5     +34.5      +20.4
-shift      +5176     +5276      +5328     +52.5     +34.5      +20.4
-capture    +4447     +4789      +4976     +52.5     +34.5      +20.4
+func       +94.7     +260.6     +345.0    +56.9     +34.6      +18.7
+mbist      +94.7     +260.6     +345.0    +56.9     +34.6      +20.8
+shift      +5175     +5269      +5322     +53.8     +33.8      +18.7
+capture    +4481     +4813      +4993     +56.9     +34.6      +18.7
 =========  ========  =========  ========  ========  =========  ========
 
 The global route ended without overflow, and detailed routing without a
 violation. No timing ECO was needed.
 
-The stages of run 32 took the times below at 8 threads on a shared 15-core
-machine, about 7 minutes from synthesis to the hand-off views.
+The stages of run 41 took the times below at 8 threads on a shared 15-core
+machine, about 7 minutes from synthesis to the GDS.
 
 ==============================  ==========
 Stage                           Time (s)
 ==============================  ==========
-Synthesis                       11
-Floorplan to placed design      29
-Clock tree and reports          25
-Repair                          92
-Global route to final views     253
-GDS                             19
-Hand-off views                  28, and 6 to 7 a model
-Whole sign-off                  2,520
+Synthesis                       12
+Floorplan to placed design      32
+Clock tree and reports          40
+Repair                          108
+Global route to final netlist   222
+GDS                             20
+Whole sign-off                  2,390
+Hand-off views                  29, and 7 to 8 a model
+Port tables of check-views      12 to 32 a table
 ==============================  ==========
 
 The figures rest on the SRAMs' typical-only views. A sign-off ECO result is

@@ -14,7 +14,7 @@ ring on its south edge. The block is built with ``NUM_WARPS`` = 20, so warp
 numbers are 5 bits wide and ``dec_ready`` has 20 bits.
 
 The main figures of the delivered layout are listed below. They come from the
-layout of release 1.0, which sign-off judged in run 32 (``runs/README.rst``).
+layout of release 1.1, which sign-off judged in run 41 (``runs/README.rst``).
 
 ==============================  ===========================================
 Figure                          Value
@@ -25,14 +25,14 @@ Ring clock                      100 MHz (``ring_clk``, 10 ns), asynchronous
 Throughput                      One warp instruction a cycle, 800 M/s
 Issue latency                   6 cycles
 Fault latency                   4 cycles
-Worst setup slack, every mode   +67.0 ps (SS, 5% OCV)
-Worst hold slack, every mode    +20.4 ps (FF)
+Worst setup slack, every mode   +94.7 ps (SS, 5% OCV)
+Worst hold slack, every mode    +18.7 ps (FF)
 SRAM macros                     Eight 64x64 two-port, two 256x64 single-port
 ==============================  ===========================================
 
 Port behaviour and registers are defined in the interface specification. This
 datasheet gives what the chip needs to place, feed, clock, connect and test
-the sixteen instances. Release 1.0 is signed off, and section 12 lists what
+the sixteen instances. Release 1.1 is signed off, and section 12 lists what
 stays open.
 
 2 Views and placement
@@ -50,14 +50,17 @@ File                                   Content
 ``gavial_dcls_{SS,FF,TT}.lib``         Timing model of the func mode at each corner
 ``gavial_dcls_shift_{SS,FF,TT}.lib``   Timing model of the shift mode, which times
                                        the scan ports
-``gavial_dcls_{SS,FF,TT}.spef``        Extracted parasitics
+``gavial_dcls_{SS,FF,TT}.spef``        Sign-off's extracted parasitics
 ``gavial_dcls_MODE.sdc``               Constraints of func, mbist, shift and capture,
                                        as read after the clock tree
 =====================================  ==============================================
 
-``make check-views`` holds these views to each other (ports, pin layers and
-edges, die, supplies), and the port timing of the models is compared with
-sign-off's in ``runs/12_views.rst``.
+The models are written from the parasitics that sign-off judged, with small
+margins (``doc/flow.rst``, section 12). ``make check-views`` holds these
+views to each other (ports, pin layers and edges, die, supplies) and every
+arc and check of every port bit of the models to the routed netlist timed on
+the same parasitics, and fails on any arc that is optimistic, early or late,
+at any corner.
 
 The abstract blocks every metal layer over the whole outline, so the chip
 routes nothing across an instance and reaches it only at its pins. Signal pins
@@ -86,10 +89,13 @@ registers behind it.
 ---------------
 
 The block carries its own grid from the cell rails up to a mesh of 2 um VDD
-and VSS straps alternating on M8 (horizontal) and M9 (vertical). Signals route
-on M2 to M7, and M8 and M9 carry power only. The M9 straps are the block's
-supply pins, and the abstract gives the position of each (section 2). The
-layers below the mesh are described in the layout flow document, section 4.
+and VSS straps alternating on M8 (horizontal) and M9 (vertical), each rail
+every 6 um over the whole die. Signals route on M2 to M7, and M8 and M9 carry
+power only. The M9 straps are the block's supply pins, and the abstract gives
+the position of each (section 2). The layers below the mesh are described in
+the layout flow document, section 4. The chip must join each bump pad to
+every M9 strap of its net that lies wholly under the pad, and feed the pads
+from its own grid above the block.
 
 4.2 Bumps above the block
 -------------------------
@@ -132,22 +138,23 @@ macro's Liberty carries. Sign-off therefore reads a copy of the SRAM Liberty
 without its power groups (``make macro-views``), so that each macro draws
 exactly the specification's figure.
 
-The sign-off run of release 1.0 (run 32) gives the breakdown below.
+The sign-off run of release 1.1 (run 41) gives the breakdown below.
 
 ===================================  ==========
 Part                                 Power (mW)
 ===================================  ==========
-Clock network                        5.76
-Registers                            8.81
-Combinational logic                  7.60
-SRAMs, 8 x 1.2 mW and 2 x 2.0 mW     13.67
+Clock network                        5.78
+Registers                            8.79
+Combinational logic                  7.54
+SRAMs, 8 x 1.2 mW and 2 x 2.0 mW     13.66
 Total                                35.8
 ===================================  ==========
 
 Leakage is 0.02 mW of the total. The virus run reaches 11.4% flop toggle, not
 the 30% of the specification (section 12), so a workload with more toggle
-would draw more. An estimate at 30% flop toggle puts the block at about
-66 mW (``runs/10_power_grid.rst``).
+would draw more. The grid is sized for 30% flop toggle by estimate
+(specification, section 7.6), at which the block would draw about 66 mW
+(run 41, ``runs/14_design_point.rst``).
 
 Run 22 was made before sign-off read the copy. It added the specification's
 figures to the models' own tables, analysed 72.0 mW (53.7 mW of it SRAM) and
@@ -157,25 +164,30 @@ is superseded for power and IR drop.
 ------------------------------------
 
 The block has one supply, VDD with its ground VSS, and each rail carries the
-whole current. The figures of run 32 are listed below. The drop is the
+whole current. The figures of run 41 are listed below. The drop is the
 block's own, from ideal sources at the pads, and the 1.25 times figure is the
-own IR map's scaling of it. The specification's limits are 2.4% at the virus
-power and 3% at 1.25 times.
+own IR map's scaling of it. The design point is the estimate of section 7.6
+of the specification, sign-off's drop scaled to 30% flop toggle, at 1.25
+times. The specification's limits are 2.4% at the virus power and 3% at
+1.25 times.
 
-======  ===========  =====  ===================  ==================
-Rail    Current      Bumps  Drop, virus power    Drop, 1.25 times
-======  ===========  =====  ===================  ==================
-VDD     51.2 mA      4      1.69% (11.8 mV)      2.12%
-VSS     51.2 mA      4      1.83% (12.8 mV)      2.28%
-======  ===========  =====  ===================  ==================
+======  ===========  =====  ===================  ==================  ====================
+Rail    Current      Bumps  Drop, virus power    Drop, 1.25 times    Design point, 1.25x
+======  ===========  =====  ===================  ==================  ====================
+VDD     51.1 mA      4      1.17% (8.2 mV)       1.46%               1.97% (estimate)
+VSS     51.1 mA      4      1.08% (7.6 mV)       1.35%               1.87% (estimate)
+======  ===========  =====  ===================  ==================  ====================
 
 The current is the 35.8 mW total at 0.70 V, so each bump carries about
-13 mA. The worst spot of both rails is the read and ECC logic along the pin
-edge of the primary's bank 3, at (54.4, 102.9) um. At 30% flop toggle the
-drop is estimated at 2.2% to 2.7% on VDD and 2.5% to 3.1% on VSS. Drop above
-the pads (package and chip redistribution) is not in these figures, and the
-chip must share the specification's limit between its levels with this
-block's own drop in mind.
+13 mA, and about 24 mA at the design point. At the virus power the worst
+spots of both rails are the SRAM clock buffers at the west end of the SRAM
+rows, the farthest loads from their rails' bumps, at (11.3, 111.5) um on
+VDD and (11.3, 3.8) um on VSS. At the design point they are the stack read
+register and its logic along the east pin edge of the primary's stack SRAM,
+at (132 to 135, 90) um. Drop above the pads (package and chip
+redistribution) is not in these figures, and the chip must share the
+specification's limit between its levels with this block's own drop in
+mind.
 
 6 Clocks and resets
 ===================
@@ -195,9 +207,9 @@ Clock         Period                      Notes
 ============  ==========================  ==========================================
 
 The block is timed with 35 ps of setup and 8 ps of hold uncertainty on every
-clock. Its ``core_clk`` tree reaches the registers 275 ps to 335 ps after the
-pin at SS and 149 ps to 187 ps at FF, with a skew of 60.3 ps at SS over every
-sink, SRAM clock pins included (run 32). The port budgets of section 3 count
+clock. Its ``core_clk`` tree reaches the sinks 287 ps to 347 ps after the
+pin at SS and 156 ps to 197 ps at FF, with a skew of 60.1 ps at SS over every
+sink, SRAM clock pins included (run 41). The port budgets of section 3 count
 from the mean arrival at the port registers, so the chip's timing of the links
 uses the timing models of section 2, which carry the insertion delay.
 
@@ -287,7 +299,7 @@ specification, section 7.2. ``ID`` reads 0x47440114 at 20 warps.
 
 ``fault_flag`` is a register holding the OR of four sticky categories, and it
 is routed to the chip's safety manager. A mismatch in a primary packet raises
-it at the fourth edge after that packet appeared on the east edge (run 32,
+it at the fourth edge after that packet appeared on the east edge (run 41,
 against the specification's 5). The categories are listed below.
 
 ===  ===============  ==============================================================
@@ -327,7 +339,7 @@ register shifts.
 The scan flop has only an inverted output, so data inverts at every flop. A
 chain of parity 1 shows at ``scan_out`` the complement of what entered at
 ``scan_in``, and a chain of parity 0 shows it true. The chains of the final
-netlist are listed below, as measured by the shift simulation (run 32).
+netlist are listed below, as measured by the shift simulation (run 41).
 
 ========  =======  ======  ======
 Chains    Region   Flops   Parity
@@ -356,7 +368,7 @@ For capture, ``scan_en`` falls and one ``core_clk`` cycle of 10 ns captures
 through the functional logic, with the ring domain on ``core_clk`` as in
 shift. The tester applies the functional inputs and strobes the functional
 outputs and ``scan_out`` within 4.5 ns of that cycle. Sign-off times the
-capture mode at every corner (run 32). Capture through the logic has not been
+capture mode at every corner (run 41). Capture through the logic has not been
 simulated, and no ATPG patterns are delivered (section 12).
 
 11 Memory BIST
@@ -383,7 +395,7 @@ within 2,048 core cycles of the ``dec_ready`` fall is refused, and nothing is
 cleared. The front end should therefore stop sending and let the warps drain
 before it requests BIST.
 
-The results of the final netlist are listed below (run 32). A BIST failure
+The results of the final netlist are listed below (run 41). A BIST failure
 is reported in ``BIST_STATUS`` only, and
 ``FAULT_STATUS`` and ``fault_flag`` stay clear.
 
@@ -401,23 +413,21 @@ the test fail, so the failure path can be exercised at start-up as well.
 12 Limits and open items
 ========================
 
-Release 1.0 is signed off: the whole sign-off of run 32 passed every check on
+Release 1.1 is signed off: the whole sign-off of run 41 passed every check on
 the release commit, and the own checks passed apart from the one item
 below, which stands on ``signoff/pending``.
 
 ==============================  ==============================================  =====  ===
 Item                            Figure                                          Limit  Run
 ==============================  ==============================================  =====  ===
-Virus flop toggle rate          11.4% of 11,843 flops over 2,400 cycles         30%    32
-Drop at 30% flop toggle         2.2% to 2.7% (VDD), 2.5% to 3.1% (VSS),         2.4%   32
-                                estimates
+Virus flop toggle rate          11.4% of 11,843 flops over 2,400 cycles         30%    41
 ==============================  ==============================================  =====  ===
 
 The toggle rate misses because most flops hold per-warp state, which changes
 only in the one warp that is written or granted in a cycle. The register
 budget of the specification (section 7.5) bounds any workload at 17.9%. The
-drop at 30% is an estimate of the margin that the toggle miss hides, and not
-a sign-off figure.
+grid is sized for 30% by estimate instead, and that estimate passes its bar
+(section 5.2), but it is not a sign-off figure.
 
 The points below are not covered by any run.
 
@@ -430,9 +440,10 @@ The points below are not covered by any run.
   timing views are typical only, which the constraints cover with a 10%
   derate.
 - A reset shorter than three ring cycles is not checked (section 6.2).
-- The timing models read the router's extraction, and their early
-  clock-to-output arcs are up to 23 ps (SS) and 14 ps (FF) shorter than
-  sign-off's on the ports compared (``runs/12_views.rst``). The chip should
-  keep that much hold margin on the block's outputs.
+- The timing models are held to the router's timer on sign-off's
+  parasitics, not to sign-off's own port reports, and their margins were
+  sized on the 1.0 layout. The hold margin covers a residual of up to
+  9.7 ps on ``dec_instr`` whose cause was not traced
+  (``runs/15_views_signoff_parasitics.rst``).
 - No chip-level route has reached the pins through the abstract, and no LVS
   deck ran on the LVS netlist (the kit has none; sign-off traced the GDS).

@@ -377,7 +377,7 @@ top levels, masks and slots hold 6,720 of the flops and allow 300 changes a
 cycle between them (4.5%), and the skid entries, error, injection and BIST
 registers cannot change at all. The 30% target therefore cannot be met by
 any workload on these registers. The virus run measures 11.4% on the final
-netlist (run 25).
+netlist (run 41, release 1.1).
 
 7.6 Grid design point
 ---------------------

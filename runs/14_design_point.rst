@@ -1,6 +1,6 @@
-=================================================
-Runs 34, 35 and 37: the grid at its design point
-=================================================
+=====================================================
+Runs 34, 35, 37 and 41: the grid at its design point
+=====================================================
 
 1 Design point
 ==============
@@ -99,7 +99,8 @@ power (3% bar), and the design point at 1.25 times (3% bar).
 Run   Grid        VDD, virus       VSS, virus       VDD, 1.25x       VSS, 1.25x       VDD, design pt   VSS, design pt
 ====  ==========  ===============  ===============  ===============  ===============  ===============  ===============
 34    1.0         1.69%            1.83%            2.12%            2.28%            2.77%            3.13% (fail)
-37    Repaired    1.33%            1.32%            1.66%            1.65%            2.15%            1.80%
+37    Mesh        1.33%            1.32%            1.66%            1.65%            2.15%            1.80%
+41    1.1         1.17%            1.08%            1.46%            1.35%            1.97%            1.87%
 ====  ==========  ===============  ===============  ===============  ===============  ===============  ===============
 
 After the repair the worst spots of the 30% case are still those at the
@@ -107,7 +108,54 @@ stack SRAM's east pin edge, 16.4 mV on VDD and 14.1 mV on VSS against 19.4 mV
 and 20.8 mV before, and the worst spot at the virus power stays in the pin
 channel of bank 3 of the primary (9.3 mV on VDD at (54.67, 99.09) um).
 
-4 Not checked
+4 Release layout
+================
+
+Release 1.1 adds the half-pitch M5 straps over the pin channel of banks 2
+and 3 and the clock tree step that keeps the skew with them
+(``runs/16_channel_skew.rst``). Run 41, ``make signoff`` on a clean clone of
+the release commit, judged that layout, whose row is in the table above. At
+the virus power the worst spots are now the SRAM clock buffers at the west
+end of the SRAM rows, the farthest loads from their rails' bumps, and the
+pin channel of bank 3 reads 0.90% (VDD) and 0.88% (VSS) on the same layout
+in run 40. At the design
+point the worst spots stay at the stack SRAM's east pin edge.
+
+.. code-block:: text
+
+   info  ir-estimate: VDD design point                   estimate, sign-off 8.19 mV x 1.348 = 11.04 mV, 1.58%
+   PASS  ir-estimate: VDD design point at 1.25x          estimate, 1.97% (at most 3.0%)
+   info  ir-estimate: VSS design point                   estimate, sign-off 7.57 mV x 1.387 = 10.49 mV, 1.50%
+   PASS  ir-estimate: VSS design point at 1.25x          estimate, 1.87% (at most 3.0%)
+
+The maps of the 30% case after the repair are
+``runs/ir/design_point_1_1_VDD.png`` and ``design_point_1_1_VSS.png``, on the
+scale of the maps before it (red at 21 mV), and those of sign-off's drop at
+the virus power are ``runs/ir/release_1_1_VDD.png`` and
+``release_1_1_VSS.png``, on the scale of the release 1.0 maps (red at
+18 mV). The five worst instances of the 30% case follow.
+
+======  ==================================================  ==================  ========
+Rail    Instance                                            Place (um)          30% case
+======  ==================================================  ==================  ========
+VDD     ``remap6198``                                       (134.59, 90.45)     16.63 mV
+VDD     ``u_primary.u_stack.read_data[37]``                 (132.76, 90.45)     16.54 mV
+VDD     ``u_primary.u_stack.read_data[38]``                 (132.76, 90.45)     16.54 mV
+VDD     ``u_primary._36133_``                               (131.65, 90.45)     16.51 mV
+VDD     ``u_primary._36550_``                               (131.65, 90.45)     16.51 mV
+VSS     ``rebuffer1398``                                    (132.08, 90.18)     14.45 mV
+VSS     ``u_primary._36133_``                               (131.65, 90.18)     14.43 mV
+VSS     ``u_primary._36504_``                               (131.65, 90.18)     14.43 mV
+VSS     ``remap6198``                                       (134.59, 90.18)     14.43 mV
+VSS     ``remap6598``                                       (134.57, 90.18)     14.42 mV
+======  ==================================================  ==================  ========
+
+The ratio of the 30% case to the virus case, which the specification keeps
+for information, scales sign-off's drop to 2.53% (VDD) and 2.23% (VSS) at
+1x. It also carries the timer's propagation model, which raises the logic's
+power by about a fifth at the virus activity.
+
+5 Not checked
 =============
 
 - The design point is an estimate, not a sign-off figure. Sign-off ran at

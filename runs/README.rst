@@ -12,8 +12,8 @@ dash means that the stage was not reached or the figure was not judged. From
 run 12 the slacks are those of sign-off where a sign-off run is named, else of
 the router's timer, and the hold of runs 13 to 22 and from run 31 is the worst over all modes
 and corners. The DRC column counts the router's violations up to run 17 and
-sign-off's judged markers from run 18. The IR drop of runs 18 to 22 and 26 to
-31 is given in their record.
+sign-off's judged markers from run 18. The IR drop of runs 18 to 22, 26 to
+31 and 34 to 41 is given in their record.
 
 ====  ==========================  ===========  ========  ======  ======  ========  =====  =========  ==========================
 No.   Run                         Stage        WNS       TNS     Hold    Overflow  DRC    Area um2   Record
@@ -51,6 +51,15 @@ No.   Run                         Stage        WNS       TNS     Hold    Overflo
 31    Sign-off full3, M5 channel  final        +56.2     0       +20.3   0         0      10,805     ``11_closure.rst``
 32    make signoff, release 1.0   final        +67.0     0       +20.4   0         0      10,805     ``11_closure.rst``
 33    Release bars                final        +67.0     0       +20.4   0         0      10,805     ``11_closure.rst``
+34    Design point, 1.0 layout    final        +67.0     0       +20.4   -         -      10,805     ``14_design_point.rst``
+35    Grid trials at 30% toggle   final        -         -       -       -         -      10,805     ``14_design_point.rst``
+36    Views from sign-off SPEF    final        -         -       -       -         -      10,805     ``15_views_signoff_parasitics.rst``
+37    Uniform M8 and M9 mesh      final        +66.3     0       +18.0   -         -      10,805     ``14_design_point.rst``
+38    make signoff, uniform mesh  final        +66.3     0       +18.0   0         0      10,805     ``17_release_1_1.rst``
+39    M5 channel straps again     final        +56.2     0       +20.3   0         -      10,805     ``16_channel_skew.rst``
+40    Channel straps, tree ends   final        +94.7     0       +18.7   0         -      10,805     ``16_channel_skew.rst``
+41    make signoff, release 1.1   final        +94.7     0       +18.7   0         0      10,805     ``17_release_1_1.rst``
+42    Release bars, 1.1           final        +94.7     0       +18.7   0         0      10,805     ``17_release_1_1.rst``
 ====  ==========================  ===========  ========  ======  ======  ========  =====  =========  ==========================
 
 2 Pictures
@@ -61,7 +70,7 @@ the flow's picture script at 720 pixels and reduced to a 64-colour palette by
 ``scripts/png_palette.py``. The primary copy fills the north half, the shadow
 the south half, and the common band runs between them.
 
-``final.png`` shows the routed layout of release 1.0 (run 32), drawn and
+``final.png`` shows the routed layout of release 1.1 (run 41), drawn and
 reduced in the same way. ``floorplan.png`` shows the same layout without
 routing, fill and power mesh (``make picture-floorplan``), so that the
 regions, the band, the macros and the placement can be read.
@@ -73,18 +82,22 @@ run 20, and ``spec_power_VDD.png`` and ``spec_power_VSS.png`` for run 21.
 ``base_grid_VDD.png`` and ``base_grid_VSS.png`` (run 28) and
 ``repaired_grid_VDD.png`` and ``repaired_grid_VSS.png`` (run 27, the layout
 of release 1.0) share one scale, red at 18 mV, and outline the five worst
-spots.
+spots, as do ``release_1_1_VDD.png`` and ``release_1_1_VSS.png`` (run 41).
+``design_point_1_0_VDD.png`` and ``design_point_1_0_VSS.png`` (run 34) and
+``design_point_1_1_VDD.png`` and ``design_point_1_1_VSS.png`` (run 41) show
+the 30% toggle case of the design-point estimate on one scale, red at
+21 mV.
 
 3 Recorded figures
 ==================
 
 ``signoff.csv`` is written by the sign-off command with ``--record``, here by
-run 32 on the release commit, and its record check compares later runs with
-it.
+run 41 on the release commit of 1.1, and its record check compares later
+runs with it.
 
 4 Reports
 =========
 
-``reports/`` holds short excerpts of the sign-off reports of run 32: the
-summary lines of the whole run and the worst setup and hold paths of each
-mode.
+``reports/`` holds short excerpts of the sign-off reports of runs 32
+(release 1.0) and 41 (release 1.1): the summary lines of the whole run and
+the worst setup and hold paths.

@@ -2,16 +2,16 @@ name,figure,value
 gavial_dcls,bench_fault_latency_cycles,4
 gavial_dcls,bench_issue_latency_cycles,6
 gavial_dcls,bench_issue_mips,800
-gavial_dcls,cell_area_um2,9578.71
+gavial_dcls,cell_area_um2,9550.21
 gavial_dcls,core_area_um2,20428.3
 gavial_dcls,die_area_um2,21068.1
-gavial_dcls,excepted_endpoints,26922
+gavial_dcls,excepted_endpoints,26938
 gavial_dcls,exceptions,22
-gavial_dcls,hold_slack_ns,0.020362
+gavial_dcls,hold_slack_ns,0.018676
 gavial_dcls,max_delays_ns,11.25
 gavial_dcls,period_ns,1.25
-gavial_dcls,power_mw,35.8245
-gavial_dcls,setup_slack_ns,0.066957
+gavial_dcls,power_mw,35.784
+gavial_dcls,setup_slack_ns,0.094653
 gavial_dcls,synth_cells,49850
 gavial_dcls,timed_endpoints,99094
-gavial_dcls,wire_length_um,544906
+gavial_dcls,wire_length_um,544015
