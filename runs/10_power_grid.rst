@@ -186,7 +186,10 @@ budget of the specification bounds any real workload at 17.9%.
 =============
 
 - The trial figures of run 26 come from a scratch script that is not in the
-  repository, and cannot be rebuilt from it.
+  repository, and cannot be rebuilt from it. Run 43 redrew the same grids
+  with the committed trial flow (``runs/14_design_point.rst``, section 2),
+  on the 1.0 layout and with the estimate's own power, so its figures differ
+  from those above but rank the grids alike.
 - The estimate of run 30 is not a sign-off figure. Sign-off was not run at
   30% flop toggle, and the worst spot moves between the cases.
 - Electromigration was not judged: the kit's technology LEF gives no current

@@ -1,6 +1,6 @@
-=====================================================
-Runs 34, 35, 37 and 41: the grid at its design point
-=====================================================
+=========================================================
+Runs 34, 35, 37, 41 and 43: the grid at its design point
+=========================================================
 
 1 Design point
 ==============
@@ -56,20 +56,36 @@ a routed layout from the trial's settings, finds its feed points with
 ``scripts/bump_sources.py`` and runs the estimate on it. The trial's own
 virus drop stands in for sign-off's, so a trial reads slightly differently
 from the check on the built layout. Run 35 took the 1.0 layout with the
-parasitics and SAIF of run 34.
+parasitics and SAIF of run 34 and tried the 1.0 grid and the uniform mesh.
+Run 43 then redrew on the same layout the grids that run 26 had tried with a
+script that was never committed, and those of the channel straps and of
+release 1.1, so that each of these figures rebuilds from the repository.
 
-=============================================  ====================  ====================
-Trial (``flow/grid_trials/``)                  VDD at 1.25x          VSS at 1.25x
-=============================================  ====================  ====================
-``release_1_0.tcl``, the 1.0 grid redrawn      2.84%                 3.00% (fail)
-``uniform_mesh.tcl``, M8 and M9 6 per rail     2.38%                 2.00%
-=============================================  ====================  ====================
+The table gives the worst drop of the trial's virus case (the specification's
+2.4% bar) and the design point at 1.25 times (3% bar).
+
+=============================================  ====  =============  =============  =============  =============
+Trial (``flow/grid_trials/``)                  Run   VDD, virus     VSS, virus     VDD, design    VSS, design
+=============================================  ====  =============  =============  =============  =============
+``base.tcl``, the specification's base grid    43    2.39%          2.10%          3.88% (fail)   3.28% (fail)
+``base_m7_sram.tcl``, M7 5.4, SRAM M5 1.08     43    2.19%          1.91%          3.52% (fail)   3.02% (fail)
+``first_mesh.tcl``, mesh of runs 20 to 22      43    1.50%          1.32%          2.33%          1.88%
+``first_mesh_coarse.tcl``, M7 10.8, SRAM 2.16  43    1.58%          1.41%          2.38%          2.01%
+``release_1_0.tcl``, the 1.0 grid              35    1.74%          1.75%          2.84%          3.00% (fail)
+``release_1_0_m7.tcl``, 1.0 with M7 5.4        43    1.63%          1.64%          2.75%          2.78%
+``channel.tcl``, 1.0 with M5 channel straps    43    1.31%          1.27%          2.29%          2.67%
+``uniform_mesh.tcl``, M8 and M9 6 per rail     35    1.58%          1.40%          2.38%          2.00%
+``release_1_1.tcl``, the 1.1 grid              43    1.13%          1.00%          1.86%          1.77%
+=============================================  ====  =============  =============  =============  =============
 
 The redrawn 1.0 grid reads within 0.13% of run 34, so the trial flow stands
-for the built grid. M8 and M9 carry no signals, so the first repair halves
-their pitch over the whole die rather than only in new bands. It clears the
-bar with 0.6% to spare on the worse rail, and no strap on M5 to M7 was
-needed.
+for the built grid. At the virus power the channel straps matter most, but
+at the design point the north-east corner, which the 1.0 bands left at the
+base pitch, decides VSS, and only the mesh trials clear it with margin.
+Halving M7 buys 0.1% to 0.2%, as in run 26, and takes signal tracks. M8 and
+M9 carry no signals, so the repair halves their pitch over the whole die
+rather than only in new bands. With the channel straps as well, the 1.1 grid
+reads 1.86% and 1.77%. No strap on M6 or M7 was needed.
 
 3 Repair
 ========

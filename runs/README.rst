@@ -60,6 +60,7 @@ No.   Run                         Stage        WNS       TNS     Hold    Overflo
 40    Channel straps, tree ends   final        +94.7     0       +18.7   0         -      10,805     ``16_channel_skew.rst``
 41    make signoff, release 1.1   final        +94.7     0       +18.7   0         0      10,805     ``17_release_1_1.rst``
 42    Release bars, 1.1           final        +94.7     0       +18.7   0         0      10,805     ``17_release_1_1.rst``
+43    Grid trials rebuilt         final        -         -       -       -         -      10,805     ``14_design_point.rst``
 ====  ==========================  ===========  ========  ======  ======  ========  =====  =========  ==========================
 
 2 Pictures
