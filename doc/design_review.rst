@@ -188,3 +188,59 @@ what was done about it.
        is sized for 30% by estimate (specification, section 7.6), and
        ``make signoff`` holds that estimate to the drop limit.
      - Toggle script on the virus run
+
+3 Late change review
+====================
+
+The keyed, per-category fault clear of release 1.2 was reviewed as a change
+to the signed-off release 1.1, to be built as a functional ECO on its routed
+layout. The cases found are below, each with what was done about it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A corrupted ``FAULT_CLEAR`` still withdrew a fault. A clear whose node
+       bit flipped cleared another instance, and a ``FAULT_MASK`` write whose
+       address bit 1 flipped became a clear, before the safety manager had
+       acted.
+     - High
+     - A clear acts only with the key 0xC1EA and the node's own ``ring_id``
+       in its data. The ring itself stays unprotected, because check bits on
+       the flits would change the ring ports, and it stays listed as a
+       weakness.
+     - ``+test=fault_clear`` bench cases (wrong key, wrong node, mask write
+       on the clear address)
+   * - E2
+     - A clear erased a category raised after the last ``FAULT_STATUS`` read,
+       which the safety manager had never seen. A lockstep mismatch leaves no
+       log entry, so the fault was lost without a trace.
+     - High
+     - Write 1 to clear by category. The flag falls only when no unmasked
+       category is left set, and a mask write never lowers it.
+     - ``+test=fault_clear`` bench case of a raise between the status read
+       and the clear, in mid-traffic
+   * - E3
+     - The frozen testbench and checks of release 1.1 expect a mask write to
+       lower the flag and any write to 0x03 to clear everything, so they
+       contradict the change.
+     - Medium
+     - The patch in ``eco/`` covers the RTL, the model and the testbench, and
+       the ECO's design description (``eco/design.json``) names the patched
+       files.
+     - The ECO configuration's bench, gate-level simulation, equivalence and
+       RTL checks (``signoff/gavial_dcls_eco1.toml``)
+   * - E4
+     - The plan took it that only the touched nets are rerouted. The router
+       also moves neighbouring nets and clock trunks, so the skew and
+       port-register figures of release 1.1 need not hold.
+     - Medium
+     - ``nets_rerouted`` is bounded from a first ECO trial, and the skew and
+       port-register scripts run again on the ECO's layout.
+     - The ECO's ``make signoff``

@@ -33,7 +33,9 @@ SRAM macros                     Eight 64x64 two-port, two 256x64 single-port
 Port behaviour and registers are defined in the interface specification. This
 datasheet gives what the chip needs to place, feed, clock, connect and test
 the sixteen instances. Release 1.1 is signed off, and section 12 lists what
-stays open.
+stays open. Release 1.2 changes the rule by which a raised fault flag is
+withdrawn (section 9) and is built as a functional ECO on the routed layout of
+release 1.1. The figures in this datasheet are those of release 1.1.
 
 2 Views and placement
 =====================
@@ -232,8 +234,11 @@ A core reset alone clears every core register, the fault flag and any BIST in
 progress, and keeps the ring registers, which are sent to the core again when
 the reset ends. A command written over the ring during a core reset, or within
 four ring cycles after it, is not acted on. A ring reset alone returns the
-masks and injection to their defaults and leaves the core scheduling. A BIST
-in progress then runs to its end, and its result is lost.
+masks and injection to their defaults, drops a pending clear and leaves the
+core scheduling. The fault categories are kept, so the flag rises if any of
+them is set, and it stays high until an accepted clear. In release 1.1 it
+fell again when the masks were written. A BIST in progress runs to its end,
+and its result is lost.
 
 In test mode the synchronizers are bypassed, and the tester changes the resets
 only while the clock is stopped.
@@ -292,13 +297,17 @@ A request therefore needs at least one ring cycle for each node it passes on
 the way to its node and back to the master. The registers (``ID``,
 ``FAULT_MASK``, ``FAULT_STATUS``, ``FAULT_CLEAR``, ``INJECT``, ``BIST_CTRL``,
 ``BIST_STATUS``, ``ERROR_LOG`` and ``CORRECTED``) are defined in the interface
-specification, section 7.2. ``ID`` reads 0x47440114 at 20 warps.
+specification, section 7.2. ``ID`` reads 0x47440214 at 20 warps in release
+1.2 and 0x47440114 in release 1.1.
 
 9 Fault flag
 ============
 
-``fault_flag`` is a register holding the OR of four sticky categories, and it
-is routed to the chip's safety manager. A mismatch in a primary packet raises
+9.1 Categories
+--------------
+
+``fault_flag`` is a register that signals four sticky categories, and it is
+routed to the chip's safety manager. A mismatch in a primary packet raises
 it at the fourth edge after that packet appeared on the east edge (run 41,
 against the specification's 5). The categories are listed below.
 
@@ -311,16 +320,75 @@ Bit  Category         Raised by
 3    stack            Overflow or underflow in either copy
 ===  ===============  ==============================================================
 
-``FAULT_MASK`` (reset 0) keeps a category off the flag and stays at 0 in
-operation. ``FAULT_STATUS`` shows every category, masked or not, and the flag
-in bit 8. A corrected single-bit error is counted in ``CORRECTED`` and never
-raises the flag.
+``FAULT_MASK`` (reset 0) keeps a category that is raised later off the flag
+and stays at 0 in operation. ``FAULT_STATUS`` shows every category, masked or
+not, and the flag in bit 8. A corrected single-bit error is counted in
+``CORRECTED`` and never raises the flag.
 
-The flag and the categories are cleared by a core reset, or by any write to
-``FAULT_CLEAR``, which also clears the error log and the corrected-error
-counts. A clear written during a core reset or within four ring cycles after
-it is dropped, and commands written within one handshake round (about four
-ring cycles) of each other merge into one.
+9.2 Clear rule
+--------------
+
+The flag is lowered only by a core reset and by an accepted write to
+``FAULT_CLEAR`` (0x03). A clear is accepted when its bits 31:16 hold the key
+0xC1EA and its bits 11:8 the instance's own ``ring_id``, and any other write
+to 0x03 is ignored. Bits 3:0 name the categories to clear, bit 4 clears the
+error log and its count, and bit 5 clears both corrected-error counts
+(interface specification, section 7.2). A category that a clear does not
+name stays set, also when it is masked.
+
+An accepted clear lowers the flag only when no unmasked category is left set
+after it, and a category raised in the clear's own cycle stays set. A mask
+write never lowers the flag, and a ring reset, which returns the masks to 0,
+raises it if any category is set. A clear written during a core reset or
+within four ring cycles after it is dropped. Clears written within one
+handshake round (about four ring cycles) merge into one, and their selections
+are ORed. The interface specification, section 6.3, gives the outcome of
+every case.
+
+Release 1.1 differs. Its flag followed the unmasked categories, so a mask
+write lowered it, and any write to ``FAULT_CLEAR``, whatever its data,
+cleared every category, the flag, the error log and the corrected-error
+counts. One corrupted flit could therefore withdraw a fault before the safety
+manager acted on it.
+
+9.3 Reading and clearing a fault
+--------------------------------
+
+The safety manager reads and clears a fault in the steps below.
+
+====  ===========================================================================
+Step  Action
+====  ===========================================================================
+1     Read ``FAULT_STATUS`` (0x02). Bits 3:0 give the categories and bit 8 the
+      flag.
+2     Read ``ERROR_LOG`` (0x07) if the code, copy and warp of the first error
+      are wanted, and ``CORRECTED`` (0x08) if the counts are.
+3     Handle the categories, then write ``FAULT_CLEAR`` (0x03) with 0xC1EA in
+      bits 31:16, the instance's own ``ring_id`` in bits 11:8 and exactly the
+      handled categories in bits 3:0. Set bit 4 only if the log was read and
+      bit 5 only if the counts were read.
+4     Wait at least 32 ring cycles after the write response, then read
+      ``FAULT_STATUS`` again. A category that is still set was raised after
+      step 1, or was not named, and the flag stays high while any unmasked
+      category is set. Handle it from step 2.
+====  ===========================================================================
+
+For example, instance 9 clears a lockstep fault alone, without its log or
+counts, with 0xC1EA0901. The wait in step 4 is the 16 ring cycles in which
+the clear reaches the core and the 16 in which the status snapshot follows
+it. The write response of step 3 carries address 0x03. A response with
+another address shows that the write landed on another register, and
+software then reads ``FAULT_MASK`` back, because a clear that lands on 0x01
+masks the categories that it named.
+
+9.4 Drivers of release 1.1
+--------------------------
+
+A release 1.1 driver writes plain data to 0x03, which release 1.2 ignores,
+so the flag stays high. Software must therefore read the version field of
+``ID`` (bits 15:8), which reads 2 in release 1.2 and 1 in release 1.1, and
+write the keyed clear only to a block of version 2. A keyed clear written to
+a release 1.1 block clears everything, as any write does there.
 
 10 Scan test
 ============
@@ -370,6 +438,13 @@ shift. The tester applies the functional inputs and strobes the functional
 outputs and ``scan_out`` within 4.5 ns of that cycle. Sign-off times the
 capture mode at every corner (run 41). Capture through the logic has not been
 simulated, and no ATPG patterns are delivered (section 12).
+
+Shift and capture leave chain data in every fault register and in
+``FAULT_MASK``, and ``fault_flag`` follows its flop meanwhile, so the safety
+manager must ignore the flag while ``test_mode`` is 1. Both resets must be
+applied with ``test_mode`` at 0 before functional use. The core reset clears
+the fault registers and drops a command taken from the chain, and the ring
+reset returns the masks to 0.
 
 11 Memory BIST
 ==============
@@ -447,3 +522,17 @@ The points below are not covered by any run.
   (``runs/15_views_signoff_parasitics.rst``).
 - No chip-level route has reached the pins through the abstract, and no LVS
   deck ran on the LVS netlist (the kit has none; sign-off traced the GDS).
+
+No run in this datasheet covers release 1.2. The bench and sign-off of the
+ECO configuration will check its clear rule, which leaves the weaknesses
+below (specification, section 10.5).
+
+- Ring flits carry no check bits, because check bits would change the ring
+  ports.
+- A corrupted ``FAULT_MASK`` write can still mask a later fault, and a clear
+  that lands on ``FAULT_MASK`` masks the categories that it named.
+- A flipped bit in the category field of a clear whose key and node are
+  intact clears the wrong category.
+- A second event of a category between the status read and a clear that
+  names it is absorbed by the clear. A lockstep mismatch leaves no log entry
+  to show it.

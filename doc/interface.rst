@@ -235,12 +235,14 @@ the east edge, against the limit of 5.
 6 Faults
 ========
 
-``fault_flag`` is a register holding the OR of four sticky categories, each
-of which a mask bit can keep off the flag. Every category is also recorded in
-``FAULT_STATUS`` whether masked or not, so setting a mask bit later lowers the
-flag and clearing it raises the flag again. A BIST failure is reported in
-``BIST_STATUS`` only. ``fault_flag`` and the categories are cleared by a core
-reset and by the ``FAULT_CLEAR`` command.
+6.1 Categories
+--------------
+
+``fault_flag`` is a register that signals four sticky fault categories to the
+safety manager. A category is set by the events below and stays set until a
+core reset or an accepted ``FAULT_CLEAR`` clears it. Every category is recorded in
+``FAULT_STATUS`` whether it is masked or not. A BIST failure is reported in
+``BIST_STATUS`` only.
 
 ===  ===============  ====================================================================
 Bit  Category         Raised by
@@ -261,6 +263,151 @@ one copy changes that copy's flag, so it raises the lockstep category as well
 as its own. Injection target 5 raises both uncorrectable categories, and may
 raise the lockstep category too, because the copies count the dropped transfer
 under different warps.
+
+6.2 Flag rule
+-------------
+
+The flag rises at the edge at which an unmasked category is set, and it is
+lowered only by an accepted ``FAULT_CLEAR`` (section 7.2) and by a core reset.
+A clear is accepted when its data carries the key 0xC1EA and the node's own
+``ring_id``. It names the categories that it clears, and it can also clear the
+error log with its count and the corrected-error counts.
+
+In the core cycle in which an accepted clear acts, the categories and the flag
+are loaded as given below. ``clear`` is 1 for any accepted clear, whatever it
+selects, ``cleared`` is its data bits 3:0, ``raise`` holds the categories
+raised in that cycle and ``mask`` is ``FAULT_MASK`` as the core holds it.
+
+::
+
+   categories_next = (categories & ~cleared) | raise
+   flag_next       = (flag & ~clear) | |(categories_next & ~mask)
+
+In every other cycle ``clear`` and ``cleared`` are 0, so the flag only rises
+or holds. It follows that:
+
+- a raise wins over a clear of the same category in the same cycle;
+- a mask bit keeps a category that is raised later off the flag, and clearing
+  a mask bit while its category is set raises the flag;
+- a mask write never lowers the flag;
+- an accepted clear lowers the flag only when no unmasked category is set
+  after it, and a masked category that stays set does not hold the flag up at
+  a clear.
+
+Release 1.1 differs. Its flag was the registered OR of the unmasked
+categories, so a mask write lowered a raised flag, and any write to
+``FAULT_CLEAR`` cleared every category, the flag, the error log with its count
+and the corrected-error counts, whatever its data.
+
+The rule was changed because one errant or corrupted flit could withdraw a
+fault indication in release 1.1 before the safety manager acted on it. A
+``FAULT_MASK`` write whose address bit 1 flipped became a clear, and a clear
+whose node bits flipped cleared another instance. A clear also erased any
+category raised after the safety manager last read ``FAULT_STATUS``, a
+snapshot up to 16 ring cycles old. A lockstep mismatch leaves no error log
+entry, so such a fault was lost without a trace.
+
+6.3 Cases
+---------
+
+The table below gives the outcome of the rule in each case that meets a
+clear, a mask or a reset, in release 1.2 and in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Case
+     - Release 1.2
+     - Release 1.1
+   * - Clear and raise of an unmasked category in the same cycle
+     - The category is set after the edge and the flag is high.
+     - The same, and every other category is cleared.
+   * - Clear and raise of a masked category in the same cycle
+     - The category is set and shows in ``FAULT_STATUS``. The flag falls unless
+       another unmasked category stays set.
+     - The category is set, every other category is cleared and the flag falls.
+   * - Raise of another category between the status read and the clear
+     - The clear names only the categories that were read, so the new one stays
+       set. If it is unmasked the flag stays high, and the next
+       ``FAULT_STATUS`` read shows it.
+     - The new category is cleared with the others and the flag falls. Its log
+       entry is cleared too, and a lockstep mismatch has none, so the fault
+       leaves no trace.
+   * - Mask write and clear merged in one handshake round
+     - Both reach the core in the same cycle, and the clear acts with the new
+       mask. A category masked by the write no longer holds the flag up, and
+       stays set unless the clear names it.
+     - The mask write lowers the flag if only masked categories are set, and
+       the clear clears everything.
+   * - Clear with a wrong key or a wrong node in its data
+     - Ignored. The flit returns as a write response with its data, and the
+       categories, flag, log and counts are unchanged.
+     - Any write to 0x03 clears everything.
+   * - Clear delivered to another node (header node bits flipped)
+     - Ignored by that node, because its ``ring_id`` differs from data bits
+       11:8.
+     - Clears everything in the other instance.
+   * - ``FAULT_MASK`` write that lands on 0x03
+     - Ignored, because its bits 31:16 are 0 and not the key. The mask is not
+       written, and the response carries address 0x03.
+     - Clears everything, and the flag falls.
+   * - Ring reset alone
+     - The masks return to 0 in the node and in the core, a pending clear is
+       dropped and the categories are kept, so the flag rises if any category
+       is set. It stays high after the masks are written again, until an
+       accepted clear.
+     - The flag rises in the same way, and falls again when the masks are
+       written again.
+   * - Core reset alone
+     - Categories, flag, error log and all counts are cleared. The shadow
+       enters and leaves reset two cycles after the primary, and no category is
+       raised for it. A clear written during the reset or within four ring
+       cycles after it is dropped. The core uses mask 0 until the first control
+       word after the reset brings ``FAULT_MASK``, so a masked category raised
+       in that window raises the flag and holds it.
+     - The same, but a flag raised in that window falls when the masks arrive.
+   * - Memory BIST start
+     - ``dec_ready`` falls in both copies, the shadow's two cycles later, so
+       the compare sees no difference. Categories and flag are kept, and a
+       clear acts as in operation.
+     - The same.
+   * - Memory BIST run
+     - The engines' SRAM reads are not checked by the SEC-DED decoders, so no
+       category is raised and nothing is logged. A failure, also one caused by
+       injection, shows in ``BIST_STATUS`` only.
+     - The same.
+   * - Memory BIST end or refusal
+     - At the end, scheduling state is cleared in both copies two cycles apart,
+       and no category is raised. BIST clears no fault register. A refusal
+       clears nothing, logs code 11 in each copy (count 2) and raises no
+       category.
+     - The same.
+   * - Injection, targets 0 and 2
+     - One bit is corrected, logged with code 1 or 2 and counted for the
+       primary, and raises no category. Two bits raise categories 0011 and
+       log code 3 or 4. With no mask set, a clear must name bits 0 and 1 for
+       the flag to fall.
+     - The same categories, and any write to 0x03 clears them.
+   * - Injection, targets 1 and 3
+     - The same for the shadow. Two bits raise categories 0101, and a clear
+       must name bits 0 and 2.
+     - The same categories, and any write to 0x03 clears them.
+   * - Injection, target 4
+     - Category 0001 when the changed packet reaches the compare, with no log
+       entry and no count.
+     - The same category, and any write to 0x03 clears it.
+   * - Injection, target 5
+     - Categories 0110, or 0111 when the copies' differing counts change a
+       ready bit. Each copy logs code 5, so the count is 2.
+     - The same categories, and any write to 0x03 clears them.
+   * - Scan shift and capture
+     - Categories, flag, log, counts, ``FAULT_MASK`` and a pending clear with
+       its selection hold chain data, and ``fault_flag`` follows its flop. Both
+       resets must be applied with ``test_mode`` at 0 before functional use.
+       The core reset clears the fault registers and drops a command taken from
+       the chain, and the ring reset returns the masks to 0.
+     - The same.
 
 7 Register ring
 ===============
@@ -300,11 +447,15 @@ effect in the core within 16 ``ring_clk`` cycles. Fields not listed read as 0.
 =======  ============  ======  =================================================================
 Address  Name          Access  Fields
 =======  ============  ======  =================================================================
-0x00     ID            RO      [31:16] 0x4744, [15:8] version 1, [7:0] ``NUM_WARPS``
-0x01     FAULT_MASK    RW      [3:0] 1 keeps that category off ``fault_flag`` (reset 0)
+0x00     ID            RO      [31:16] 0x4744, [15:8] version 2 (1 in release 1.1),
+                               [7:0] ``NUM_WARPS``
+0x01     FAULT_MASK    RW      [3:0] 1 keeps that category off ``fault_flag`` when it is raised
+                               later (reset 0). A write never lowers the flag (release 1.1
+                               lowered it)
 0x02     FAULT_STATUS  RO      [3:0] sticky categories, [8] ``fault_flag``
-0x03     FAULT_CLEAR   WO      Any write clears ``fault_flag``, the categories, the error log
-                               and the corrected-error counts
+0x03     FAULT_CLEAR   WO      Clear of the categories, log and counts that it names, accepted
+                               with the key and node below (release 1.1 cleared everything on
+                               any write)
 0x04     INJECT        RW      [2:0] target, [8:3] bit A, [14:9] bit B, [15] two bits; a write
                                with [31] set arms one injection ([31] reads 0)
 0x05     BIST_CTRL     WO      A write with [0] set requests memory BIST
@@ -317,6 +468,31 @@ Address  Name          Access  Fields
                                errors, saturating
 0x08     CORRECTED     RO      [15:0] primary corrected errors, [31:16] shadow, saturating
 =======  ============  ======  =================================================================
+
+The fields of a ``FAULT_CLEAR`` write are listed below. A write is accepted
+only when both the key and the node match, and any other write to 0x03 is
+ignored. Its flit still returns as a write response carrying its data, as for
+every consumed write. Release 1.1 ignored the data.
+
+=====  ==========  ========================================================
+Bits   Field       Meaning
+=====  ==========  ========================================================
+31:16  key         Must be 0xC1EA
+15:12              Ignored, written as 0
+11:8   node        Must equal the node's own ``ring_id``
+7:6                Ignored, written as 0
+5      corrected   1 clears both corrected-error counts
+4      log         1 clears the error log and its count
+3:0    categories  1 clears that category (write 1 to clear)
+=====  ==========  ========================================================
+
+For example, node 5 clears the lockstep and uncorrectable P categories and
+the error log with the value 0xC1EA0513. A clear of the log keeps an error
+logged in the cycle in which the clear acts, as in release 1.1, so the count
+restarts at the number of copies that logged in that cycle. A clear of the
+corrected counts likewise keeps a corrected error of that cycle. Accepted
+clears written within one handshake round merge into one, and their
+selections are ORed.
 
 Each copy logs its own errors, so an error that both copies see (a parity or
 protocol error) is counted twice. The count rises by one for each copy that
@@ -383,21 +559,25 @@ input rises (two synchronizer stages and the ready register), and a transfer
 offered in that first cycle is accepted.
 
 A reset must be held for at least three cycles of the slower clock, so that
-both domains see it. A core reset alone clears every core register: buffers, heads, stacks,
-scoreboard, queues, the issue output, the fault flag, the error log and
-counters, and any BIST in progress. The shadow enters and leaves reset two
-cycles after the primary. The ring registers are kept and are sent to the core
-again when the core reset ends. Ring reads during a core reset are answered:
-control registers return their values and status registers return 0. A
-command (``FAULT_CLEAR``, ``BIST_CTRL`` or an arm of ``INJECT``) that is
-written during a core reset, or within four ``ring_clk`` cycles after it ends,
-is not acted on. Commands written within one handshake round (about four
-``ring_clk`` cycles) of each other merge into one.
+both domains see it. A core reset alone clears every core register: buffers,
+heads, stacks, scoreboard, queues, the issue output, the fault categories and
+flag, the error log and counters, and any BIST in progress. The shadow enters
+and leaves reset two cycles after the primary. The ring registers are kept and
+are sent to the core again when the core reset ends. Ring reads during a core
+reset are answered: control registers return their values and status
+registers return 0. A command (an accepted ``FAULT_CLEAR``, ``BIST_CTRL`` or
+an arm of ``INJECT``) that is written during a core reset, or within four
+``ring_clk`` cycles after it ends, is not acted on. Commands written within
+one handshake round (about four ``ring_clk`` cycles) of each other merge into
+one.
 
-A ring reset alone clears the ring registers and the node's flit buffer. While
-the core sees the ring in reset, both copies return to the defaults (no mask,
-no injection armed) and the core keeps scheduling. A BIST in progress runs to
-its end, and its result is lost.
+A ring reset alone clears the ring registers and the node's flit buffer, and
+a pending clear is dropped. While the core sees the ring in reset, both copies
+return to the defaults (no mask, no injection armed) and the core keeps
+scheduling. The fault categories are kept, so the flag rises if any of them is
+set, and it stays high after the masks are written again until an accepted
+clear. In release 1.1 it fell again when the masks were written. A BIST in
+progress runs to its end, and its result is lost.
 
 9 Memory BIST
 =============
@@ -453,4 +633,6 @@ reset
 BIST request during a core reset               Not kept: the request is lost with the core
                                                state, and ``BIST_STATUS`` reads 0.
 Second armed injection before the first acted  Replaces the first.
+Clear and raise of one category in a cycle     The raise wins, and the category stays set
+                                               (section 6.3).
 =============================================  ================================================

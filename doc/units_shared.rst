@@ -29,6 +29,9 @@ Instance              Module                Flops   Clock gates
 Total                                       1,265   2
 ====================  ====================  ======  ===========
 
+These counts are those of release 1.1. The keyed fault clear of release 1.2
+adds 18 flops to ``u_ring`` (section 6.6).
+
 The top itself holds no registers. It decodes the injection controls for
 each copy. The primary is armed for its instruction SRAMs by target 0 and for
 its stack SRAM by target 2, and the shadow, from the outputs of
@@ -243,8 +246,9 @@ input.
 5.4 Categories and flag
 -----------------------
 
-The categories are raised as listed below. ``FAULT_CLEAR`` clears them, but
-an event in the same cycle as the clear is kept.
+The categories are raised as listed below. An accepted ``FAULT_CLEAR``
+clears the categories that ``fault_clear_select[3:0]`` names, and an event in
+the same cycle as the clear is kept.
 
 ========  ===============  ===================================================
 Bit       Category         Raised by
@@ -255,10 +259,15 @@ Bit       Category         Raised by
 3         stack            ``stack_fault`` pulse of either copy
 ========  ===============  ===================================================
 
-``fault_flag`` is a register loaded with the OR of the next categories under
-the inverted mask. A mask bit set after its category was raised takes the
-category off the flag at the next edge, and clearing the mask bit puts it
-back.
+``fault_flag`` is a register. It keeps its value, except in the cycle of the
+``fault_clear`` pulse, and is ORed with the next categories under the
+inverted mask. A mask bit therefore keeps a category raised later off the
+flag, clearing a mask bit while its category is set raises the flag, and a
+mask write never lowers it. An accepted clear lowers the flag only when no
+unmasked category is set after it. In release 1.1 the flag was the OR of the
+next categories under the inverted mask alone, so a mask bit set after its
+category was raised took the category off the flag at the next edge, and
+every clear cleared all four categories.
 
 5.5 Error log and counters
 --------------------------
@@ -269,13 +278,19 @@ logged once by each copy and counted twice. The log keeps the first entry
 after a clear, and the primary's when both copies log in one cycle. The
 count adds one or two a cycle and saturates at 65,535. Each corrected-error
 counter adds one for each ``corrected`` pulse of its copy and saturates at
-65,535, so two corrected errors of one copy in one cycle count once. A core
-reset or ``FAULT_CLEAR`` clears the log and the counters.
+65,535, so two corrected errors of one copy in one cycle count once.
+
+A core reset clears the log and the counters. An accepted clear clears the
+log and its count when ``fault_clear_select[4]`` is set, and both
+corrected-error counters when ``fault_clear_select[5]`` is set. In release
+1.1 every clear cleared them. An error of the clear's own cycle is kept, so
+the count restarts at the number of copies that logged in that cycle, and a
+corrected counter at 1 if its copy corrected an error in it.
 
 5.6 Registers
 -------------
 
-The register groups are listed below.
+The register groups are listed below at 16 warps.
 
 ==========================  =====
 Group                       Flops
@@ -320,24 +335,33 @@ reset. It is reset low, so it rises at the third ring edge after
 
 The register map is the one of the interface specification, section 7.2.
 ``FAULT_MASK`` and the 16 configuration bits of ``INJECT`` are ring-domain
-registers. A write to ``FAULT_CLEAR``, a write to ``BIST_CTRL`` with bit 0
-set and a write to ``INJECT`` with bit 31 set each set a pending bit. A
-command written while the ring node sees the core in reset is dropped.
+registers. A write to ``FAULT_CLEAR`` with the key 0xC1EA in bits 31:16 and
+``ring_id`` in bits 11:8, a write to ``BIST_CTRL`` with bit 0 set and a write
+to ``INJECT`` with bit 31 set each set a pending bit. Such a clear also ORs
+its data bits 5:0 into ``clear_select_pending``, and any other write to
+``FAULT_CLEAR`` sets nothing. In release 1.1 every write to ``FAULT_CLEAR``
+set the pending bit. A command written while the ring node sees the core in
+reset, or in the two ring cycles after, is dropped, and a ring reset drops a
+pending command.
 Reads of ``FAULT_STATUS``, ``BIST_STATUS``, ``ERROR_LOG`` and ``CORRECTED``
 return the status snapshot (section 6.5).
 
 6.4 Control word, ring to core
 ------------------------------
 
-The control word holds the mask, the injection configuration and one toggle
-per command. It is loaded again as soon as the last one has been
-acknowledged, and each load flips the toggle of every pending command, so
-commands written between two loads merge into one. An arm takes the
+The control word holds the mask, the injection configuration, the clear
+selection (``control_clear_select``) and one toggle per command. It is loaded
+again as soon as the last one has been acknowledged, and each load flips the
+toggle of every pending command, so commands written between two loads merge
+into one, and the selections of merged clears are ORed. An arm takes the
 ``INJECT`` value of the load that carries it.
 
 The core side takes the word in the cycle after its toggle changes and turns
 each changed command toggle into a one-cycle pulse (``fault_clear``,
-``bist_request``, ``inject_arm``). After a core reset, and while the core
+``bist_request``, ``inject_arm``). ``clear_select_pulse`` takes the clear
+selection at the same edge as ``fault_clear`` and drives
+``fault_clear_select``, so the mask and the clear of one word reach the
+comparator in the same cycle. After a core reset, and while the core
 sees the ring in reset, the core side returns to its defaults: mask 0 and
 injection target 7, which names no target. The first word taken after
 either reset only records the command toggles. A command from before or
@@ -382,19 +406,22 @@ about 7 ``ring_clk`` cycles old when read.
 6.6 Registers
 -------------
 
-The register groups are listed below.
+The register groups of release 1.2 are listed below. The RTL holds 388 flops,
+the 370 of release 1.1 and the 18 of ``clear_select_pending``,
+``control_clear_select`` and ``clear_select_pulse``.
 
 ==========================================  ======  =====
 Group                                       Domain  Flops
 ==========================================  ======  =====
-Mask, injection configuration, pending      Ring    23
+Mask, injection, pending, clear selection   Ring    29
 Flit buffer, valid bits, ready register     Ring    95
-Control word and its toggle                 Ring    24
+Control word and its toggle                 Ring    30
 Status snapshot and acknowledge             Ring    92
 Synchronizers (core reset, control          Ring    6
 acknowledge, status toggle)
+Core reset tail (command drop)              Ring    2
 Control receive, first-word flag            Core    25
-Command pulses, ring reset edge             Core    4
+Command pulses and selection, reset edge    Core    10
 BIST status valid                           Core    1
 Status hold and its toggle                  Core    92
 Synchronizers (ring reset, control          Core    6
@@ -415,7 +442,7 @@ Signal                         Direction      Scheme
 Synchronized core reset        Core to ring   ``sync_2ff``
 Synchronized ring reset        Ring to core   ``sync_2ff``
 Control toggle                 Ring to core   ``sync_2ff``
-Control word (23 bits)         Ring to core   Qualified by the control toggle
+Control word (29 bits)         Ring to core   Qualified by the control toggle
 Control acknowledge            Core to ring   ``sync_2ff``
 Status toggle                  Core to ring   ``sync_2ff``
 Status word (91 bits)          Core to ring   Qualified by the status toggle
