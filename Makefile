@@ -340,3 +340,94 @@ rst-check-selftest:
 # replaced by a fixed turn of six cycles.
 virus-order-selftest:
 	@CHECK_WORK=$(CHECK_WORK) CHECK_SIMULATION="$(CHECK_SIMULATION)" bash tests/cases/virus_order_selftest.sh
+
+# ==============================================================================
+# Release 1.2: functional ECO on the routed layout of 1.1
+# ==============================================================================
+
+# The frozen RTL, model and testbench rebuild 1.1. The ECO's sources are a
+# copy under build/eco/src with the patches of eco/ applied.
+ECO_DIR         ?= build/eco
+ECO_SRC          = $(ECO_DIR)/src
+ECO_DESIGN_JSON  = eco/design.json
+ECO_CONFIG       = signoff/gavial_dcls_eco1.toml
+ECO_PATCHES      = $(sort $(wildcard eco/*.patch))
+
+ECO_DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('$(ECO_DESIGN_JSON)'))['files'] if not f.startswith('macros/')))")
+ECO_START        = $(FLOW_DIR)/final.odb
+ECO_LOGS         = $(ECO_DIR)/logs
+ECO_LAYOUT       = env ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) $(LAYOUT)
+ECO_INPUTS       = $(FLOW_INPUTS) --input flow/eco_paths.tcl --input flow/scan_trace.tcl
+
+.PHONY: eco-sources eco-bench release-1-1-bench eco-synth eco-registers eco-cones eco-sweep eco-place \
+        eco-scan eco-route eco-final eco-gds eco-layout eco-before
+
+eco-sources:
+	@ECO_SRC=$(ECO_SRC) bash scripts/eco_sources.sh
+
+# The patched testbench and its mutants, on the patched RTL
+eco-bench: eco-sources macro-views
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco_bench -j $(SIGNOFF_JOBS)
+
+# The frozen 1.1 bench, kept runnable outside CI
+release-1-1-bench: signoff-bench
+
+# The patched RTL with the flow's synthesis settings
+eco-synth: eco-sources
+	@$(STAMPED) $(ECO_DIR)/synth/synth.stamp --log $(ECO_LOGS)/synth.log \
+	    --input tools/synth.tcl --input tools/tools.mk --input constraints \
+	    --input $(ECO_DESIGN_JSON) $(foreach file,$(ECO_DESIGN_FILES),--input $(file)) \
+	    --output $(ECO_DIR)/synth/synth.v -- \
+	    env DESIGN_FILES="$(ECO_DESIGN_FILES)" SYNTH_DIR=$(ECO_DIR)/synth $(SYNTHESIS_STEP)
+
+# Registers whose next state changed, held to the plan in eco/registers.txt
+eco-registers: eco-synth synth
+	@$(STAMPED) $(ECO_DIR)/registers.stamp --log $(ECO_LOGS)/registers.log \
+	    --input $(SYNTH_DIR)/synth.v --input $(ECO_DIR)/synth/synth.v --input eco/registers.txt \
+	    --input scripts/eco_registers.py --input scripts/eco_netlist.py --output $(ECO_DIR)/registers.txt -- \
+	    python3 scripts/eco_registers.py --old $(SYNTH_DIR)/synth.v --new $(ECO_DIR)/synth/synth.v \
+	    --plan eco/registers.txt --platform $(PLATFORM_DIR) --out $(ECO_DIR)/registers.txt
+
+# $(call eco_stage,checkpoint,script,previous output,more inputs)
+eco_stage = $(STAMPED) $(ECO_DIR)/$(1).stamp --log $(ECO_LOGS)/$(1).log \
+    --input $(3) --input flow/$(2).tcl $(ECO_INPUTS) $(foreach file,$(4),--input $(file)) \
+    --output $(ECO_DIR)/$(1).odb -- $(ECO_LAYOUT) flow/$(2).tcl
+
+# The cones go into the routed layout of 1.1, and each step saves its layout.
+eco-cones: eco-registers route
+	@$(STAMPED) $(ECO_DIR)/cones.stamp --log $(ECO_LOGS)/cones_tcl.log \
+	    --input $(ECO_DIR)/synth/synth.v --input $(ECO_DIR)/registers.txt --input scripts/eco_cones.py \
+	    --input scripts/eco_netlist.py --output $(ECO_DIR)/cones.tcl -- \
+	    python3 scripts/eco_cones.py --netlist $(ECO_DIR)/synth/synth.v --registers $(ECO_DIR)/registers.txt \
+	    --platform $(PLATFORM_DIR) --tag eco1 --out $(ECO_DIR)/cones.tcl
+	@$(call eco_stage,1_cones,eco_cones,$(ECO_START),$(ECO_DIR)/cones.tcl)
+
+eco-sweep: eco-cones
+	@$(call eco_stage,2_sweep,eco_sweep,$(ECO_DIR)/1_cones.odb)
+
+eco-place: eco-sweep
+	@$(call eco_stage,3_place,eco_place,$(ECO_DIR)/2_sweep.odb)
+
+eco-scan: eco-place
+	@$(call eco_stage,4_scan,eco_scan,$(ECO_DIR)/3_place.odb)
+
+eco-route: eco-scan
+	@$(call eco_stage,5_route,eco_route,$(ECO_DIR)/4_scan.odb)
+
+eco-final: eco-route
+	@$(call eco_stage,final,eco_final,$(ECO_DIR)/5_route.odb)
+	@cp $(FLOW_DIR)/floorplan.rpt $(ECO_DIR)/floorplan.rpt
+
+eco-gds: eco-final
+	@$(STAMPED) $(ECO_DIR)/final_gds.stamp --log $(ECO_LOGS)/gds.log \
+	    --input $(ECO_DIR)/final.def --input scripts/def_to_gds.py --input tools/tools.mk \
+	    --output $(ECO_DIR)/final.gds -- \
+	    $(GDS_STEP) -rd def=$(abspath $(ECO_DIR)/final.def) -rd out=$(abspath $(ECO_DIR))/final.gds
+
+eco-layout: eco-gds
+
+# The same path report on the start layout, for the before-and-after table
+eco-before: route
+	@$(STAMPED) $(ECO_DIR)/before.stamp --log $(ECO_LOGS)/before.log \
+	    --input $(ECO_START) --input flow/eco_before.tcl $(ECO_INPUTS) --output $(ECO_DIR)/paths_before.rpt -- \
+	    $(ECO_LAYOUT) flow/eco_before.tcl

@@ -6,6 +6,10 @@ CHECK_WORK    ?= build/checks
 FINAL_NETLIST ?= $(FLOW_DIR)/final.v
 FINAL_DEF     ?= $(FLOW_DIR)/final.def
 
+# The ECO's checks read the patched design description and BIST bench.
+CHECK_DESIGN  ?= design.json
+BIST_BENCH    ?= tb/gavial_bist_tb.sv
+
 # Until layout writes the final netlist and DEF, the placed ones stand in.
 # The clock check needs a tree and takes the final DEF alone.
 SIM_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(FLOW_DIR)/placed.v)
@@ -47,16 +51,16 @@ scan-sim:
 
 xprop-sim:
 	@$(call own_check,xprop_sim,CHECK_SIMULATION="$(CHECK_SIMULATION)" python3 scripts/xprop_sim.py \
-	    --netlist $(FINAL_NETLIST) --placed $(FLOW_DIR)/placed.v --work $(CHECK_WORK)/xprop_sim)
+	    --netlist $(FINAL_NETLIST) --placed $(FLOW_DIR)/placed.v --design $(CHECK_DESIGN) --work $(CHECK_WORK)/xprop_sim)
 
 bist-sim:
 	@$(call own_check,bist_sim,CHECK_SIMULATION="$(CHECK_SIMULATION)" python3 scripts/bist_sim.py \
-	    --netlist $(FINAL_NETLIST) --placed $(FLOW_DIR)/placed.v --work $(CHECK_WORK)/bist_sim)
+	    --netlist $(FINAL_NETLIST) --placed $(FLOW_DIR)/placed.v --bench $(BIST_BENCH) --work $(CHECK_WORK)/bist_sim)
 
 toggle-rate:
 	@$(call own_check,toggle_rate,CHECK_SIMULATION="$(CHECK_SIMULATION)" CHECK_ACTIVITY="$(CHECK_ACTIVITY)" \
 	    python3 scripts/toggle_rate.py --netlist $(FINAL_NETLIST) --placed $(FLOW_DIR)/placed.v \
-	    --work $(CHECK_WORK)/toggle_rate)
+	    --design $(CHECK_DESIGN) --work $(CHECK_WORK)/toggle_rate)
 
 # ==============================================================================
 # Layout

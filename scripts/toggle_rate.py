@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 import argparse
+import json
 import os
 import re
 import shlex
@@ -17,8 +18,6 @@ CORE_PERIOD_PS = 1250
 UNITS = [("u_primary.", "primary"), ("u_shadow.", "shadow"), ("u_input.", "input stage"),
          ("u_compare.", "comparator"), ("u_ring.", "ring"), ("u_east_delay.", "east delay"),
          ("u_clk_rst.", "clock and reset")]
-BENCH = ["macros/fakeregfile_64x64.v", "macros/fakeram_256x64.v", "model/gavial_model.sv",
-         "tb/gavial_bench_pkg.sv", "tb/gavial_dcls_tb.sv"]
 SCOPE = "toggle_window.tb.dut"
 
 parser = argparse.ArgumentParser()
@@ -28,7 +27,9 @@ parser.add_argument("--work", default="build/checks/toggle_rate")
 parser.add_argument("--saif", default="", help="count an existing SAIF instead of simulating")
 parser.add_argument("--cycles", type=int, default=0, help="window length of --saif in core cycles")
 parser.add_argument("--scope", default=SCOPE)
+parser.add_argument("--design", default="design.json", help="design description that names the bench files")
 options = parser.parse_args()
+BENCH = json.load(open(options.design))["bench"]["files"]
 
 verdicts = Verdicts("toggle-rate")
 netlist, note = (options.netlist, "") if options.saif else chosen_netlist(options.netlist, options.placed)
