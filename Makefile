@@ -299,27 +299,46 @@ macro-views:
 macro-views-selftest: macro-views
 	@MACRO_VIEW_DIR=$(MACRO_VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) bash tests/cases/liberty_compare_selftest.sh
 
-# Every result from a clean checkout: layout to GDS, the whole sign-off, then
-# the views and the own checks, which read sign-off's parasitics and IR
-# output. Every part always runs, and the target fails if any fails.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The
-# estimate at the grid's design point fails above 3% at 1.25 times.
+# Every result from a clean checkout: the 1.1 layout to GDS, the ECO on it,
+# the whole sign-off of the ECO (the released design), then the views and the
+# own checks, which read sign-off's parasitics and IR output. Every part
+# always runs, and the target fails if any fails. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv. The estimate at the grid's
+# design point fails above 3% at 1.25 times.
 SIGNOFF_OUT   ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 SIGNOFF_SPEF   = VIEW_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
-signoff: final picture-final macro-views bumps-check
-	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); signoff_code=$$?; \
-	    $(MAKE) --no-print-directory view-files $(SIGNOFF_SPEF); views_code=$$?; \
-	    $(MAKE) --no-print-directory -k own-checks check-views IR_DIR=$(SIGNOFF_OUT)/ir $(SIGNOFF_SPEF); own_code=$$?; \
-	    $(MAKE) --no-print-directory ir-estimate IR_DIR=$(SIGNOFF_OUT)/ir \
+ECO_CHECKS     = FLOW_DIR=$(ECO_DIR) CHECK_DESIGN=$(ECO_DESIGN_JSON) BIST_BENCH=$(ECO_SRC)/tb/gavial_bist_tb.sv \
+                 CHECK_WORK=build/checks_eco
+signoff: eco-layout eco-before eco-picture eco-frozen-check macro-views bumps-check
+	@signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); signoff_code=$$?; \
+	    $(MAKE) --no-print-directory view-files $(ECO_CHECKS) $(SIGNOFF_SPEF); views_code=$$?; \
+	    $(MAKE) --no-print-directory -k own-checks check-views $(ECO_CHECKS) IR_DIR=$(SIGNOFF_OUT)/ir $(SIGNOFF_SPEF); \
+	        own_code=$$?; \
+	    $(MAKE) --no-print-directory ir-estimate $(ECO_CHECKS) IR_DIR=$(SIGNOFF_OUT)/ir \
 	        IR_ESTIMATE_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef; estimate_code=$$?; \
 	    echo "signoff: exit codes: sign-off $$signoff_code, views $$views_code, own checks $$own_code," \
 	        "estimate $$estimate_code"; \
 	    [ $$signoff_code -eq 0 ] && [ $$views_code -eq 0 ] && [ $$own_code -eq 0 ] && [ $$estimate_code -eq 0 ]
 
-ci: signoff-bench ci-flow signoff-early check-floorplan-selftest checks-selftest macro-views-selftest \
-    bumps-check bumps-check-selftest rst-check rst-check-selftest virus-order-selftest
-	@echo "ci: 11 passed, 0 failed"
+# Release 1.1 alone, as it was signed off, from the same checkout
+SIGNOFF_1_1_OUT ?= build/signoff/full_1_1
+signoff-1-1: final picture-final macro-views bumps-check
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_1_1_OUT) -j $(SIGNOFF_JOBS); signoff_code=$$?; \
+	    $(MAKE) --no-print-directory view-files VIEW_SPEF_DIR=$(SIGNOFF_1_1_OUT)/parasitics \
+	        HANDOFF_DIR=build/handoff_1_1; views_code=$$?; \
+	    $(MAKE) --no-print-directory -k own-checks check-views IR_DIR=$(SIGNOFF_1_1_OUT)/ir \
+	        VIEW_SPEF_DIR=$(SIGNOFF_1_1_OUT)/parasitics CLOCK_SPEF_DIR=$(SIGNOFF_1_1_OUT)/parasitics \
+	        HANDOFF_DIR=build/handoff_1_1; own_code=$$?; \
+	    $(MAKE) --no-print-directory ir-estimate IR_DIR=$(SIGNOFF_1_1_OUT)/ir \
+	        IR_ESTIMATE_SPEF=$(SIGNOFF_1_1_OUT)/parasitics/TT.spef; estimate_code=$$?; \
+	    echo "signoff-1-1: exit codes: sign-off $$signoff_code, views $$views_code, own checks $$own_code," \
+	        "estimate $$estimate_code"; \
+	    [ $$signoff_code -eq 0 ] && [ $$views_code -eq 0 ] && [ $$own_code -eq 0 ] && [ $$estimate_code -eq 0 ]
+
+ci: signoff-bench eco-bench eco-mutants eco-checks-selftest eco-equivalence ci-flow signoff-early check-floorplan-selftest checks-selftest \
+    macro-views-selftest bumps-check bumps-check-selftest rst-check rst-check-selftest virus-order-selftest
+	@echo "ci: 15 passed, 0 failed"
 
 # ==============================================================================
 # Documents and the virus run
@@ -360,7 +379,7 @@ ECO_LAYOUT       = env ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) $(LAYOUT)
 ECO_INPUTS       = $(FLOW_INPUTS) --input flow/eco_paths.tcl --input flow/scan_trace.tcl
 
 .PHONY: eco-sources eco-bench release-1-1-bench eco-synth eco-registers eco-cones eco-sweep eco-place \
-        eco-scan eco-route eco-final eco-gds eco-layout eco-before
+        eco-scan eco-route eco-final eco-gds eco-layout eco-before eco-picture signoff-1-1 eco-equivalence eco-mutants eco-frozen eco-frozen-check eco-checks-selftest
 
 eco-sources:
 	@ECO_SRC=$(ECO_SRC) bash scripts/eco_sources.sh
@@ -369,8 +388,31 @@ eco-sources:
 eco-bench: eco-sources macro-views
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco_bench -j $(SIGNOFF_JOBS)
 
+# Sign-off's draw of mutants seldom lands on the patch, so the new logic has
+# directed mutants of its own (eco/mutants.txt).
+ECO_MUTANT_WORK ?= build/checks_eco/eco_mutants
+eco-mutants: eco-sources
+	@$(call own_check,eco_mutants,CHECK_SIMULATION="$(CHECK_SIMULATION)" python3 scripts/eco_mutants.py \
+	    --design $(ECO_DESIGN_JSON) --mutants eco/mutants.txt --work $(ECO_MUTANT_WORK) $(ECO_MUTANT_FLAGS))
+
+# The register plan, the frozen exceptions and the mutant check, each on a
+# broken input
+eco-checks-selftest: eco-synth synth
+	@CHECK_WORK=$(CHECK_WORK) ECO_DIR=$(ECO_DIR) CHECK_SIMULATION="$(CHECK_SIMULATION)" \
+	    bash tests/cases/eco_checks_selftest.sh
+
 # The frozen 1.1 bench, kept runnable outside CI
 release-1-1-bench: signoff-bench
+
+# The resynthesized patched netlist against the patched RTL, with scan held
+# off, as for the CI flow's netlist
+eco-equivalence: eco-synth
+	@$(STAMPED) $(ECO_DIR)/equivalence.stamp --log $(ECO_LOGS)/equivalence.log \
+	    --input $(ECO_DIR)/synth/synth.v --input $(ECO_DIR)/synth/stages --input tools/equivalence.sh \
+	    --input tools/equivalence.yaml --input tools/drop_ports.py \
+	    $(foreach file,$(ECO_DESIGN_FILES),--input $(file)) -- \
+	    env DESIGN_FILES="$(ECO_DESIGN_FILES)" EQUIV_NETLIST=$(ECO_DIR)/synth/synth.v \
+	    SYNTH_DIR=$(ECO_DIR)/synth EQUIV_WORK=$(ECO_DIR)/eqcheck $(EQUIVALENCE_STEP)
 
 # The patched RTL with the flow's synthesis settings
 eco-synth: eco-sources
@@ -425,6 +467,29 @@ eco-gds: eco-final
 	    $(GDS_STEP) -rd def=$(abspath $(ECO_DIR)/final.def) -rd out=$(abspath $(ECO_DIR))/final.gds
 
 eco-layout: eco-gds
+
+# The frozen check's exceptions name the cells that the sweep removed and the
+# registers that the ECO added. eco-frozen writes them, and eco-frozen-check
+# fails when the committed file no longer matches the ECO's layout.
+ECO_FROZEN_TOML ?= signoff/gavial_dcls_eco1.frozen.toml
+eco-frozen: eco-scan
+	python3 scripts/eco_frozen.py --removed $(ECO_DIR)/removed_cells.txt --added $(ECO_DIR)/new_registers.txt \
+	    --out $(ECO_FROZEN_TOML)
+
+eco-frozen-check: eco-scan
+	@mkdir -p build/checks
+	@python3 scripts/eco_frozen.py --removed $(ECO_DIR)/removed_cells.txt --added $(ECO_DIR)/new_registers.txt \
+	    --out build/checks/$(notdir $(ECO_FROZEN_TOML)) > /dev/null
+	@sed 1,4d build/checks/$(notdir $(ECO_FROZEN_TOML)) > build/checks/frozen_built.txt
+	@sed 1,4d $(ECO_FROZEN_TOML) | cmp - build/checks/frozen_built.txt && \
+	    echo "eco-frozen-check: $(ECO_FROZEN_TOML) matches the ECO's layout"
+
+ECO_PNG ?= $(abspath $(ECO_DIR))/final.png
+eco-picture: eco-final
+	@mkdir -p $(ECO_LOGS)
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$(ECO_PNG) \
+	    PICTURE_WIDTH=$(PICTURE_WIDTH) $(VIEWER) scripts/layout_picture.tcl > $(ECO_LOGS)/picture.log 2>&1
+	@echo "picture: $(ECO_PNG)"
 
 # The same path report on the start layout, for the before-and-after table
 eco-before: route

@@ -34,6 +34,9 @@ No.   Script                Checkpoint          Work
 11    ``eco.tcl``           ``9_eco``           Timing ECO from sign-off parasitics
 ====  ====================  ==================  ===============================================
 
+The functional ECO of release 1.2 has stages of its own, from the routed
+layout of release 1.1 (section 14).
+
 After each placement step ``group_buffers.tcl`` puts every cell that layout
 added into the copy whose nets it serves. A cell joins a copy when all cells
 that it finally drives belong to that copy, or when it drives only ports and
@@ -72,6 +75,11 @@ Target                        Result
 ``grid-trial``                IR estimate of a trial grid on the routed layout
 ``picture-final``             PNG of the routed layout
 ``eco``                       Timing ECO on the routed design (section 13)
+``eco-layout``                Functional ECO of release 1.2, ``build/eco/final.*``
+``eco-equivalence``           ECO netlist proved equal to the patched RTL
+``eco-bench``                 Patched testbench, coverage and mutants
+``signoff``                   Release 1.2: layout, ECO, sign-off, views, own checks
+``signoff-1-1``               Release 1.1 alone, as it was signed off
 ============================  =====================================================
 
 The flow checks read the stitched checkpoint after global placement in every
@@ -557,7 +565,66 @@ legalizes only new and resized cells, deletes the wires of every net whose
 pins changed and routes these nets again. It writes ``9_eco.odb``, ``9_eco.def`` and
 ``9_eco.v`` beside the final views, which it leaves as they are.
 
-14 Back-end results
+14 Functional ECO
+=================
+
+Release 1.2 changes the fault clear rule (specification, section 10) on the
+routed layout of release 1.1, which make rebuilds from the frozen sources.
+The change to the RTL is a patch in ``eco/``, and each step below is a script
+with its own make target and checkpoint in ``build/eco/``.
+
+====  ====================  ==================  ===============================================
+No.   Script                Checkpoint          Work
+====  ====================  ==================  ===============================================
+1     synthesis             ``synth/synth.v``   Patched RTL with the flow's synthesis settings
+2     ``eco_registers.py``  ``registers.txt``   Registers whose next state changed, or new
+3     ``eco_cones.tcl``     ``1_cones``         Fan-in cones copied in by register name
+4     ``eco_sweep.tcl``     ``2_sweep``         Gates left without loads removed
+5     ``eco_place.tcl``     ``3_place``         New cells placed, start cells locked
+6     ``eco_scan.tcl``      ``4_scan``          Clock leaf, scan enable and chain place
+7     ``eco_route.tcl``     ``5_route``         Touched nets routed again, fill, supplies
+8     ``eco_final.tcl``     ``final``           Timing, path reports, final views
+9     ``def_to_gds.py``     ``final.gds``       Kit cell layouts merged into the routed DEF
+====  ====================  ==================  ===============================================
+
+``eco_registers.py`` pairs the registers of the 1.1 and the patched netlist
+by RTL name, and simulates every register input, clock gate input, macro
+input and output port of both netlists on the same 65,536 random assignments
+of their shared boundary, at three input densities. A point that differs is
+changed. The script fails on any change or new register that
+``eco/registers.txt`` does not list. Random inputs miss a change behind a
+rare condition, so a planned change that the simulation does not show is
+listed as unseen and its cone is copied all the same. The proof is sign-off's
+``equiv`` and ``rtl`` checks on the final layout.
+
+``eco_cones.py`` takes the cells behind the D pin of each listed register in
+the new netlist, up to ports, registers, macros and the cells that the RTL
+instantiates by name (the reset and clock wrappers). Gate and net names of a
+new synthesis do not match the layout's, so the copied cells get the unit's
+path and the prefix ``eco1``, and their inputs are joined to the layout by
+what drives them: a register's output by its RTL name, a macro pin, a wrapper
+cell, or the output of an input port's own buffer. A changed register keeps
+its cell, place and clock, and only its D pin moves to the copied cone. A new
+register is a scan flop.
+
+The sweep removes every gate whose outputs reach no input pin and no port,
+repeatedly, and keeps registers, clock gates, macros and tree cells. The
+placement step removes the fill, seeds each new cell at the mean place of
+the start cells on its nets, puts cells copied from a scheduler copy into
+that copy's region, and legalizes with every start cell locked. The scan step
+gives each new register the clock leaf and scan enable of the nearest band
+register on the same clock root (the clock port, or the ring clock mux), and
+puts it behind that register in its chain. The route step removes the wires
+of every net whose pins changed and routes them again between
+``global_route -start_incremental`` and ``-end_incremental``. The final step
+times the layout on extracted wires in every mode and corner and fails on a
+miss, which then goes to the timing ECO of section 13.
+
+``make signoff`` builds release 1.1 to its routed database, runs the ECO on
+it, and signs off ``gavial_dcls_eco1``. Its ``[frozen]`` table compares the
+final layout with the routed DEF of release 1.1.
+
+15 Back-end results
 ===================
 
 The figures below are those of release 1.1, built by ``make signoff`` on a

@@ -2,7 +2,7 @@
 # gavial_dcls_eco1.toml    Sign-off of the first ECO, keyed fault clear
 # ------------------------------------------------------------------------------
 
-include = ["signoff/gavial_dcls_eco1.limits.toml", "signoff/bumps.toml"]
+include = ["signoff/gavial_dcls_eco1.limits.toml", "signoff/bumps.toml", "signoff/gavial_dcls_eco1.frozen.toml"]
 design  = "eco/design.json"
 
 # ==============================================================================
