@@ -107,7 +107,8 @@ they are defined.
    * - ``fault_flag``
      - Low, except where a run injects a fault or masks a raised category.
        Once a fault is expected the flag must rise and stay high until
-       ``FAULT_CLEAR``, a core reset or a mask change. It is low from the
+       ``FAULT_CLEAR``, a core reset or a mask change (release 1.1). In
+       release 1.2 a mask change no longer lowers it (section 7). It is low from the
        first edge at which the synchronized core reset acts until the reset
        ends. A failing memory BIST leaves it low.
    * - Unknown values
@@ -462,3 +463,108 @@ when it is zero, so no port can show the cut. The ``diverge`` run queues a
 mask with lane 30 set for every warp without catching it, and the sign-off's
 equivalence search did not prove it either, so it stays listed as a
 survivor.
+
+7 Release 1.2: keyed fault clear
+================================
+
+7.1 Patched bench
+-----------------
+
+The testbench of release 1.1 in ``tb/`` stays as released, and
+``eco/20_fault_clear_bench.patch`` changes a copy of it and of the model in
+``build/eco/src``. The model follows the 1.2 rule of the interface
+specification (section 6.2), one core edge at a time. The run
+``+test=fault_clear`` takes the place of ``+test=fault`` in
+``eco/design.json``, because the sign-off takes at most twelve bench runs. It
+runs the 1.1 ``fault`` sequence first, and then the cases below in mid-traffic,
+each checked against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Stimulus and check
+   * - Clear and raise in one cycle
+     - A clear of the stack category placed -1 to 3 cycles from its raise,
+       masked and unmasked, the flag compared with the model every cycle.
+   * - Raise between read and clear
+     - Stack category raised after the ``FAULT_STATUS`` read; it survives a
+       clear of the categories read.
+   * - Merges
+     - Mask write and clear in one handshake round, both orders, and two
+       clears whose selections are ORed.
+   * - Ignored writes
+     - Each of the 16 key bits and 4 node bits flipped, a write without a key,
+       clears addressed to other nodes, and a clear with the ignored bits set,
+       which acts.
+   * - Injection
+     - Targets 0 to 4 in traffic, each followed by a selective clear (counts,
+       log, categories, lockstep alone), and target 5 on a quiet block.
+   * - BIST
+     - Requested in traffic with faults pending, one category cleared while
+       it runs.
+   * - Ring reset alone
+     - A clear pending at the reset is dropped, the masks return to 0, the
+       flag rises and the categories are kept.
+   * - Core reset alone
+     - Everything is cleared and the masks are kept. A clear taken within
+       four ring cycles after the reset is dropped.
+   * - Drop window
+     - Two clears swept across the end of the drop window after a core reset,
+       the first naming the stack category and the second only lockstep. The
+       stack category stays set whenever the first was dropped.
+
+Every run also checks that the flag falls only within 17 ring cycles of an
+accepted clear, or at a core reset.
+
+7.2 Tests of release 1.1 changed by the patch
+---------------------------------------------
+
+The 1.1 tests that used a plain write as a clear, or expected a mask write to
+lower the flag, were changed in the patch as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Test
+     - 1.1 expectation
+     - 1.2 expectation
+   * - Every run, ID reads (also ``gavial_bist_tb.sv``)
+     - Version 1
+     - Version 2
+   * - ``fault``, ``ecc``, ``stack_limits``, ``hazards``, ``core_reset``,
+       ``ring_reset``, ``bist`` (shared clear)
+     - Writing 0x0000_0001 to 0x03 clears everything
+     - The keyed full clear 0xC1EA_093F clears everything
+   * - ``fault``, and ``ecc`` in its double-bit and target 5 cases
+     - Masking every raised category lowers the flag, unmasking raises it
+     - The flag stays high through both mask writes, and a clear that selects
+       nothing lowers it and keeps the categories
+   * - ``core_reset``
+     - A clear written as 0x1 and taken 3.5 ring cycles after the reset is
+       dropped
+     - The same timing with a keyed clear
+   * - Every run, ring monitor
+     - Any write to 0x03 counts as a command for the post-reset check
+     - Only a keyed write with this node's number counts
+
+7.3 Mutants
+-----------
+
+The sign-off's draw of 50 mutants lands on none of the new logic, apart from
+the corrected-count adder, which ``fault_clear`` catches. ``make eco-mutants``
+therefore runs 22 directed mutants (``eco/mutants.txt``) through all twelve
+runs in the four-state simulator: 21 are caught, all by ``fault_clear``. The
+mutant that drops the command gating of the selection pulse is marked
+equivalent, because a pending selection is never set without a pending
+clear, so every control word whose selection is not zero also flips the
+clear toggle. ``make eco-checks-selftest`` sees the check fail on a mutant
+that changes nothing.
+
+The bench does not cover scan shift and capture, which the own scan scripts
+cover on the netlist. The weaknesses that the rule keeps (ring flits without
+check bits, a corrupted ``FAULT_MASK`` write, a flipped category bit in a
+clear) are not tested. The drop window's end is checked at one release phase
+of the reset only.
