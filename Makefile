@@ -309,7 +309,7 @@ SIGNOFF_OUT   ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 SIGNOFF_SPEF   = VIEW_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 ECO_CHECKS     = FLOW_DIR=$(ECO_DIR) CHECK_DESIGN=$(ECO_DESIGN_JSON) BIST_BENCH=$(ECO_SRC)/tb/gavial_bist_tb.sv \
-                 CHECK_WORK=build/checks_eco
+                 ID_VERSION=2 CHECK_WORK=build/checks_eco
 signoff: eco-layout eco-before eco-picture eco-frozen-check macro-views bumps-check
 	@signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); signoff_code=$$?; \
 	    $(MAKE) --no-print-directory view-files $(ECO_CHECKS) $(SIGNOFF_SPEF); views_code=$$?; \

@@ -9,6 +9,7 @@ FINAL_DEF     ?= $(FLOW_DIR)/final.def
 # The ECO's checks read the patched design description and BIST bench.
 CHECK_DESIGN  ?= design.json
 BIST_BENCH    ?= tb/gavial_bist_tb.sv
+ID_VERSION    ?= 1
 
 # Until layout writes the final netlist and DEF, the placed ones stand in.
 # The clock check needs a tree and takes the final DEF alone.
@@ -51,7 +52,7 @@ scan-sim:
 
 xprop-sim:
 	@$(call own_check,xprop_sim,CHECK_SIMULATION="$(CHECK_SIMULATION)" python3 scripts/xprop_sim.py \
-	    --netlist $(FINAL_NETLIST) --placed $(FLOW_DIR)/placed.v --design $(CHECK_DESIGN) --work $(CHECK_WORK)/xprop_sim)
+	    --netlist $(FINAL_NETLIST) --placed $(FLOW_DIR)/placed.v --design $(CHECK_DESIGN) --id-version $(ID_VERSION) --work $(CHECK_WORK)/xprop_sim)
 
 bist-sim:
 	@$(call own_check,bist_sim,CHECK_SIMULATION="$(CHECK_SIMULATION)" python3 scripts/bist_sim.py \

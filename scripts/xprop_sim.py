@@ -18,6 +18,7 @@ parser.add_argument("--placed", default="build/flow/placed.v")
 parser.add_argument("--design", default="design.json")
 parser.add_argument("--only", choices=["netlist", "rtl"], default=None)
 parser.add_argument("--work", default="build/checks/xprop_sim")
+parser.add_argument("--id-version", type=int, default=1, help="version field that the ID register must read")
 options = parser.parse_args()
 
 verdicts = Verdicts("xprop-sim")
@@ -40,7 +41,7 @@ module xprop_tb;
   localparam int          NUM_WARPS = 20;
   localparam int          W         = $clog2(NUM_WARPS);
   localparam logic [3:0]  NODE      = 4'h9;
-  localparam logic [31:0] ID_VALUE  = {16'h4744, 8'd1, 8'(NUM_WARPS)};
+  localparam logic [31:0] ID_VALUE  = {16'h4744, 8'd@ID_VERSION@, 8'(NUM_WARPS)};
 
   logic                 core_clk   = 0;
   logic                 ring_clk   = 0;
@@ -183,7 +184,7 @@ endmodule
 """
 
 bench_file = os.path.join(options.work, "xprop_tb.sv")
-open(bench_file, "w").write(BENCH)
+open(bench_file, "w").write(BENCH.replace("@ID_VERSION@", str(options.id_version)))
 models = cell_models(os.path.join(options.work, "cells"), verdicts)
 
 # ==============================================================================

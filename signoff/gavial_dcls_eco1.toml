@@ -117,8 +117,35 @@ reason = "status word, held from the toggle's change until its acknowledge retur
 # Frozen start: the routed layout of release 1.1
 # ==============================================================================
 
+# The ECO may change the signal layers M1 to M7 with their vias V1 to V6, and
+# the cells. The layers named below carry only the grid and stay as released.
 [frozen]
 start  = "$start.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-reason = "functional ECO: the cones of the changed registers are copied in and rerouted on the signal layers"
+layers = ["M8", "M9", "V7", "V8"]
+reason = "functional ECO on every signal layer (M1 to M7, V1 to V6) and the base layers; the grid layers above M7 stay as released"
+
+# ==============================================================================
+# Frozen figures
+# ==============================================================================
+
+# The ECO copies 495 gates and adds 18 registers (513 cells) and sweeps 332
+# gates, so each bound is twice that count. The first ECO trial (run 44)
+# rerouted 1,171 nets, more than the 838 whose pins changed, because the
+# router also moves neighbouring wires and clock trunks. No start cell may
+# move.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 1026
+
+[[goal]]
+figure = "cells_removed"
+max    = 664
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 2342
