@@ -13,7 +13,9 @@ run 12 the slacks are those of sign-off where a sign-off run is named, else of
 the router's timer, and the hold of runs 13 to 22 and from run 31 is the worst over all modes
 and corners. The DRC column counts the router's violations up to run 17 and
 sign-off's judged markers from run 18. The IR drop of runs 18 to 22, 26 to
-31 and 34 to 41 is given in their record.
+31 and 34 to 41 is given in their record. From run 44 the layout is the ECO of
+release 1.2 on the routed layout of release 1.1, whose floorplan and area it
+keeps.
 
 ====  ==========================  ===========  ========  ======  ======  ========  =====  =========  ==========================
 No.   Run                         Stage        WNS       TNS     Hold    Overflow  DRC    Area um2   Record
@@ -61,6 +63,8 @@ No.   Run                         Stage        WNS       TNS     Hold    Overflo
 41    make signoff, release 1.1   final        +94.7     0       +18.7   0         0      10,805     ``17_release_1_1.rst``
 42    Release bars, 1.1           final        +94.7     0       +18.7   0         0      10,805     ``17_release_1_1.rst``
 43    Grid trials rebuilt         final        -         -       -       -         -      10,805     ``14_design_point.rst``
+44    Functional ECO, trial       eco final    +94.4     0       +12.4   0         0      10,805     ``18_functional_eco.rst``
+45    View residuals, ECO trial   eco final    -         -       -       -         -      10,805     ``19_view_reference.rst``
 ====  ==========================  ===========  ========  ======  ======  ========  =====  =========  ==========================
 
 2 Pictures
