@@ -15,7 +15,9 @@ without its result line is a failure, never a pass. The lines go to
 ``build/checks/NAME.rpt`` and the whole log to ``build/checks/NAME.log``.
 
 The netlist checks read ``build/flow/final.v`` and the layout checks
-``build/flow/final.def``. Until layout has written them, the placed netlist
+``build/flow/final.def``. For release 1.2, ``make signoff`` runs them on the
+ECO's layout in ``build/eco``, with the patched design description, BIST
+bench and ID version 2, and writes to ``build/checks_eco``. Until layout has written them, the placed netlist
 and DEF stand in, and the check says so in its first line. The clock check
 needs a clock tree and reads the final DEF only (``CLOCK_DEF`` names another).
 
@@ -58,6 +60,12 @@ Grid design point               Sign-off drop scaled to 30% flop toggle, each  A
 Virus issue order               Warp of each packet in the virus window        Bank order           ``virus-order-selftest``
 Documents                       Parser messages of every document in doc/ and  None                 ``rst-check``
                                 runs/
+ECO register plan               Registers whose next state the patch changed,  Only those planned   ``eco-registers``
+                                by random simulation of both netlists
+ECO frozen exceptions           Committed exceptions against the sweep's       Equal                ``eco-frozen-check``
+                                removed cells and the new registers
+ECO directed mutants            Mutants of the new logic caught by the         Each, or marked      ``eco-mutants``
+                                patched bench                                  equivalent, reason
 ==============================  =============================================  ===================  ================
 
 ``make own-checks`` runs them all and ``make own-checks-selftest`` runs every
@@ -240,6 +248,8 @@ Make target                Broken input                                         
                            unknown role
 ``virus-order-selftest``   The bank read arbiter replaced by a fixed turn of six   Virus run fails on its
                            cycles                                                  order
+``eco-checks-selftest``    A plan without ``u_compare.flag``, exceptions one cell  Each fails
+                           short, and a mutant that changes nothing
 =========================  ======================================================  ==========================
 
 5 Results
