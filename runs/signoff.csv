@@ -15,3 +15,19 @@ gavial_dcls,setup_slack_ns,0.094653
 gavial_dcls,synth_cells,49850
 gavial_dcls,timed_endpoints,99094
 gavial_dcls,wire_length_um,544015
+gavial_dcls_eco1,bench_fault_latency_cycles,4
+gavial_dcls_eco1,bench_issue_latency_cycles,6
+gavial_dcls_eco1,bench_issue_mips,800
+gavial_dcls_eco1,cell_area_um2,9566.81
+gavial_dcls_eco1,core_area_um2,20428.3
+gavial_dcls_eco1,die_area_um2,21068.1
+gavial_dcls_eco1,excepted_endpoints,27046
+gavial_dcls_eco1,exceptions,22
+gavial_dcls_eco1,hold_slack_ns,0.012413
+gavial_dcls_eco1,max_delays_ns,11.25
+gavial_dcls_eco1,period_ns,1.25
+gavial_dcls_eco1,power_mw,35.7983
+gavial_dcls_eco1,setup_slack_ns,0.094403
+gavial_dcls_eco1,synth_cells,49969
+gavial_dcls_eco1,timed_endpoints,99238
+gavial_dcls_eco1,wire_length_um,546612
