@@ -379,7 +379,7 @@ ECO_LAYOUT       = env ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) $(LAYOUT)
 ECO_INPUTS       = $(FLOW_INPUTS) --input flow/eco_paths.tcl --input flow/scan_trace.tcl
 
 .PHONY: eco-sources eco-bench release-1-1-bench eco-synth eco-registers eco-cones eco-sweep eco-place \
-        eco-scan eco-route eco-final eco-gds eco-layout eco-before eco-picture signoff-1-1 eco-equivalence eco-mutants eco-frozen eco-frozen-check eco-checks-selftest
+        eco-scan eco-route eco-final eco-gds eco-layout eco-before eco-picture signoff-1-1 eco-equivalence eco-mutants eco-frozen eco-frozen-check eco-checks-selftest eco-pictures-runs
 
 eco-sources:
 	@ECO_SRC=$(ECO_SRC) bash scripts/eco_sources.sh
@@ -412,7 +412,7 @@ eco-equivalence: eco-synth
 	    --input tools/equivalence.yaml --input tools/drop_ports.py \
 	    $(foreach file,$(ECO_DESIGN_FILES),--input $(file)) -- \
 	    env DESIGN_FILES="$(ECO_DESIGN_FILES)" EQUIV_NETLIST=$(ECO_DIR)/synth/synth.v \
-	    SYNTH_DIR=$(ECO_DIR)/synth EQUIV_WORK=$(ECO_DIR)/eqcheck $(EQUIVALENCE_STEP)
+	    SYNTH_DIR=$(ECO_DIR)/synth EQUIV_WORK=$(ECO_DIR)/equivalence $(EQUIVALENCE_STEP)
 
 # The patched RTL with the flow's synthesis settings
 eco-synth: eco-sources
@@ -484,12 +484,24 @@ eco-frozen-check: eco-scan
 	@sed 1,4d $(ECO_FROZEN_TOML) | cmp - build/checks/frozen_built.txt && \
 	    echo "eco-frozen-check: $(ECO_FROZEN_TOML) matches the ECO's layout"
 
+# The routed picture and the README's floorplan picture of the released
+# layout, each reduced to a small palette in runs/
 ECO_PNG ?= $(abspath $(ECO_DIR))/final.png
+ECO_FLOORPLAN_PNG ?= $(abspath $(ECO_DIR))/floorplan.png
 eco-picture: eco-final
 	@mkdir -p $(ECO_LOGS)
 	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$(ECO_PNG) \
 	    PICTURE_WIDTH=$(PICTURE_WIDTH) $(VIEWER) scripts/layout_picture.tcl > $(ECO_LOGS)/picture.log 2>&1
-	@echo "picture: $(ECO_PNG)"
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$(ECO_FLOORPLAN_PNG) \
+	    PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_HIDE="$(FLOORPLAN_HIDE)" $(VIEWER) scripts/layout_picture.tcl \
+	    > $(ECO_LOGS)/picture_floorplan.log 2>&1
+	@echo "picture: $(ECO_PNG) $(ECO_FLOORPLAN_PNG)"
+
+eco-pictures-runs: eco-picture
+	@python3 scripts/png_palette.py $(ECO_PNG) runs/final.png
+	@python3 scripts/png_palette.py $(ECO_FLOORPLAN_PNG) runs/floorplan.png
+	@python3 scripts/eco_picture.py --def $(ECO_DIR)/final.def --placement $(ECO_DIR)/placement.rpt \
+	    --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef --out runs/eco_cells.png
 
 # The same path report on the start layout, for the before-and-after table
 eco-before: route

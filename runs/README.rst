@@ -65,6 +65,8 @@ No.   Run                         Stage        WNS       TNS     Hold    Overflo
 43    Grid trials rebuilt         final        -         -       -       -         -      10,805     ``14_design_point.rst``
 44    Functional ECO, trial       eco final    +94.4     0       +12.4   0         0      10,805     ``18_functional_eco.rst``
 45    View residuals, ECO trial   eco final    -         -       -       -         -      10,805     ``19_view_reference.rst``
+46    make signoff, release 1.2   eco final    +94.4     0       +12.4   0         0      10,805     ``20_release_1_2.rst``
+47    Release bars, 1.2           eco final    +94.4     0       +12.4   0         0      10,805     ``20_release_1_2.rst``
 ====  ==========================  ===========  ========  ======  ======  ========  =====  =========  ==========================
 
 2 Pictures
@@ -75,10 +77,15 @@ the flow's picture script at 720 pixels and reduced to a 64-colour palette by
 ``scripts/png_palette.py``. The primary copy fills the north half, the shadow
 the south half, and the common band runs between them.
 
-``final.png`` shows the routed layout of release 1.1 (run 41), drawn and
-reduced in the same way. ``floorplan.png`` shows the same layout without
-routing, fill and power mesh (``make picture-floorplan``), so that the
-regions, the band, the macros and the placement can be read.
+``final.png`` shows the routed layout of release 1.2, the ECO's layout of
+run 46, drawn and reduced in the same way. ``floorplan.png`` shows the same
+layout without routing, fill and power mesh, so that the regions, the band,
+the macros and the placement can be read (both by ``make eco-pictures-runs``,
+and for release 1.1 by ``make picture-final`` and ``picture-floorplan``).
+``eco_cells.png`` marks the 513 cells that the ECO added (run 46), by
+``scripts/eco_picture.py``: red in the comparator, yellow in the ring node,
+blue in the primary, green in the shadow and white at the top level, with
+the copy regions outlined and the SRAMs in grey.
 
 ``ir/`` holds the IR maps of the own script (``make ir-map``), blue at no
 drop and red at the worst drop of the map: ``first_grid_VDD.png`` and
