@@ -216,7 +216,8 @@ layout. The cases found are below, each with what was done about it.
        the flits would change the ring ports, and it stays listed as a
        weakness.
      - ``+test=fault_clear`` bench cases (wrong key, wrong node, mask write
-       on the clear address)
+       on the clear address), and the directed mutants of the key and node
+       compares (``make eco-mutants``), run 46
    * - E2
      - A clear erased a category raised after the last ``FAULT_STATUS`` read,
        which the safety manager had never seen. A lockstep mismatch leaves no
@@ -225,7 +226,8 @@ layout. The cases found are below, each with what was done about it.
      - Write 1 to clear by category. The flag falls only when no unmasked
        category is left set, and a mask write never lowers it.
      - ``+test=fault_clear`` bench case of a raise between the status read
-       and the clear, in mid-traffic
+       and the clear, in mid-traffic, and the directed mutants of the
+       category selection, run 46
    * - E3
      - The frozen testbench and checks of release 1.1 expect a mask write to
        lower the flag and any write to 0x03 to clear everything, so they
@@ -235,7 +237,7 @@ layout. The cases found are below, each with what was done about it.
        the ECO's design description (``eco/design.json``) names the patched
        files.
      - The ECO configuration's bench, gate-level simulation, equivalence and
-       RTL checks (``signoff/gavial_dcls_eco1.toml``)
+       RTL checks (``signoff/gavial_dcls_eco1.toml``), all passed in run 46
    * - E4
      - The plan took it that only the touched nets are rerouted. The router
        also moves neighbouring nets and clock trunks, so the skew and
@@ -243,4 +245,5 @@ layout. The cases found are below, each with what was done about it.
      - Medium
      - ``nets_rerouted`` is bounded from a first ECO trial, and the skew and
        port-register scripts run again on the ECO's layout.
-     - The ECO's ``make signoff``
+     - The ECO's ``make signoff`` (run 46): 1,171 nets rerouted against 838
+       touched, skew 59.5 ps and port registers 28.2 ps at SS

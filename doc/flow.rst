@@ -624,6 +624,14 @@ miss, which then goes to the timing ECO of section 13.
 it, and signs off ``gavial_dcls_eco1``. Its ``[frozen]`` table compares the
 final layout with the routed DEF of release 1.1.
 
+On the release run (run 46, ``runs/20_release_1_2.rst``) the ECO stages took
+under 3 minutes at 8 threads from synthesis to GDS, 96 s of them in the
+final timing step. The ECO copied 495 gates, added 18 scan flops and swept
+332 gates. The route step removed the wires of 325 of the 838 touched nets
+and routed them again in 3 s, with no overflow and no violation, and
+sign-off counts 1,171 nets rerouted. The router's timer read setup +82.3 ps and
+hold +15.9 ps on extracted wires, and sign-off +94.4 ps and +12.4 ps.
+
 15 Back-end results
 ===================
 

@@ -13,29 +13,48 @@ instructions on its east edge, and is configured and tested over a register
 ring on its south edge. The block is built with ``NUM_WARPS`` = 20, so warp
 numbers are 5 bits wide and ``dec_ready`` has 20 bits.
 
-The main figures of the delivered layout are listed below. They come from the
-layout of release 1.1, which sign-off judged in run 41 (``runs/README.rst``).
+The main figures of the delivered layout are listed below for release 1.2,
+which sign-off judged in run 46, beside those of release 1.1 (run 41). The
+runs are listed in ``runs/README.rst``, and run 46 is recorded in
+``runs/20_release_1_2.rst``.
 
-==============================  ===========================================
-Figure                          Value
-==============================  ===========================================
-Outline                         183.600 um by 114.750 um (21,068 um2)
-Core clock                      800 MHz (``core_clk``, 1.25 ns)
-Ring clock                      100 MHz (``ring_clk``, 10 ns), asynchronous
-Throughput                      One warp instruction a cycle, 800 M/s
-Issue latency                   6 cycles
-Fault latency                   4 cycles
-Worst setup slack, every mode   +94.7 ps (SS, 5% OCV)
-Worst hold slack, every mode    +18.7 ps (FF)
-SRAM macros                     Eight 64x64 two-port, two 256x64 single-port
-==============================  ===========================================
+==============================  ======================================  ======================================
+Figure                          Release 1.2 (run 46)                    Release 1.1 (run 41)
+==============================  ======================================  ======================================
+Outline                         183.600 um by 114.750 um (21,068 um2)   183.600 um by 114.750 um (21,068 um2)
+Core clock                      800 MHz (``core_clk``, 1.25 ns)         800 MHz (``core_clk``, 1.25 ns)
+Ring clock                      100 MHz (``ring_clk``), asynchronous    100 MHz (``ring_clk``), asynchronous
+Throughput                      One warp instruction a cycle, 800 M/s   One warp instruction a cycle, 800 M/s
+Issue latency                   6 cycles                                6 cycles
+Fault latency                   4 cycles                                4 cycles
+Worst setup slack, every mode   +94.4 ps (func, SS, 5% OCV)             +94.7 ps (func, SS, 5% OCV)
+Worst hold slack, every mode    +12.4 ps (capture, FF)                  +18.7 ps (FF)
+Flops                           11,861                                  11,843
+Cells, without taps and fill    61,543                                  61,362
+SRAM macros                     Eight 64x64 two-port, two 256x64        Eight 64x64 two-port, two 256x64
+                                single-port                             single-port
+==============================  ======================================  ======================================
+
+The worst setup path of both releases runs from ``dec_warp[1]`` into the
+input register. The worst hold path of release 1.2 is new. It runs from
+``ring_in_data[5]`` to ``u_ring.clear_select_pending[5]``, with +12.4 ps in
+capture mode and +16.3 ps in func mode at FF, because the port hold buffers
+in front of the old clear decode were removed with it. Hold is met, so the
+layout was not repaired. In release 1.1 the worst hold path ran from the
+primary's stack address register into its stack SRAM.
 
 Port behaviour and registers are defined in the interface specification. This
 datasheet gives what the chip needs to place, feed, clock, connect and test
-the sixteen instances. Release 1.1 is signed off, and section 12 lists what
-stays open. Release 1.2 changes the rule by which a raised fault flag is
-withdrawn (section 9) and is built as a functional ECO on the routed layout of
-release 1.1. The figures in this datasheet are those of release 1.1.
+the sixteen instances. Release 1.2 (commit e6ceb8b) changes the rule by which
+a raised fault flag is withdrawn (section 9). It is built as a functional ECO
+on the routed layout of release 1.1 (commit ad36ff4). The ECO added 513 cells
+(495 gates and 18 scan flops), removed 332, moved no cell of release 1.1 and
+routed 1,171 nets again on the signal layers. The die, pins, macros, grid
+layers and the clock tree apart from its 18 new sinks are those of release
+1.1, which sign-off's comparison with the 1.1 layout confirms in run 46. Both
+releases are signed off, and section 12 lists what stays open. Every figure
+of release 1.2 in this datasheet was measured again on the 1.2 layout in run
+46, unless the text names another run.
 
 2 Views and placement
 =====================
@@ -62,16 +81,20 @@ margins (``doc/flow.rst``, section 12). ``make check-views`` holds these
 views to each other (ports, pin layers and edges, die, supplies) and every
 arc and check of every port bit of the models to the routed netlist timed on
 the same parasitics, and fails on any arc that is optimistic, early or late,
-at any corner.
+at any corner. For release 1.2, ``make signoff`` writes the views from the
+ECO's layout and its sign-off parasitics. In run 46 the check passed on all 17
+views, and none of the 8,850 arcs and checks of the six models was
+optimistic.
 
 The abstract blocks every metal layer over the whole outline, so the chip
 routes nothing across an instance and reaches it only at its pins. Signal pins
 stand on M4 on the west and east edges and on M5 on the south edge. The north
 edge has no pins. The supply pins are the block's M9 straps (section 4).
+Release 1.2 keeps the ports, pins and pin order of release 1.1 unchanged.
 
-The grid was designed and analysed with the block in R0 only. Every instance
-is therefore placed unrotated and unmirrored, and on the phase of the bump
-array that section 4 gives.
+The grid of both releases was designed and analysed with the block in R0
+only. Every instance is therefore placed unrotated and unmirrored, and on the
+phase of the bump array that section 4 gives.
 
 3 Pins
 ======
@@ -98,6 +121,12 @@ the position of each (section 2). The layers below the mesh are described in
 the layout flow document, section 4. The chip must join each bump pad to
 every M9 strap of its net that lies wholly under the pad, and feed the pads
 from its own grid above the block.
+
+The M8 and M9 mesh and the vias V7 and V8 of release 1.2 are those of
+release 1.1, which the frozen comparison of run 46 confirms. The rails on M1
+and M2 and the M5 straps share their layers with the ECO's wiring and were
+not compared with release 1.1, but sign-off's grid check and IR analysis
+passed on the 1.2 layout.
 
 4.2 Bumps above the block
 -------------------------
@@ -140,23 +169,25 @@ macro's Liberty carries. Sign-off therefore reads a copy of the SRAM Liberty
 without its power groups (``make macro-views``), so that each macro draws
 exactly the specification's figure.
 
-The sign-off run of release 1.1 (run 41) gives the breakdown below.
+The sign-off runs of release 1.2 (run 46) and release 1.1 (run 41) give the
+breakdown below.
 
-===================================  ==========
-Part                                 Power (mW)
-===================================  ==========
-Clock network                        5.78
-Registers                            8.79
-Combinational logic                  7.54
-SRAMs, 8 x 1.2 mW and 2 x 2.0 mW     13.66
-Total                                35.8
-===================================  ==========
+===================================  ================  ================
+Part                                 1.2, power (mW)   1.1, power (mW)
+===================================  ================  ================
+Clock network                        5.78              5.78
+Registers                            8.80              8.79
+Combinational logic                  7.55              7.54
+SRAMs, 8 x 1.2 mW and 2 x 2.0 mW     13.66             13.66
+Total                                35.8              35.8
+===================================  ================  ================
 
-Leakage is 0.02 mW of the total. The virus run reaches 11.4% flop toggle, not
-the 30% of the specification (section 12), so a workload with more toggle
-would draw more. The grid is sized for 30% flop toggle by estimate
-(specification, section 7.6), at which the block would draw about 66 mW
-(run 41, ``runs/14_design_point.rst``).
+Leakage is 0.02 mW of the total in both releases. The virus run reaches
+11.4% flop toggle in both, not the 30% of the specification (section 12), so
+a workload with more toggle would draw more. The grid is sized for 30% flop
+toggle by estimate (specification, section 7.6), at which the block would
+draw about 66 mW in both releases (65.9 mW in run 46, method in
+``runs/14_design_point.rst``).
 
 Run 22 was made before sign-off read the copy. It added the specification's
 figures to the models' own tables, analysed 72.0 mW (53.7 mW of it SRAM) and
@@ -166,12 +197,13 @@ is superseded for power and IR drop.
 ------------------------------------
 
 The block has one supply, VDD with its ground VSS, and each rail carries the
-whole current. The figures of run 41 are listed below. The drop is the
-block's own, from ideal sources at the pads, and the 1.25 times figure is the
-own IR map's scaling of it. The design point is the estimate of section 7.6
-of the specification, sign-off's drop scaled to 30% flop toggle, at 1.25
-times. The specification's limits are 2.4% at the virus power and 3% at
-1.25 times.
+whole current. The figures of release 1.2 (run 46) are listed below, and
+run 41 gave the same figures for release 1.1 at the precision shown. The drop
+is the block's own, from ideal sources at the pads, and the 1.25 times figure
+is the own IR map's scaling of it. The design point is the estimate of
+section 7.6 of the specification, sign-off's drop scaled to 30% flop toggle,
+at 1.25 times. The specification's limits are 2.4% at the virus power and 3%
+at 1.25 times.
 
 ======  ===========  =====  ===================  ==================  ====================
 Rail    Current      Bumps  Drop, virus power    Drop, 1.25 times    Design point, 1.25x
@@ -180,16 +212,15 @@ VDD     51.1 mA      4      1.17% (8.2 mV)       1.46%               1.97% (esti
 VSS     51.1 mA      4      1.08% (7.6 mV)       1.35%               1.87% (estimate)
 ======  ===========  =====  ===================  ==================  ====================
 
-The current is the 35.8 mW total at 0.70 V, so each bump carries about
-13 mA, and about 24 mA at the design point. At the virus power the worst
-spots of both rails are the SRAM clock buffers at the west end of the SRAM
-rows, the farthest loads from their rails' bumps, at (11.3, 111.5) um on
+The current is the 35.8 mW total at 0.70 V, so each bump carries about 13 mA,
+and about 24 mA at the design point. In both releases the worst spots of both
+rails at the virus power are the SRAM clock buffers at the west end of the
+SRAM rows, the farthest loads from their rails' bumps, at (11.3, 111.5) um on
 VDD and (11.3, 3.8) um on VSS. At the design point they are the stack read
-register and its logic along the east pin edge of the primary's stack SRAM,
-at (132 to 135, 90) um. Drop above the pads (package and chip
-redistribution) is not in these figures, and the chip must share the
-specification's limit between its levels with this block's own drop in
-mind.
+register and its logic along the east pin edge of the primary's stack SRAM, at
+(132 to 135, 90) um. Drop above the pads (package and chip redistribution) is
+not in these figures, and the chip must share the specification's limit
+between its levels with this block's own drop in mind.
 
 6 Clocks and resets
 ===================
@@ -210,10 +241,13 @@ Clock         Period                      Notes
 
 The block is timed with 35 ps of setup and 8 ps of hold uncertainty on every
 clock. Its ``core_clk`` tree reaches the sinks 287 ps to 347 ps after the
-pin at SS and 156 ps to 197 ps at FF, with a skew of 60.1 ps at SS over every
-sink, SRAM clock pins included (run 41). The port budgets of section 3 count
-from the mean arrival at the port registers, so the chip's timing of the links
-uses the timing models of section 2, which carry the insertion delay.
+pin at SS and 156 ps to 197 ps at FF in both releases. The skew at SS over
+every sink, SRAM clock pins included, is 59.5 ps in release 1.2 (run 46) and
+was 60.1 ps in release 1.1 (run 41). The 18 registers that release 1.2 adds
+are driven by leaf buffers of the 1.1 tree, which is otherwise unchanged. The
+port budgets of section 3 count from the mean arrival at the port registers,
+so the chip's timing of the links uses the timing models of section 2, which
+carry the insertion delay.
 
 6.2 Resets
 ----------
@@ -308,8 +342,9 @@ specification, section 7.2. ``ID`` reads 0x47440214 at 20 warps in release
 
 ``fault_flag`` is a register that signals four sticky categories, and it is
 routed to the chip's safety manager. A mismatch in a primary packet raises
-it at the fourth edge after that packet appeared on the east edge (run 41,
-against the specification's 5). The categories are listed below.
+it at the fourth edge after that packet appeared on the east edge (run 46,
+as in run 41, against the specification's 5). The categories are listed
+below.
 
 ===  ===============  ==============================================================
 Bit  Category         Raised by
@@ -407,37 +442,44 @@ register shifts.
 The scan flop has only an inverted output, so data inverts at every flop. A
 chain of parity 1 shows at ``scan_out`` the complement of what entered at
 ``scan_in``, and a chain of parity 0 shows it true. The chains of the final
-netlist are listed below, as measured by the shift simulation (run 41).
+netlist are listed below, as measured by the shift simulation of each
+release (runs 46 and 41).
 
-========  =======  ======  ======
-Chains    Region   Flops   Parity
-========  =======  ======  ======
-0 to 3    Primary  756     0
-4 to 6    Primary  755     1
-7 to 10   Shadow   756     0
-11 to 13  Shadow   755     1
-14        Band     633     1
-15        Band     632     0
-========  =======  ======  ======
+========  =======  ===========  ===========  ======
+Chains    Region   Flops, 1.2   Flops, 1.1   Parity
+========  =======  ===========  ===========  ======
+0 to 3    Primary  756          756          0
+4 to 6    Primary  755          755          1
+7 to 10   Shadow   756          756          0
+11 to 13  Shadow   755          755          1
+14        Band     649          633          1
+15        Band     634          632          0
+========  =======  ===========  ===========  ======
 
-The chains hold 11,843 flops. The route stage writes the order of every chain,
-flop by flop from ``scan_in``, to ``build/flow/scan_chains_final.txt``.
+The chains hold 11,861 flops in release 1.2 and 11,843 in release 1.1. The
+18 registers of the ECO join the band chains, 16 in chain 14 and 2 in chain
+15, so every parity is that of release 1.1. The order of every chain, flop by
+flop from ``scan_in``, is written to ``build/eco/scan_chains_final.txt`` by
+the ECO's scan stage and to ``build/flow/scan_chains_final.txt`` by the route
+stage of release 1.1.
 
 10.2 Shift and capture
 ----------------------
 
-The longest chain sets the shift time. One load takes 756 cycles, 7.56 us at
-100 MHz. The unload of one pattern overlaps the load of the next, so a pattern
-costs 757 cycles (756 shifts and one capture cycle) when ``scan_en`` changes
-within one cycle, and N patterns take 757 N + 756 cycles with the last unload.
+The longest chain, 756 flops in both releases, sets the shift time. One load
+takes 756 cycles, 7.56 us at 100 MHz. The unload of one pattern overlaps the
+load of the next, so a pattern costs 757 cycles (756 shifts and one capture
+cycle) when ``scan_en`` changes within one cycle, and N patterns take
+757 N + 756 cycles with the last unload.
 The shorter chains take leading pad bits.
 
 For capture, ``scan_en`` falls and one ``core_clk`` cycle of 10 ns captures
 through the functional logic, with the ring domain on ``core_clk`` as in
 shift. The tester applies the functional inputs and strobes the functional
 outputs and ``scan_out`` within 4.5 ns of that cycle. Sign-off times the
-capture mode at every corner (run 41). Capture through the logic has not been
-simulated, and no ATPG patterns are delivered (section 12).
+capture mode at every corner (runs 46 and 41). Capture through the logic has
+not been simulated in either release, and no ATPG patterns are delivered
+(section 12).
 
 Shift and capture leave chain data in every fault register and in
 ``FAULT_MASK``, and ``fault_flag`` follows its flop meanwhile, so the safety
@@ -470,9 +512,9 @@ within 2,048 core cycles of the ``dec_ready`` fall is refused, and nothing is
 cleared. The front end should therefore stop sending and let the warps drain
 before it requests BIST.
 
-The results of the final netlist are listed below (run 41). A BIST failure
-is reported in ``BIST_STATUS`` only, and
-``FAULT_STATUS`` and ``fault_flag`` stay clear.
+The results of the final netlist are listed below. Run 46 gave them on the
+1.2 netlist, as run 41 did on the 1.1 netlist. A BIST failure is reported in
+``BIST_STATUS`` only, and ``FAULT_STATUS`` and ``fault_flag`` stay clear.
 
 ==========================  ===============  ==================================
 Case                        ``BIST_STATUS``  Meaning
@@ -488,23 +530,27 @@ the test fail, so the failure path can be exercised at start-up as well.
 12 Limits and open items
 ========================
 
-Release 1.1 is signed off: the whole sign-off of run 41 passed every check on
-the release commit, and the own checks passed apart from the one item
-below, which stands on ``signoff/pending``.
+Release 1.2 is signed off. The whole sign-off of run 46 passed all 29 checks
+of the ECO configuration on the release commit, among them the frozen
+comparison with the 1.1 layout and the goals on the cells added, removed and
+moved and the nets rerouted. The own checks passed apart from the one item
+below, which stands on ``signoff/pending``. Release 1.1 was signed off by
+run 41 on its own release commit, with the same single miss.
 
 ==============================  ==============================================  =====  ===
 Item                            Figure                                          Limit  Run
 ==============================  ==============================================  =====  ===
-Virus flop toggle rate          11.4% of 11,843 flops over 2,400 cycles         30%    41
+Virus flop toggle rate, 1.2     11.4% of 11,861 flops over 2,400 cycles         30%    46
+Virus flop toggle rate, 1.1     11.4% of 11,843 flops over 2,400 cycles         30%    41
 ==============================  ==============================================  =====  ===
 
 The toggle rate misses because most flops hold per-warp state, which changes
 only in the one warp that is written or granted in a cycle. The register
 budget of the specification (section 7.5) bounds any workload at 17.9%. The
 grid is sized for 30% by estimate instead, and that estimate passes its bar
-(section 5.2), but it is not a sign-off figure.
+in both releases (section 5.2), but it is not a sign-off figure.
 
-The points below are not covered by any run.
+The points below are not covered by any run of either release.
 
 - Scan capture through the functional logic is not simulated, and no ATPG
   patterns or fault coverage exist. Only shifting is checked on the netlist.
@@ -516,16 +562,28 @@ The points below are not covered by any run.
   derate.
 - A reset shorter than three ring cycles is not checked (section 6.2).
 - The timing models are held to the router's timer on sign-off's
-  parasitics, not to sign-off's own port reports, and their margins were
-  sized on the 1.0 layout. The hold margin covers a residual of up to
-  9.7 ps on ``dec_instr`` whose cause was not traced
-  (``runs/15_views_signoff_parasitics.rst``).
+  parasitics, not to sign-off's own port reports. Only twelve ports of the
+  1.2 layout were compared with sign-off, in func mode at SS and FF, and
+  none had less slack in sign-off than in the router's timer
+  (``runs/19_view_reference.rst``).
+- The margins of the models were sized on the 1.0 layout. Their 12 ps hold
+  margin covers a residual on ``dec_instr`` of up to 9.7 ps on the 1.0
+  layout (``runs/15_views_signoff_parasitics.rst``) and 3.65 ps on the 1.2
+  layout (bit 32, rising, func FF). On the 1.2 layout the residual arises
+  because the model writer leaves out hold paths that run from a full
+  adder's carry output into its sum output. The flow was not changed, and
+  the 1.0 residual was not traced.
 - No chip-level route has reached the pins through the abstract, and no LVS
   deck ran on the LVS netlist (the kit has none; sign-off traced the GDS).
 
-No run in this datasheet covers release 1.2. The bench and sign-off of the
-ECO configuration will check its clear rule, which leaves the weaknesses
-below (specification, section 10.5).
+Run 46 checked the clear rule of release 1.2 with the patched testbench. Its
+``fault_clear`` test passed on the RTL and in gate simulation of the
+synthesized and the final netlist from four start states, and the memory BIST
+simulation read ``ID`` version 2 on the final netlist. The flag's path to
+``fault_flag`` lost 50 ps in the ECO. The router's timer gives it +290.3 ps at
+SS, against +340.3 ps in release 1.1. The flag register now also drives the
+new hold term, and the cause of the loss was not traced. The rule still leaves
+the weaknesses below (specification, section 10.5).
 
 - Ring flits carry no check bits, because check bits would change the ring
   ports.
