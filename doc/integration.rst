@@ -534,8 +534,10 @@ Release 1.2 is signed off. The whole sign-off of run 46 passed all 29 checks
 of the ECO configuration on the release commit, among them the frozen
 comparison with the 1.1 layout and the goals on the cells added, removed and
 moved and the nets rerouted. The own checks passed apart from the one item
-below, which stands on ``signoff/pending``. Release 1.1 was signed off by
-run 41 on its own release commit, with the same single miss.
+below, which stands on ``signoff/pending``. The release bars then passed on
+the same clone (run 47), with the record check within 2% of the figures of
+run 46. Release 1.1 was signed off by run 41 on its own release commit, with
+the same single miss.
 
 ==============================  ==============================================  =====  ===
 Item                            Figure                                          Limit  Run

@@ -1,9 +1,134 @@
-=======================
-Gavial-DCLS release 1.1
-=======================
+========================
+Gavial-DCLS release note
+========================
 
-1 Release
-=========
+1 Release 1.2
+=============
+
+Release 1.2 of ``gavial_dcls`` is commit e6ceb8b of this repository. It
+changes the rule by which a raised fault flag is withdrawn: a
+``FAULT_CLEAR`` write acts only with the key 0xC1EA and the node's own
+``ring_id`` in its data, it clears only the categories, log and counts that
+it names, and a mask write never lowers the flag (interface specification,
+sections 6 and 7.2). ``ID`` reads version 2. The categories' meaning,
+``FAULT_STATUS``, the fault latency, the ports and the pins are those of
+release 1.1. A release 1.1 driver's plain writes to 0x03 are ignored, so
+software must read the version first (integration datasheet, section 9).
+
+The change went in as a functional ECO on the routed layout of release 1.1.
+The RTL, model and testbench of 1.1 stay as they were, and the change is a
+patch in ``eco/`` that make applies to a copy. The layout of 1.1 holds no
+spare cells, so this is an all-layer ECO: 495 gates and 18 scan flops were
+added, 332 gates swept, no start cell moved, and 1,171 nets routed again on
+the signal layers, while the grid layers stayed as released. A metal-only
+ECO would need spare cells in a new base layout. The hand-off views are
+written from the sign-off parasitics of the ECO's layout. None of them is
+committed.
+
+The repository carries no tags, so this note and the README name the
+commit. ``make signoff`` builds release 1.1 to its routed database, runs the
+ECO on it and signs off ``gavial_dcls_eco1``. Release 1.1 stays rebuildable
+from its commit, and in the 1.2 flow without the patch: ``make final``
+builds its layout and ``make signoff-1-1`` signs it off.
+
+2 Sign-off of release 1.2
+=========================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a clean clone of
+the release commit with an empty home directory (run 46). It rebuilt the 1.1
+layout from synthesis, ran the ECO on it, ran the whole sign-off of
+``gavial_dcls_eco1``, then wrote the views from its parasitics and ran the
+own checks, the view check and the design-point estimate on the ECO's
+layout. It took 54 minutes at 8 threads.
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 269 s
+   PASS  equiv        6 of 6 items passed, 391 s
+   PASS  rtl          7 of 7 items passed, 1190 s
+   PASS  slack        72 of 72 items passed, 657 s
+   PASS  clocks       26 of 26 items passed, 2115 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS gavial_dcls_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   FAIL  toggle-rate: average flop toggle rate           11.4% of 11861 flops over 2400 cycles (at least 30%)
+   signoff: exit codes: sign-off 0, views 0, own checks 2, estimate 0
+
+The main figures are listed below beside those of releases 1.1 (run 41) and
+1.0 (run 32). Every figure of 1.2 was measured again on the ECO's layout.
+
+===================================  ==========================  ==========================  ==========================
+Figure                               Release 1.2 (run 46)        Release 1.1 (run 41)        Release 1.0 (run 32)
+===================================  ==========================  ==========================  ==========================
+Worst setup slack, every mode        +94.4 ps (func, SS)         +94.7 ps (func, SS)         +67.0 ps (func, SS)
+Worst hold slack, every mode         +12.4 ps (capture, FF)      +18.7 ps (FF)               +20.4 ps (FF)
+Power at the virus workload          35.8 mW                     35.8 mW                     35.8 mW
+Static drop, virus power (2.4%)      1.17% VDD, 1.08% VSS        1.17% VDD, 1.08% VSS        1.69% VDD, 1.83% VSS
+Static drop, 1.25 times (3%)         1.46% VDD, 1.35% VSS        1.46% VDD, 1.35% VSS        2.12% VDD, 2.28% VSS
+Design point, 1.25 times (3%)        1.97% VDD, 1.87% VSS,       1.97% VDD, 1.87% VSS,       2.77% VDD, 3.13% VSS,
+                                     estimate                    estimate                    estimate (run 34)
+Core clock skew, own script, SS      59.5 ps                     60.1 ps                     60.3 ps
+Port registers off the mean, SS      28.2 ps                     29.0 ps                     20.8 ps
+Flag to ``fault_flag``, SS           +290.3 ps (router)          +340.3 ps (router)          not measured
+Optimism of the timing models        None (check passes)         None (check passes)         25.5 ps (run 36)
+Throughput, issue, fault latency     800 M/s, 6 and 4 cycles     800 M/s, 6 and 4 cycles     800 M/s, 6 and 4 cycles
+Cells                                49,969 synthesized,         49,850 synthesized,         49,850 synthesized
+                                     61,543 placed               61,362 placed
+Band scan chains                     649 and 634 flops           633 and 632 flops           not listed
+Virus flop toggle                    11.4% (open)                11.4% (open)                11.4% (open)
+===================================  ==========================  ==========================  ==========================
+
+The worst hold path of 1.2 is new. It runs from ``ring_in_data[5]`` to
+``u_ring.clear_select_pending[5]`` in capture mode, because the port hold
+buffers in front of the old decode were swept with it. Hold is met, so the
+layout was not repaired. The die, floorplan, pins, macros and grid are
+those of release 1.1, which the frozen check confirms. The frozen figures
+stayed within their goals: ``cells_added`` 513 (at most 1,026),
+``cells_removed`` 332 (at most 664), ``cells_moved`` 0 and ``nets_rerouted``
+1,171 (at most 2,342).
+
+``signoff run signoff/gavial_dcls_eco1.toml --release`` then ran on the same
+clone (run 47). It applies the release bars and compares the run with the
+figures that run 46 recorded. It passed with exit code 0 in 38 minutes.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gavial_dcls_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The records are ``runs/18_functional_eco.rst`` (the
+first trial, run 44) and ``runs/20_release_1_2.rst`` (runs 46 and 47).
+
+3 Signed off
+============
+
+Every check of the sign-off command passed on the ECO's layout: the patched
+testbench on the RTL and on both netlists, coverage and mutants,
+equivalence with the resynthesized patched netlist and with the patched
+RTL, crossings, the frozen comparison with the 1.1 layout, structure,
+placement, macros, the grid, routing, DRC and LVS, power and static IR drop,
+timing in every mode at every corner, clocks, electrical rules, constraints
+and goals. The own checks of scan shift through all 16 chains with the new
+registers, four-state simulation, memory BIST, clock skew and port
+registers, SLVT share, copy separation, outline, IR drop at 1.25 times the
+virus power, the hand-off views and their port timing, and the drop at the
+grid's design point passed. The directed mutants of the new logic run in CI
+(21 caught, one equivalent by reason).
+
+4 Open items
+============
+
+The virus flop toggle stays open at 11.4% against 30%, as in release 1.1.
+The register budget bounds any workload at 17.9% (specification, section
+7.5). The weaknesses that the change keeps are listed in the specification,
+section 10.5: ring flits carry no check bits, a corrupted ``FAULT_MASK``
+write can still mask a later fault, and a flipped category bit in a clear
+clears the wrong category.
+
+5 Release 1.1
+=============
+
+5.1 Release
+-----------
 
 Release 1.1 of ``gavial_dcls`` is commit ad36ff4 of this repository. The RTL
 is that of release 1.0, and the layout is new. The repository carries no
@@ -39,8 +164,8 @@ Release 1.0 is commit 12899cd. It stays rebuildable from that commit with
 builds the 1.0 layout again, and its ``final.def`` equals that of the 1.0
 layout of run 34 byte for byte.
 
-2 Sign-off
-==========
+5.2 Sign-off
+------------
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a clean clone of
 the release commit with an empty home directory (run 41). It rebuilt the
@@ -94,8 +219,8 @@ recorded. It passed with exit code 0 in 36 minutes.
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS gavial_dcls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-3 Signed off
-============
+5.3 Signed off
+--------------
 
 Every check of the sign-off command passed on the release commit: the
 testbench on the RTL and on both netlists, coverage and mutants,
@@ -107,8 +232,8 @@ SLVT share, copy separation, outline, IR drop at 1.25 times the virus power,
 the hand-off views and their port timing, and the drop at the grid's design
 point passed.
 
-4 Open items
-============
+5.4 Open items
+--------------
 
 The item below is open, with its figure and cause.
 
