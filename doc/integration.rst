@@ -583,8 +583,9 @@ Run 46 checked the clear rule of release 1.2 with the patched testbench. Its
 synthesized and the final netlist from four start states, and the memory BIST
 simulation read ``ID`` version 2 on the final netlist. The flag's path to
 ``fault_flag`` lost 50 ps in the ECO. The router's timer gives it +290.3 ps at
-SS, against +340.3 ps in release 1.1. The flag register now also drives the
-new hold term, and the cause of the loss was not traced. The rule still leaves
+SS, against +340.3 ps in release 1.1. The copied cones read the flag
+flop's output directly, and its load grew from 1.5 to 4.8 fF, which accounts
+for 38.6 ps of the loss (``runs/18_functional_eco.rst``). The rule still leaves
 the weaknesses below (specification, section 10.5).
 
 - Ring flits carry no check bits, because check bits would change the ring
