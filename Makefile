@@ -23,7 +23,7 @@ DESIGN_TOP   := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_
 DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('$(DESIGN_JSON)'))['files'] if not f.startswith('macros/')))")
 
 export DESIGN_TOP DESIGN_FILES FLOW_DIR SYNTH_DIR PLATFORM_DIR THREADS EQUIV_BUDGET_S POWER_GRID
-export SYNTH_SDC     = constraints/func.sdc
+export SYNTH_SDC     = constraints/synth.sdc
 export SDC_FUNC      = constraints/func.sdc
 export SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
 export EQUIV_NETLIST = $(FLOW_DIR)/placed.v
@@ -32,7 +32,12 @@ STAMPED = python3 scripts/stamped_run
 LOGS    = $(FLOW_DIR)/logs
 MODES   = func mbist shift capture
 
-FLOW_INPUTS = --input flow/settings.tcl --input flow/stage.tcl --input constraints --input tools/tools.mk
+# FLOW_TRIAL names a file of settings for a trial in a flow folder of its own.
+FLOW_TRIAL ?=
+SYNTH_TRIAL ?=
+export FLOW_TRIAL SYNTH_TRIAL
+FLOW_INPUTS = --input flow/settings.tcl --input flow/stage.tcl --input constraints --input tools/tools.mk \
+              $(if $(FLOW_TRIAL),--input $(FLOW_TRIAL))
 
 .PHONY: ci signoff-bench signoff-early all synth floorplan global-place place timing ci-flow checks equivalence check-floorplan \
         check-floorplan-selftest checks-selftest equivalence-selftest picture tool-versions \
@@ -48,7 +53,7 @@ all: place
 synth:
 	@$(STAMPED) $(SYNTH_DIR)/synth.stamp --log $(LOGS)/synth.log \
 	    --input tools/synth.tcl --input tools/tools.mk --input constraints \
-	    --input $(DESIGN_JSON) $(foreach file,$(DESIGN_FILES),--input $(file)) \
+	    --input $(DESIGN_JSON) $(foreach file,$(DESIGN_FILES),--input $(file)) $(if $(SYNTH_TRIAL),--input $(SYNTH_TRIAL)) \
 	    --output $(SYNTH_DIR)/synth.v -- $(SYNTHESIS_STEP)
 
 # ==============================================================================
@@ -200,6 +205,30 @@ eco: route
 	    --output $(FLOW_DIR)/9_eco.odb -- env ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) $(LAYOUT) flow/eco.tcl
 
 # ==============================================================================
+# Hold slack lost between repair and sign-off
+# ==============================================================================
+
+# HOLD_SPEF_DIR names the parasitics of a sign-off run on final.def. Each
+# mode's near endpoints are read at the repair stage and on the routed
+# layout, and the report gives the repair margin that keeps HOLD_GOAL_PS at
+# sign-off (flow/hold_report.tcl, scripts/hold_loss.py).
+HOLD_MODES   = func shift capture
+HOLD_GOAL_PS = 10
+HOLD_WORK    = $(FLOW_DIR)/hold_loss
+.PHONY: hold-loss
+hold-loss:
+	@$(if $(HOLD_SPEF_DIR),,$(error HOLD_SPEF_DIR must name the parasitics of a sign-off run on final.def))
+	@mkdir -p $(HOLD_WORK)
+	@$(foreach mode,$(HOLD_MODES),env HOLD_STAGE=7_repair HOLD_MODE=$(mode) HOLD_TABLE=$(HOLD_WORK)/repair_$(mode).tsv \
+	    $(LAYOUT) flow/hold_report.tcl > $(HOLD_WORK)/repair_$(mode).log 2>&1 && \
+	    env HOLD_STAGE=final HOLD_MODE=$(mode) HOLD_SPEF_DIR=$(HOLD_SPEF_DIR) HOLD_TABLE=$(HOLD_WORK)/signoff_$(mode).tsv \
+	    $(LAYOUT) flow/hold_report.tcl > $(HOLD_WORK)/signoff_$(mode).log 2>&1 &&) true
+	@python3 scripts/hold_loss.py --repair $(foreach mode,$(HOLD_MODES),$(HOLD_WORK)/repair_$(mode).tsv) \
+	    --signoff $(foreach mode,$(HOLD_MODES),$(HOLD_WORK)/signoff_$(mode).tsv) \
+	    --margin $$(sed -n 's/^set hold_margin *\([0-9.]*\).*/\1/p' flow/settings.tcl) --goal $(HOLD_GOAL_PS) \
+	    --out $(FLOW_DIR)/hold_loss.rpt
+
+# ==============================================================================
 # CI flow: checks after global placement, then the placed design
 # ==============================================================================
 
@@ -272,7 +301,7 @@ tool-versions:
 # Sign-off and continuous integration
 # ==============================================================================
 
-SIGNOFF_CONFIG   = signoff/gavial_dcls.toml
+SIGNOFF_CONFIG   = signoff/gavial_dcls_lp.toml
 SIGNOFF_JOBS    ?= $(THREADS)
 CI_SIGNOFF_CHECK = lock,design,bench,coverage,mutants
 
@@ -299,46 +328,30 @@ macro-views:
 macro-views-selftest: macro-views
 	@MACRO_VIEW_DIR=$(MACRO_VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) bash tests/cases/liberty_compare_selftest.sh
 
-# Every result from a clean checkout: the 1.1 layout to GDS, the ECO on it,
-# the whole sign-off of the ECO (the released design), then the views and the
-# own checks, which read sign-off's parasitics and IR output. Every part
-# always runs, and the target fails if any fails. SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv. The estimate at the grid's
-# design point fails above 3% at 1.25 times.
+# Every result from a clean checkout: release 1.2 rebuilt from its commit
+# (the frozen start), the re-spin's layout to GDS, its whole sign-off, then
+# the views and the own checks, which read sign-off's parasitics and IR
+# output. Every part always runs, and the target fails if any fails.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The
+# estimate at the grid's design point fails above 3% at 1.25 times.
 SIGNOFF_OUT   ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 SIGNOFF_SPEF   = VIEW_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
-ECO_CHECKS     = FLOW_DIR=$(ECO_DIR) CHECK_DESIGN=$(ECO_DESIGN_JSON) BIST_BENCH=$(ECO_SRC)/tb/gavial_bist_tb.sv \
-                 ID_VERSION=2 CHECK_WORK=build/checks_eco
-signoff: eco-layout eco-before eco-picture eco-frozen-check macro-views bumps-check
-	@signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); signoff_code=$$?; \
-	    $(MAKE) --no-print-directory view-files $(ECO_CHECKS) $(SIGNOFF_SPEF); views_code=$$?; \
-	    $(MAKE) --no-print-directory -k own-checks check-views $(ECO_CHECKS) IR_DIR=$(SIGNOFF_OUT)/ir $(SIGNOFF_SPEF); \
+signoff: release-1-2 final picture-final macro-views bumps-check
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); signoff_code=$$?; \
+	    $(MAKE) --no-print-directory view-files $(SIGNOFF_SPEF); views_code=$$?; \
+	    $(MAKE) --no-print-directory -k own-checks check-views IR_DIR=$(SIGNOFF_OUT)/ir $(SIGNOFF_SPEF); \
 	        own_code=$$?; \
-	    $(MAKE) --no-print-directory ir-estimate $(ECO_CHECKS) IR_DIR=$(SIGNOFF_OUT)/ir \
+	    $(MAKE) --no-print-directory ir-estimate IR_DIR=$(SIGNOFF_OUT)/ir \
 	        IR_ESTIMATE_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef; estimate_code=$$?; \
 	    echo "signoff: exit codes: sign-off $$signoff_code, views $$views_code, own checks $$own_code," \
 	        "estimate $$estimate_code"; \
 	    [ $$signoff_code -eq 0 ] && [ $$views_code -eq 0 ] && [ $$own_code -eq 0 ] && [ $$estimate_code -eq 0 ]
 
-# Release 1.1 alone, as it was signed off, from the same checkout
-SIGNOFF_1_1_OUT ?= build/signoff/full_1_1
-signoff-1-1: final picture-final macro-views bumps-check
-	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_1_1_OUT) -j $(SIGNOFF_JOBS); signoff_code=$$?; \
-	    $(MAKE) --no-print-directory view-files VIEW_SPEF_DIR=$(SIGNOFF_1_1_OUT)/parasitics \
-	        HANDOFF_DIR=build/handoff_1_1; views_code=$$?; \
-	    $(MAKE) --no-print-directory -k own-checks check-views IR_DIR=$(SIGNOFF_1_1_OUT)/ir \
-	        VIEW_SPEF_DIR=$(SIGNOFF_1_1_OUT)/parasitics CLOCK_SPEF_DIR=$(SIGNOFF_1_1_OUT)/parasitics \
-	        HANDOFF_DIR=build/handoff_1_1; own_code=$$?; \
-	    $(MAKE) --no-print-directory ir-estimate IR_DIR=$(SIGNOFF_1_1_OUT)/ir \
-	        IR_ESTIMATE_SPEF=$(SIGNOFF_1_1_OUT)/parasitics/TT.spef; estimate_code=$$?; \
-	    echo "signoff-1-1: exit codes: sign-off $$signoff_code, views $$views_code, own checks $$own_code," \
-	        "estimate $$estimate_code"; \
-	    [ $$signoff_code -eq 0 ] && [ $$views_code -eq 0 ] && [ $$own_code -eq 0 ] && [ $$estimate_code -eq 0 ]
-
-ci: signoff-bench eco-bench eco-mutants eco-checks-selftest eco-equivalence ci-flow signoff-early check-floorplan-selftest checks-selftest \
-    macro-views-selftest bumps-check bumps-check-selftest rst-check rst-check-selftest virus-order-selftest
-	@echo "ci: 15 passed, 0 failed"
+ci: signoff-bench directed-mutants directed-mutants-selftest ci-flow signoff-early check-floorplan-selftest \
+    checks-selftest macro-views-selftest bumps-check bumps-check-selftest rst-check rst-check-selftest \
+    virus-order-selftest
+	@echo "ci: 13 passed, 0 failed"
 
 # ==============================================================================
 # Documents and the virus run
@@ -361,150 +374,67 @@ virus-order-selftest:
 	@CHECK_WORK=$(CHECK_WORK) CHECK_SIMULATION="$(CHECK_SIMULATION)" bash tests/cases/virus_order_selftest.sh
 
 # ==============================================================================
-# Release 1.2: functional ECO on the routed layout of 1.1
+# Directed mutants of the keyed fault clear
 # ==============================================================================
 
-# The frozen RTL, model and testbench rebuild 1.1. The ECO's sources are a
-# copy under build/eco/src with the patches of eco/ applied.
-ECO_DIR         ?= build/eco
-ECO_SRC          = $(ECO_DIR)/src
-ECO_DESIGN_JSON  = eco/design.json
-ECO_CONFIG       = signoff/gavial_dcls_eco1.toml
-ECO_PATCHES      = $(sort $(wildcard eco/*.patch))
+# Sign-off's draw of mutants seldom lands on the keyed fault clear, so that
+# logic has directed mutants of its own (tests/mutants/fault_clear.txt).
+DIRECTED_MUTANTS     ?= tests/mutants/fault_clear.txt
+DIRECTED_MUTANT_WORK ?= $(CHECK_WORK)/directed_mutants
 
-ECO_DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('$(ECO_DESIGN_JSON)'))['files'] if not f.startswith('macros/')))")
-ECO_START        = $(FLOW_DIR)/final.odb
-ECO_LOGS         = $(ECO_DIR)/logs
-ECO_LAYOUT       = env ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) $(LAYOUT)
-ECO_INPUTS       = $(FLOW_INPUTS) --input flow/eco_paths.tcl --input flow/scan_trace.tcl
+.PHONY: directed-mutants directed-mutants-selftest
 
-.PHONY: eco-sources eco-bench release-1-1-bench eco-synth eco-registers eco-cones eco-sweep eco-place \
-        eco-scan eco-route eco-final eco-gds eco-layout eco-before eco-picture signoff-1-1 eco-equivalence eco-mutants eco-frozen eco-frozen-check eco-checks-selftest eco-pictures-runs
+directed-mutants:
+	@$(call own_check,directed_mutants,CHECK_SIMULATION="$(CHECK_SIMULATION)" python3 scripts/directed_mutants.py \
+	    --design $(DESIGN_JSON) --mutants $(DIRECTED_MUTANTS) --work $(DIRECTED_MUTANT_WORK) $(DIRECTED_MUTANT_FLAGS))
 
-eco-sources:
-	@ECO_SRC=$(ECO_SRC) bash scripts/eco_sources.sh
+directed-mutants-selftest:
+	@CHECK_WORK=$(CHECK_WORK) CHECK_SIMULATION="$(CHECK_SIMULATION)" bash tests/cases/directed_mutants_selftest.sh
 
-# The patched testbench and its mutants, on the patched RTL
-eco-bench: eco-sources macro-views
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco_bench -j $(SIGNOFF_JOBS)
+# ==============================================================================
+# Released layouts, each rebuilt from its release commit
+# ==============================================================================
 
-# Sign-off's draw of mutants seldom lands on the patch, so the new logic has
-# directed mutants of its own (eco/mutants.txt).
-ECO_MUTANT_WORK ?= build/checks_eco/eco_mutants
-eco-mutants: eco-sources
-	@$(call own_check,eco_mutants,CHECK_SIMULATION="$(CHECK_SIMULATION)" python3 scripts/eco_mutants.py \
-	    --design $(ECO_DESIGN_JSON) --mutants eco/mutants.txt --work $(ECO_MUTANT_WORK) $(ECO_MUTANT_FLAGS))
+# The main sources and flow no longer give the released layouts, so each
+# release is exported from its commit into build/release/VERSION and built
+# there with that tree's own Makefile. A checkout without the history fails
+# with a message. RELEASE_THREADS fixes the thread count of the rebuild,
+# since the layouts repeat exactly only at the count they were built with.
+RELEASE_DIR      ?= build/release
+RELEASE_THREADS  ?= 8
+RELEASE_1_0       = 12899cd331fdb476301175c64f202fc2e1126346
+RELEASE_1_1       = ad36ff4ded16032a4182fc6fa12e4b9ef64b260a
+RELEASE_1_2       = e6ceb8b
+RELEASE_1_2_LAYOUT = $(RELEASE_DIR)/1.2/build/eco/final
 
-# The register plan, the frozen exceptions and the mutant check, each on a
-# broken input
-eco-checks-selftest: eco-synth synth
-	@CHECK_WORK=$(CHECK_WORK) ECO_DIR=$(ECO_DIR) CHECK_SIMULATION="$(CHECK_SIMULATION)" \
-	    bash tests/cases/eco_checks_selftest.sh
+# $(call release_export,version,commit)
+release_export = git cat-file -e $(2)^{commit} 2>/dev/null || { \
+        echo "release-$(subst .,-,$(1)): commit $(2) of release $(1) is not in this checkout's history;" \
+             "clone the repository with its history (no --depth) to rebuild it" >&2; exit 1; }; \
+    mkdir -p $(RELEASE_DIR)/$(1) && git archive --format=tar $(2) | tar -x -C $(RELEASE_DIR)/$(1)
 
-# The frozen 1.1 bench, kept runnable outside CI
-release-1-1-bench: signoff-bench
+.PHONY: release-1-0 release-1-1 release-1-2 release-1-2-record
 
-# The resynthesized patched netlist against the patched RTL, with scan held
-# off, as for the CI flow's netlist
-eco-equivalence: eco-synth
-	@$(STAMPED) $(ECO_DIR)/equivalence.stamp --log $(ECO_LOGS)/equivalence.log \
-	    --input $(ECO_DIR)/synth/synth.v --input $(ECO_DIR)/synth/stages --input tools/equivalence.sh \
-	    --input tools/equivalence.yaml --input tools/drop_ports.py \
-	    $(foreach file,$(ECO_DESIGN_FILES),--input $(file)) -- \
-	    env DESIGN_FILES="$(ECO_DESIGN_FILES)" EQUIV_NETLIST=$(ECO_DIR)/synth/synth.v \
-	    SYNTH_DIR=$(ECO_DIR)/synth EQUIV_WORK=$(ECO_DIR)/equivalence $(EQUIVALENCE_STEP)
+release-1-0:
+	@$(call release_export,1.0,$(RELEASE_1_0))
+	$(MAKE) -C $(RELEASE_DIR)/1.0 final THREADS=$(RELEASE_THREADS)
 
-# The patched RTL with the flow's synthesis settings
-eco-synth: eco-sources
-	@$(STAMPED) $(ECO_DIR)/synth/synth.stamp --log $(ECO_LOGS)/synth.log \
-	    --input tools/synth.tcl --input tools/tools.mk --input constraints \
-	    --input $(ECO_DESIGN_JSON) $(foreach file,$(ECO_DESIGN_FILES),--input $(file)) \
-	    --output $(ECO_DIR)/synth/synth.v -- \
-	    env DESIGN_FILES="$(ECO_DESIGN_FILES)" SYNTH_DIR=$(ECO_DIR)/synth $(SYNTHESIS_STEP)
+release-1-1:
+	@$(call release_export,1.1,$(RELEASE_1_1))
+	$(MAKE) -C $(RELEASE_DIR)/1.1 final THREADS=$(RELEASE_THREADS)
 
-# Registers whose next state changed, held to the plan in eco/registers.txt
-eco-registers: eco-synth synth
-	@$(STAMPED) $(ECO_DIR)/registers.stamp --log $(ECO_LOGS)/registers.log \
-	    --input $(SYNTH_DIR)/synth.v --input $(ECO_DIR)/synth/synth.v --input eco/registers.txt \
-	    --input scripts/eco_registers.py --input scripts/eco_netlist.py --output $(ECO_DIR)/registers.txt -- \
-	    python3 scripts/eco_registers.py --old $(SYNTH_DIR)/synth.v --new $(ECO_DIR)/synth/synth.v \
-	    --plan eco/registers.txt --platform $(PLATFORM_DIR) --out $(ECO_DIR)/registers.txt
+# Release 1.2: the routed layout of 1.1 with the ECO of that tree's eco/
+release-1-2:
+	@$(call release_export,1.2,$(RELEASE_1_2))
+	$(MAKE) -C $(RELEASE_DIR)/1.2 eco-layout THREADS=$(RELEASE_THREADS)
 
-# $(call eco_stage,checkpoint,script,previous output,more inputs)
-eco_stage = $(STAMPED) $(ECO_DIR)/$(1).stamp --log $(ECO_LOGS)/$(1).log \
-    --input $(3) --input flow/$(2).tcl $(ECO_INPUTS) $(foreach file,$(4),--input $(file)) \
-    --output $(ECO_DIR)/$(1).odb -- $(ECO_LAYOUT) flow/$(2).tcl
-
-# The cones go into the routed layout of 1.1, and each step saves its layout.
-eco-cones: eco-registers route
-	@$(STAMPED) $(ECO_DIR)/cones.stamp --log $(ECO_LOGS)/cones_tcl.log \
-	    --input $(ECO_DIR)/synth/synth.v --input $(ECO_DIR)/registers.txt --input scripts/eco_cones.py \
-	    --input scripts/eco_netlist.py --output $(ECO_DIR)/cones.tcl -- \
-	    python3 scripts/eco_cones.py --netlist $(ECO_DIR)/synth/synth.v --registers $(ECO_DIR)/registers.txt \
-	    --platform $(PLATFORM_DIR) --tag eco1 --out $(ECO_DIR)/cones.tcl
-	@$(call eco_stage,1_cones,eco_cones,$(ECO_START),$(ECO_DIR)/cones.tcl)
-
-eco-sweep: eco-cones
-	@$(call eco_stage,2_sweep,eco_sweep,$(ECO_DIR)/1_cones.odb)
-
-eco-place: eco-sweep
-	@$(call eco_stage,3_place,eco_place,$(ECO_DIR)/2_sweep.odb)
-
-eco-scan: eco-place
-	@$(call eco_stage,4_scan,eco_scan,$(ECO_DIR)/3_place.odb)
-
-eco-route: eco-scan
-	@$(call eco_stage,5_route,eco_route,$(ECO_DIR)/4_scan.odb)
-
-eco-final: eco-route
-	@$(call eco_stage,final,eco_final,$(ECO_DIR)/5_route.odb)
-	@cp $(FLOW_DIR)/floorplan.rpt $(ECO_DIR)/floorplan.rpt
-
-eco-gds: eco-final
-	@$(STAMPED) $(ECO_DIR)/final_gds.stamp --log $(ECO_LOGS)/gds.log \
-	    --input $(ECO_DIR)/final.def --input scripts/def_to_gds.py --input tools/tools.mk \
-	    --output $(ECO_DIR)/final.gds -- \
-	    $(GDS_STEP) -rd def=$(abspath $(ECO_DIR)/final.def) -rd out=$(abspath $(ECO_DIR))/final.gds
-
-eco-layout: eco-gds
-
-# The frozen check's exceptions name the cells that the sweep removed and the
-# registers that the ECO added. eco-frozen writes them, and eco-frozen-check
-# fails when the committed file no longer matches the ECO's layout.
-ECO_FROZEN_TOML ?= signoff/gavial_dcls_eco1.frozen.toml
-eco-frozen: eco-scan
-	python3 scripts/eco_frozen.py --removed $(ECO_DIR)/removed_cells.txt --added $(ECO_DIR)/new_registers.txt \
-	    --out $(ECO_FROZEN_TOML)
-
-eco-frozen-check: eco-scan
-	@mkdir -p build/checks
-	@python3 scripts/eco_frozen.py --removed $(ECO_DIR)/removed_cells.txt --added $(ECO_DIR)/new_registers.txt \
-	    --out build/checks/$(notdir $(ECO_FROZEN_TOML)) > /dev/null
-	@sed 1,4d build/checks/$(notdir $(ECO_FROZEN_TOML)) > build/checks/frozen_built.txt
-	@sed 1,4d $(ECO_FROZEN_TOML) | cmp - build/checks/frozen_built.txt && \
-	    echo "eco-frozen-check: $(ECO_FROZEN_TOML) matches the ECO's layout"
-
-# The routed picture and the README's floorplan picture of the released
-# layout, each reduced to a small palette in runs/
-ECO_PNG ?= $(abspath $(ECO_DIR))/final.png
-ECO_FLOORPLAN_PNG ?= $(abspath $(ECO_DIR))/floorplan.png
-eco-picture: eco-final
-	@mkdir -p $(ECO_LOGS)
-	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$(ECO_PNG) \
-	    PICTURE_WIDTH=$(PICTURE_WIDTH) $(VIEWER) scripts/layout_picture.tcl > $(ECO_LOGS)/picture.log 2>&1
-	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$(ECO_FLOORPLAN_PNG) \
-	    PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_HIDE="$(FLOORPLAN_HIDE)" $(VIEWER) scripts/layout_picture.tcl \
-	    > $(ECO_LOGS)/picture_floorplan.log 2>&1
-	@echo "picture: $(ECO_PNG) $(ECO_FLOORPLAN_PNG)"
-
-eco-pictures-runs: eco-picture
-	@python3 scripts/png_palette.py $(ECO_PNG) runs/final.png
-	@python3 scripts/png_palette.py $(ECO_FLOORPLAN_PNG) runs/floorplan.png
-	@python3 scripts/eco_picture.py --def $(ECO_DIR)/final.def --placement $(ECO_DIR)/placement.rpt \
-	    --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef --out runs/eco_cells.png
-
-# The same path report on the start layout, for the before-and-after table
-eco-before: route
-	@$(STAMPED) $(ECO_DIR)/before.stamp --log $(ECO_LOGS)/before.log \
-	    --input $(ECO_START) --input flow/eco_before.tcl $(ECO_INPUTS) --output $(ECO_DIR)/paths_before.rpt -- \
-	    $(ECO_LAYOUT) flow/eco_before.tcl
+# The rebuilt 1.2 layout against its record: sign-off of that tree's own
+# configuration, with the checks that give the recorded layout figures (cell
+# area, slack, power) and the record check, which holds them within 2% of
+# that tree's runs/signoff.csv. The lock check is left out: the exported tree
+# has no locked files beside it.
+RELEASE_RECORD_CHECKS = size,placement,slack,power,record
+release-1-2-record: release-1-2
+	$(MAKE) -C $(RELEASE_DIR)/1.2 macro-views
+	cd $(RELEASE_DIR)/1.2 && signoff run signoff/gavial_dcls_eco1.toml --only $(RELEASE_RECORD_CHECKS) \
+	    --out build/signoff/record -j $(SIGNOFF_JOBS)

@@ -6,10 +6,9 @@ CHECK_WORK    ?= build/checks
 FINAL_NETLIST ?= $(FLOW_DIR)/final.v
 FINAL_DEF     ?= $(FLOW_DIR)/final.def
 
-# The ECO's checks read the patched design description and BIST bench.
 CHECK_DESIGN  ?= design.json
 BIST_BENCH    ?= tb/gavial_bist_tb.sv
-ID_VERSION    ?= 1
+ID_VERSION    ?= 2
 
 # Until layout writes the final netlist and DEF, the placed ones stand in.
 # The clock check needs a tree and takes the final DEF alone.

@@ -64,7 +64,7 @@
     "plusargs": [
       "+test=virus",
       "+test=latency",
-      "+test=fault",
+      "+test=fault_clear",
       "+test=ecc",
       "+test=diverge",
       "+test=stack_limits",

@@ -15,9 +15,7 @@ without its result line is a failure, never a pass. The lines go to
 ``build/checks/NAME.rpt`` and the whole log to ``build/checks/NAME.log``.
 
 The netlist checks read ``build/flow/final.v`` and the layout checks
-``build/flow/final.def``. For release 1.2, ``make signoff`` runs them on the
-ECO's layout in ``build/eco``, with the patched design description, BIST
-bench and ID version 2, and writes to ``build/checks_eco``. Until layout has written them, the placed netlist
+``build/flow/final.def``. Until layout has written them, the placed netlist
 and DEF stand in, and the check says so in its first line. The clock check
 needs a clock tree and reads the final DEF only (``CLOCK_DEF`` names another).
 
@@ -60,16 +58,13 @@ Grid design point               Sign-off drop scaled to 30% flop toggle, each  A
 Virus issue order               Warp of each packet in the virus window        Bank order           ``virus-order-selftest``
 Documents                       Parser messages of every document in doc/ and  None                 ``rst-check``
                                 runs/
-ECO register plan               Registers whose next state the patch changed,  Only those planned   ``eco-registers``
-                                by random simulation of both netlists
-ECO frozen exceptions           Committed exceptions against the sweep's       Equal                ``eco-frozen-check``
-                                removed cells and the new registers
-ECO directed mutants            Mutants of the new logic caught by the         Each, or marked      ``eco-mutants``
-                                patched bench                                  equivalent, reason
+Directed mutants                Mutants of the keyed fault clear caught by     Each, or marked      ``directed-mutants``
+                                the bench runs                                 equivalent, reason
 ==============================  =============================================  ===================  ================
 
 ``make own-checks`` runs them all and ``make own-checks-selftest`` runs every
-self-test. Simulation runs on the simulator of ``tools/tools.mk`` in four
+self-test. The directed mutants and their self-test run in CI instead
+(``make ci``). Simulation runs on the simulator of ``tools/tools.mk`` in four
 states from an all-X start, without cell timing. The kit ships typical RVT
 cell models only, so each run writes a copy of them under ``build/checks``
 for every threshold (R, L and SL names), and the SRAMs take the models in
@@ -208,6 +203,19 @@ window belongs to the warp after its predecessor's in the bank order
 document of ``doc/`` and ``runs/`` with docutils and fails on any message
 from a warning up.
 
+3.12 Directed mutants
+---------------------
+
+``scripts/directed_mutants.py`` reads ``tests/mutants/fault_clear.txt``, in
+which each mutant replaces one piece of text in one RTL file of
+``design.json``. The unchanged design must first pass every bench run of
+``design.json``. Each mutant then runs the bench runs, ``fault_clear`` first,
+until one fails. A mutant passes when a run catches it, or when it survives
+every run and the list marks it as equivalent with a reason. A survivor
+without that mark fails, as does a marked mutant that a run catches, a
+mutant whose file is not in ``design.json`` or whose old text is not found
+exactly once, and a line of the list that cannot be read.
+
 4 Self-tests
 ============
 
@@ -215,42 +223,41 @@ Each self-test breaks one thing in a copy of the check's input under
 ``build/checks/selftest`` and passes only if the check fails on the broken
 rule. The cases are listed below.
 
-=========================  ======================================================  ==========================
-Make target                Broken input                                            Expected failure
-=========================  ======================================================  ==========================
-``scan-sim-selftest``      First flops of chains 2 and 9 trade their SI nets       Chains 2 and 9, no other
-``xprop-sim-selftest``     Port buffer of ``wb_ready`` loses its input             ``wb_ready`` unknown
-``bist-sim-selftest``      Bit 63 of the write data of primary bank 1 tied low     Passing run reads
-                                                                                   ``0x00000032``
-``toggle-rate-selftest``   Four flops at 25%, at 40%, and one flop missing         25% fails, 40% passes,
-                                                                                   missing flop fails
-``slvt-share-selftest``    Every third logic cell swapped to SLVT                  33.3% share
-``clock-skew-selftest``    Leaf buffer of the input register made BUFx2 and        Skew and port registers
-                           moved to the far side of the die                        at SS
-``separation-selftest``    A primary flop two rows above the highest shadow cell   0.27 um
-``outline-selftest``       Die narrowed by a tenth                                 Aspect 1.44
-``ir-map-selftest``        Synthetic rails peaking at 12 mV and 20 mV, and one     2.14% passes, 3.57%
-                           unparsed line                                           fails, unparsed line fails
-``macro-views-selftest``   One table index changed, one pin direction flipped,     Each fails
-                           one pin renamed, the file cut short, and the kit's
-                           file with its power
-``bumps-check-selftest``   A feed point dropped from the committed file, and the   Both fail
-                           M9 straps under one pad taken out of the grid
-``pin-table-selftest``     DEF cut inside PINS, an unknown pin field, a delay      Each fails
-                           without its clock, a port missing from the DEF
-``ir-estimate-selftest``   SAIF under a wrong scope, SAIF without flop outputs,    Each fails
-                           a feed point off the straps, an unparsed summary, a
-                           design point at 4.17%
-``check-views-selftest``   The broken views of ``runs/12_views.rst``, the models   Each fails
-                           of release 1.0, one late arc cut by 3%, a reference
-                           table missing, cut short or without a bit
-``rst-check-selftest``     A broken simple table, a broken grid table and an       Each fails
-                           unknown role
-``virus-order-selftest``   The bank read arbiter replaced by a fixed turn of six   Virus run fails on its
-                           cycles                                                  order
-``eco-checks-selftest``    A plan without ``u_compare.flag``, exceptions one cell  Each fails
-                           short, and a mutant that changes nothing
-=========================  ======================================================  ==========================
+=============================  ======================================================  ==========================
+Make target                    Broken input                                            Expected failure
+=============================  ======================================================  ==========================
+``scan-sim-selftest``          First flops of chains 2 and 9 trade their SI nets       Chains 2 and 9, no other
+``xprop-sim-selftest``         Port buffer of ``wb_ready`` loses its input             ``wb_ready`` unknown
+``bist-sim-selftest``          Bit 63 of the write data of primary bank 1 tied low     Passing run reads
+                                                                                       ``0x00000032``
+``toggle-rate-selftest``       Four flops at 25%, at 40%, and one flop missing         25% fails, 40% passes,
+                                                                                       missing flop fails
+``slvt-share-selftest``        Every third logic cell swapped to SLVT                  33.3% share
+``clock-skew-selftest``        Leaf buffer of the input register made BUFx2 and        Skew and port registers
+                               moved to the far side of the die                        at SS
+``separation-selftest``        A primary flop two rows above the highest shadow cell   0.27 um
+``outline-selftest``           Die narrowed by a tenth                                 Aspect 1.44
+``ir-map-selftest``            Synthetic rails peaking at 12 mV and 20 mV, and one     2.14% passes, 3.57%
+                               unparsed line                                           fails, unparsed line fails
+``macro-views-selftest``       One table index changed, one pin direction flipped,     Each fails
+                               one pin renamed, the file cut short, and the kit's
+                               file with its power
+``bumps-check-selftest``       A feed point dropped from the committed file, and the   Both fail
+                               M9 straps under one pad taken out of the grid
+``pin-table-selftest``         DEF cut inside PINS, an unknown pin field, a delay      Each fails
+                               without its clock, a port missing from the DEF
+``ir-estimate-selftest``       SAIF under a wrong scope, SAIF without flop outputs,    Each fails
+                               a feed point off the straps, an unparsed summary, a
+                               design point at 4.17%
+``check-views-selftest``       The broken views of ``runs/12_views.rst``, the models   Each fails
+                               of release 1.0, one late arc cut by 3%, a reference
+                               table missing, cut short or without a bit
+``rst-check-selftest``         A broken simple table, a broken grid table and an       Each fails
+                               unknown role
+``virus-order-selftest``       The bank read arbiter replaced by a fixed turn of six   Virus run fails on its
+                               cycles                                                  order
+``directed-mutants-selftest``  A mutant that changes nothing                           Fails as a survivor
+=============================  ======================================================  ==========================
 
 5 Results
 =========

@@ -216,8 +216,8 @@ layout. The cases found are below, each with what was done about it.
        the flits would change the ring ports, and it stays listed as a
        weakness.
      - ``+test=fault_clear`` bench cases (wrong key, wrong node, mask write
-       on the clear address), and the directed mutants of the key and node
-       compares (``make eco-mutants``), run 46
+       on the clear address), run 46, and the directed mutants of the key and
+       node compares (``make directed-mutants``)
    * - E2
      - A clear erased a category raised after the last ``FAULT_STATUS`` read,
        which the safety manager had never seen. A lockstep mismatch leaves no
@@ -226,24 +226,25 @@ layout. The cases found are below, each with what was done about it.
      - Write 1 to clear by category. The flag falls only when no unmasked
        category is left set, and a mask write never lowers it.
      - ``+test=fault_clear`` bench case of a raise between the status read
-       and the clear, in mid-traffic, and the directed mutants of the
-       category selection, run 46
+       and the clear, in mid-traffic, run 46, and the directed mutants of the
+       category selection (``make directed-mutants``)
    * - E3
-     - The frozen testbench and checks of release 1.1 expect a mask write to
-       lower the flag and any write to 0x03 to clear everything, so they
-       contradict the change.
+     - The testbench and checks of release 1.1 expect a mask write to lower
+       the flag and any write to 0x03 to clear everything, so they contradict
+       the change.
      - Medium
-     - The patch in ``eco/`` covers the RTL, the model and the testbench, and
-       the ECO's design description (``eco/design.json``) names the patched
-       files.
-     - The ECO configuration's bench, gate-level simulation, equivalence and
-       RTL checks (``signoff/gavial_dcls_eco1.toml``), all passed in run 46
+     - The RTL, the model and the testbench carry the rule, and
+       ``design.json`` runs ``fault_clear`` in place of ``fault``.
+     - Bench, gate-level simulation, equivalence and RTL checks of the 1.2
+       sign-off configuration, all passed in run 46. ``make release-1-2``
+       rebuilds that release from its commit
    * - E4
      - The plan took it that only the touched nets are rerouted. The router
        also moves neighbouring nets and clock trunks, so the skew and
        port-register figures of release 1.1 need not hold.
      - Medium
-     - ``nets_rerouted`` is bounded from a first ECO trial, and the skew and
-       port-register scripts run again on the ECO's layout.
-     - The ECO's ``make signoff`` (run 46): 1,171 nets rerouted against 838
-       touched, skew 59.5 ps and port registers 28.2 ps at SS
+     - ``nets_rerouted`` was bounded from a first ECO trial, and the skew and
+       port-register scripts ran again on the ECO's layout.
+     - Sign-off of release 1.2 (run 46): 1,171 nets rerouted against 838
+       touched, skew 59.5 ps and port registers 28.2 ps at SS.
+       ``make release-1-2`` rebuilds that layout

@@ -34,8 +34,7 @@ No.   Script                Checkpoint          Work
 11    ``eco.tcl``           ``9_eco``           Timing ECO from sign-off parasitics
 ====  ====================  ==================  ===============================================
 
-The functional ECO of release 1.2 has stages of its own, from the routed
-layout of release 1.1 (section 14).
+The released layouts are rebuilt from their release commits (section 14).
 
 After each placement step ``group_buffers.tcl`` puts every cell that layout
 added into the copy whose nets it serves. A cell joins a copy when all cells
@@ -75,11 +74,9 @@ Target                        Result
 ``grid-trial``                IR estimate of a trial grid on the routed layout
 ``picture-final``             PNG of the routed layout
 ``eco``                       Timing ECO on the routed design (section 13)
-``eco-layout``                Functional ECO of release 1.2, ``build/eco/final.*``
-``eco-equivalence``           ECO netlist proved equal to the patched RTL
-``eco-bench``                 Patched testbench, coverage and mutants
-``signoff``                   Release 1.2: layout, ECO, sign-off, views, own checks
-``signoff-1-1``               Release 1.1 alone, as it was signed off
+``release-1-*``               Released layouts from their commits (section 14)
+``signoff``                   Release 1.2 rebuilt, layout, sign-off, views, own
+                              checks
 ============================  =====================================================
 
 The flow checks read the stitched checkpoint after global placement in every
@@ -367,7 +364,7 @@ Equivalence               24 to 34
 The equivalence self-test takes about 15 minutes, because the search on the
 wrong netlist runs long before it gives up. No hold repair runs before clock
 tree synthesis. The figures above predate the routability-driven global
-placement of section 11, and the back end is described in sections 9 to 14.
+placement of section 11, and the back end is described in sections 9 to 13.
 
 9 Clock tree
 ============
@@ -565,72 +562,37 @@ legalizes only new and resized cells, deletes the wires of every net whose
 pins changed and routes these nets again. It writes ``9_eco.odb``, ``9_eco.def`` and
 ``9_eco.v`` beside the final views, which it leaves as they are.
 
-14 Functional ECO
-=================
+14 Released layouts
+===================
 
-Release 1.2 changes the fault clear rule (specification, section 10) on the
-routed layout of release 1.1, which make rebuilds from the frozen sources.
-The change to the RTL is a patch in ``eco/``, and each step below is a script
-with its own make target and checkpoint in ``build/eco/``.
+The main sources and flow build the current design only. Each released
+layout is rebuilt from its own release commit, which make exports with
+``git archive`` into ``build/release/VERSION`` and builds there with that
+tree's own Makefile, at 8 threads by default (``RELEASE_THREADS``). The
+functional ECO of release 1.2 therefore stays in its release commit, where
+the patches in ``eco/`` change a copy of the 1.1 sources and the ECO stages
+place the change into the routed layout of release 1.1. A checkout without
+the history fails these targets with a message.
 
-====  ====================  ==================  ===============================================
-No.   Script                Checkpoint          Work
-====  ====================  ==================  ===============================================
-1     synthesis             ``synth/synth.v``   Patched RTL with the flow's synthesis settings
-2     ``eco_registers.py``  ``registers.txt``   Registers whose next state changed, or new
-3     ``eco_cones.tcl``     ``1_cones``         Fan-in cones copied in by register name
-4     ``eco_sweep.tcl``     ``2_sweep``         Gates left without loads removed
-5     ``eco_place.tcl``     ``3_place``         New cells placed, start cells locked
-6     ``eco_scan.tcl``      ``4_scan``          Clock leaf, scan enable and chain place
-7     ``eco_route.tcl``     ``5_route``         Touched nets routed again, fill, supplies
-8     ``eco_final.tcl``     ``final``           Timing, path reports, final views
-9     ``def_to_gds.py``     ``final.gds``       Kit cell layouts merged into the routed DEF
-====  ====================  ==================  ===============================================
+The targets are listed below.
 
-``eco_registers.py`` pairs the registers of the 1.1 and the patched netlist
-by RTL name, and simulates every register input, clock gate input, macro
-input and output port of both netlists on the same 65,536 random assignments
-of their shared boundary, at three input densities. A point that differs is
-changed. The script fails on any change or new register that
-``eco/registers.txt`` does not list. Random inputs miss a change behind a
-rare condition, so a planned change that the simulation does not show is
-listed as unseen and its cone is copied all the same. The proof is sign-off's
-``equiv`` and ``rtl`` checks on the final layout.
+======================  =======  ========================  ============================================
+Target                  Commit   Built with                Result
+======================  =======  ========================  ============================================
+``release-1-0``         12899cd  ``make final``            ``build/release/1.0/build/flow/final.*``
+``release-1-1``         ad36ff4  ``make final``            ``build/release/1.1/build/flow/final.*``
+``release-1-2``         e6ceb8b  ``make eco-layout``       ``build/release/1.2/build/eco/final.*``, the
+                                                           1.1 layout with the ECO
+``release-1-2-record``  e6ceb8b  ``signoff run`` of        Rebuilt 1.2 figures held within 2% of that
+                                 ``gavial_dcls_eco1``      tree's ``runs/signoff.csv``
+======================  =======  ========================  ============================================
 
-``eco_cones.py`` takes the cells behind the D pin of each listed register in
-the new netlist, up to ports, registers, macros and the cells that the RTL
-instantiates by name (the reset and clock wrappers). Gate and net names of a
-new synthesis do not match the layout's, so the copied cells get the unit's
-path and the prefix ``eco1``, and their inputs are joined to the layout by
-what drives them: a register's output by its RTL name, a macro pin, a wrapper
-cell, or the output of an input port's own buffer. A changed register keeps
-its cell, place and clock, and only its D pin moves to the copied cone. A new
-register is a scan flop.
-
-The sweep removes every gate whose outputs reach no input pin and no port,
-repeatedly, and keeps registers, clock gates, macros and tree cells. The
-placement step removes the fill, seeds each new cell at the mean place of
-the start cells on its nets, puts cells copied from a scheduler copy into
-that copy's region, and legalizes with every start cell locked. The scan step
-gives each new register the clock leaf and scan enable of the nearest band
-register on the same clock root (the clock port, or the ring clock mux), and
-puts it behind that register in its chain. The route step removes the wires
-of every net whose pins changed and routes them again between
-``global_route -start_incremental`` and ``-end_incremental``. The final step
-times the layout on extracted wires in every mode and corner and fails on a
-miss, which then goes to the timing ECO of section 13.
-
-``make signoff`` builds release 1.1 to its routed database, runs the ECO on
-it, and signs off ``gavial_dcls_eco1``. Its ``[frozen]`` table compares the
-final layout with the routed DEF of release 1.1.
-
-On the release run (run 46, ``runs/20_release_1_2.rst``) the ECO stages took
-under 3 minutes at 8 threads from synthesis to GDS, 96 s of them in the
-final timing step. The ECO copied 495 gates, added 18 scan flops and swept
-332 gates. The route step removed the wires of 325 of the 838 touched nets
-and routed them again in 3 s, with no overflow and no violation, and
-sign-off counts 1,171 nets rerouted. The router's timer read setup +82.3 ps and
-hold +15.9 ps on extracted wires, and sign-off +94.4 ps and +12.4 ps.
+``release-1-2-record`` runs ``release-1-2`` first and then that tree's
+sign-off configuration with the checks size, placement, slack, power and
+record only. The lock check is left out, since the exported tree carries no
+locked files beside it. ``make signoff`` runs ``release-1-2`` before its own
+sign-off, which holds the outline, pins and grid of the main layout to the
+1.2 layout.
 
 15 Back-end results
 ===================

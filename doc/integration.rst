@@ -36,25 +36,18 @@ SRAM macros                     Eight 64x64 two-port, two 256x64        Eight 64
 ==============================  ======================================  ======================================
 
 The worst setup path of both releases runs from ``dec_warp[1]`` into the
-input register. The worst hold path of release 1.2 is new. It runs from
+input register. The worst hold path of release 1.2 runs from
 ``ring_in_data[5]`` to ``u_ring.clear_select_pending[5]``, with +12.4 ps in
-capture mode and +16.3 ps in func mode at FF, because the port hold buffers
-in front of the old clear decode were removed with it. Hold is met, so the
-layout was not repaired. In release 1.1 the worst hold path ran from the
-primary's stack address register into its stack SRAM.
+capture mode and +16.3 ps in func mode at FF. That of release 1.1 runs from
+the primary's stack address register into its stack SRAM.
 
 Port behaviour and registers are defined in the interface specification. This
 datasheet gives what the chip needs to place, feed, clock, connect and test
-the sixteen instances. Release 1.2 (commit e6ceb8b) changes the rule by which
-a raised fault flag is withdrawn (section 9). It is built as a functional ECO
-on the routed layout of release 1.1 (commit ad36ff4). The ECO added 513 cells
-(495 gates and 18 scan flops), removed 332, moved no cell of release 1.1 and
-routed 1,171 nets again on the signal layers. The die, pins, macros, grid
-layers and the clock tree apart from its 18 new sinks are those of release
-1.1, which sign-off's comparison with the 1.1 layout confirms in run 46. Both
-releases are signed off, and section 12 lists what stays open. Every figure
-of release 1.2 in this datasheet was measured again on the 1.2 layout in run
-46, unless the text names another run.
+the sixteen instances. Releases 1.2 and 1.1 are commits e6ceb8b and ad36ff4.
+Both are signed off, and section 12 lists what stays open. The function
+described here is that of release 1.2, and the release note gives how earlier
+releases differ. Every figure of release 1.2 in this datasheet was measured
+on the 1.2 layout in run 46, unless the text names another run.
 
 2 Views and placement
 =====================
@@ -81,20 +74,19 @@ margins (``doc/flow.rst``, section 12). ``make check-views`` holds these
 views to each other (ports, pin layers and edges, die, supplies) and every
 arc and check of every port bit of the models to the routed netlist timed on
 the same parasitics, and fails on any arc that is optimistic, early or late,
-at any corner. For release 1.2, ``make signoff`` writes the views from the
-ECO's layout and its sign-off parasitics. In run 46 the check passed on all 17
-views, and none of the 8,850 arcs and checks of the six models was
-optimistic.
+at any corner. ``make signoff`` writes the views from the layout that it
+signs off and from that sign-off's parasitics. In run 46 the check passed on
+all 17 views of release 1.2, and none of the 8,850 arcs and checks of the six
+models was optimistic.
 
 The abstract blocks every metal layer over the whole outline, so the chip
 routes nothing across an instance and reaches it only at its pins. Signal pins
 stand on M4 on the west and east edges and on M5 on the south edge. The north
 edge has no pins. The supply pins are the block's M9 straps (section 4).
-Release 1.2 keeps the ports, pins and pin order of release 1.1 unchanged.
 
-The grid of both releases was designed and analysed with the block in R0
-only. Every instance is therefore placed unrotated and unmirrored, and on the
-phase of the bump array that section 4 gives.
+The grid was designed and analysed with the block in R0 only. Every instance
+is therefore placed unrotated and unmirrored, and on the phase of the bump
+array that section 4 gives.
 
 3 Pins
 ======
@@ -121,12 +113,6 @@ the position of each (section 2). The layers below the mesh are described in
 the layout flow document, section 4. The chip must join each bump pad to
 every M9 strap of its net that lies wholly under the pad, and feed the pads
 from its own grid above the block.
-
-The M8 and M9 mesh and the vias V7 and V8 of release 1.2 are those of
-release 1.1, which the frozen comparison of run 46 confirms. The rails on M1
-and M2 and the M5 straps share their layers with the ECO's wiring and were
-not compared with release 1.1, but sign-off's grid check and IR analysis
-passed on the 1.2 layout.
 
 4.2 Bumps above the block
 -------------------------
@@ -243,11 +229,9 @@ The block is timed with 35 ps of setup and 8 ps of hold uncertainty on every
 clock. Its ``core_clk`` tree reaches the sinks 287 ps to 347 ps after the
 pin at SS and 156 ps to 197 ps at FF in both releases. The skew at SS over
 every sink, SRAM clock pins included, is 59.5 ps in release 1.2 (run 46) and
-was 60.1 ps in release 1.1 (run 41). The 18 registers that release 1.2 adds
-are driven by leaf buffers of the 1.1 tree, which is otherwise unchanged. The
-port budgets of section 3 count from the mean arrival at the port registers,
-so the chip's timing of the links uses the timing models of section 2, which
-carry the insertion delay.
+was 60.1 ps in release 1.1 (run 41). The port budgets of section 3 count
+from the mean arrival at the port registers, so the chip's timing of the
+links uses the timing models of section 2, which carry the insertion delay.
 
 6.2 Resets
 ----------
@@ -270,9 +254,8 @@ the reset ends. A command written over the ring during a core reset, or within
 four ring cycles after it, is not acted on. A ring reset alone returns the
 masks and injection to their defaults, drops a pending clear and leaves the
 core scheduling. The fault categories are kept, so the flag rises if any of
-them is set, and it stays high until an accepted clear. In release 1.1 it
-fell again when the masks were written. A BIST in progress runs to its end,
-and its result is lost.
+them is set, and it stays high until an accepted clear. A BIST in progress
+runs to its end, and its result is lost.
 
 In test mode the synchronizers are bypassed, and the tester changes the resets
 only while the clock is stopped.
@@ -331,8 +314,7 @@ A request therefore needs at least one ring cycle for each node it passes on
 the way to its node and back to the master. The registers (``ID``,
 ``FAULT_MASK``, ``FAULT_STATUS``, ``FAULT_CLEAR``, ``INJECT``, ``BIST_CTRL``,
 ``BIST_STATUS``, ``ERROR_LOG`` and ``CORRECTED``) are defined in the interface
-specification, section 7.2. ``ID`` reads 0x47440214 at 20 warps in release
-1.2 and 0x47440114 in release 1.1.
+specification, section 7.2. ``ID`` reads 0x47440214 at 20 warps.
 
 9 Fault flag
 ============
@@ -380,11 +362,8 @@ handshake round (about four ring cycles) merge into one, and their selections
 are ORed. The interface specification, section 6.3, gives the outcome of
 every case.
 
-Release 1.1 differs. Its flag followed the unmasked categories, so a mask
-write lowered it, and any write to ``FAULT_CLEAR``, whatever its data,
-cleared every category, the flag, the error log and the corrected-error
-counts. One corrupted flit could therefore withdraw a fault before the safety
-manager acted on it.
+The version field of ``ID`` (bits 15:8) reads 2 and identifies this rule,
+so software can check it before it clears a fault.
 
 9.3 Reading and clearing a fault
 --------------------------------
@@ -415,15 +394,6 @@ it. The write response of step 3 carries address 0x03. A response with
 another address shows that the write landed on another register, and
 software then reads ``FAULT_MASK`` back, because a clear that lands on 0x01
 masks the categories that it named.
-
-9.4 Drivers of release 1.1
---------------------------
-
-A release 1.1 driver writes plain data to 0x03, which release 1.2 ignores,
-so the flag stays high. Software must therefore read the version field of
-``ID`` (bits 15:8), which reads 2 in release 1.2 and 1 in release 1.1, and
-write the keyed clear only to a block of version 2. A keyed clear written to
-a release 1.1 block clears everything, as any write does there.
 
 10 Scan test
 ============
@@ -457,11 +427,10 @@ Chains    Region   Flops, 1.2   Flops, 1.1   Parity
 ========  =======  ===========  ===========  ======
 
 The chains hold 11,861 flops in release 1.2 and 11,843 in release 1.1. The
-18 registers of the ECO join the band chains, 16 in chain 14 and 2 in chain
-15, so every parity is that of release 1.1. The order of every chain, flop by
-flop from ``scan_in``, is written to ``build/eco/scan_chains_final.txt`` by
-the ECO's scan stage and to ``build/flow/scan_chains_final.txt`` by the route
-stage of release 1.1.
+order of every chain, flop by flop from ``scan_in``, is written to
+``scan_chains_final.txt`` beside the routed layout, in ``build/flow/`` for
+the main flow and in ``build/release/1.2/build/eco/`` for release 1.2 as
+``make release-1-2`` rebuilds it.
 
 10.2 Shift and capture
 ----------------------
@@ -531,12 +500,10 @@ the test fail, so the failure path can be exercised at start-up as well.
 ========================
 
 Release 1.2 is signed off. The whole sign-off of run 46 passed all 29 checks
-of the ECO configuration on the release commit, among them the frozen
-comparison with the 1.1 layout and the goals on the cells added, removed and
-moved and the nets rerouted. The own checks passed apart from the one item
-below, which stands on ``signoff/pending``. The release bars then passed on
-the same clone (run 47), with the record check within 2% of the figures of
-run 46. Release 1.1 was signed off by run 41 on its own release commit, with
+of its configuration on the release commit. The own checks passed apart from
+the one item below, which stands on ``signoff/pending``. The release bars
+then passed on the same clone (run 47), with the record check within 2% of
+the figures of run 46. Release 1.1 was signed off by run 41 on its own release commit, with
 the same single miss.
 
 ==============================  ==============================================  =====  ===
@@ -578,19 +545,16 @@ The points below are not covered by any run of either release.
 - No chip-level route has reached the pins through the abstract, and no LVS
   deck ran on the LVS netlist (the kit has none; sign-off traced the GDS).
 
-Run 46 checked the clear rule of release 1.2 with the patched testbench. Its
-``fault_clear`` test passed on the RTL and in gate simulation of the
-synthesized and the final netlist from four start states, and the memory BIST
-simulation read ``ID`` version 2 on the final netlist. The flag's path to
-``fault_flag`` lost 50 ps in the ECO. The router's timer gives it +290.3 ps at
-SS, against +340.3 ps in release 1.1. The copied cones read the flag
-flop's output directly, and its load grew from 1.5 to 4.8 fF, which accounts
-for 38.6 ps of the loss (``runs/18_functional_eco.rst``). The rule still leaves
-the weaknesses below (specification, section 10.5).
+Run 46 checked the clear rule. Its ``fault_clear`` run passed on the RTL and
+in gate simulation of the synthesized and the final netlist from four start
+states, and the memory BIST simulation read ``ID`` version 2 on the final
+netlist. The router's timer gives the flag's path to ``fault_flag`` +290.3 ps
+at SS (``runs/20_release_1_2.rst``). The rule leaves the weaknesses below
+(specification, section 10.4).
 
 - Ring flits carry no check bits, because check bits would change the ring
   ports.
-- A corrupted ``FAULT_MASK`` write can still mask a later fault, and a clear
+- A corrupted ``FAULT_MASK`` write can mask a later fault, and a clear
   that lands on ``FAULT_MASK`` masks the categories that it named.
 - A flipped bit in the category field of a clear whose key and node are
   intact clears the wrong category.

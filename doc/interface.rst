@@ -294,71 +294,51 @@ or holds. It follows that:
   after it, and a masked category that stays set does not hold the flag up at
   a clear.
 
-Release 1.1 differs. Its flag was the registered OR of the unmasked
-categories, so a mask write lowered a raised flag, and any write to
-``FAULT_CLEAR`` cleared every category, the flag, the error log with its count
-and the corrected-error counts, whatever its data.
-
-The rule was changed because one errant or corrupted flit could withdraw a
-fault indication in release 1.1 before the safety manager acted on it. A
-``FAULT_MASK`` write whose address bit 1 flipped became a clear, and a clear
-whose node bits flipped cleared another instance. A clear also erased any
-category raised after the safety manager last read ``FAULT_STATUS``, a
-snapshot up to 16 ring cycles old. A lockstep mismatch leaves no error log
-entry, so such a fault was lost without a trace.
+The key and the node keep an errant or corrupted flit from withdrawing a
+fault before the safety manager has acted on it. A clear by category keeps
+any category raised after the last ``FAULT_STATUS`` read, a snapshot up to 16
+ring cycles old, which matters most for a lockstep mismatch, because it leaves
+no error log entry.
 
 6.3 Cases
 ---------
 
 The table below gives the outcome of the rule in each case that meets a
-clear, a mask or a reset, in release 1.2 and in release 1.1.
+clear, a mask or a reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 40 36
+   :widths: 34 66
 
    * - Case
-     - Release 1.2
-     - Release 1.1
+     - Outcome
    * - Clear and raise of an unmasked category in the same cycle
      - The category is set after the edge and the flag is high.
-     - The same, and every other category is cleared.
    * - Clear and raise of a masked category in the same cycle
      - The category is set and shows in ``FAULT_STATUS``. The flag falls unless
        another unmasked category stays set.
-     - The category is set, every other category is cleared and the flag falls.
    * - Raise of another category between the status read and the clear
      - The clear names only the categories that were read, so the new one stays
        set. If it is unmasked the flag stays high, and the next
        ``FAULT_STATUS`` read shows it.
-     - The new category is cleared with the others and the flag falls. Its log
-       entry is cleared too, and a lockstep mismatch has none, so the fault
-       leaves no trace.
    * - Mask write and clear merged in one handshake round
      - Both reach the core in the same cycle, and the clear acts with the new
        mask. A category masked by the write no longer holds the flag up, and
        stays set unless the clear names it.
-     - The mask write lowers the flag if only masked categories are set, and
-       the clear clears everything.
    * - Clear with a wrong key or a wrong node in its data
      - Ignored. The flit returns as a write response with its data, and the
        categories, flag, log and counts are unchanged.
-     - Any write to 0x03 clears everything.
    * - Clear delivered to another node (header node bits flipped)
      - Ignored by that node, because its ``ring_id`` differs from data bits
        11:8.
-     - Clears everything in the other instance.
    * - ``FAULT_MASK`` write that lands on 0x03
      - Ignored, because its bits 31:16 are 0 and not the key. The mask is not
        written, and the response carries address 0x03.
-     - Clears everything, and the flag falls.
    * - Ring reset alone
      - The masks return to 0 in the node and in the core, a pending clear is
        dropped and the categories are kept, so the flag rises if any category
        is set. It stays high after the masks are written again, until an
        accepted clear.
-     - The flag rises in the same way, and falls again when the masks are
-       written again.
    * - Core reset alone
      - Categories, flag, error log and all counts are cleared. The shadow
        enters and leaves reset two cycles after the primary, and no category is
@@ -366,48 +346,39 @@ clear, a mask or a reset, in release 1.2 and in release 1.1.
        cycles after it is dropped. The core uses mask 0 until the first control
        word after the reset brings ``FAULT_MASK``, so a masked category raised
        in that window raises the flag and holds it.
-     - The same, but a flag raised in that window falls when the masks arrive.
    * - Memory BIST start
      - ``dec_ready`` falls in both copies, the shadow's two cycles later, so
        the compare sees no difference. Categories and flag are kept, and a
        clear acts as in operation.
-     - The same.
    * - Memory BIST run
      - The engines' SRAM reads are not checked by the SEC-DED decoders, so no
        category is raised and nothing is logged. A failure, also one caused by
        injection, shows in ``BIST_STATUS`` only.
-     - The same.
    * - Memory BIST end or refusal
      - At the end, scheduling state is cleared in both copies two cycles apart,
        and no category is raised. BIST clears no fault register. A refusal
        clears nothing, logs code 11 in each copy (count 2) and raises no
        category.
-     - The same.
    * - Injection, targets 0 and 2
      - One bit is corrected, logged with code 1 or 2 and counted for the
        primary, and raises no category. Two bits raise categories 0011 and
        log code 3 or 4. With no mask set, a clear must name bits 0 and 1 for
        the flag to fall.
-     - The same categories, and any write to 0x03 clears them.
    * - Injection, targets 1 and 3
      - The same for the shadow. Two bits raise categories 0101, and a clear
        must name bits 0 and 2.
-     - The same categories, and any write to 0x03 clears them.
    * - Injection, target 4
      - Category 0001 when the changed packet reaches the compare, with no log
        entry and no count.
-     - The same category, and any write to 0x03 clears it.
    * - Injection, target 5
      - Categories 0110, or 0111 when the copies' differing counts change a
        ready bit. Each copy logs code 5, so the count is 2.
-     - The same categories, and any write to 0x03 clears them.
    * - Scan shift and capture
      - Categories, flag, log, counts, ``FAULT_MASK`` and a pending clear with
        its selection hold chain data, and ``fault_flag`` follows its flop. Both
        resets must be applied with ``test_mode`` at 0 before functional use.
        The core reset clears the fault registers and drops a command taken from
        the chain, and the ring reset returns the masks to 0.
-     - The same.
 
 7 Register ring
 ===============
@@ -447,15 +418,12 @@ effect in the core within 16 ``ring_clk`` cycles. Fields not listed read as 0.
 =======  ============  ======  =================================================================
 Address  Name          Access  Fields
 =======  ============  ======  =================================================================
-0x00     ID            RO      [31:16] 0x4744, [15:8] version 2 (1 in release 1.1),
-                               [7:0] ``NUM_WARPS``
+0x00     ID            RO      [31:16] 0x4744, [15:8] version 2, [7:0] ``NUM_WARPS``
 0x01     FAULT_MASK    RW      [3:0] 1 keeps that category off ``fault_flag`` when it is raised
-                               later (reset 0). A write never lowers the flag (release 1.1
-                               lowered it)
+                               later (reset 0). A write never lowers the flag
 0x02     FAULT_STATUS  RO      [3:0] sticky categories, [8] ``fault_flag``
 0x03     FAULT_CLEAR   WO      Clear of the categories, log and counts that it names, accepted
-                               with the key and node below (release 1.1 cleared everything on
-                               any write)
+                               with the key and node below
 0x04     INJECT        RW      [2:0] target, [8:3] bit A, [14:9] bit B, [15] two bits; a write
                                with [31] set arms one injection ([31] reads 0)
 0x05     BIST_CTRL     WO      A write with [0] set requests memory BIST
@@ -472,7 +440,7 @@ Address  Name          Access  Fields
 The fields of a ``FAULT_CLEAR`` write are listed below. A write is accepted
 only when both the key and the node match, and any other write to 0x03 is
 ignored. Its flit still returns as a write response carrying its data, as for
-every consumed write. Release 1.1 ignored the data.
+every consumed write.
 
 =====  ==========  ========================================================
 Bits   Field       Meaning
@@ -488,9 +456,9 @@ Bits   Field       Meaning
 
 For example, node 5 clears the lockstep and uncorrectable P categories and
 the error log with the value 0xC1EA0513. A clear of the log keeps an error
-logged in the cycle in which the clear acts, as in release 1.1, so the count
-restarts at the number of copies that logged in that cycle. A clear of the
-corrected counts likewise keeps a corrected error of that cycle. Accepted
+logged in the cycle in which the clear acts, so the count restarts at the
+number of copies that logged in that cycle. A clear of the corrected counts
+likewise keeps a corrected error of that cycle. Accepted
 clears written within one handshake round merge into one, and their
 selections are ORed.
 
@@ -576,8 +544,7 @@ a pending clear is dropped. While the core sees the ring in reset, both copies
 return to the defaults (no mask, no injection armed) and the core keeps
 scheduling. The fault categories are kept, so the flag rises if any of them is
 set, and it stays high after the masks are written again until an accepted
-clear. In release 1.1 it fell again when the masks were written. A BIST in
-progress runs to its end, and its result is lost.
+clear. A BIST in progress runs to its end, and its result is lost.
 
 9 Memory BIST
 =============

@@ -11,7 +11,7 @@ carries sixteen instances of this block. It is one flat ASAP7 block,
 ``gavial_dcls``, clocked at 800 MHz. What is seen at its ports and registers
 is specified in the interface specification, and this document gives the
 structure behind it: units, pipeline, lockstep alignment, clocks and modes,
-floorplan, power, test, and the keyed fault clear of release 1.2.
+floorplan, power, test and the keyed fault clear.
 
 2 Units
 =======
@@ -468,13 +468,11 @@ Outline 1.6:1 and 53% utilization                 aspect, utilization           
 10.1 Rule
 ---------
 
-Release 1.2 changes the rule by which a raised fault flag is withdrawn, and
-the version in ``ID`` that tells software which rule applies. A
-``FAULT_CLEAR`` write acts only
-when it carries a key and the node's own ``ring_id``, and it clears only the
-categories, log and counts that it names. The comparator loads its category
-and flag registers as below. ``fault_clear`` is the one-cycle pulse of an
-accepted clear and ``fault_clear_select`` its selection, both from ``u_ring``.
+A ``FAULT_CLEAR`` write acts only when it carries a key and the node's own
+``ring_id``, and it clears only the categories, log and counts that it
+names. The comparator loads its category and flag registers as below.
+``fault_clear`` is the one-cycle pulse of an accepted clear and
+``fault_clear_select`` its selection, both from ``u_ring``.
 
 ::
 
@@ -484,17 +482,14 @@ accepted clear and ``fault_clear_select`` its selection, both from ``u_ring``.
 
 The error log and its count are cleared when ``fault_clear_select[4]`` is
 set, and both corrected-error counts when ``fault_clear_select[5]`` is set.
-The flag therefore no longer follows the mask down. It falls only at an
-accepted clear that leaves no unmasked category set, and at a core reset. In
-release 1.1 every clear dropped all four categories, the log and all counts,
-and the flag was loaded with the OR of the unmasked next categories alone.
+The flag therefore does not follow the mask down. It falls only at an
+accepted clear that leaves no unmasked category set, and at a core reset.
 The interface specification works out the cases in section 6.3.
 
 The selection is loaded at the same edge as the ``fault_clear`` pulse, so a
-clear reaches the core with the latency of release 1.1, and a mask write that
-shares its control word acts in the same cycle. ``FAULT_STATUS``, the meaning
-of the categories, the fault latency, the ports and the pins do not change.
-The version field of ``ID`` reads 2 (1 in release 1.1).
+clear reaches the core with the latency of the other ring commands, and a
+mask write that shares its control word acts in the same cycle. The version
+field of ``ID`` reads 2.
 
 10.2 Clear word
 ---------------
@@ -510,14 +505,14 @@ The key has 16 bits, eight of them set. The fields of ``FAULT_MASK``,
 ``INJECT`` uses bit 31, so a value written to them with its unused bits at 0
 lies at least seven bits from the key. A write meant for another register
 whose address is corrupted onto 0x03 is therefore not taken for a clear, and
-random data matches the key once in 65,536 writes. The node
-field catches a clear that a flipped header bit delivers to another instance,
-because that instance compares bits 11:8 with its own ``ring_id``.
+random data matches the key once in 65,536 writes. The node field catches a
+clear that a flipped header bit delivers to another instance, because that
+instance compares bits 11:8 with its own ``ring_id``.
 
 10.3 Registers
 --------------
 
-The change adds the registers below, all in ``u_ring``.
+The selection is held in the registers below, all in ``u_ring``.
 
 ==========================  ======  ====  ==================================================
 Register                    Domain  Bits  Function
@@ -532,38 +527,20 @@ Register                    Domain  Bits  Function
 ==========================  ======  ====  ==================================================
 
 The ring node accepts a clear by comparing data bits 31:16 with the key and
-bits 11:8 with ``ring_id``. The control word that crosses to the core grows
-from 23 to 29 bits and stays qualified by its toggle, so the one-period bound
-on the crossings covers the new paths. ``lockstep_compare`` gains the input
-``fault_clear_select`` and no register. The flop counts of sections 7.5 and 8
-are those of release 1.1.
+bits 11:8 with ``ring_id``. The control word that crosses to the core is 29
+bits wide with the selection, and it is qualified by its toggle, so the
+one-period bound on the crossings covers the selection as well.
+``lockstep_compare`` takes ``fault_clear_select`` as an input and holds no
+register for it. The flop counts of section 7.5 leave out these 18 flops.
 
-10.4 Functional ECO
--------------------
+10.4 Weaknesses
+---------------
 
-Release 1.2 goes in as a functional ECO on the routed layout of release 1.1.
-That layout holds no spare cells, so the ECO changes every layer. The new
-cells are placed on free sites next to the cells that they connect to. Cells
-copied from a scheduler copy's logic join that copy's region, and the others
-stay in the band, as the separation rule of section 6 requires. The router
-may move neighbouring nets and clock trunks with them, so the skew and
-port-register figures are measured again on the ECO's layout. A metal-only
-ECO would need spare cells in a new base layout.
+The rule leaves the weaknesses below.
 
-The sources of release 1.1 in ``rtl/``, ``model/`` and ``tb/`` stay frozen.
-The change to the design, model and testbench is a patch in ``eco/``, which
-``scripts/eco_sources.sh`` applies to a copy in ``build/eco/src``. The ECO's
-design description, ``eco/design.json``, names the patched files, and
-``signoff/gavial_dcls_eco1.toml`` is its sign-off configuration.
-
-10.5 Weaknesses that stay
--------------------------
-
-The change leaves the weaknesses below.
-
-- Ring flits still carry no check bits, because check bits would change the
-  ring ports.
-- A corrupted ``FAULT_MASK`` write can still mask a later fault.
+- Ring flits carry no check bits, because check bits would change the ring
+  ports.
+- A corrupted ``FAULT_MASK`` write can mask a later fault.
 - A flipped bit in the category field of a clear whose key and node are
   intact clears the wrong category.
 - A clear whose address bit 1 flips lands on ``FAULT_MASK`` and masks the

@@ -15,8 +15,8 @@ registers are reset by the synchronized core reset, or by one of its two
 delayed copies where they feed the shadow, and ring-domain registers by the
 synchronized ring reset.
 
-The flop counts at 20 warps are listed below, as the synthesized netlist of
-the whole block holds them.
+The flop counts at 20 warps are listed below, as a synthesized netlist of
+the whole block without the clear selection registers holds them.
 
 ====================  ====================  ======  ===========
 Instance              Module                Flops   Clock gates
@@ -29,8 +29,8 @@ Instance              Module                Flops   Clock gates
 Total                                       1,265   2
 ====================  ====================  ======  ===========
 
-These counts are those of release 1.1. The keyed fault clear of release 1.2
-adds 18 flops to ``u_ring`` (section 6.6).
+The clear selection registers add 18 flops to ``u_ring``, which holds 388
+in the RTL (section 6.6).
 
 The top itself holds no registers. It decodes the injection controls for
 each copy. The primary is armed for its instruction SRAMs by target 0 and for
@@ -264,10 +264,7 @@ Bit       Category         Raised by
 inverted mask. A mask bit therefore keeps a category raised later off the
 flag, clearing a mask bit while its category is set raises the flag, and a
 mask write never lowers it. An accepted clear lowers the flag only when no
-unmasked category is set after it. In release 1.1 the flag was the OR of the
-next categories under the inverted mask alone, so a mask bit set after its
-category was raised took the category off the flag at the next edge, and
-every clear cleared all four categories.
+unmasked category is set after it.
 
 5.5 Error log and counters
 --------------------------
@@ -282,10 +279,10 @@ counter adds one for each ``corrected`` pulse of its copy and saturates at
 
 A core reset clears the log and the counters. An accepted clear clears the
 log and its count when ``fault_clear_select[4]`` is set, and both
-corrected-error counters when ``fault_clear_select[5]`` is set. In release
-1.1 every clear cleared them. An error of the clear's own cycle is kept, so
-the count restarts at the number of copies that logged in that cycle, and a
-corrected counter at 1 if its copy corrected an error in it.
+corrected-error counters when ``fault_clear_select[5]`` is set. An error of
+the clear's own cycle is kept, so the count restarts at the number of copies
+that logged in that cycle, and a corrected counter at 1 if its copy
+corrected an error in it.
 
 5.6 Registers
 -------------
@@ -339,8 +336,7 @@ registers. A write to ``FAULT_CLEAR`` with the key 0xC1EA in bits 31:16 and
 ``ring_id`` in bits 11:8, a write to ``BIST_CTRL`` with bit 0 set and a write
 to ``INJECT`` with bit 31 set each set a pending bit. Such a clear also ORs
 its data bits 5:0 into ``clear_select_pending``, and any other write to
-``FAULT_CLEAR`` sets nothing. In release 1.1 every write to ``FAULT_CLEAR``
-set the pending bit. A command written while the ring node sees the core in
+``FAULT_CLEAR`` sets nothing. A command written while the ring node sees the core in
 reset, or in the two ring cycles after, is dropped, and a ring reset drops a
 pending command.
 Reads of ``FAULT_STATUS``, ``BIST_STATUS``, ``ERROR_LOG`` and ``CORRECTED``
@@ -406,9 +402,8 @@ about 7 ``ring_clk`` cycles old when read.
 6.6 Registers
 -------------
 
-The register groups of release 1.2 are listed below. The RTL holds 388 flops,
-the 370 of release 1.1 and the 18 of ``clear_select_pending``,
-``control_clear_select`` and ``clear_select_pulse``.
+The register groups are listed below. The RTL holds 388 flops, 18 of them in
+``clear_select_pending``, ``control_clear_select`` and ``clear_select_pulse``.
 
 ==========================================  ======  =====
 Group                                       Domain  Flops

@@ -105,12 +105,13 @@ they are defined.
      - Held, with ``iss_valid``, while ``iss_ready`` is low.
        ``iss_redirect_pc`` is 0 whenever ``iss_redirect`` is low.
    * - ``fault_flag``
-     - Low, except where a run injects a fault or masks a raised category.
-       Once a fault is expected the flag must rise and stay high until
-       ``FAULT_CLEAR``, a core reset or a mask change (release 1.1). In
-       release 1.2 a mask change no longer lowers it (section 7). It is low from the
-       first edge at which the synchronized core reset acts until the reset
-       ends. A failing memory BIST leaves it low.
+     - Low, except where a run raises a category on purpose. Once a fault is
+       expected the flag must rise and stay high until an accepted
+       ``FAULT_CLEAR`` or a core reset. It may fall only within 17 ring
+       cycles after the node takes an accepted clear, or at a core reset,
+       and never at a mask write. It is low from the first edge at which the
+       synchronized core reset acts until the reset ends. A failing memory
+       BIST leaves it low.
    * - Unknown values
      - None on a control output, nor on a packet or flit marked valid, after
        reset (for four-state simulators).
@@ -211,25 +212,30 @@ interface specification.
        ``issue_latency_cycles``.
      - R2
      - Write and read of one buffer entry (full buffer)
-   * - ``fault``
+   * - ``fault_clear``
      - Injection target 4 into an idle block, the lockstep category masked
-       and unmasked while raised, again with the category masked beforehand,
-       and once under traffic.
-     - Latency exactly 4. ``FAULT_STATUS`` 0x101, 0x001 and the flag low
-       while masked, 0x101 and the flag high when unmasked. ``ERROR_LOG`` and
-       ``CORRECTED`` 0, ``FAULT_CLEAR``. ``fault_latency_cycles``.
-     -
-     - Second arm (``INJECT`` reads back)
+       while raised, then a clear that selects nothing, then unmasked. Again
+       with the category masked beforehand, and once under traffic. Then the
+       clear cases of section 7 in mid-traffic.
+     - Latency exactly 4. ``FAULT_STATUS`` 0x101 and the flag high while
+       masked, 0x001 and the flag low after the clear, 0x101 when unmasked. ``ERROR_LOG`` and ``CORRECTED`` 0. In the clear cases,
+       categories, flag, ``ERROR_LOG`` and ``CORRECTED`` against the model.
+       ``fault_latency_cycles``.
+     - E1, E2
+     - Second arm (``INJECT`` reads back). Clear and raise of one category
+       in a cycle
    * - ``ecc``
      - Single-bit injections, targets 0 to 3. A replaced arm. Double-bit
-       injections, targets 0 to 3, and target 5, each masked in two steps and
-       unmasked, then followed by a core reset. Then each of the 64 code word
-       bits flipped once in every instruction SRAM bank and every stack SRAM
-       of both copies (640 arms, 16 ring cycles apart), under traffic that
-       writes the target every few cycles.
+       injections, targets 0 to 3, and target 5, each masked in two steps,
+       cleared by a clear that selects nothing and unmasked, then followed by
+       a core reset. Then each of the 64 code word bits flipped once in every
+       instruction SRAM bank and every stack SRAM of both copies (640 arms, 16
+       ring cycles apart), under traffic that writes the target every few
+       cycles.
      - Correction, ``CORRECTED`` per copy, ``ERROR_LOG`` code, copy and warp,
        no fault. Double: categories exactly 0011 or 0101, codes 3 and 4, the
-       flag held by the lockstep category while the copy's own is masked.
+       flag high through both mask writes, low after the clear and high again
+       when unmasked.
        Target 5: categories 0110, code 5 under the flipped warp, count 2.
        Sweep: packets, restored masks after unwinding, ``CORRECTED`` 320 per
        copy, log count 640, no fault.
@@ -277,8 +283,9 @@ interface specification.
      - Core reset alone for 300 cycles in traffic, entered with the consumer
        stalled, with transfers offered throughout. Ring reads and writes
        during it, a BIST request and an injection arm. ``BIST_CTRL``, an
-       ``INJECT`` arm and ``FAULT_CLEAR`` taken by the node 1.5, 2.5 and 3.5
-       ring cycles after ``core_rst_n`` rises. A 3-cycle reset in traffic.
+       ``INJECT`` arm and a keyed ``FAULT_CLEAR`` taken by the node 1.5, 2.5
+       and 3.5 ring cycles after ``core_rst_n`` rises. A 3-cycle reset in
+       traffic.
        Resets of 1, 2 and 4 ring cycles 0 to 5 cycles after an underflow.
      - A packet stood on the east edge when the reset was seen. No ready high
        in reset, no false fault. ``ID`` and control registers kept, status and
@@ -318,8 +325,11 @@ interface specification.
      -
      -
 
-The suggested plusargs are ``+test=NAME`` for each run and ``+test=random
-+seed=7`` for the last. The virus run is the power workload.
+The runs are the plusargs of ``design.json``, ``+test=NAME`` for each and
+``+test=random +seed=7`` for the last. The list holds twelve runs, the most
+that sign-off takes, so ``fault_clear`` starts with the sequence of
+``+test=fault``, which the bench keeps as a run outside the list. The virus
+run is the power workload.
 
 4 Figures
 =========
@@ -351,7 +361,7 @@ with the value measured on the RTL in this repository.
      - 6
      - 6
    * - ``fault_latency_cycles``
-     - fault
+     - fault_clear
      - Core edges from the edge after which the mismatching primary packet
        stands on the east edge to the edge after which ``fault_flag`` is high
      - <= 5
@@ -423,17 +433,17 @@ BIST refusal, cycles from the ``dec_ready`` fall   2,049                        
 Commands taken after ``core_rst_n`` rises          Acted on from 2.3 ring cycles   Dropped up to 4.2 ring cycles
 =================================================  ==============================  ==============================
 
-All twelve runs were made on the RTL in this repository at 20 warps, in
-Verilator and in the four-state simulator, with the same verdicts. They take
-about 10 s together in Verilator, half of it in ``ecc``. The results are
+Sign-off's bench check of run 46 passed all twelve runs at 20 warps on an
+RTL, model and testbench identical to those in ``rtl/``, ``model/`` and
+``tb/``, and recorded the figures in ``runs/signoff.csv``. The results are
 listed below.
 
 ================  =======  ==================================================
 Run               Result   Note
 ================  =======  ==================================================
-``virus``         Pass     ``issue_mips`` 800.0
+``virus``         Pass     ``issue_mips`` 800
 ``latency``       Pass     ``issue_latency_cycles`` 6
-``fault``         Pass     ``fault_latency_cycles`` 4
+``fault_clear``   Pass     ``fault_latency_cycles`` 4
 ``ecc``           Pass
 ``diverge``       Pass
 ``stack_limits``  Pass
@@ -445,9 +455,16 @@ Run               Result   Note
 ``random``        Pass     Seed 7
 ================  =======  ==================================================
 
-The same twelve runs pass at 12 to 19 warps, with the model's localparam and
+In the same run ``fault_clear`` passed in sign-off's gate simulation of the
+synthesized and the final netlist from four start states.
+
+Before the RTL carried the keyed clear, the runs, with ``fault`` in place of
+``fault_clear``, passed at 20 warps in Verilator and in the four-state
+simulator. They took about 10 s together in Verilator, half of it in
+``ecc``. They also passed at 12 to 19 warps, with the model's localparam and
 the design's parameter set together in a copy outside the repository, and at
-20 warps with seeds 2 to 10. No run has been made on a netlist.
+20 warps with seeds 2 to 10. No result at other warp counts or seeds is
+recorded for the present runs.
 
 Of the mutants drawn by the sign-off, 29 of 30 over all modules and 20 of 20
 in control logic are caught. A first draw caught 23 and 19, and the slot,
@@ -464,20 +481,15 @@ mask with lane 30 set for every warp without catching it, and the sign-off's
 equivalence search did not prove it either, so it stays listed as a
 survivor.
 
-7 Release 1.2: keyed fault clear
-================================
+7 Keyed fault clear
+===================
 
-7.1 Patched bench
------------------
+7.1 Clear cases
+---------------
 
-The testbench of release 1.1 in ``tb/`` stays as released, and
-``eco/20_fault_clear_bench.patch`` changes a copy of it and of the model in
-``build/eco/src``. The model follows the 1.2 rule of the interface
-specification (section 6.2), one core edge at a time. The run
-``+test=fault_clear`` takes the place of ``+test=fault`` in
-``eco/design.json``, because the sign-off takes at most twelve bench runs. It
-runs the 1.1 ``fault`` sequence first, and then the cases below in mid-traffic,
-each checked against the model.
+The model follows the clear rule of the interface specification (section
+6.2) one core edge at a time. After the sequence of ``+test=fault``, the run
+``fault_clear`` checks the cases below against it in mid-traffic.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +501,7 @@ each checked against the model.
      - A clear of the stack category placed -1 to 3 cycles from its raise,
        masked and unmasked, the flag compared with the model every cycle.
    * - Raise between read and clear
-     - Stack category raised after the ``FAULT_STATUS`` read; it survives a
+     - Stack category raised after the ``FAULT_STATUS`` read. It survives a
        clear of the categories read.
    * - Merges
      - Mask write and clear in one handshake round, both orders, and two
@@ -515,56 +527,36 @@ each checked against the model.
        the first naming the stack category and the second only lockstep. The
        stack category stays set whenever the first was dropped.
 
-Every run also checks that the flag falls only within 17 ring cycles of an
-accepted clear, or at a core reset.
+The other runs meet the rule as listed below.
 
-7.2 Tests of release 1.1 changed by the patch
----------------------------------------------
+- ``ecc``, ``stack_limits``, ``hazards``, ``core_reset``, ``ring_reset`` and
+  ``bist`` clear between their cases with the keyed full clear 0xC1EA093F
+  (node 9, every selection bit).
+- The double-bit and target 5 cases of ``ecc`` hold the flag high through two
+  mask writes and lower it with a clear that selects nothing.
+- ``core_reset`` drops a keyed clear that the node takes 3.5 ring cycles after
+  ``core_rst_n`` rises, and the ring monitor of every run counts only a keyed
+  clear for node 9 as a command.
+- Every run reads ``ID`` version 2, as does the memory BIST bench of the own
+  checks.
 
-The 1.1 tests that used a plain write as a clear, or expected a mask write to
-lower the flag, were changed in the patch as listed below.
+7.2 Directed mutants
+--------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 36 36
-
-   * - Test
-     - 1.1 expectation
-     - 1.2 expectation
-   * - Every run, ID reads (also ``gavial_bist_tb.sv``)
-     - Version 1
-     - Version 2
-   * - ``fault``, ``ecc``, ``stack_limits``, ``hazards``, ``core_reset``,
-       ``ring_reset``, ``bist`` (shared clear)
-     - Writing 0x0000_0001 to 0x03 clears everything
-     - The keyed full clear 0xC1EA_093F clears everything
-   * - ``fault``, and ``ecc`` in its double-bit and target 5 cases
-     - Masking every raised category lowers the flag, unmasking raises it
-     - The flag stays high through both mask writes, and a clear that selects
-       nothing lowers it and keeps the categories
-   * - ``core_reset``
-     - A clear written as 0x1 and taken 3.5 ring cycles after the reset is
-       dropped
-     - The same timing with a keyed clear
-   * - Every run, ring monitor
-     - Any write to 0x03 counts as a command for the post-reset check
-     - Only a keyed write with this node's number counts
-
-7.3 Mutants
------------
-
-The sign-off's draw of 50 mutants lands on none of the new logic, apart from
-the corrected-count adder, which ``fault_clear`` catches. ``make eco-mutants``
-therefore runs 22 directed mutants (``eco/mutants.txt``) through all twelve
-runs in the four-state simulator: 21 are caught, all by ``fault_clear``. The
-mutant that drops the command gating of the selection pulse is marked
-equivalent, because a pending selection is never set without a pending
-clear, so every control word whose selection is not zero also flips the
-clear toggle. ``make eco-checks-selftest`` sees the check fail on a mutant
-that changes nothing.
+Sign-off's draw of 50 mutants for release 1.2 landed on none of the clear
+logic, apart from the corrected-count adder, which ``fault_clear`` caught.
+``make directed-mutants`` therefore runs the 22 mutants of
+``tests/mutants/fault_clear.txt`` through the runs of ``design.json``,
+``fault_clear`` first, in the four-state simulator. The mutant that drops the
+command gating of the selection pulse is marked equivalent, because a pending
+selection is never set without a pending clear, so every control word whose
+selection is not zero also flips the clear toggle. When release 1.2 was
+checked, the same list on the same sources gave 21 mutants caught, all by
+``fault_clear``. ``make directed-mutants-selftest`` sees the check fail on a
+mutant that changes nothing. Both targets run in CI.
 
 The bench does not cover scan shift and capture, which the own scan scripts
 cover on the netlist. The weaknesses that the rule keeps (ring flits without
 check bits, a corrupted ``FAULT_MASK`` write, a flipped category bit in a
-clear) are not tested. The drop window's end is checked at one release phase
-of the reset only.
+clear, a clear that lands on ``FAULT_MASK``) are not tested. The drop
+window's end is checked at one release phase of the reset only.

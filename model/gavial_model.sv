@@ -130,6 +130,105 @@ package gavial_model_pkg;
   endfunction
 
   // ===========================================================================
+  // Fault registers
+  // ===========================================================================
+
+  localparam logic [15:0] CLEAR_KEY       = 16'hC1EA;
+  localparam int          CLEAR_LOG       = 4;
+  localparam int          CLEAR_CORRECTED = 5;
+
+  // FAULT_CLEAR data: [3:0] categories, [4] log, [5] corrected counts,
+  // [11:8] node, [31:16] key
+  function automatic logic [31:0] clear_data(logic [3:0] node, logic [5:0] select);
+    return {CLEAR_KEY, 4'b0, node, 2'b0, select};
+  endfunction
+
+  function automatic bit clear_accepted(logic [31:0] data, logic [3:0] node);
+    return data[31:16] == CLEAR_KEY && data[11:8] == node;
+  endfunction
+
+  // Categories, flag, error log and corrected counts as the core holds them.
+  // The mask is the one the core sees, which lags FAULT_MASK by the
+  // handshake.
+  class gavial_faults;
+    logic [3:0] categories;
+    bit         flag;
+    logic [3:0] mask;
+    bit         log_valid;
+    int         log_code;
+    int         log_copy;
+    int         log_warp;
+    int         log_count;
+    int         corrected[2];
+
+    function new();
+      mask = '0;
+      reset();
+    endfunction
+
+    function void reset();
+      categories   = '0;
+      flag         = 0;
+      clear_log();
+      corrected[0] = 0;
+      corrected[1] = 0;
+    endfunction
+
+    function void clear_log();
+      log_valid = 0;
+      log_code  = 0;
+      log_copy  = 0;
+      log_warp  = 0;
+      log_count = 0;
+    endfunction
+
+    // One core edge, with the raise and the accepted clear of the cycle
+    // before it. Errors logged at the same edge are entered afterwards.
+    function void step(logic [3:0] raise, bit clear, logic [5:0] select);
+      logic [5:0] cleared    = clear ? select : 6'b0;
+      logic [3:0] next       = (categories & ~cleared[3:0]) | raise;
+
+      flag       = (flag && !clear) || (next & ~mask) != 0;
+      categories = next;
+      if (cleared[CLEAR_LOG]) clear_log();
+      if (cleared[CLEAR_CORRECTED]) begin
+        corrected[0] = 0;
+        corrected[1] = 0;
+      end
+    endfunction
+
+    // Warp -1 stands for a warp that the bench does not know
+    function void log_error(int code, int copy, int warp);
+      if (!log_valid) begin
+        log_valid = 1;
+        log_code  = code;
+        log_copy  = copy;
+        log_warp  = warp;
+      end
+      if (log_count < 16'hFFFF) log_count++;
+    endfunction
+
+    function void correct(int copy);
+      if (corrected[copy] < 16'hFFFF) corrected[copy]++;
+    endfunction
+
+    function logic [31:0] status();
+      return {23'b0, flag, 4'b0, categories};
+    endfunction
+
+    function logic [31:0] corrected_value();
+      return {16'(corrected[1]), 16'(corrected[0])};
+    endfunction
+
+    // ERROR_LOG against the model, with an unknown warp taken as any
+    function bit log_matches(logic [31:0] value);
+      if (!log_valid) return value == '0;
+      return value[0] && int'(value[4:1]) == log_code && int'(value[5]) == log_copy && value[15:11] == '0
+             && (log_warp < 0 || int'(value[10:6]) == log_warp) && int'(value[31:16]) == log_count;
+    endfunction
+  endclass
+
+  // ===========================================================================
   // One warp
   // ===========================================================================
 

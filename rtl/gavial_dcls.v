@@ -83,6 +83,7 @@ module gavial_dcls #(
 
     wire [3:0]  fault_mask;
     wire        fault_clear;
+    wire [5:0]  fault_clear_select;
     wire        bist_request;
     wire        inject_arm;
     wire [2:0]  inject_target;
@@ -126,6 +127,7 @@ module gavial_dcls #(
         .scan_en                 (scan_en),
         .fault_mask              (fault_mask),
         .fault_clear             (fault_clear),
+        .fault_clear_select      (fault_clear_select),
         .bist_request            (bist_request),
         .inject_arm              (inject_arm),
         .inject_target           (inject_target),
@@ -417,6 +419,7 @@ module gavial_dcls #(
         .shadow_stack_fault      (shadow_stack_fault),
         .fault_mask              (fault_mask),
         .fault_clear             (fault_clear),
+        .fault_clear_select      (fault_clear_select),
         .fault_flag              (fault_flag),
         .fault_categories        (fault_categories),
         .error_log               (error_log),

@@ -31,6 +31,7 @@ module lockstep_compare #(
     // Control
     input  wire [3:0]              fault_mask,
     input  wire                    fault_clear,
+    input  wire [5:0]              fault_clear_select,
 
     // Status
     output wire                    fault_flag,
@@ -112,10 +113,16 @@ module lockstep_compare #(
     assign raise[2] = shadow_uncorrectable;
     assign raise[3] = primary_stack_fault | shadow_stack_fault;
 
+    // An accepted clear lowers the flag only when no unmasked category is
+    // left, and a mask write never lowers it.
+    wire [3:0] clear_categories = fault_clear_select[3:0];
+    wire       clear_log        = fault_clear_select[4];
+    wire       clear_corrected  = fault_clear_select[5];
+
     reg  [3:0] categories;
     reg        flag;
 
-    wire [3:0] categories_next = (categories & {4{~fault_clear}}) | raise;
+    wire [3:0] categories_next = (categories & ~clear_categories) | raise;
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -123,7 +130,7 @@ module lockstep_compare #(
             flag       <= 1'b0;
         end else begin
             categories <= categories_next;
-            flag       <= |(categories_next & ~fault_mask);
+            flag       <= (flag & ~fault_clear) | (|(categories_next & ~fault_mask));
         end
     end
 
@@ -142,7 +149,7 @@ module lockstep_compare #(
     reg [4:0]  log_warp;
     reg [15:0] log_count;
 
-    wire log_open = ~log_valid | fault_clear;
+    wire log_open = ~log_valid | clear_log;
 
     // Saturating count, one or two a cycle. Both sums are formed beside the
     // saturation tests, so no carry chain feeds a compare.
@@ -156,7 +163,7 @@ module lockstep_compare #(
     always @(posedge clk) begin
         if (core_reset) begin
             log_count <= 16'd0;
-        end else if (fault_clear) begin
+        end else if (clear_log) begin
             log_count <= {14'd0, log_both, log_one};
         end else if (log_both) begin
             log_count <= count_nearly ? 16'hffff : count_plus2;
@@ -181,7 +188,7 @@ module lockstep_compare #(
             log_code  <= shadow_event_code;
             log_copy  <= 1'b1;
             log_warp  <= shadow_event_warp;
-        end else if (fault_clear) begin
+        end else if (clear_log) begin
             log_valid <= 1'b0;
             log_code  <= 4'd0;
             log_copy  <= 1'b0;
@@ -205,7 +212,7 @@ module lockstep_compare #(
     always @(posedge clk) begin
         if (core_reset) begin
             primary_corrected_total <= 16'd0;
-        end else if (fault_clear) begin
+        end else if (clear_corrected) begin
             primary_corrected_total <= {15'd0, primary_corrected};
         end else if (primary_corrected & ~(&primary_corrected_total)) begin
             primary_corrected_total <= primary_corrected_plus1;
@@ -215,7 +222,7 @@ module lockstep_compare #(
     always @(posedge clk) begin
         if (core_reset) begin
             shadow_corrected_total <= 16'd0;
-        end else if (fault_clear) begin
+        end else if (clear_corrected) begin
             shadow_corrected_total <= {15'd0, shadow_corrected};
         end else if (shadow_corrected & ~(&shadow_corrected_total)) begin
             shadow_corrected_total <= shadow_corrected_plus1;

@@ -24,6 +24,7 @@ module ring_node #(
     // Control to the core
     output wire [3:0]  fault_mask,
     output wire        fault_clear,
+    output wire [5:0]  fault_clear_select,
     output wire        bist_request,
     output wire        inject_arm,
     output wire [2:0]  inject_target,
@@ -63,11 +64,16 @@ module ring_node #(
     localparam [7:0]  ADDR_CORRECTED    = 8'h08;
 
     localparam [7:0]  WARP_COUNT        = NUM_WARPS[7:0];
-    localparam [31:0] ID_VALUE          = {16'h4744, 8'd1, WARP_COUNT};
+    localparam [31:0] ID_VALUE          = {16'h4744, 8'd2, WARP_COUNT};
 
     // Target 7 names no injection target. It is the core's default, so that
     // arming it cancels an armed injection.
     localparam [15:0] INJECT_NONE       = 16'h0007;
+
+    // A clear acts only with this key in data bits 31:16 and the node's own
+    // ring_id in bits 11:8, so that a flit with a flipped node or address bit
+    // can't withdraw a fault of this or another instance.
+    localparam [15:0] CLEAR_KEY         = 16'hC1EA;
 
     localparam STATUS_BITS = 91;
 
@@ -113,13 +119,15 @@ module ring_node #(
     reg  [3:0]  mask_register;
     reg  [15:0] inject_register;
     reg         clear_pending;
+    reg  [5:0]  clear_select_pending;
     reg         bist_pending;
     reg         arm_pending;
 
     wire        control_load;
 
     wire write_mask   = reg_write & (in_address == ADDR_FAULT_MASK);
-    wire write_clear  = reg_write & (in_address == ADDR_FAULT_CLEAR);
+    wire write_clear  = reg_write & (in_address == ADDR_FAULT_CLEAR) &
+                        (in_data[31:16] == CLEAR_KEY) & (in_data[11:8] == ring_id);
     wire write_inject = reg_write & (in_address == ADDR_INJECT);
     wire write_bist   = reg_write & (in_address == ADDR_BIST_CTRL) & in_data[0];
     wire write_arm    = write_inject & in_data[31];
@@ -144,6 +152,7 @@ module ring_node #(
             mask_register   <= 4'd0;
             inject_register <= 16'd0;
             clear_pending   <= 1'b0;
+            clear_select_pending <= 6'd0;
             bist_pending    <= 1'b0;
             arm_pending     <= 1'b0;
         end else begin
@@ -154,6 +163,9 @@ module ring_node #(
                 inject_register <= in_data[15:0];
             end
             clear_pending <= ~command_block & (write_clear | (clear_pending & ~control_load));
+            clear_select_pending <= {6{~command_block}} &
+                                    (({6{write_clear}} & in_data[5:0]) |
+                                     ({6{~control_load}} & clear_select_pending));
             bist_pending  <= ~command_block & (write_bist | (bist_pending & ~control_load));
             arm_pending   <= ~command_block & (write_arm | (arm_pending & ~control_load));
         end
@@ -244,6 +256,7 @@ module ring_node #(
     reg  [3:0]  control_mask;
     reg  [15:0] control_inject;
     reg         control_clear;
+    reg  [5:0]  control_clear_select;
     reg         control_bist;
     reg         control_arm;
     wire        control_ack_ring;
@@ -264,6 +277,7 @@ module ring_node #(
             control_mask   <= 4'd0;
             control_inject <= 16'd0;
             control_clear  <= 1'b0;
+            control_clear_select <= 6'd0;
             control_bist   <= 1'b0;
             control_arm    <= 1'b0;
         end else if (control_load) begin
@@ -271,6 +285,7 @@ module ring_node #(
             control_mask   <= mask_register;
             control_inject <= inject_register;
             control_clear  <= control_clear ^ clear_pending;
+            control_clear_select <= clear_select_pending;
             control_bist   <= control_bist ^ bist_pending;
             control_arm    <= control_arm ^ arm_pending;
         end
@@ -287,6 +302,7 @@ module ring_node #(
     reg         seen_bist;
     reg         seen_arm;
     reg         fault_clear_pulse;
+    reg  [5:0]  clear_select_pulse;
     reg         bist_request_pulse;
     reg         inject_arm_pulse;
     reg         ring_in_reset_seen;
@@ -327,11 +343,13 @@ module ring_node #(
     always @(posedge core_clk) begin
         if (core_reset) begin
             fault_clear_pulse  <= 1'b0;
+            clear_select_pulse <= 6'd0;
             bist_request_pulse <= 1'b0;
             inject_arm_pulse   <= 1'b0;
             ring_in_reset_seen <= 1'b0;
         end else begin
             fault_clear_pulse  <= command_take & (control_clear ^ seen_clear);
+            clear_select_pulse <= {6{command_take & (control_clear ^ seen_clear)}} & control_clear_select;
             bist_request_pulse <= command_take & (control_bist ^ seen_bist);
             inject_arm_pulse   <= (command_take & (control_arm ^ seen_arm)) | (ring_in_reset & ~ring_in_reset_seen);
             ring_in_reset_seen <= ring_in_reset;
@@ -340,6 +358,7 @@ module ring_node #(
 
     assign fault_mask    = mask_core;
     assign fault_clear   = fault_clear_pulse;
+    assign fault_clear_select = clear_select_pulse;
     assign bist_request  = bist_request_pulse;
     assign inject_arm    = inject_arm_pulse;
     assign inject_target = inject_core[2:0];

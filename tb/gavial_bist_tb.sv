@@ -9,7 +9,7 @@ module gavial_bist_tb;
   localparam int          NUM_WARPS = 20;
   localparam int          W         = $clog2(NUM_WARPS);
   localparam logic [3:0]  NODE      = 4'h9;
-  localparam logic [31:0] ID_VALUE  = {16'h4744, 8'd1, 8'(NUM_WARPS)};
+  localparam logic [31:0] ID_VALUE  = {16'h4744, 8'd2, 8'(NUM_WARPS)};
 
   localparam logic [7:0]  ADDR_ID           = 8'h00;
   localparam logic [7:0]  ADDR_FAULT_STATUS = 8'h02;

@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# eco_mutants.py    Directed mutants of the ECO's new logic
+# directed_mutants.py    Directed mutants of the keyed fault clear
 # ------------------------------------------------------------------------------
-"""Usage: eco_mutants.py --design eco/design.json --mutants eco/mutants.txt --work DIR [--only NAME...]
+"""Usage: directed_mutants.py --design design.json --mutants tests/mutants/fault_clear.txt --work DIR [--only NAME...]
 
-Sign-off draws its mutants over the whole design, so few land on a small
-patch. Each mutant of the list changes one line of the patched RTL, and the
-bench runs of the design description, the patch's own run first, must fail
-on it. The unchanged design must pass every run first. The check fails on a
+Sign-off draws its mutants over the whole design, so few land on the keyed
+fault clear, a small part of it. Each mutant of the list changes one line of
+the RTL, and the bench runs of the design description, the fault clear's own
+run first, must fail on it. The unchanged design must pass every run first. The check fails on a
 survivor that the list does not mark as equivalent, and on one so marked
 that a run catches."""
 
@@ -56,7 +56,7 @@ def main():
     parser.add_argument("--only", nargs="*", default=[])
     options = parser.parse_args()
 
-    verdicts = Verdicts("eco-mutants")
+    verdicts = Verdicts("directed-mutants")
     command = environment("CHECK_SIMULATION", verdicts)
     description = json.load(open(options.design))
     design_files = [name for name in description["files"] if not name.startswith("macros/")]

@@ -1,20 +1,24 @@
 # ------------------------------------------------------------------------------
-# gavial_dcls.toml    Sign-off configuration of the Gavial-DCLS block
+# gavial_dcls_lp.toml    Sign-off of the power recovery re-spin (release 1.3)
 # ------------------------------------------------------------------------------
 
-include = ["signoff/gavial_dcls.limits.toml", "signoff/bumps.toml"]
+include = ["signoff/gavial_dcls_lp.limits.toml", "signoff/bumps.toml"]
 design  = "design.json"
 
 # ==============================================================================
 # Files
 # ==============================================================================
 
-# The final layout by default; -D layout=build/flow/placed judges the placed one
+# The re-spin's layout from the main sources, and the released 1.2 layout
+# rebuilt from its release commit (make release-1-2), against which the
+# outline, pins and grid are held
 [vars]
 layout = "build/flow/final"
+synth  = "build/flow/synth/synth.v"
+start  = "build/release/1.2/build/eco/final"
 
 [files]
-synth = "build/flow/synth/synth.v"
+synth = "$synth"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
@@ -103,10 +107,29 @@ reason = "toggle handshake of the control and status words, each toggle through 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.control_mask", "u_ring.control_inject", "u_ring.control_arm", "u_ring.control_clear", "u_ring.control_bist"]
+from   = ["u_ring.control_mask", "u_ring.control_inject", "u_ring.control_arm", "u_ring.control_clear", "u_ring.control_clear_select", "u_ring.control_bist"]
 reason = "control word, held from the toggle's change until its acknowledge returns, taken when the synchronized toggle differs"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.status_hold"]
 reason = "status word, held from the toggle's change until its acknowledge returns, taken when the synchronized toggle differs"
+
+# ==============================================================================
+# Frozen: outline, pins and grid of release 1.2
+# ==============================================================================
+
+# The re-spin is a new layout inside the released outline, so its cells,
+# clock tree and signal wiring are new. What the chip's floorplan and bump
+# plan rest on stays as released:
+# - ports, pins and pin order: the chip's wiring meets the same pin shapes;
+# - outline: the die fixed at RTL freeze, 183.60 x 114.75 um;
+# - M8 and M9: the mesh's top straps, under the chip's bumps and its own
+#   straps; no signal is routed above M7;
+# - V8: the vias between the M8 and M9 straps, which carry the bump current
+#   down into the block.
+[frozen]
+start  = "$start.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V8"]
+reason = "power re-spin: a new layout in the released outline; ports, pins, pin order, outline and the grid's M8 and M9 straps with their V8 vias stay as in release 1.2, so that the layout drops into the chip's floorplan and bump plan"
