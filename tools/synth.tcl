@@ -36,13 +36,15 @@ read_lef [list \
 
 # Flops must map to DFFHQN, the footprint twin of the scan flop SDFH that
 # replaces them after the floorplan. DFFHQx4 and DFFLQx4 have Q only, and the
-# set/reset flop has no scan twin. Scan flops and clock gates come only from
-# the RTL and the scan step, and the thin *xp* cells crowd the pins.
+# set/reset flop has no scan twin. Scan flops come only from the scan step,
+# and the thin *xp* cells crowd the pins. Of the clock gates, only the RVT
+# ICGx1 of the RTL's own gates is free, for the gates that synthesis infers.
 set_dont_use [list \
     *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* \
     DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFLQN*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* \
     DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* \
     SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*]
+unset_dont_use ICGx1_ASAP7_75t_R
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # ==============================================================================
@@ -65,6 +67,24 @@ link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # ==============================================================================
+# Clock gating
+# ==============================================================================
+
+# Registers that hold their value through a multiplexer get a clock gate on
+# the same enable in its place. The gate's test enable is tied low here and
+# joined to scan_en by the scan step, so every register still shifts. Each
+# copy is a kept module, so a gate serves one copy's registers only. The
+# compare unit (the delay of the primary's compare vector, the comparator
+# and the flag) gets none: every cycle in which both copies run is compared.
+set gating_cell    ICGx1_ASAP7_75t_R
+set gating_except  {u_compare/*}
+set gating_options {}
+if {[info exists ::env(SYNTH_TRIAL)] && $::env(SYNTH_TRIAL) ne ""} {
+    source $::env(SYNTH_TRIAL)
+}
+set_clock_gating -cells $gating_cell -except $gating_except {*}$gating_options
+
+# ==============================================================================
 # Synthesis
 # ==============================================================================
 
@@ -73,6 +93,8 @@ synthesize -stages $out_dir/stages
 
 write_netlist -flat -paths $out_dir/synth.v
 write_register_record -flat $out_dir/registers.txt
+file delete -force $out_dir/hints
+write_hints $out_dir/hints
 
 report_results               > $out_dir/results.rpt
 report_design_area           > $out_dir/area.rpt
