@@ -205,6 +205,20 @@ eco: route
 	    --output $(FLOW_DIR)/9_eco.odb -- env ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) $(LAYOUT) flow/eco.tcl
 
 # ==============================================================================
+# Power by group and unit
+# ==============================================================================
+
+# POWER_RUN names a sign-off run with its power check, on this flow's layout.
+POWER_RUN ?= $(SIGNOFF_OUT)
+.PHONY: power-breakdown power-tools-selftest
+power-breakdown:
+	@python3 scripts/power_breakdown.py --run $(POWER_RUN) --registers $(SYNTH_DIR)/registers.txt \
+	    --out $(POWER_RUN)/breakdown.txt
+
+power-tools-selftest:
+	@CHECK_WORK=$(CHECK_WORK) bash tests/cases/power_tools_selftest.sh
+
+# ==============================================================================
 # Hold slack lost between repair and sign-off
 # ==============================================================================
 
@@ -350,8 +364,8 @@ signoff: release-1-2 final picture-final macro-views bumps-check
 
 ci: signoff-bench directed-mutants directed-mutants-selftest ci-flow signoff-early check-floorplan-selftest \
     checks-selftest macro-views-selftest bumps-check bumps-check-selftest rst-check rst-check-selftest \
-    virus-order-selftest
-	@echo "ci: 13 passed, 0 failed"
+    virus-order-selftest power-tools-selftest
+	@echo "ci: 14 passed, 0 failed"
 
 # ==============================================================================
 # Documents and the virus run
@@ -431,10 +445,12 @@ release-1-2:
 # The rebuilt 1.2 layout against its record: sign-off of that tree's own
 # configuration, with the checks that give the recorded layout figures (cell
 # area, slack, power) and the record check, which holds them within 2% of
-# that tree's runs/signoff.csv. The lock check is left out: the exported tree
-# has no locked files beside it.
+# the recorded ones. Release 1.2 was recorded after its release commit, so
+# the check reads this checkout's runs/signoff.csv, which holds those rows.
+# The lock check is left out: the exported tree has no locked files beside it.
 RELEASE_RECORD_CHECKS = size,placement,slack,power,record
 release-1-2-record: release-1-2
 	$(MAKE) -C $(RELEASE_DIR)/1.2 macro-views
+	cp runs/signoff.csv $(RELEASE_DIR)/1.2/runs/signoff.csv
 	cd $(RELEASE_DIR)/1.2 && signoff run signoff/gavial_dcls_eco1.toml --only $(RELEASE_RECORD_CHECKS) \
 	    --out build/signoff/record -j $(SIGNOFF_JOBS)

@@ -35,6 +35,10 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # core_rst_n and ring_rst_n are asynchronous to every clock. Each must reach
 # the registers behind it within reset_bound, and its hold is left to the
 # two-flop synchronizer that takes it into its domain.
+# Synthesis reads these constraints through synth.sdc, which leaves the bound
+# out (see there).
 set reset_inputs [get_ports {core_rst_n ring_rst_n}]
-set_max_delay -ignore_clock_latency -from $reset_inputs -to [all_registers -data_pins] $reset_bound
+if {![info exists synthesis_constraints]} {
+    set_max_delay -ignore_clock_latency -from $reset_inputs -to [all_registers -data_pins] $reset_bound
+}
 set_false_path -hold -from $reset_inputs

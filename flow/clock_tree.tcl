@@ -12,6 +12,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 apply_layout_settings
 
 set block [ord::get_db_block]
+set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 # The platform prices clock wires at 51 ohm/um, but trunks go on M5 (19).
@@ -32,6 +33,34 @@ foreach inst [$block getInsts] {
         lappend sram_sinks $iterm
         $iterm disconnect
     }
+}
+
+# ==============================================================================
+# Flops of inferred clock gates on the tree
+# ==============================================================================
+
+# Synthesis puts a gate in front of each small set of flops that share an
+# enable, 4 to 7 flops each. The tree builder hung these gates high on trunk
+# nets and balanced them coarsely, and skew rose from 54 to 94 ps. The gated
+# flops are therefore clocked straight from the root while the tree is
+# built, so that they join the leaves like any flop, and each gate goes back
+# in afterwards on the leaf that took most of its flops.
+set core_clock_net [[$block findBTerm core_clk] getNet]
+set gated_sets {}
+foreach inst [$block getInsts] {
+    if {![string match "ICG*" [[$inst getMaster] getName]] || ![string match {*clockgate$*} [$inst getName]]} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set flops {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend flops $iterm
+    }
+    foreach iterm $flops {
+        $iterm disconnect
+        $iterm connect $core_clock_net
+    }
+    [$inst findITerm CLK] disconnect
+    lappend gated_sets [list $inst $gated_net $flops]
 }
 
 # ==============================================================================
@@ -174,6 +203,54 @@ set wide_nets [lsort -unique $wide_nets]
 foreach net $wide_nets { assign_ndr -ndr clock_wide -net $net }
 
 # ==============================================================================
+# Inferred clock gates back on the leaves
+# ==============================================================================
+
+# Each gate takes the leaf net that clocks most of its flops, and its flops
+# go back behind it. A gate whose flops lie far apart gets a stronger drive,
+# to keep the slew at its flops.
+set gates_hung 0
+set gates_sized 0
+foreach gated_set $gated_sets {
+    lassign $gated_set gate gated_net flops
+    set votes [dict create]
+    foreach iterm $flops {
+        dict incr votes [[$iterm getNet] getName]
+    }
+    set leaf_net ""
+    dict for {name count} $votes {
+        if {$leaf_net eq "" || $count > $best} {
+            set leaf_net $name
+            set best $count
+        }
+    }
+    foreach iterm $flops {
+        $iterm disconnect
+        $iterm connect $gated_net
+    }
+    [$gate findITerm CLK] connect [$block findNet $leaf_net]
+    incr gates_hung
+
+    set xs {}
+    set ys {}
+    foreach iterm [concat $flops [list [$gate findITerm GCLK]]] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+    foreach {limit master} $gate_drive_by_span {
+        if {$span > $limit} {
+            $gate swapMaster [$db findMaster $master]
+            incr gates_sized
+            break
+        }
+    }
+}
+
+# ==============================================================================
 # SRAM clock pins on the register tree
 # ==============================================================================
 
@@ -276,7 +353,9 @@ check_placement -verbose
 # around the mean are therefore hung, round by round, on the tree net near
 # them whose arrival brings their sinks closest to the mean. The new driver
 # must serve the same region, and a leaf never hangs on another leaf, so the
-# copies keep their own leaves and no loop can form.
+# copies keep their own leaves and no loop can form. A net that already
+# drives clock_rehang_max_loads pins takes no more: with the inferred clock
+# gates, ends were plentiful and loaded nets slowed every sink below them.
 proc pin_name {iterm} {
     string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
 }
@@ -334,10 +413,10 @@ if {[info exists clock_rehang_window] && $clock_rehang_window > 0} {
         dict set sinks_of [$inst getName] $sinks
     }
 
-    set reach_um      15.0
+    set reach_um      $clock_rehang_reach
     set sram_reach_um 40.0
     set square        [expr {round($reach_um * $dbu)}]
-    for {set round 1} {$round <= 6} {incr round} {
+    for {set round 1} {$round <= $clock_rehang_rounds} {incr round} {
         estimate_parasitics -placement
         array unset arrival
         set register_sum 0.0
@@ -416,6 +495,7 @@ if {[info exists clock_rehang_window] && $clock_rehang_window > 0} {
             dict for {net near} $nearest {
                 if {$net eq $current || $net_region($net) ne $region || $net_driver($net) eq $inst} continue
                 if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 2} continue
+                if {[llength [$net getITerms]] > $clock_rehang_max_loads} continue
                 if {[dict exists $leaf_ends [$inst getName]] && [dict exists $leaf_ends [$net_driver($net) getName]]} continue
                 set pin [lindex $near 1]
                 if {![info exists pin_time($pin)]} { set pin_time($pin) [clock_arrival [get_pins $pin] core_clk SS] }
@@ -525,6 +605,8 @@ set report [open $flow_dir/clock_tree.rpt a]
 puts $report [format "%-28s %8d" "tree cells split by region" $split]
 puts $report [format "%-28s %8d" "gate nets on wide wires" [llength $wide_nets]]
 puts $report [format "%-28s %8d" "SRAM clock buffers" $sram_index]
+puts $report [format "%-28s %8d" "inferred gates on leaves" $gates_hung]
+puts $report [format "%-28s %8d" "inferred gates resized" $gates_sized]
 puts $report [format "%-28s %8d" "scan inputs moved" $reordered]
 puts $report [format "%-28s %8d" "scan path cells dropped" $dropped]
 puts $report [format "%-28s %8d" "tree ends moved by arrival" $ends_moved]

@@ -39,10 +39,21 @@ set c [expr {4.0 * $m * $m - $core_target}]
 set die_h_exact [expr {($b + sqrt($b * $b - 4.0 * $die_aspect * $c)) / (2.0 * $die_aspect)}]
 
 # Rows fix the core height, sites the core width. The die keeps the aspect.
-set core_rows  [expr {round(($die_h_exact - 2.0 * $m) / $row_height)}]
-set core_h     [expr {$core_rows * $row_height}]
-set die_h      [expr {$core_h + 2.0 * $m}]
-set die_w      [expr {round($die_aspect * $die_h * 1000.0) / 1000.0}]
+# Once the outline is frozen, the die is the frozen one whatever the netlist's
+# area, and the utilization follows from it.
+if {[llength $frozen_die] == 2} {
+    lassign $frozen_die die_w die_h
+    set core_rows [expr {round(($die_h - 2.0 * $m) / $row_height)}]
+    set core_h    [expr {$core_rows * $row_height}]
+    if {abs($core_h + 2.0 * $m - $die_h) > 1e-6} {
+        error "frozen die height $die_h is not a whole number of rows plus the margins"
+    }
+} else {
+    set core_rows  [expr {round(($die_h_exact - 2.0 * $m) / $row_height)}]
+    set core_h     [expr {$core_rows * $row_height}]
+    set die_h      [expr {$core_h + 2.0 * $m}]
+    set die_w      [expr {round($die_aspect * $die_h * 1000.0) / 1000.0}]
+}
 set core_sites [expr {int(($die_w - 2.0 * $m) / $site_width)}]
 set core_w     [expr {$core_sites * $site_width}]
 set core_x0    $m
@@ -61,6 +72,9 @@ puts $report [format "%-24s %12.3f um2" "macros" $macro_area]
 puts $report [format "%-24s %12.3f um2" "synthesized area" $design_area]
 puts $report [format "%-24s %12.3f um2" "core" [expr {$core_w * $core_h}]]
 puts $report [format "%-24s %12.4f" "utilization" [expr {$design_area / ($core_w * $core_h)}]]
+if {[llength $frozen_die] == 2} {
+    puts $report [format "%-24s %12.4f" "utilization at freeze" $frozen_utilization]
+}
 puts $report [format "%-24s %12.3f x %.3f um" "die" $die_w $die_h]
 puts $report [format "%-24s %12.3f x %.3f um" "core" $core_w $core_h]
 puts $report [format "%-24s %12.4f" "die aspect" [expr {$die_w / $die_h}]]

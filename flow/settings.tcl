@@ -50,6 +50,13 @@ set core_utilization 0.53
 set die_aspect       1.6
 set core_margin      1.08
 
+# The outline fixed at RTL freeze (release 1.0 to 1.2), held by the chip's
+# floorplan and bump plan. The re-spin keeps it: area that the power recovery
+# removes lowers the utilization below the freeze figure, and nothing is
+# added to restore it. An empty frozen_die sizes the die from the netlist.
+set frozen_die         {183.600 114.750}
+set frozen_utilization 0.529
+
 # Common band between the copies, and its taller east end for the comparator
 set band_height      11.07
 set band_east_height 16.20
@@ -92,6 +99,9 @@ set m7_pitch         10.8
 set power_grid       [expr {[info exists ::env(POWER_GRID)] ? $::env(POWER_GRID) : "repaired"}]
 set mesh_pitch       12.0
 set clock_rehang_window 0.0
+set clock_rehang_max_loads 16
+set clock_rehang_rounds    12
+set clock_rehang_reach     15.0
 if {$power_grid eq "base"} {
     set mesh_rows        [list [list 0 115 $mesh_pitch]]
     set mesh_columns     [list [list 0 184 $mesh_pitch]]
@@ -139,6 +149,8 @@ set clock_path_slew    45
 set sram_clock_pins    {clk wclk rclk}
 set sram_clock_buffer  BUFx12_ASAP7_75t_L
 set gate_slew_aim      40
+# Inferred gates over flops spread wider than these spans, in um
+set gate_drive_by_span {30 ICGx4_ASAP7_75t_R 6 ICGx2_ASAP7_75t_R}
 
 # Limits held by the clock report, in ps
 set skew_limit         80.0
@@ -153,10 +165,12 @@ set port_skip          {core_clk ring_clk core_rst_n ring_rst_n test_mode scan_*
 
 set timing_corners     {SS FF}
 set timing_modes       {func mbist shift capture}
-# Hold at the fast corner lost about 15 ps from placement estimates to global
-# routes, so repair behind the tree keeps that much more in hand.
+# Hold repair behind the tree keeps the sign-off goal of 10 ps plus the
+# worst loss that an endpoint bound by the margin showed between this repair
+# and sign-off (9.7 ps, make hold-loss on the first gated layout), in place
+# of the fixed 25 ps of releases 1.0 to 1.2.
 set setup_margin       20
-set hold_margin        25
+set hold_margin        20
 set slew_margin        10
 set cap_margin         10
 

@@ -4,6 +4,12 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# A trial overrides settings from a file of its own, named by FLOW_TRIAL, in
+# a flow folder of its own; the committed flow never sets it.
+if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
+    source $::env(FLOW_TRIAL)
+}
+
 # Layout up to placement runs at the slow corner alone. From the clock tree on,
 # stages load several corners, so that setup and hold are repaired together.
 proc read_views {{corners SS}} {
