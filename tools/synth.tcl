@@ -76,8 +76,11 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # copy is a kept module, so a gate serves one copy's registers only. The
 # compare unit (the delay of the primary's compare vector, the comparator
 # and the flag) gets none: every cycle in which both copies run is compared.
+# Nor does the input stage: its registers load in every cycle of the virus
+# run, whose power run held 22 of its 24 gates open throughout, so there the
+# gates only added their own power and skew at the west pins.
 set gating_cell    ICGx1_ASAP7_75t_R
-set gating_except  {u_compare/*}
+set gating_except  {u_compare/* u_input/*}
 set gating_options {}
 if {[info exists ::env(SYNTH_TRIAL)] && $::env(SYNTH_TRIAL) ne ""} {
     source $::env(SYNTH_TRIAL)
