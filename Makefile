@@ -66,7 +66,7 @@ layout_stage = $(STAMPED) $(FLOW_DIR)/$(1).stamp --log $(LOGS)/$(1).log \
     --output $(FLOW_DIR)/$(1).odb -- env POWER_GRID=$(POWER_GRID) $(LAYOUT) flow/$(2).tcl
 
 floorplan: synth
-	@$(call layout_stage,1_floorplan,floorplan,$(SYNTH_DIR)/synth.v)
+	@$(call layout_stage,1_floorplan,floorplan,$(SYNTH_DIR)/synth.v,flow/frozen_pins.tcl)
 	@$(call layout_stage,2_pdn,pdn,$(FLOW_DIR)/1_floorplan.odb,flow/pdn_grid.tcl)
 
 global-place: floorplan
@@ -128,6 +128,28 @@ bumps-check: floorplan
 
 bumps-check-selftest: floorplan
 	@CHECK_WORK=$(CHECK_WORK) FLOW_DIR=$(FLOW_DIR) bash tests/cases/bumps_check_selftest.sh
+
+# ==============================================================================
+# Frozen pins
+# ==============================================================================
+
+# The floorplan places every signal pin as release 1.2 placed it. frozen-pins
+# writes flow/frozen_pins.tcl from the rebuilt 1.2 layout, and
+# frozen-pins-check fails when the committed file no longer matches it.
+FROZEN_PINS_DEF ?= $(RELEASE_1_2_LAYOUT).def
+.PHONY: frozen-pins frozen-pins-check frozen-pins-selftest
+frozen-pins: release-1-2
+	python3 scripts/frozen_pins.py $(FROZEN_PINS_DEF) flow/frozen_pins.tcl
+
+frozen-pins-check: release-1-2
+	@mkdir -p build/checks
+	@python3 scripts/frozen_pins.py $(FROZEN_PINS_DEF) build/checks/frozen_pins.tcl > /dev/null
+	@sed 1,4d build/checks/frozen_pins.tcl > build/checks/frozen_pins_built.txt
+	@sed 1,4d flow/frozen_pins.tcl | cmp - build/checks/frozen_pins_built.txt && \
+	    echo "frozen-pins-check: flow/frozen_pins.tcl matches the pins of release 1.2"
+
+frozen-pins-selftest:
+	@CHECK_WORK=$(CHECK_WORK) bash tests/cases/frozen_pins_selftest.sh
 
 # ==============================================================================
 # Pin table and floorplan picture
@@ -351,7 +373,7 @@ macro-views-selftest: macro-views
 SIGNOFF_OUT   ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 SIGNOFF_SPEF   = VIEW_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
-signoff: release-1-2 final picture-final macro-views bumps-check
+signoff: release-1-2 frozen-pins-check final picture-final macro-views bumps-check
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); signoff_code=$$?; \
 	    $(MAKE) --no-print-directory view-files $(SIGNOFF_SPEF); views_code=$$?; \
 	    $(MAKE) --no-print-directory -k own-checks check-views IR_DIR=$(SIGNOFF_OUT)/ir $(SIGNOFF_SPEF); \
@@ -364,8 +386,8 @@ signoff: release-1-2 final picture-final macro-views bumps-check
 
 ci: signoff-bench directed-mutants directed-mutants-selftest ci-flow signoff-early check-floorplan-selftest \
     checks-selftest macro-views-selftest bumps-check bumps-check-selftest rst-check rst-check-selftest \
-    virus-order-selftest power-tools-selftest
-	@echo "ci: 14 passed, 0 failed"
+    virus-order-selftest power-tools-selftest frozen-pins-selftest
+	@echo "ci: 15 passed, 0 failed"
 
 # ==============================================================================
 # Documents and the virus run

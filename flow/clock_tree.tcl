@@ -203,54 +203,6 @@ set wide_nets [lsort -unique $wide_nets]
 foreach net $wide_nets { assign_ndr -ndr clock_wide -net $net }
 
 # ==============================================================================
-# Inferred clock gates back on the leaves
-# ==============================================================================
-
-# Each gate takes the leaf net that clocks most of its flops, and its flops
-# go back behind it. A gate whose flops lie far apart gets a stronger drive,
-# to keep the slew at its flops.
-set gates_hung 0
-set gates_sized 0
-foreach gated_set $gated_sets {
-    lassign $gated_set gate gated_net flops
-    set votes [dict create]
-    foreach iterm $flops {
-        dict incr votes [[$iterm getNet] getName]
-    }
-    set leaf_net ""
-    dict for {name count} $votes {
-        if {$leaf_net eq "" || $count > $best} {
-            set leaf_net $name
-            set best $count
-        }
-    }
-    foreach iterm $flops {
-        $iterm disconnect
-        $iterm connect $gated_net
-    }
-    [$gate findITerm CLK] connect [$block findNet $leaf_net]
-    incr gates_hung
-
-    set xs {}
-    set ys {}
-    foreach iterm [concat $flops [list [$gate findITerm GCLK]]] {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
-    foreach {limit master} $gate_drive_by_span {
-        if {$span > $limit} {
-            $gate swapMaster [$db findMaster $master]
-            incr gates_sized
-            break
-        }
-    }
-}
-
-# ==============================================================================
 # SRAM clock pins on the register tree
 # ==============================================================================
 
@@ -328,6 +280,95 @@ foreach iterm $sram_sinks {
 }
 
 # ==============================================================================
+# Inferred clock gates back on the leaves
+# ==============================================================================
+
+# Each gate moves to the middle of its flops, which the placer may have left
+# far from it, and takes the leaf net that clocks most of them. Its flops go
+# back behind it, a gate's delay later than the other flops of the leaf.
+# Every gate takes the LVT cell of twice the drive (four times where its
+# flops lie far apart), which keeps that delay and the slew at its flops
+# small, and the tree ends step below hangs the latest gates higher.
+set gates_hung 0
+set gates_sized 0
+set leaf_nets [lmap leaf $leaves { [output_net $leaf] getName }]
+foreach gated_set $gated_sets {
+    lassign $gated_set gate gated_net flops
+    set x 0
+    set y 0
+    foreach iterm $flops {
+        lassign [[$iterm getInst] getLocation] flop_x flop_y
+        incr x $flop_x
+        incr y $flop_y
+    }
+    $gate setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+    set votes [dict create]
+    foreach iterm $flops {
+        set net_name [[$iterm getNet] getName]
+        if {[lsearch -exact $leaf_nets $net_name] >= 0} { dict incr votes $net_name }
+    }
+    set leaf_net ""
+    dict for {name count} $votes {
+        if {$leaf_net eq "" || $count > $best} {
+            set leaf_net $name
+            set best $count
+        }
+    }
+
+    # Flops that the tree builder hung on trunk nets leave no leaf to vote
+    # for, and a few leaves reach flops 50 um away. Such a gate takes the
+    # nearest leaf of its region.
+    if {$leaf_net ne ""} {
+        set leaf_driver ""
+        foreach pin [[$block findNet $leaf_net] getITerms] {
+            if {[$pin isOutputSignal]} { set leaf_driver [$pin getInst] }
+        }
+        if {[distance [$leaf_driver getLocation] [$gate getLocation]] > $gate_leaf_reach * $dbu} {
+            set leaf_net ""
+        }
+    }
+    if {$leaf_net eq ""} {
+        set region [sink_region $gate]
+        set nearest ""
+        foreach leaf $leaves {
+            if {[sink_region $leaf] ne $region} continue
+            set gap [distance [$leaf getLocation] [$gate getLocation]]
+            if {$nearest eq "" || $gap < $nearest_gap} {
+                set nearest $leaf
+                set nearest_gap $gap
+            }
+        }
+        if {$nearest eq ""} { error "no clock leaf in region $region for [$gate getName]" }
+        set leaf_net [[output_net $nearest] getName]
+    }
+    foreach iterm $flops {
+        $iterm disconnect
+        $iterm connect $gated_net
+    }
+
+    [$gate findITerm CLK] connect [$block findNet $leaf_net]
+    incr gates_hung
+
+    set xs {}
+    set ys {}
+    foreach iterm [concat $flops [list [$gate findITerm GCLK]]] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+    foreach {limit master} $gate_drive_by_span {
+        if {$span > $limit} {
+            $gate swapMaster [$db findMaster $master]
+            incr gates_sized
+            break
+        }
+    }
+}
+
+# ==============================================================================
 # Regions and legal placement
 # ==============================================================================
 
@@ -354,8 +395,9 @@ check_placement -verbose
 # them whose arrival brings their sinks closest to the mean. The new driver
 # must serve the same region, and a leaf never hangs on another leaf, so the
 # copies keep their own leaves and no loop can form. A net that already
-# drives clock_rehang_max_loads pins takes no more: with the inferred clock
-# gates, ends were plentiful and loaded nets slowed every sink below them.
+# drives clock_rehang_max_loads pins takes no more, and only its driver and
+# its flops count as near, not the ends hung on it: with the inferred clock
+# gates, ends were plentiful, and nets grew from end to end across 50 um.
 proc pin_name {iterm} {
     string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
 }
@@ -456,6 +498,8 @@ if {[info exists clock_rehang_window] && $clock_rehang_window > 0} {
             }
             set net_region($net) [sink_region $net_driver($net)]
             foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {[$iterm isInputSignal] && ([clock_cell $load] || [string match "ICG*" [[$load getMaster] getName]])} continue
                 lassign [pin_xy $iterm] x y
                 lappend bucket([expr {$x / $square}],[expr {$y / $square}]) [list $net $x $y [pin_name $iterm]]
             }

@@ -222,15 +222,21 @@ foreach port [get_ports *] {
     if {[get_full_name $port] ni $placed} { error "port [get_full_name $port] has no edge" }
 }
 
-set_io_pin_constraint -pin_names $west_pins \
-    -region left:[expr {$band_y0 - 6.0}]-[expr {$band_y1 + 6.0}]
-set_io_pin_constraint -pin_names $issue_pins \
-    -region right:[expr {$east_y1 + 2.0}]-[expr {$core_y1 - 2.0}]
-set_io_pin_constraint -pin_names $east_pins \
-    -region right:[expr {$east_y0 - 8.0}]-[expr {$east_y1}]
-set_io_pin_constraint -pin_names $south_pins \
-    -region bottom:[expr {$die_w / 2.0 - 25.0}]-[expr {$die_w / 2.0 + 25.0}]
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2.0
+# Frozen pins keep the released shapes and places, so that the layout drops
+# into the chip's floorplan in place of the released one.
+if {$frozen_pins ne ""} {
+    source $frozen_pins
+} else {
+    set_io_pin_constraint -pin_names $west_pins \
+        -region left:[expr {$band_y0 - 6.0}]-[expr {$band_y1 + 6.0}]
+    set_io_pin_constraint -pin_names $issue_pins \
+        -region right:[expr {$east_y1 + 2.0}]-[expr {$core_y1 - 2.0}]
+    set_io_pin_constraint -pin_names $east_pins \
+        -region right:[expr {$east_y0 - 8.0}]-[expr {$east_y1}]
+    set_io_pin_constraint -pin_names $south_pins \
+        -region bottom:[expr {$die_w / 2.0 - 25.0}]-[expr {$die_w / 2.0 + 25.0}]
+    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2.0
+}
 
 # ==============================================================================
 # Taps

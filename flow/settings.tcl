@@ -50,12 +50,15 @@ set core_utilization 0.53
 set die_aspect       1.6
 set core_margin      1.08
 
-# The outline fixed at RTL freeze (release 1.0 to 1.2), held by the chip's
-# floorplan and bump plan. The re-spin keeps it: area that the power recovery
+# The outline and pins fixed at RTL freeze (release 1.0 to 1.2), held by the
+# chip's floorplan and bump plan. The re-spin keeps them: area that the power recovery
 # removes lowers the utilization below the freeze figure, and nothing is
-# added to restore it. An empty frozen_die sizes the die from the netlist.
+# added to restore it. An empty frozen_die sizes the die from the netlist,
+# and an empty frozen_pins places the pins anew (make frozen-pins writes the
+# file from the released DEF).
 set frozen_die         {183.600 114.750}
 set frozen_utilization 0.529
+set frozen_pins        [file join [file dirname [info script]] frozen_pins.tcl]
 
 # Common band between the copies, and its taller east end for the comparator
 set band_height      11.07
@@ -149,8 +152,9 @@ set clock_path_slew    45
 set sram_clock_pins    {clk wclk rclk}
 set sram_clock_buffer  BUFx12_ASAP7_75t_L
 set gate_slew_aim      40
-# Inferred gates over flops spread wider than these spans, in um
-set gate_drive_by_span {30 ICGx4_ASAP7_75t_R 6 ICGx2_ASAP7_75t_R}
+# Inferred gates by the spread of their flops, in um
+set gate_drive_by_span {30 ICGx4_ASAP7_75t_L 0 ICGx2_ASAP7_75t_L}
+set gate_leaf_reach    25.0
 
 # Limits held by the clock report, in ps
 set skew_limit         80.0
