@@ -30,7 +30,7 @@ assert count == 1, "no primary bank 1 in R0"
 write("flipped_macro", broken, chains)
 
 # dec_valid moved from the west edge to the east edge
-pin = re.compile(r"(- dec_valid \+ NET dec_valid .*?\+ PLACED \( )(\d+)( \d+ \) \w+ ;)", re.S)
+pin = re.compile(r"(- dec_valid \+ NET dec_valid .*?\+ (?:PLACED|FIXED) \( )(\d+)( \d+ \) \w+ ;)", re.S)
 broken, count = pin.subn(lambda m: f"{m.group(1)}{die_w - int(m.group(2))}{m.group(3)}", placed)
 assert count == 1, "dec_valid not found"
 write("moved_pin", broken, chains)
