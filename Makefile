@@ -237,6 +237,12 @@ power-breakdown:
 	@python3 scripts/power_breakdown.py --run $(POWER_RUN) --registers $(SYNTH_DIR)/registers.txt \
 	    --out $(POWER_RUN)/breakdown.txt
 
+# Flop toggle rate of the virus window from a sign-off run's activity
+TOGGLE_RUN ?= $(SIGNOFF_OUT)
+.PHONY: activity-toggle
+activity-toggle:
+	@python3 scripts/activity_toggle.py --activity $(TOGGLE_RUN)/activity/activity.tcl --netlist $(FLOW_DIR)/final.v
+
 power-tools-selftest:
 	@CHECK_WORK=$(CHECK_WORK) bash tests/cases/power_tools_selftest.sh
 
@@ -380,9 +386,11 @@ signoff: release-1-2 frozen-pins-check final picture-final macro-views bumps-che
 	        own_code=$$?; \
 	    $(MAKE) --no-print-directory ir-estimate IR_DIR=$(SIGNOFF_OUT)/ir \
 	        IR_ESTIMATE_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef; estimate_code=$$?; \
+	    $(MAKE) --no-print-directory activity-toggle TOGGLE_RUN=$(SIGNOFF_OUT); toggle_code=$$?; \
 	    echo "signoff: exit codes: sign-off $$signoff_code, views $$views_code, own checks $$own_code," \
-	        "estimate $$estimate_code"; \
-	    [ $$signoff_code -eq 0 ] && [ $$views_code -eq 0 ] && [ $$own_code -eq 0 ] && [ $$estimate_code -eq 0 ]
+	        "estimate $$estimate_code, activity toggle $$toggle_code"; \
+	    [ $$signoff_code -eq 0 ] && [ $$views_code -eq 0 ] && [ $$own_code -eq 0 ] && [ $$estimate_code -eq 0 ] \
+	        && [ $$toggle_code -eq 0 ]
 
 ci: signoff-bench directed-mutants directed-mutants-selftest ci-flow signoff-early check-floorplan-selftest \
     checks-selftest macro-views-selftest bumps-check bumps-check-selftest rst-check rst-check-selftest \

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------------------
-# power_tools_selftest.sh    Power breakdown and hold loss on broken inputs
+# power_tools_selftest.sh    Power and toggle scripts on broken inputs
 # ------------------------------------------------------------------------------
 set -uo pipefail
 
@@ -60,6 +60,28 @@ printf 'mode\tendpoint\tslack_ps\nfunc\ta/D\tmet\n' > "$work/signoff.tsv"
 expect_failure hold_line "can't be read" \
     python3 scripts/hold_loss.py --repair "$work/repair.tsv" --signoff "$work/signoff.tsv" \
     --margin 20 --goal 10 --out "$work/hold.rpt"
+
+# ==============================================================================
+# Toggle rate from sign-off's activity
+# ==============================================================================
+
+printf 'module top (clk);\n  input clk;\n  SDFHx1_ASAP7_75t_R q_reg (.CLK(clk), .D(d), .SE(1'"'"'b0), .SI(1'"'"'b0), .QN(q));\n  SDFHx1_ASAP7_75t_R p_reg (.CLK(clk), .D(q), .SE(1'"'"'b0), .SI(1'"'"'b0), .QN(p));\nendmodule\n' \
+    > "$work/toggle.v"
+printf 'set "::so::activity(q_reg.QN)" {8e+07 0.5}\nset "::so::activity(p_reg.QN)" {8e+07 0.5}\n' > "$work/activity.tcl"
+if python3 scripts/activity_toggle.py --activity "$work/activity.tcl" --netlist "$work/toggle.v" 2>&1 | grep -q " 10.0% average toggle of 2 "; then
+    echo "PASS  two registers at 0.1 toggles a cycle read 10.0%"
+else
+    echo "FAIL  two registers at 0.1 toggles a cycle did not read 10.0%"
+    failures=$((failures + 1))
+fi
+
+printf 'set "::so::activity(q_reg.QN)" {8e+07 0.5}\n' > "$work/activity.tcl"
+expect_failure toggle_missing "have no activity" \
+    python3 scripts/activity_toggle.py --activity "$work/activity.tcl" --netlist "$work/toggle.v"
+
+printf 'set "::so::activity(q_reg.QN)" {8e+07 0.5}\nset "::so::activity(p_reg.QN)" {high 0.5}\n' > "$work/activity.tcl"
+expect_failure toggle_line "can't be read" \
+    python3 scripts/activity_toggle.py --activity "$work/activity.tcl" --netlist "$work/toggle.v"
 
 echo "power-tools-selftest: $failures failed"
 [ "$failures" -eq 0 ]
