@@ -14,25 +14,46 @@ OpenROAD's commands and variables, and OpenROAD itself reads the placed DEF for
 the floorplan check and the layout picture. The tools behind synthesis, the
 router and the equivalence check are named in ``tools/README.rst``.
 
+The current layout is the power-recovery re-spin of release 1.2. It has the
+function of release 1.2 in a new layout at lower power, within the same
+outline and with the same pins and top power grid (sections 3 and 4).
+
 The stages and their checkpoints are listed below.
 
-====  ====================  ==================  ===============================================
+====  ====================  ==================  ======================================================
 No.   Script                Checkpoint          Work
-====  ====================  ==================  ===============================================
-0     synthesis             ``synth/synth.v``   Netlist at the slow corner, registers by name
+====  ====================  ==================  ======================================================
+0     synthesis             ``synth/synth.v``   Netlist at the slow corner, clock gates on enables
 1     ``floorplan.tcl``     ``1_floorplan``     Outline, copy regions, macros, pins, taps
 2     ``pdn.tcl``           ``2_pdn``           Power grid from the rails to the bump mesh
-3     ``scan_insert.tcl``   ``3_scan``          Every flop replaced by its scan twin
+3     ``scan_insert.tcl``   ``3_scan``          Scan twins of every flop, gate test enables on
+                                                ``scan_en``
 4     ``global_place.tcl``  ``4_global``        Port buffers, global placement, design repair
 5     ``scan_stitch.tcl``   ``5_stitch``        16 chains by location, one region each
 6     ``detail_place.tcl``  ``placed``          Timing repair and legal placement
-7     ``clock_tree.tcl``    ``6_cts``           Clock trees, SRAM clocks, scan order by leaf
+7     ``clock_tree.tcl``    ``6_cts``           Clock trees, inferred gates on leaves, SRAM clocks,
+                                                scan order by leaf
 8     ``repair.tcl``        ``7_repair``        Setup and hold repair in every mode and corner
 9     ``route.tcl``         ``8_global_route``  Global route and repair on its wires
 9     ``route.tcl``         ``final``           Detailed route, fill, final netlist
 10    ``def_to_gds.py``     ``final.gds``       Kit cell layouts merged into the routed DEF
 11    ``eco.tcl``           ``9_eco``           Timing ECO from sign-off parasitics
-====  ====================  ==================  ===============================================
+====  ====================  ==================  ======================================================
+
+Synthesis infers clock gates (ICGx1_ASAP7_75t_R) on the registers' existing
+enables, in place of their hold multiplexers, and names every register by its
+unit's instance path. The current netlist has 48,790 cells, with 360 inferred
+gates over 1,870 flops. Each copy is a kept module, so a gate serves the
+registers of one copy only. The compare unit (``u_compare``) gets no gate, so
+the compare vector, its delay lines and the comparator are never gated and
+every cycle in which both copies run is compared. The input stage
+(``u_input``) gets none either, since its registers load in every cycle of the
+virus run, and in an earlier power run 22 of its 24 gates were open
+throughout. No SRAM is clocked through a gate. The gates leave synthesis with
+their test enables tied low, and the scan stage joins them to ``scan_en``
+(section 5). The equivalence checker proves the placed, gated netlist against
+the RTL (``make equivalence``), which ended EQUIVALENT with exit code 0 in
+17 s on the current netlist.
 
 The released layouts are rebuilt from their release commits (section 14).
 
@@ -46,9 +67,9 @@ placed in the band.
 ==================
 
 Every result rebuilds from the checkout with one make call. A stage runs again
-only when the content of its inputs changes, since the checkout is laid anew
-in every session while ``build/`` survives. ``scripts/stamped_run`` keeps a
-hash of each stage's command and input files beside its checkpoint.
+only when the content of its inputs changes, since the checkout can be laid
+anew while ``build/`` is kept. ``scripts/stamped_run`` keeps a hash of each
+stage's command and input files beside its checkpoint.
 
 The make targets are these.
 
@@ -74,10 +95,31 @@ Target                        Result
 ``grid-trial``                IR estimate of a trial grid on the routed layout
 ``picture-final``             PNG of the routed layout
 ``eco``                       Timing ECO on the routed design (section 13)
+``hold-loss``                 Hold slack lost from repair to sign-off (section 10)
+``power-breakdown``           Sign-off's instance power by group, kind and unit
 ``release-1-*``               Released layouts from their commits (section 14)
-``signoff``                   Release 1.2 rebuilt, layout, sign-off, views, own
-                              checks
+``frozen-pins``               ``flow/frozen_pins.tcl`` from the rebuilt 1.2 DEF
+``frozen-pins-check``         Committed pin file against the rebuilt 1.2 DEF
+``signoff``                   Release 1.2 rebuilt, pins checked, layout, sign-off,
+                              views, own checks
 ============================  =====================================================
+
+A trial runs in a flow folder of its own with settings of its own.
+``FLOW_TRIAL`` names a Tcl file that every layout stage sources after
+``flow/settings.tcl``, and ``SYNTH_TRIAL`` one that synthesis sources before
+it sets up the clock gating. The committed flow sets neither.
+
+``flow/power_estimate.tcl`` estimates the power of a trial in OpenROAD. It
+reads the DEF of the checkpoint named by ``POWER_STAGE`` (the tree or the
+repair stage) at TT on placement parasitics, with the pin activity of a
+sign-off power run of the same synthesized netlist (``POWER_ACTIVITY``).
+Pins that the run did not see, such as new buffers, take propagated
+activity. ``make power-breakdown POWER_RUN=DIR`` takes the power instance
+table of a sign-off run apart by group (clock network, registers,
+combinational logic, SRAMs), by kind of cell (synthesized, or added by the
+flow as hold cells, port buffers or repair buffers) and by unit, and writes
+``DIR/breakdown.txt``. It fails when its group sums differ from the run's
+clock, sequential and combinational figures by more than 1%.
 
 The flow checks read the stitched checkpoint after global placement in every
 mode. They fail on an unconstrained endpoint, on any message from reading the
@@ -95,28 +137,40 @@ ports are left to clock tree synthesis.
 3 Floorplan
 ===========
 
-The outline is derived from the synthesized area, which the floorplan stage
-measures from the netlist and records in ``build/flow/floorplan.rpt``. The
-core must hold the standard cells and macros at 53% utilization, and the die
-keeps an aspect of 1.6 with a core margin of 1.08 um (four rows) on each side.
-The die height h then solves (1.6 h - 2.16)(h - 2.16) = A / 0.53 for a
-synthesized area A. The core height is rounded to whole rows of 0.27 um and
-the core width to whole sites of 0.054 um.
+The outline is the one fixed at RTL freeze, 183.600 x 114.750 um, which the
+chip's floorplan and bump plan rest on (``frozen_die`` in
+``flow/settings.tcl``). At freeze it was derived from the synthesized area A.
+The core must hold the standard cells and macros at 53% utilization, and the
+die keeps an aspect of 1.6 with a core margin of 1.08 um (four rows) on each
+side. The die height h then solves (1.6 h - 2.16)(h - 2.16) = A / 0.53. The
+core height is rounded to whole rows of 0.27 um and the core width to whole
+sites of 0.054 um. With ``frozen_die`` empty, the floorplan stage derives the
+outline in this way from the current netlist.
+
+The floorplan stage measures the synthesized area from the netlist and
+records it in ``build/flow/floorplan.rpt``, with the utilization that the
+frozen core gives. The power recovery removed area, so the utilization at
+synthesis is now below the 52.9% of the freeze, and nothing is added to
+restore it. Release 1.2 had 49,969 cells and a synthesized area of
+10,806.9 um2.
 
 The table below gives the figures of the current netlist.
 
-================================  ====================
+================================  ==========================================
 Figure                            Value
-================================  ====================
-Standard cells at synthesis       7,529.8 um2
+================================  ==========================================
+Cells at synthesis                48,790
+Inferred clock gates              360, over 1,870 flops
+Standard cells at synthesis       7,477.2 um2
 Macros                            3,277.1 um2
-Synthesized area A                10,806.9 um2
-Core                              181.440 x 112.590 um
+Synthesized area A                10,754.3 um2
+Core                              181.440 x 112.590 um, 20,428.33 um2
 Die                               183.600 x 114.750 um
 Die aspect                        1.6000
-Utilization at synthesis          52.9%
-Utilization after placement       59.2%
-================================  ====================
+Utilization at synthesis          52.64% (52.9% at freeze)
+Utilization after placement       59.2%, first placed design before
+                                  release 1.0
+================================  ==========================================
 
 The band between the copies is 41 rows (11.07 um) tall and centred on the
 core. Over its last 40 um to the east it is 60 rows (16.2 um) tall, to give the
@@ -136,8 +190,9 @@ line (MX). A macro moves off the core edge by less than one M4 track (48 nm) so
 that its pins land on the M4 tracks, and rows are cut 1.08 um around each
 macro, which is also its keep-out. Taps stand every 25 um in every row.
 
-Pins sit on M4 on the west and east edges and on M5 on the south edge. The
-edges are assigned below.
+Pins sit on M4 on the west and east edges and on M5 on the south edge.
+Releases 1.0 to 1.2 placed them on the edges below, and the re-spin keeps
+those places.
 
 =========  ===============================================  ====================================
 Edge       Ports                                            Span
@@ -148,14 +203,26 @@ East       ``wb_*``, ``br_*``, ``fault_flag``               Band's east end, and
 South      ring, scan, ``test_mode``, clocks and resets     Centre of the edge, 25 um each way
 =========  ===============================================  ====================================
 
+The floorplan stage places every signal pin from ``flow/frozen_pins.tcl``, one
+``place_pin`` command a pin with the layer, centre and size of release 1.2.
+The file is generated. ``make frozen-pins`` writes it with
+``scripts/frozen_pins.py`` from the DEF of the rebuilt release 1.2 layout
+(section 14). ``make frozen-pins-check``, a prerequisite of ``make signoff``,
+fails when the committed file differs from what the rebuilt DEF gives, and
+``make frozen-pins-selftest`` feeds the script broken DEF files
+(``doc/checks.rst``, sections 3.13 and 4). With ``frozen_pins`` empty the
+stage places the pins anew within the spans of the table.
+
 4 Power grid
 ============
 
 Signals route on M2 to M7 (clock trees on M4 to M7), and M8 and M9 carry power
-only. The specification derives the base grid from the average current
-density and gives the repaired grid in its section 7. The flow builds the
-repaired grid by default and the base grid with ``POWER_GRID=base`` in a
-folder of its own, for its drop map:
+only. The re-spin keeps the top grid of release 1.2, and sign-off holds its M8
+and M9 straps and V8 vias to the rebuilt 1.2 layout (section 14). The
+specification derives the base grid from the average current density and gives
+the repaired grid in its section 7. The flow builds the repaired grid by
+default and the base grid with ``POWER_GRID=base`` in a folder of its own, for
+its drop map:
 
     make final POWER_GRID=base FLOW_DIR=build/flow_base SYNTH_DIR=build/flow/synth
 
@@ -212,6 +279,20 @@ and threshold, under the same name and group, with SE on ``scan_en``. SI is
 tied to the flop's own QN until the chains are stitched, so that global
 placement sees no chain wires.
 
+The inferred clock gates leave synthesis with their test enables tied low.
+The scan stage joins every one of them to ``scan_en``, as the RTL's own gates
+are joined, so that every register still shifts, and it removes the tie
+cells left without loads. The stage fails when a gate's test enable was
+driven by anything but a tie cell, or when any gate is left off ``scan_en``.
+The report of the current layout (``build/flow/scan_insert.rpt``) reads as
+below.
+
+::
+
+   flops replaced              11861
+   clock gates joined to scan_en      360
+   tie cells removed               3
+
 After global placement the flops of each region are stitched into chains. Each
 region gets one chain, and each further chain goes to the region whose chains
 are longest. A region's flops are cut into vertical strips of equal count, one
@@ -219,14 +300,15 @@ per chain, and each strip is walked in rows of 5 um, turning at each row. No
 chain ends on a synchronizer stage, because the last flop drives a port.
 ``scan_in[i]`` and ``scan_out[i]`` get a buffer each.
 
-The current netlist has 11,843 flops on the chains below.
+The current layout has 11,861 flops on the chains below, from
+``build/flow/scan_chains_stitched.txt`` and ``scan_chains.txt``, which agree.
 
 =======  ======  ===================  ===========
 Region   Chains  Flops a chain        Parity
 =======  ======  ===================  ===========
-Primary  7       755 (3), 756 (4)     1, 0
-Shadow   7       755 (3), 756 (4)     1, 0
-Band     2       632, 633             0, 1
+Primary  7       756 (4), 755 (3)     0, 1
+Shadow   7       756 (4), 755 (3)     0, 1
+Band     2       642, 641             0, 1
 =======  ======  ===================  ===========
 
 ``build/flow/scan_chains.txt`` is written by tracing each chain in the placed
@@ -281,12 +363,24 @@ clock mux (``u_clk_rst.u_ring_clock_mux.u_mux``, A1 to Y) is disabled,
 because the timer would otherwise clock the ring registers on both clocks
 although ``test_mode`` holds the mux on ``ring_clk``.
 
-Synthesis reads ``func.sdc``. An early sign-off run on a placed DEF of this
-flow read all three modes and passed its lock, placement, exceptions and
-constrained checks. Its sdc check fails on two ports only, because the locked
-limits give ``ring_out_ready`` no input budget and ``ring_in_ready`` no output
-budget (their entries ``ring_out_*`` and ``ring_in_*`` carry only the other
-direction). The SDC keeps the 4.5 ns of the interface specification on both.
+Synthesis reads ``synth.sdc``, which sources ``func.sdc`` without the reset
+bound on every register's data pin and times ``test_mode`` and ``core_rst_n``
+from ``core_clk`` and ``ring_rst_n`` from ``ring_clk``, each with an input
+delay of 0. Synthesis keeps a register's hold multiplexer in place of a clock
+gate wherever an exception covers the register's data pin, or its enable
+contains an untimed input. The test-mode reset bypass puts ``test_mode`` and
+the raw reset pins into the reset term of every register behind the reset
+synchronizers, so both rules would leave those registers without a gate. In
+the functional mode the reset pins reach only the first stage of their
+synchronizers, so synthesis loses nothing by leaving the bound out. Layout
+and sign-off read ``func.sdc`` with the bound.
+
+An early sign-off run on a placed DEF of this flow read all three modes and
+passed its lock, placement, exceptions and constrained checks. Its sdc check
+fails on two ports only, because the locked limits give ``ring_out_ready`` no
+input budget and ``ring_in_ready`` no output budget (their entries
+``ring_out_*`` and ``ring_in_*`` carry only the other direction). The SDC
+keeps the 4.5 ns of the interface specification on both.
 
 7 Floorplan and scan check
 ==========================
@@ -389,13 +483,30 @@ Slew limit on the clock path    45 ps, for this stage only
 Wide rule on gate nets          width and spacing x2 where a gate sees
                                 more than 40 ps at TT
 SRAM clock buffers              BUFx12, one for each of the 18 pins
+Inferred gates                  ICGx4 (LVT) where their flops spread over
+                                30 um, ICGx2 (LVT) otherwise
+Reach of a gate's leaf          25 um (``gate_leaf_reach``)
 ==============================  ===========================================
+
+Before the tree is built, the flops behind each inferred clock gate are
+connected straight to the clock root and the gate is taken off the tree, so
+that these flops join leaves like any other flop. The tree builder would
+otherwise hang the gates high on trunk nets and balance them coarsely.
 
 The SRAM clock pins are taken off their nets before the tree is built, since
 the tree builder would put them on a macro tree of their own. Afterwards each
 pin gets a BUFx12 beside its macro, driven from the input net of the nearest
 leaf of its copy. Only leaves that the port reaches without a clock gate
 serve, so that no SRAM is clocked through a gate.
+
+After the SRAM clock pins are hung, each inferred gate moves to the centroid
+of its flops and takes the leaf net that clocks most of them. Where that
+leaf's driver stands more than 25 um from the gate, or no leaf clocks any of
+its flops, the gate takes the nearest leaf of its region instead. Its flops
+then go back behind it. A gate is sized to ICGx4_ASAP7_75t_L where the
+bounding box of its flops measures more than 30 um in width plus height, and
+to ICGx2_ASAP7_75t_L otherwise, which keeps its delay and the slew at its
+flops small.
 
 A tree cell whose registers or gates lie in two regions would clock one copy
 from the band. Each minority share of such a cell moves to a twin on the same
@@ -410,11 +521,15 @@ stage therefore hangs the ends of the free tree (clock gates, SRAM clock
 buffers and leaves that drive no tree cell) by arrival when
 ``clock_rehang_window`` is above zero, which the repaired grid sets to
 27 ps. Every end whose sinks lie further than the window from the register
-mean at SS moves to the tree net within 15 um (40 um for an SRAM clock
-buffer) that brings them closest, if that gains 2 ps. The new driver must
-serve the same region, a leaf never hangs on another leaf, and each net
-takes two new loads a round, for up to six rounds on fresh estimates. The
-number of moves goes to ``clock_tree.rpt``.
+mean at SS moves to the tree net within 15 um (``clock_rehang_reach``, 40 um
+for an SRAM clock buffer) that brings them closest, if that gains 2 ps. Only
+a net's driver and its flops count as near, not the ends already hung on it,
+and a net with more than 16 pins (``clock_rehang_max_loads``) takes no more.
+Without these two rules the many inferred gates let nets grow from end to end
+across 50 um. The new driver must serve the same region, a leaf never hangs
+on another leaf, and each net takes two new loads a round, for up to 12
+rounds (``clock_rehang_rounds``) on fresh estimates. The number of moves goes
+to ``clock_tree.rpt``.
 
 The scan chains were stitched before the tree existed. Each chain is then
 taken again leaf by leaf, so that a shift path crosses from one leaf to the
@@ -425,7 +540,9 @@ final netlist to ``build/flow/scan_chains_final.txt``.
 
 ``clock_report.tcl`` reports the latency of every register and SRAM clock
 pin at each corner, midway between early and late arrival, and the clock
-gates apart. Its limits are those of the specification and of sign-off.
+gates apart. It holds the figures below. The skew and port register limits
+are those of the specification and of sign-off, and the clock pin slew is
+the flow's own aim.
 
 ==============================================  ==============
 Figure                                          Limit
@@ -435,13 +552,45 @@ Port registers off the mean arrival             62.5 ps
 Clock pin slew at TT                            60 ps
 ==============================================  ==============
 
+The current layout gives the estimates below, after the tree stage and on
+the routed wires.
+
+==============================================  ==============
+Figure                                          Estimate
+==============================================  ==============
+Skew after the tree, SS                         74.9 ps
+Port registers off the mean after the tree, SS  38.3 ps
+Worst clock pin slew after the tree, TT         74.4 ps
+Skew on the routed wires, SS                    76.9 ps
+Skew on the routed wires, FF                    43.8 ps
+Clock buffers made by the tree builder          1,316
+==============================================  ==============
+
+The tree of release 1.2 had 2,405 buffers. The slew aim is missed on about 40
+inferred gates that hang on leaves 45 um tall, with 74.4 ps at the worst
+gate, because the tree builder places leaf buffers only where rows have
+room, next to the band.
+
+The trials below hung the inferred gates in other ways and did not serve.
+Their figures are the tree stage's estimates, with those of the current flow
+for comparison.
+
+=============================================================  ===  =========  =========
+Trial                                                          Run  Skew (ps)  Slew (ps)
+=============================================================  ===  =========  =========
+Each gate held within 25 um of its driver during the rehang    55   110.6      103.3
+A buffer of its own in front of each of 127 far gates          56   119.0      73.4
+Copy regions opened to the tree builder                        57   125.6      132.6
+Current flow, gates on the leaves of their flops               58   74.9       74.4
+=============================================================  ===  =========  =========
+
 10 Timing repair
 ================
 
 ``repair.tcl`` sets ``clock_tree_built`` and reads the SDC of all four modes
 (func, mbist, shift, capture) again, so that the port budgets count from the
 register nearest the mean arrival of the tree. Each mode is timed at SS and
-FF in one session, eight scenes in all. The first mode keeps the corner
+FF in one run, eight scenes in all. The first mode keeps the corner
 scenes, and the others are named ``MODE_CORNER``. Repair then runs as below.
 
 ============================  ==============================================
@@ -449,16 +598,26 @@ Step                          Setting
 ============================  ==============================================
 Electrical repair             slew, capacitance and fanout limits
 Setup repair                  margin 20 ps, LVT and RVT cells
-Hold repair                   margin 25 ps, all scenes at once
+Hold repair                   margin 20 ps, all scenes at once
 Legal placement               cells regrouped by copy before and after
 ============================  ==============================================
 
-Hold at FF lost about 15 ps from placement estimates to global routes, which
-sets the 25 ps. The cells barred in synthesis stay barred, and SLVT cells are
-not loaded. The router's own cure of crosstalk is turned off for every stage
-from the tree on, since no limit asks for it. That setting is a command of the
-router's, so it lies in ``tools/layout_settings.tcl``, which the flow sources
-from ``LAYOUT_SETTINGS``.
+The hold margin is the sign-off goal of 10 ps plus the worst loss measured
+between the repair stage's estimate and sign-off's parasitics, 9.7 ps
+(run 51). ``make hold-loss HOLD_SPEF_DIR=DIR`` measures that loss, with
+``DIR`` the parasitics of a sign-off run on ``final.def``.
+``flow/hold_report.tcl`` lists every hold endpoint within 60 ps at FF in
+func, shift and capture, once at the repair stage on placement parasitics
+and once on the routed layout with sign-off's parasitics.
+``scripts/hold_loss.py`` takes the endpoints repaired to within 10 ps of the
+margin, finds the worst loss among them and writes the margin that keeps
+the goal, rounded up to whole ps, to ``build/flow/hold_loss.rpt``.
+
+The cells barred in synthesis stay barred, and SLVT cells are not loaded. The
+router's own cure of crosstalk is turned off for every stage from the tree on,
+since no limit asks for it. That setting is a command of the router's, so it
+lies in ``tools/layout_settings.tcl``, which the flow sources from
+``LAYOUT_SETTINGS``.
 
 11 Routing
 ==========
@@ -523,16 +682,16 @@ File                                       Content
 ``gavial_dcls.v``                          Simulation netlist, no fill, taps or caps
 ``gavial_dcls_lvs.v``                      LVS netlist, every cell, supplies joined
 ``gavial_dcls_{SS,FF,TT}.spef``            Sign-off's extracted parasitics
-``gavial_dcls_{SS,FF,TT}.lib``             Functional timing model, one session each
+``gavial_dcls_{SS,FF,TT}.lib``             Functional timing model, one run each
 ``gavial_dcls_shift_{SS,FF,TT}.lib``       Shift-mode model with the scan ports' checks
 ``gavial_dcls_{func,...}.sdc``             Constraints of each mode, as read behind
                                            the tree
 =========================================  ===========================================
 
 The three SPEF files are copies of sign-off's, which hold the same
-parasitics because the kit has one set of extraction rules. A model session
+parasitics because the kit has one set of extraction rules. A model run
 stops when its SPEF leaves a net partly annotated. Each timing model is
-written in a session of its own corner, since with several corners loaded the
+written in a run of its own corner, since with several corners loaded the
 fast model takes the slow clock-to-output delays. It reads a run-time copy of
 the constraints without ``set_driving_cell``, which would otherwise be counted
 into every arc. The model writer applies the derates of the constraints to
@@ -540,8 +699,10 @@ the port checks but not to the delays, so every delay table is scaled after
 writing: the early group of each arc and the minimum clock-tree path by
 0.95, every other by 1.05, and small margins are added on top: 2 ps on
 clock-to-output delays, 2 ps (late) and 3 ps (early) on input-to-output
-delays, 5 ps on setup and 12 ps on hold, which cover the residuals of the
-model writer (``runs/15_views_signoff_parasitics.rst``). The written SDC
+delays, 5 ps on setup and 14 ps on hold, which cover the residuals of the
+model writer (``runs/15_views_signoff_parasitics.rst``). The hold margin was
+12 ps up to release 1.2, and the layout of release 1.3 left a residual of
+13.1 ps on the hold check of ``dec_instr[7]`` at SS (run 60). The written SDC
 names no corner's library on its driving cells, so that it loads with any
 one corner. ``make check-views`` holds the views to each other and every
 arc of every port to a port table of the routed netlist on the same
@@ -583,21 +744,31 @@ Target                  Commit   Built with                Result
 ``release-1-1``         ad36ff4  ``make final``            ``build/release/1.1/build/flow/final.*``
 ``release-1-2``         e6ceb8b  ``make eco-layout``       ``build/release/1.2/build/eco/final.*``, the
                                                            1.1 layout with the ECO
-``release-1-2-record``  e6ceb8b  ``signoff run`` of        Rebuilt 1.2 figures held within 2% of that
-                                 ``gavial_dcls_eco1``      tree's ``runs/signoff.csv``
+``release-1-2-record``  e6ceb8b  ``signoff run`` of        Rebuilt 1.2 figures held within 2% of those
+                                 ``gavial_dcls_eco1``      recorded in ``runs/signoff.csv``
 ======================  =======  ========================  ============================================
 
 ``release-1-2-record`` runs ``release-1-2`` first and then that tree's
 sign-off configuration with the checks size, placement, slack, power and
 record only. The lock check is left out, since the exported tree carries no
-locked files beside it. ``make signoff`` runs ``release-1-2`` before its own
-sign-off, which holds the outline, pins and grid of the main layout to the
-1.2 layout.
+locked files beside it. Release 1.2 was recorded after its release commit,
+so this checkout's ``runs/signoff.csv`` is copied into the exported tree for
+the record check. On the rebuilt 1.2 layout the record check passed 9
+of 9 (run 49).
+
+``make signoff`` runs ``release-1-2`` and ``frozen-pins-check`` before the
+layout of the current design, and signs that layout off with
+``signoff/gavial_dcls_lp.toml``. The configuration includes the locked
+limits of ``signoff/gavial_dcls_lp.limits.toml``, among them the power
+window from 589.375 to 3,589.375 ns. Its ``[frozen]`` table holds the
+ports, pins, pin order and outline, and the M8, M9 and V8 layers, to the
+rebuilt 1.2 layout.
 
 15 Back-end results
 ===================
 
-The figures below are those of release 1.1, built by ``make signoff`` on a
+The clock figures of the current layout are given in section 9. The
+figures below are those of release 1.1, built by ``make signoff`` on a
 clean clone of the release commit at 8 threads (run 41,
 ``runs/17_release_1_1.rst``). The routed design has 61,362 standard cells,
 9,179 of them BUF cells, and no SLVT cell. Its cells and macros fill 62.8%

@@ -74,14 +74,15 @@ foreach when {early late} {
 # parasitics, the models without them read optimistic by up to 9.7 ps on
 # hold and 2.5 ps on setup. The record of the hand-off views from sign-off
 # parasitics derives the figures, and check-views holds every arc to that
-# reference.
+# reference. The re-spin's layout left 13.1 ps on the hold of dec_instr[7]
+# at SS, so hold takes 14 ps.
 set margins [dict create \
     rising_edge_late    2.0 \
     rising_edge_early   2.0 \
     combinational_late  2.0 \
     combinational_early 3.0 \
     setup_rising        5.0 \
-    hold_rising         12.0]
+    hold_rising         14.0]
 
 proc scaled_values {line factor offset} {
     set parts [split $line "\""]
