@@ -49,6 +49,8 @@ SRAM power views                Groups and attributes of the SRAM Liberty      E
                                 copies against the kit's files                 power groups
 Bump feed points                Committed feed points against those of the     Equal                ``bumps-check``
                                 grid stage
+Frozen pins                     Committed pin file against the pins of the     Equal                ``frozen-pins-check``
+                                rebuilt release 1.2 DEF
 Hand-off views                  Ports, pin layers and edges, die of the views  Equal                ``check-views``
 Hand-off timing                 Every arc and check of every port bit against  Never optimistic     ``check-views``
                                 the routed netlist on sign-off's parasitics
@@ -62,9 +64,10 @@ Directed mutants                Mutants of the keyed fault clear caught by     E
                                 the bench runs                                 equivalent, reason
 ==============================  =============================================  ===================  ================
 
-``make own-checks`` runs them all and ``make own-checks-selftest`` runs every
-self-test. The directed mutants and their self-test run in CI instead
-(``make ci``). Simulation runs on the simulator of ``tools/tools.mk`` in four
+``make own-checks`` runs the checks of ``checks.mk`` and ``make
+own-checks-selftest`` their self-tests. ``make signoff`` runs the bump and
+frozen pin checks ahead of sign-off, and the directed mutants run in CI
+(section 4). Simulation runs on the simulator of ``tools/tools.mk`` in four
 states from an all-X start, without cell timing. The kit ships typical RVT
 cell models only, so each run writes a copy of them under ``build/checks``
 for every threshold (R, L and SL names), and the SRAMs take the models in
@@ -186,7 +189,7 @@ in place of sign-off's.
 --------------------
 
 ``flow/port_reference.tcl`` times the routed netlist with sign-off's SPEF of
-one corner and the constraints of one mode in a session of its own, and
+one corner and the constraints of one mode in a run of its own, and
 writes every arc and check that the timer finds for every port bit, with the
 boundary's driving cell left out as in the models. ``check-views`` looks up
 each figure in the Liberty model at the same slews and load and fails when a
@@ -215,6 +218,45 @@ every run and the list marks it as equivalent with a reason. A survivor
 without that mark fails, as does a marked mutant that a run catches, a
 mutant whose file is not in ``design.json`` or whose old text is not found
 exactly once, and a line of the list that cannot be read.
+
+3.13 Frozen pins
+----------------
+
+``make frozen-pins-check`` runs ``make release-1-2`` first, then writes the
+pins of its DEF with ``scripts/frozen_pins.py`` into
+``build/checks/frozen_pins.tcl`` and compares that file, below its four
+header lines, with the committed ``flow/frozen_pins.tcl``. Any difference
+fails. The script writes one ``place_pin`` line for each signal pin, with
+its layer, centre and size, and leaves the supply pins to the grid. It fails
+on a DEF without its units, design name or pin section, on a DEF without a
+signal pin, and on a pin that is not placed, has other than one shape or is
+turned from N.
+
+3.14 Power breakdown and hold loss
+----------------------------------
+
+``scripts/power_breakdown.py`` and ``scripts/hold_loss.py`` are analysis
+tools of the flow (``doc/flow.rst``, sections 2 and 10) rather than checks,
+but like the checks they fail instead of giving a figure from bad input. The
+power breakdown fails when the instance table of
+the sign-off run is missing or empty, when a line cannot be read, and when
+its group sums differ from the run's clock, sequential and combinational
+figures by more than 1%. The hold loss fails on an empty table, a line that
+cannot be read, no endpoint common to the repair stage and sign-off, and no
+endpoint repaired to within 10 ps of the margin.
+
+3.15 Toggle rate from sign-off's activity
+-----------------------------------------
+
+``make activity-toggle TOGGLE_RUN=DIR`` reads the pin activity that a
+sign-off power run wrote over the virus window (``DIR/activity/activity.tcl``,
+transitions per second of every pin) and averages the transitions of every
+register output per core cycle of 1.25 ns. ``make signoff`` runs it after
+the own checks. It fails when the table or the netlist cannot be read, when
+a line of the table cannot be parsed, and when any register output has no
+activity. It gives the release its toggle figure where the toggle check's
+own four-state run does not finish (11.4% on run 60), and it is no
+substitute for that check, which stays listed as failed.
 
 4 Self-tests
 ============
@@ -257,35 +299,75 @@ Make target                    Broken input                                     
 ``virus-order-selftest``       The bank read arbiter replaced by a fixed turn of six   Virus run fails on its
                                cycles                                                  order
 ``directed-mutants-selftest``  A mutant that changes nothing                           Fails as a survivor
+``frozen-pins-selftest``       A pin without placement, a pin turned FS and a DEF      Each fails, the good pin
+                               without pins, beside one good pin                       gives its ``place_pin``
+                                                                                       line
+``power-tools-selftest``       An instance table that misses the clock tree's 1 mW,    Each fails, the good
+                               a line cut short, hold tables with no common            activity reads 10.0%
+                               endpoint, a slack that is not a number, an activity
+                               table that misses a register and one with a rate
+                               that is not a number, beside one good table
 =============================  ======================================================  ==========================
+
+``make ci`` runs the 15 items below and fails when any one fails.
+
+==============================  ==========================================================
+Make target                     Content
+==============================  ==========================================================
+``signoff-bench``               Sign-off's lock, design, bench, coverage and mutant checks
+                                on the RTL
+``directed-mutants``            Directed mutants of the keyed fault clear (section 3.12)
+``directed-mutants-selftest``   Its self-test
+``ci-flow``                     Flow checks, floorplan check and equivalence of the placed
+                                design (``doc/flow.rst``, section 2)
+``signoff-early``               Sign-off's early checks (constraints and taps) on the
+                                placed DEF, every mode and corner
+``check-floorplan-selftest``    Floorplan check on broken layouts
+``checks-selftest``             Flow checks on broken constraints and layouts
+``macro-views-selftest``        SRAM power views
+``bumps-check``                 Bump feed points against the grid stage
+``bumps-check-selftest``        Its self-test
+``rst-check``                   Documents
+``rst-check-selftest``          Its self-test
+``virus-order-selftest``        Virus issue order
+``power-tools-selftest``        Power breakdown, hold loss and activity toggle
+``frozen-pins-selftest``        Frozen pin file writer
+==============================  ==========================================================
+
+The self-tests of the checks in ``checks.mk`` and of ``check-views``,
+``pin-table`` and ``ir-estimate`` run outside CI, and so does
+``frozen-pins-check``, which needs the rebuilt 1.2 layout.
 
 5 Results
 =========
 
-The own checks of ``make signoff`` on a clean clone of the release commit
-(run 41) are listed below. The clock check read the SPEF of that run's
-sign-off, and the IR map and the estimate its ``ir`` output.
+The own checks of ``make signoff`` on a clean clone of commit 81cf119, the
+layout of release 1.3 (run 60), are listed below beside those of release 1.1
+(run 41). The clock check read the SPEF of that run's sign-off, and the IR
+map and the estimate its ``ir`` output.
 
-================  =======================  ======  =====================================================
-Make target       Input                    Result  Figure
-================  =======================  ======  =====================================================
-``scan-sim``      ``final.v``              Pass    16 chains as listed: 756 (parity 0) and 755 (1) flops
-                                                   in each copy, 633 (1) and 632 (0) in the band
-``xprop-sim``     ``final.v`` and RTL      Pass    0 unknown outputs at 291 falling edges, 26 of 27
-                                                   control bits unknown at the start
-``bist-sim``      ``final.v``              Pass    ``BIST_STATUS`` 0x1A, 0x12 and 0x92 as expected
-``toggle-rate``   ``final.v``              Fail    11.4% of 11,843 flops over 2,400 cycles
-``slvt-share``    ``final.def``            Pass    0.0% of 61,362 logic cells
-``clock-skew``    ``final.def``            Pass    Skew 60.1 ps (SS) and 40.7 ps (FF), port registers
-                                                   29.0 ps and 16.6 ps off the mean, sign-off SPEF
-``separation``    ``final.def``            Pass    11.07 um
-``outline``       ``final.def``            Pass    Aspect 1.6000, 52.9% at synthesis
-``ir-map``        Sign-off IR, run 41      Pass    1.46% (VDD) and 1.35% (VSS) at 1.25 times 35.8 mW
-``check-views``   ``build/handoff``        Pass    Every rule on 17 views, 0 of 8,850 arcs and checks
-                                                   optimistic
-``ir-estimate``   ``final.odb``, run 41    Pass    Design point 1.97% (VDD) and 1.87% (VSS) at 1.25
-                                                   times, estimates
-================  =======================  ======  =====================================================
+================  ======  =====================================================  =====================================
+Make target       Result  Figure, release 1.3 (run 60)                           Release 1.1 (run 41)
+================  ======  =====================================================  =====================================
+``scan-sim``      Pass    16 chains as listed: 756 (parity 0) and 755 (1)        Pass, band 633 (1) and 632 (0)
+                          flops in each copy, 642 (0) and 641 (1) in the band
+``xprop-sim``     Pass    0 unknown outputs at 291 falling edges, 26 of 27       Pass
+                          control bits unknown at the start
+``bist-sim``      Pass    ``BIST_STATUS`` 0x1A, 0x12 and 0x92 as expected        Pass
+``toggle-rate``   Fail    The four-state virus run stopped at 148.125 ns on      Fail, 11.4% of 11,843 flops
+                          unknown ``dec_ready[3:0]``, so no figure; sign-off's
+                          activity gives 11.4% (``activity-toggle``)
+``slvt-share``    Pass    0.0% of 56,521 logic cells                             Pass, 0.0% of 61,362
+``clock-skew``    Fail    Skew 80.0 ps (SS) and 45.6 ps (FF), port registers     Pass, 60.1 ps and 40.7 ps,
+                          42.5 ps and 23.5 ps off the mean, sign-off SPEF        29.0 ps and 16.6 ps
+``separation``    Pass    11.07 um                                               Pass, 11.07 um
+``outline``       Pass    Aspect 1.6000, 52.6% at synthesis                      Pass, 52.9%
+``ir-map``        Pass    1.59% (VDD) and 1.23% (VSS) at 1.25 times 33.02 mW     Pass, 1.46% and 1.35% at 1.25
+                                                                                 times 35.8 mW
+``check-views``   Fail    One SS hold check 1.1 ps optimistic with the 12 ps     Pass, 0 of 8,850 optimistic
+                          hold margin, none of 8,850 with 14 ps (passes)
+``ir-estimate``   Fail    Not run, the toggle run's activity file is missing     Pass, 1.97% (VDD) and 1.87% (VSS)
+================  ======  =====================================================  =====================================
 
 The base grid's map (run 28) read 3.18% (VDD) and 2.86% (VSS) at 1.25 times
 its power, and the 1.0 grid's design point 2.77% and 3.13% (run 34). The
@@ -332,3 +414,6 @@ The points below are not covered or rest on assumptions.
   carries their pessimism and no timing.
 - Three flops are unknown for part of the toggle window and count only their
   known transitions.
+- The power estimate of a trial (``flow/power_estimate.tcl``) has no
+  self-test. Its figures rest on placement parasitics and on the activity of
+  a sign-off run of the same synthesized netlist.

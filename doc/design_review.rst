@@ -248,3 +248,77 @@ layout. The cases found are below, each with what was done about it.
      - Sign-off of release 1.2 (run 46): 1,171 nets rerouted against 838
        touched, skew 59.5 ps and port registers 28.2 ps at SS.
        ``make release-1-2`` rebuilds that layout
+
+4 Power re-spin review
+======================
+
+Release 1.3 takes the function of release 1.2 to a new layout at lower
+power, inside the released outline and with the released pins and top grid.
+The cases found in the plan of that re-spin are below, each with what was
+done about it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Gating or isolating the compare path can hide a fault. With the
+       compare limited to packet cycles, a flip in the east delay that sends
+       the shadow's release to another warp is flagged only when a packet of
+       that warp differs.
+     - High
+     - The compare vector, its delay lines and the comparator are never
+       gated or isolated (``u_compare`` is excluded from clock gating).
+       Gates are inferred from existing enables only, each serves one copy,
+       and no RTL changed.
+     - Sign-off's equivalence of the re-spin's netlist with the RTL that
+       holds the 1.2 function, and the bench's fault runs on the RTL and on
+       the re-spin's netlists, run 60. ``make equivalence`` proves the placed
+       gated netlist against the RTL with the synthesis stages (exit 0)
+   * - P2
+     - Power averaged over the whole virus run counts reset, set-up and
+       drain, so an enable that acts only there lowers the figure without
+       lowering the power at the specified workload.
+     - Medium
+     - Power is judged over the virus run's measurement window (589.375 to
+       3,589.375 ns) in the locked limits, for the 1.2 baseline and the
+       re-spin alike. The toggle figure is measured again and stays listed.
+     - Sign-off's power check on the rebuilt 1.2 layout (run 48, 36.58 mW)
+       and on the re-spin (run 60, 33.02 mW). The toggle figure, 11.4%, comes
+       from sign-off's activity of run 60 (``make activity-toggle``), since
+       the own toggle check's four-state run failed, which stays listed
+   * - P3
+     - Folding 1.2 into the main sources breaks the rebuild of release 1.2,
+       whose patch no longer applies, and the 1.1 start layout would be built
+       with the re-spin's flow settings.
+     - Medium
+     - Releases 1.0 to 1.2 are rebuilt from their release commits exported
+       into ``build/release``, each with that tree's own make, and the
+       re-spin's frozen start is the 1.2 layout built that way.
+     - ``make release-1-2`` within ``make signoff`` on a clean clone, whose
+       ``final.def`` equals the released one (run 60), and
+       ``make release-1-2-record``, record 9 of 9 (run 49)
+   * - P4
+     - A frozen outline and 53% utilization cannot both hold, because the
+       gates remove hold multiplexers and the flow would draw a smaller die.
+     - Low
+     - The outline stays as fixed at RTL freeze (``frozen_die``), the
+       re-spin's utilization is reported beside the freeze figure, and
+       nothing is added to restore it.
+     - Sign-off's frozen check (7 of 7) and the own ``outline`` check, run
+       60: 183.60 x 114.75 um, 52.6% against 52.9% at freeze
+   * - P5
+     - A bare positive hold slack gives margin away, since chip-level flat
+       timing reads hold inside a block 4 to 6 ps worse, and an ECO can
+       cost more.
+     - Medium
+     - Sign-off's hold slack must stay at least 10 ps and setup at least
+       25 ps in every mode and corner (goals of the locked limits), and the
+       hold repair margin is set from the worst measured loss (20 ps).
+     - Sign-off's slack figures against the goals, run 60: setup +58.5 ps,
+       hold +14.0 ps. ``make hold-loss`` on run 51 measured 9.7 ps

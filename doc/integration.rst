@@ -13,41 +13,53 @@ instructions on its east edge, and is configured and tested over a register
 ring on its south edge. The block is built with ``NUM_WARPS`` = 20, so warp
 numbers are 5 bits wide and ``dec_ready`` has 20 bits.
 
-The main figures of the delivered layout are listed below for release 1.2,
-which sign-off judged in run 46, beside those of release 1.1 (run 41). The
-runs are listed in ``runs/README.rst``, and run 46 is recorded in
-``runs/20_release_1_2.rst``.
+The main figures of the delivered layout are listed below for release 1.3,
+which sign-off judged in run 60, beside those of releases 1.2 (run 46) and
+1.1 (run 41). Release 1.3 is a power re-spin of release 1.2 with the same
+function, ports, pins, outline and top grid. The runs are listed in
+``runs/README.rst``, and run 60 is recorded in ``runs/22_release_1_3.rst``.
+The figures of release 1.0 (run 32) are in the release note.
 
-==============================  ======================================  ======================================
-Figure                          Release 1.2 (run 46)                    Release 1.1 (run 41)
-==============================  ======================================  ======================================
-Outline                         183.600 um by 114.750 um (21,068 um2)   183.600 um by 114.750 um (21,068 um2)
-Core clock                      800 MHz (``core_clk``, 1.25 ns)         800 MHz (``core_clk``, 1.25 ns)
-Ring clock                      100 MHz (``ring_clk``), asynchronous    100 MHz (``ring_clk``), asynchronous
-Throughput                      One warp instruction a cycle, 800 M/s   One warp instruction a cycle, 800 M/s
-Issue latency                   6 cycles                                6 cycles
-Fault latency                   4 cycles                                4 cycles
-Worst setup slack, every mode   +94.4 ps (func, SS, 5% OCV)             +94.7 ps (func, SS, 5% OCV)
-Worst hold slack, every mode    +12.4 ps (capture, FF)                  +18.7 ps (FF)
-Flops                           11,861                                  11,843
-Cells, without taps and fill    61,543                                  61,362
-SRAM macros                     Eight 64x64 two-port, two 256x64        Eight 64x64 two-port, two 256x64
-                                single-port                             single-port
-==============================  ======================================  ======================================
+==============================  ============================  ============================  ============================
+Figure                          Release 1.3 (run 60)          Release 1.2 (run 46)          Release 1.1 (run 41)
+==============================  ============================  ============================  ============================
+Outline                         183.600 x 114.750 um          183.600 x 114.750 um          183.600 x 114.750 um
+                                (21,068 um2)                  (21,068 um2)                  (21,068 um2)
+Core clock                      800 MHz (1.25 ns)             800 MHz (1.25 ns)             800 MHz (1.25 ns)
+Ring clock                      100 MHz, asynchronous         100 MHz, asynchronous         100 MHz, asynchronous
+Throughput                      800 M warp instr./s           800 M warp instr./s           800 M warp instr./s
+Issue latency                   6 cycles                      6 cycles                      6 cycles
+Fault latency                   4 cycles                      4 cycles                      4 cycles
+Worst setup slack, every mode   +58.5 ps (func, SS)           +94.4 ps (func, SS)           +94.7 ps (func, SS)
+Worst hold slack, every mode    +14.0 ps (FF)                 +12.4 ps (capture, FF)        +18.7 ps (FF)
+Power, virus window             33.02 mW                      36.58 mW (run 48)             not measured
+Flops                           11,861                        11,861                        11,843
+Clock gates                     482 (360 inferred)            122                           122
+Cells, without taps and fill    56,521                        61,543                        61,362
+SRAM macros                     Eight 64x64 two-port, two     The same                      The same
+                                256x64 single-port
+==============================  ============================  ============================  ============================
 
-The worst setup path of both releases runs from ``dec_warp[1]`` into the
-input register. The worst hold path of release 1.2 runs from
+The worst setup path of release 1.3 runs from ``dec_instr[11]`` into the
+input register, and its worst hold path from
+``u_shadow.u_stack.g_warp[18].mask[28]`` to
+``u_shadow.u_stack.g_warp[0].mask[22]``, with +14.0 ps at FF in every mode.
+The worst setup path of releases 1.2 and 1.1 runs from ``dec_warp[1]`` into
+the input register. The worst hold path of release 1.2 runs from
 ``ring_in_data[5]`` to ``u_ring.clear_select_pending[5]``, with +12.4 ps in
 capture mode and +16.3 ps in func mode at FF. That of release 1.1 runs from
 the primary's stack address register into its stack SRAM.
 
 Port behaviour and registers are defined in the interface specification. This
 datasheet gives what the chip needs to place, feed, clock, connect and test
-the sixteen instances. Releases 1.2 and 1.1 are commits e6ceb8b and ad36ff4.
-Both are signed off, and section 12 lists what stays open. The function
-described here is that of release 1.2, and the release note gives how earlier
-releases differ. Every figure of release 1.2 in this datasheet was measured
-on the 1.2 layout in run 46, unless the text names another run.
+the sixteen instances. Releases 1.3, 1.2 and 1.1 are commits ec3563e,
+e6ceb8b and ad36ff4. Releases 1.2 and 1.1 are signed off. Release 1.3 passed
+every check of sign-off and missed its power goal by 0.12 mW, and section 12
+lists what stays open. The function described here is that of releases 1.2
+and 1.3, and the release note gives how earlier releases differ. Every figure
+of release 1.3 in this datasheet was measured on the 1.3 layout in run 60,
+and every figure of release 1.2 on the 1.2 layout in run 46, unless the text
+names another run.
 
 2 Views and placement
 =====================
@@ -155,25 +167,32 @@ macro's Liberty carries. Sign-off therefore reads a copy of the SRAM Liberty
 without its power groups (``make macro-views``), so that each macro draws
 exactly the specification's figure.
 
-The sign-off runs of release 1.2 (run 46) and release 1.1 (run 41) give the
-breakdown below.
+Release 1.3 is judged over the virus run's measurement window (589.375 to
+3,589.375 ns), in which the workload runs as specified, without reset,
+set-up and drain. The table gives release 1.3 (run 60) and release 1.2 (run
+48, its rebuilt layout) over that window, and releases 1.2 (run 46) and 1.1
+(run 41) over the whole virus run, as they were signed off.
 
-===================================  ================  ================
-Part                                 1.2, power (mW)   1.1, power (mW)
-===================================  ================  ================
-Clock network                        5.78              5.78
-Registers                            8.80              8.79
-Combinational logic                  7.55              7.54
-SRAMs, 8 x 1.2 mW and 2 x 2.0 mW     13.66             13.66
-Total                                35.8              35.8
-===================================  ================  ================
+===================================  ==========  ==========  ==========  ==========
+Part, power (mW)                     1.3,        1.2,        1.2, whole  1.1, whole
+                                     window      window      run         run
+===================================  ==========  ==========  ==========  ==========
+Clock network                        3.87        5.77        5.78        5.78
+Registers                            7.46        9.05        8.80        8.79
+Combinational logic                  8.02        8.09        7.55        7.54
+SRAMs, 8 x 1.2 mW and 2 x 2.0 mW     13.67       13.67       13.66       13.66
+Total                                33.02       36.58       35.8        35.8
+===================================  ==========  ==========  ==========  ==========
 
-Leakage is 0.02 mW of the total in both releases. The virus run reaches
-11.4% flop toggle in both, not the 30% of the specification (section 12), so
-a workload with more toggle would draw more. The grid is sized for 30% flop
-toggle by estimate (specification, section 7.6), at which the block would
-draw about 66 mW in both releases (65.9 mW in run 46, method in
-``runs/14_design_point.rst``).
+In release 1.3, synthesis puts 360 clock gates in front of 1,870 flops that
+hold their value through most cycles, and the clock tree has 1,378 buffers
+in place of 2,405. Leakage is 0.02 mW of the total in every release. The
+virus run reaches 11.4% flop toggle in every release, not the 30% of the
+specification (section 12), so a workload with more toggle would draw more.
+The grid is sized for 30% flop toggle by estimate (specification, section
+7.6), at which release 1.2 would draw about 66 mW (65.9 mW in run 46, method
+in ``runs/14_design_point.rst``). That estimate was not made for release
+1.3 (section 12).
 
 Run 22 was made before sign-off read the copy. It added the specification's
 figures to the models' own tables, analysed 72.0 mW (53.7 mW of it SRAM) and
@@ -183,30 +202,35 @@ is superseded for power and IR drop.
 ------------------------------------
 
 The block has one supply, VDD with its ground VSS, and each rail carries the
-whole current. The figures of release 1.2 (run 46) are listed below, and
-run 41 gave the same figures for release 1.1 at the precision shown. The drop
-is the block's own, from ideal sources at the pads, and the 1.25 times figure
-is the own IR map's scaling of it. The design point is the estimate of
-section 7.6 of the specification, sign-off's drop scaled to 30% flop toggle,
-at 1.25 times. The specification's limits are 2.4% at the virus power and 3%
-at 1.25 times.
+whole current. The figures of release 1.3 (run 60) and release 1.2 (run 46)
+are listed below, and run 41 gave the figures of 1.2 for release 1.1 at the
+precision shown. The drop is the block's own, from ideal sources at the
+pads, and the 1.25 times figure is the own IR map's scaling of it. The
+design point is the estimate of section 7.6 of the specification, sign-off's
+drop scaled to 30% flop toggle, at 1.25 times. The specification's limits
+are 2.4% at the virus power and 3% at 1.25 times.
 
-======  ===========  =====  ===================  ==================  ====================
-Rail    Current      Bumps  Drop, virus power    Drop, 1.25 times    Design point, 1.25x
-======  ===========  =====  ===================  ==================  ====================
-VDD     51.1 mA      4      1.17% (8.2 mV)       1.46%               1.97% (estimate)
-VSS     51.1 mA      4      1.08% (7.6 mV)       1.35%               1.87% (estimate)
-======  ===========  =====  ===================  ==================  ====================
+=======  ====  ===========  =====  ===================  ================  ====================
+Release  Rail  Current      Bumps  Drop, virus power    Drop, 1.25 times  Design point, 1.25x
+=======  ====  ===========  =====  ===================  ================  ====================
+1.3      VDD   47.2 mA      4      1.27% (8.9 mV)       1.59%             not made
+1.3      VSS   47.2 mA      4      0.99% (6.9 mV)       1.23%             not made
+1.2      VDD   51.1 mA      4      1.17% (8.2 mV)       1.46%             1.97% (estimate)
+1.2      VSS   51.1 mA      4      1.08% (7.6 mV)       1.35%             1.87% (estimate)
+=======  ====  ===========  =====  ===================  ================  ====================
 
-The current is the 35.8 mW total at 0.70 V, so each bump carries about 13 mA,
-and about 24 mA at the design point. In both releases the worst spots of both
-rails at the virus power are the SRAM clock buffers at the west end of the
-SRAM rows, the farthest loads from their rails' bumps, at (11.3, 111.5) um on
-VDD and (11.3, 3.8) um on VSS. At the design point they are the stack read
-register and its logic along the east pin edge of the primary's stack SRAM, at
-(132 to 135, 90) um. Drop above the pads (package and chip redistribution) is
-not in these figures, and the chip must share the specification's limit
-between its levels with this block's own drop in mind.
+The current of release 1.3 is the 33.02 mW over the virus window at 0.70 V,
+so each bump carries about 12 mA. Its VDD drop is 0.7 mV above that of
+release 1.2 although the block draws less, and the cause of the rise was not
+analysed. In
+every release the worst spots of both rails at the virus power are the SRAM
+clock buffers at the west end of the SRAM rows, the farthest loads from their
+rails' bumps, at (11.1 to 11.3, 111.5) um on VDD and (11.3 to 11.4, 3.8) um
+on VSS. At the design point of release 1.2 they are the stack read register
+and its logic along the east pin edge of the primary's stack SRAM, at (132 to
+135, 90) um. Drop above the pads (package and chip redistribution) is not in
+these figures, and the chip must share the specification's limit between its
+levels with this block's own drop in mind.
 
 6 Clocks and resets
 ===================
@@ -226,10 +250,14 @@ Clock         Period                      Notes
 ============  ==========================  ==========================================
 
 The block is timed with 35 ps of setup and 8 ps of hold uncertainty on every
-clock. Its ``core_clk`` tree reaches the sinks 287 ps to 347 ps after the
-pin at SS and 156 ps to 197 ps at FF in both releases. The skew at SS over
-every sink, SRAM clock pins included, is 59.5 ps in release 1.2 (run 46) and
-was 60.1 ps in release 1.1 (run 41). The port budgets of section 3 count
+clock. In release 1.3 its ``core_clk`` tree reaches the sinks 288 ps to
+368 ps after the pin at SS and 157 ps to 203 ps at FF (run 60), and in
+releases 1.2 and 1.1 287 ps to 347 ps at SS and 156 ps to 197 ps at FF. The
+skew at SS over every sink, SRAM clock pins included, is 80.0 ps in release
+1.3 by the own script (section 12) and 76.9 ps by sign-off, 59.5 ps in
+release 1.2 (run 46) and 60.1 ps in release 1.1 (run 41). In release 1.3
+the flops behind the inferred clock gates are clocked through a gate from a
+leaf of the tree, and the gates have ``scan_en`` on their test enable. The port budgets of section 3 count
 from the mean arrival at the port registers, so the chip's timing of the
 links uses the timing models of section 2, which carry the insertion delay.
 
@@ -413,21 +441,22 @@ The scan flop has only an inverted output, so data inverts at every flop. A
 chain of parity 1 shows at ``scan_out`` the complement of what entered at
 ``scan_in``, and a chain of parity 0 shows it true. The chains of the final
 netlist are listed below, as measured by the shift simulation of each
-release (runs 46 and 41).
+release (runs 60, 46 and 41).
 
-========  =======  ===========  ===========  ======
-Chains    Region   Flops, 1.2   Flops, 1.1   Parity
-========  =======  ===========  ===========  ======
-0 to 3    Primary  756          756          0
-4 to 6    Primary  755          755          1
-7 to 10   Shadow   756          756          0
-11 to 13  Shadow   755          755          1
-14        Band     649          633          1
-15        Band     634          632          0
-========  =======  ===========  ===========  ======
+========  =======  =====  ======  ==========  ==========  ======
+Chains    Region   1.3    Parity  1.2         1.1         Parity
+                   flops  1.3     flops       flops       1.2
+========  =======  =====  ======  ==========  ==========  ======
+0 to 3    Primary  756    0       756         756         0
+4 to 6    Primary  755    1       755         755         1
+7 to 10   Shadow   756    0       756         756         0
+11 to 13  Shadow   755    1       755         755         1
+14        Band     642    0       649         633         1
+15        Band     641    1       634         632         0
+========  =======  =====  ======  ==========  ==========  ======
 
-The chains hold 11,861 flops in release 1.2 and 11,843 in release 1.1. The
-order of every chain, flop by flop from ``scan_in``, is written to
+The chains hold 11,861 flops in releases 1.3 and 1.2 and 11,843 in release
+1.1. The order of every chain, flop by flop from ``scan_in``, is written to
 ``scan_chains_final.txt`` beside the routed layout, in ``build/flow/`` for
 the main flow and in ``build/release/1.2/build/eco/`` for release 1.2 as
 ``make release-1-2`` rebuilds it.
@@ -499,27 +528,47 @@ the test fail, so the failure path can be exercised at start-up as well.
 12 Limits and open items
 ========================
 
-Release 1.2 is signed off. The whole sign-off of run 46 passed all 29 checks
-of its configuration on the release commit. The own checks passed apart from
-the one item below, which stands on ``signoff/pending``. The release bars
-then passed on the same clone (run 47), with the record check within 2% of
-the figures of run 46. Release 1.1 was signed off by run 41 on its own release commit, with
-the same single miss.
+Release 1.3 passed every check of the sign-off command in the whole run of
+run 60 and missed its power goal, which stands on ``signoff/pending`` with
+the own checks that missed on its layout. Release 1.2 is signed off. The
+whole sign-off of run 46 passed all 29 checks of its configuration on the
+release commit, and the own checks passed apart from the toggle rate. The
+release bars then passed on the same clone (run 47), with the record check
+within 2% of the figures of run 46. Release 1.1 was signed off by run 41 on
+its own release commit, with the same single miss.
 
-==============================  ==============================================  =====  ===
-Item                            Figure                                          Limit  Run
-==============================  ==============================================  =====  ===
-Virus flop toggle rate, 1.2     11.4% of 11,861 flops over 2,400 cycles         30%    46
-Virus flop toggle rate, 1.1     11.4% of 11,843 flops over 2,400 cycles         30%    41
-==============================  ==============================================  =====  ===
+==============================  ==============================================  ======  ===
+Item                            Figure                                          Limit   Run
+==============================  ==============================================  ======  ===
+Power over the virus window     33.02 mW, 0.12 mW over                          32.9    60
+                                                                                mW
+Virus flop toggle rate, 1.3     11.4% of 11,861 flops, from sign-off's          30%     60
+                                activity
+Own toggle check, 1.3           Four-state virus run stops at 148.125 ns on     Runs    60
+                                unknown ``dec_ready`` bits
+Design-point drop, 1.3          Not made, since it needs that run's activity    3%      60
+Core clock skew, 1.3            80.0 ps at SS (own script), 76.9 ps             80 ps   60
+                                (sign-off)
+Virus flop toggle rate, 1.2     11.4% of 11,861 flops over 2,400 cycles         30%     46
+Virus flop toggle rate, 1.1     11.4% of 11,843 flops over 2,400 cycles         30%     41
+==============================  ==============================================  ======  ===
+
+The power goal misses because about 4,000 registers sit behind no clock
+gate. Those of the compare unit are never gated, those of the input stage
+load in every cycle, and the rest have no enable, so more gating would need
+new enables in the RTL. The own toggle check's four-state run goes unknown
+at the input stage's injection registers from the core reset on, while
+sign-off's two-state gate-level runs of the same netlist pass, and the cause
+is not found. The own skew script fails at its printed precision, at the
+limit.
 
 The toggle rate misses because most flops hold per-warp state, which changes
 only in the one warp that is written or granted in a cycle. The register
 budget of the specification (section 7.5) bounds any workload at 17.9%. The
 grid is sized for 30% by estimate instead, and that estimate passes its bar
-in both releases (section 5.2), but it is not a sign-off figure.
+in releases 1.2 and 1.1 (section 5.2), but it is not a sign-off figure.
 
-The points below are not covered by any run of either release.
+The points below are not covered by any run of these releases.
 
 - Scan capture through the functional logic is not simulated, and no ATPG
   patterns or fault coverage exist. Only shifting is checked on the netlist.
@@ -535,8 +584,10 @@ The points below are not covered by any run of either release.
   1.2 layout were compared with sign-off, in func mode at SS and FF, and
   none had less slack in sign-off than in the router's timer
   (``runs/19_view_reference.rst``).
-- The margins of the models were sized on the 1.0 layout. Their 12 ps hold
-  margin covers a residual on ``dec_instr`` of up to 9.7 ps on the 1.0
+- The margins of the models were sized on the 1.0 layout, and the hold
+  margin rose from 12 ps to 14 ps on the 1.3 layout, whose residual on the
+  hold check of ``dec_instr[7]`` at SS was 13.1 ps (run 60). The 12 ps margin
+  covered a residual on ``dec_instr`` of up to 9.7 ps on the 1.0
   layout (``runs/15_views_signoff_parasitics.rst``) and 3.65 ps on the 1.2
   layout (bit 32, rising, func FF). On the 1.2 layout the residual arises
   because the model writer leaves out hold paths that run from a full

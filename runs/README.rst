@@ -15,7 +15,8 @@ and corners. The DRC column counts the router's violations up to run 17 and
 sign-off's judged markers from run 18. The IR drop of runs 18 to 22, 26 to
 31 and 34 to 41 is given in their record. From run 44 the layout is the ECO of
 release 1.2 on the routed layout of release 1.1, whose floorplan and area it
-keeps.
+keeps. From run 50 the layout is the power re-spin of release 1.3 in the
+same outline, and runs 48 and 49 rebuilt release 1.2 from its commit.
 
 ====  ==========================  ===========  ========  ======  ======  ========  =====  =========  ==========================
 No.   Run                         Stage        WNS       TNS     Hold    Overflow  DRC    Area um2   Record
@@ -67,6 +68,21 @@ No.   Run                         Stage        WNS       TNS     Hold    Overflo
 45    View residuals, ECO trial   eco final    -         -       -       -         -      10,805     ``19_view_reference.rst``
 46    make signoff, release 1.2   eco final    +94.4     0       +12.4   0         0      10,805     ``20_release_1_2.rst``
 47    Release bars, 1.2           eco final    +94.4     0       +12.4   0         0      10,805     ``20_release_1_2.rst``
+48    Release 1.2 rebuilt, power  eco final    +94.4     0       +12.4   0         0      10,805     ``21_power_recovery.rst``
+49    Record check, rebuilt 1.2   eco final    +94.4     0       +12.4   0         0      10,805     ``21_power_recovery.rst``
+50    Re-spin flow, no gates      final        -         -       -       -         -      -          ``21_power_recovery.rst``
+51    Shadow copy gated           final        -         -       -       -         -      -          ``21_power_recovery.rst``
+52    Both copies gated           final        -         -       -       -         -      -          ``21_power_recovery.rst``
+53    Sign-off, pins placed anew  final        +68.1     0       +14.4   0         0      10,754     ``21_power_recovery.rst``
+54    Released pins, gated tree   tree         -         -       -       -         -      10,754     ``21_power_recovery.rst``
+55    Gates within reach          tree         -         -       -       -         -      10,754     ``21_power_recovery.rst``
+56    Buffers at far gates        tree         -         -       -       -         -      10,754     ``21_power_recovery.rst``
+57    Regions open to the tree    tree         -         -       -       -         -      10,754     ``21_power_recovery.rst``
+58    Re-spin layout, partial     final        +58.5     0       +14.0   0         -      10,754     ``21_power_recovery.rst``
+59    No gates, released pins     final        -         -       -       0         -      10,821     ``21_power_recovery.rst``
+60    make signoff, release 1.3   final        +58.5     0       +14.0   0         0      10,754     ``22_release_1_3.rst``
+61    Bounded sink clusters       tree         -         -       -       -         -      10,754     ``21_power_recovery.rst``
+62    Release bars, 1.3           final        +58.5     0       +14.0   0         0      10,754     ``22_release_1_3.rst``
 ====  ==========================  ===========  ========  ======  ======  ========  =====  =========  ==========================
 
 2 Pictures
@@ -77,12 +93,12 @@ the flow's picture script at 720 pixels and reduced to a 64-colour palette by
 ``scripts/png_palette.py``. The primary copy fills the north half, the shadow
 the south half, and the common band runs between them.
 
-``final.png`` shows the routed layout of release 1.2, the ECO's layout of
-run 46, drawn and reduced in the same way. ``floorplan.png`` shows the same
-layout without routing, fill and power mesh, so that the regions, the band,
-the macros and the placement can be read (both by ``make eco-pictures-runs``,
-and for release 1.1 by ``make picture-final`` and ``picture-floorplan``).
-``eco_cells.png`` marks the 513 cells that the ECO added (run 46), by
+``final.png`` shows the routed layout of release 1.3 (run 60), drawn and
+reduced in the same way by ``make picture-final`` and
+``scripts/png_palette.py``. ``floorplan.png`` shows the same layout without
+routing, fill and power mesh, so that the regions, the band, the macros and
+the placement can be read (``make picture-floorplan``). ``eco_cells.png``
+marks the 513 cells that the ECO of release 1.2 added (run 46), by
 ``scripts/eco_picture.py``: red in the comparator, yellow in the ring node,
 blue in the primary, green in the shadow and white at the top level, with
 the copy regions outlined and the SRAMs in grey.
@@ -95,6 +111,9 @@ run 20, and ``spec_power_VDD.png`` and ``spec_power_VSS.png`` for run 21.
 ``repaired_grid_VDD.png`` and ``repaired_grid_VSS.png`` (run 27, the layout
 of release 1.0) share one scale, red at 18 mV, and outline the five worst
 spots, as do ``release_1_1_VDD.png`` and ``release_1_1_VSS.png`` (run 41).
+``release_1_3_VDD.png`` and ``release_1_3_VSS.png`` (run 60) each have a
+scale of their own, red at the worst drop of 8.9 mV and 6.9 mV, and outline
+the five worst spots.
 ``design_point_1_0_VDD.png`` and ``design_point_1_0_VSS.png`` (run 34) and
 ``design_point_1_1_VDD.png`` and ``design_point_1_1_VSS.png`` (run 41) show
 the 30% toggle case of the design-point estimate on one scale, red at
@@ -103,13 +122,15 @@ the 30% toggle case of the design-point estimate on one scale, red at
 3 Recorded figures
 ==================
 
-``signoff.csv`` is written by the sign-off command with ``--record``, here by
-run 41 on the release commit of 1.1, and its record check compares later
-runs with it.
+``signoff.csv`` is written by the sign-off command with ``--record``: the
+rows of ``gavial_dcls`` by run 41 (release 1.1), those of
+``gavial_dcls_eco1`` by run 46 (release 1.2) and those of
+``gavial_dcls_lp`` by run 60 (release 1.3). Its record check compares later
+runs of each configuration with them.
 
 4 Reports
 =========
 
 ``reports/`` holds short excerpts of the sign-off reports of runs 32
-(release 1.0) and 41 (release 1.1): the summary lines of the whole run and
-the worst setup and hold paths.
+(release 1.0), 41 (release 1.1), 46 (release 1.2) and 60 (release 1.3): the
+summary lines of the whole run and the worst setup and hold paths.
