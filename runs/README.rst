@@ -132,5 +132,5 @@ runs of each configuration with them.
 =========
 
 ``reports/`` holds short excerpts of the sign-off reports of runs 32
-(release 1.0), 41 (release 1.1), 46 (release 1.2) and 60 (release 1.3): the
+(release 1.0), 41 (release 1.1), 46 (release 1.2), 60 and 62 (release 1.3): the
 summary lines of the whole run and the worst setup and hold paths.
