@@ -41,9 +41,14 @@ Four own checks failed on the 1.3 layout, and each stands in
   148.125 ns on unknown ``dec_ready[3:0]``. A probe of the same run traced
   the unknowns back to the input stage's injection registers
   (``armed_input_register``, ``warp_flip``, ``data_bit``), whose data are
-  unknown from 20 ns, when the core reset falls while the ring domain is
-  still held, and from them into the warp registers at 146.25 ns. The cause
-  is not found. Replacing the flops' table models by edge-triggered models
+  unknown from 20 ns, and from them into the warp registers at 146.25 ns. A
+  further probe found the ring node's core-side injection registers
+  (``u_ring.inject_core[2:0]``, behind the inferred gate
+  ``u_ring.clockgate$_1``) still unknown when the core reset is released at
+  20 ns and known from 26 ns, and ``armed_input_register`` keeps the unknown
+  that it read then through its own feedback. Why the gated registers are
+  set late in four-state simulation is not found. The equivalence proof
+  holds from any power-up state. Replacing the flops' table models by edge-triggered models
   did not change the run. Sign-off's two-state gate-level runs of the same
   netlist (24 of 24) and the own four-state reset check (``xprop-sim``)
   passed. ``make activity-toggle`` read 11.4% flop toggle over the window

@@ -59,9 +59,11 @@ Open, and listed in `signoff/pending`:
   register budget of the specification (section 7.5) bounds any workload on
   these registers at 17.9%.
 - The own toggle check's four-state virus run on the 1.3 netlist stops at
-  148.125 ns on unknown `dec_ready` bits, whose source is the input stage's
-  injection registers, unknown from the core reset on. The cause is not
-  found. Sign-off's gate-level runs of the same netlist pass, and the toggle
+  148.125 ns on unknown `dec_ready` bits. A probe traced them to the ring
+  node's core-side injection registers behind an inferred clock gate, still
+  unknown when the core reset is released, which an input stage register
+  reads and keeps through its own feedback. Why those registers are set
+  late in four-state simulation is not found. Sign-off's gate-level runs of the same netlist pass, and the toggle
   figure comes from sign-off's activity (`make activity-toggle`).
 - The drop estimate at the grid's design point (30% flop toggle) needs that
   run's activity and was not made for 1.3. The drop at 1.25 times the virus
