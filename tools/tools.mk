@@ -42,6 +42,12 @@ GDS_STEP = klayout -zz -r scripts/def_to_gds.py
 # module follows on the command line, then the files and plusargs.
 CHECK_SIMULATION = $(SIMULATOR) sim --threads $(THREADS) -nospecify --seed 1 --top
 
+# Two-state simulation from a random start, for the virus activity of the
+# design-point estimate. The testbench releases the core reset at 15.6 ns,
+# before the ring reset has crossed into the core domain, and from an all-X
+# start the inferred clock gates then hold unknowns that silicon never has.
+CHECK_TWO_STATE  = --two-state=random:1 --two-state-module $(DESIGN_TOP)
+
 # Toggle counts of one scope over a window, written as SAIF. The check fills
 # in the file, the scope and both ends of the window in ps.
 CHECK_ACTIVITY   = --activity {file} --activity-scope {scope} --activity-from {start} -timeout {end}
