@@ -24,7 +24,7 @@ CLOCK_SELFTEST_DEF ?= $(firstword $(wildcard $(FINAL_DEF) $(FLOW_DIR)/6_cts.def)
 IR_DIR      ?= $(firstword $(shell ls -td build/signoff/*/ir 2>/dev/null))
 IR_SUPPLY_V ?= 0.70
 
-OWN_CHECKS = scan-sim xprop-sim bist-sim toggle-rate slvt-share clock-skew separation outline ir-map
+OWN_CHECKS = scan-sim xprop-sim bist-sim toggle-rate toggle-rate-two-state slvt-share clock-skew separation outline ir-map
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS)) \
         check-views check-views-selftest
@@ -61,6 +61,11 @@ toggle-rate:
 	@$(call own_check,toggle_rate,CHECK_SIMULATION="$(CHECK_SIMULATION)" CHECK_ACTIVITY="$(CHECK_ACTIVITY)" \
 	    python3 scripts/toggle_rate.py --netlist $(FINAL_NETLIST) --placed $(FLOW_DIR)/placed.v \
 	    --design $(CHECK_DESIGN) --work $(CHECK_WORK)/toggle_rate)
+
+toggle-rate-two-state:
+	@$(call own_check,toggle_rate_two_state,CHECK_SIMULATION="$(CHECK_SIMULATION)" CHECK_ACTIVITY="$(CHECK_ACTIVITY)" \
+	    CHECK_TWO_STATE="$(CHECK_TWO_STATE)" python3 scripts/toggle_rate.py --two-state --netlist $(FINAL_NETLIST) \
+	    --placed $(FLOW_DIR)/placed.v --design $(CHECK_DESIGN) --work $(CHECK_WORK)/toggle_rate_two_state)
 
 # ==============================================================================
 # Layout
@@ -139,6 +144,8 @@ bist-sim-selftest:
 toggle-rate-selftest:
 	@$(SELFTEST_ENV) bash tests/cases/toggle_rate_selftest.sh
 
+toggle-rate-two-state-selftest: toggle-rate-selftest
+
 slvt-share-selftest:
 	@$(SELFTEST_ENV) CHECK_DEF=$(CHECK_DEF) bash tests/cases/slvt_share_selftest.sh
 
@@ -159,13 +166,13 @@ ir-map-selftest:
 # IR drop estimate at 30% flop toggle
 # ==============================================================================
 
-# The virus SAIF of toggle-rate, on the same final netlist, feeds three
+# The virus SAIF of toggle-rate-two-state, on the same final netlist, feeds three
 # activity cases of the routed design. The ratio of the 30% case's drop to
 # the virus case's then scales sign-off's drop, read from IR_DIR or given per
 # rail in mV, for example IR_SIGNOFF_DROP_MV="VDD=11.85 VSS=12.79". IR_ESTIMATE_SPEF may name
 # a sign-off run's SPEF of the same layout in place of placement estimates.
 IR_ESTIMATE_WORK   ?= $(CHECK_WORK)/ir_estimate
-IR_ESTIMATE_SAIF   ?= $(CHECK_WORK)/toggle_rate/virus.saif
+IR_ESTIMATE_SAIF   ?= $(CHECK_WORK)/toggle_rate_two_state/virus.saif
 IR_ESTIMATE_SCOPE  ?= toggle_window/tb/dut
 IR_ESTIMATE_BUMPS  ?= signoff/bumps.toml
 IR_ESTIMATE_ODB    ?= $(FLOW_DIR)/final.odb

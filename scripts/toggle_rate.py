@@ -28,6 +28,7 @@ parser.add_argument("--saif", default="", help="count an existing SAIF instead o
 parser.add_argument("--cycles", type=int, default=0, help="window length of --saif in core cycles")
 parser.add_argument("--scope", default=SCOPE)
 parser.add_argument("--design", default="design.json", help="design description that names the bench files")
+parser.add_argument("--two-state", action="store_true", help="start the netlist from a random state, without unknowns")
 options = parser.parse_args()
 BENCH = json.load(open(options.design))["bench"]["files"]
 
@@ -65,10 +66,12 @@ module toggle_window;
 
 endmodule
 """)
+    start_state = shlex.split(environment("CHECK_TWO_STATE", verdicts)) if options.two_state else []
+    verdicts.info("start state", "random, two states" if options.two_state else "unknown, four states")
     models = cell_models(os.path.join(options.work, "cells"), verdicts)
     files = [probe, models, netlist] + BENCH
     log = os.path.join(options.work, "virus.log")
-    code, output = simulate(command, "toggle_window", files, ["+test=virus"], log)
+    code, output = simulate(command, "toggle_window", files, ["+test=virus"], log, start_state)
     edges = {int(flag): int(time) for flag, time in re.findall(r"^TOGGLE_WINDOW ([01]) (\d+)", output, re.M)}
     verdicts.line("virus run on the netlist", code == 0 and "BENCH PASS" in output,
                   f"exit code {code}, {'BENCH PASS' if 'BENCH PASS' in output else 'no BENCH PASS'}")
@@ -82,7 +85,7 @@ endmodule
     saif = os.path.join(options.work, "virus.saif")
     if os.path.exists(saif):
         os.remove(saif)
-    extra = shlex.split(activity.format(file=saif, scope=options.scope, start=start, end=end))
+    extra = shlex.split(activity.format(file=saif, scope=options.scope, start=start, end=end)) + start_state
     code, output = simulate(command, "toggle_window", files, ["+test=virus"], os.path.join(options.work, "activity.log"),
                             extra)
     if not os.path.isfile(saif):

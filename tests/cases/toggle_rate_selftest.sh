@@ -65,4 +65,14 @@ elif grep -q "^FAIL  toggle-rate: check ran .*not in the activity file" "$work/m
 else
     echo "FAIL  activity without one flop failed, but not on the missing output"; failed=1
 fi
+
+# The two-state run must not fall back to four states without its options.
+if env -u CHECK_TWO_STATE CHECK_SIMULATION=true CHECK_ACTIVITY=none python3 scripts/toggle_rate.py --two-state \
+        --netlist "$work/four_flops.v" --work "$work/two_state" > "$work/two_state.log" 2>&1; then
+    echo "FAIL  two-state run without its options passed"; failed=1
+elif grep -q "^FAIL  toggle-rate: check ran .*CHECK_TWO_STATE is not set" "$work/two_state.log"; then
+    echo "PASS  two-state run without its options fails"
+else
+    echo "FAIL  two-state run without its options failed, but not on them"; failed=1
+fi
 exit $failed
