@@ -27,9 +27,10 @@ EQUIVALENCE_STEP = bash tools/equivalence.sh
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version; openroad -version
 
-# Router settings that OpenROAD's own commands cannot make, for the stages
-# from the clock tree on
+# Router settings and the router's own tree repair, which OpenROAD's
+# commands cannot make, for the stages from placement on
 export LAYOUT_SETTINGS = tools/layout_settings.tcl
+export TREE_REPAIR     = tools/tree_repair.tcl
 
 # Final GDS: the routed DEF merged with the kit's cell layouts
 GDS_STEP = klayout -zz -r scripts/def_to_gds.py
