@@ -71,7 +71,7 @@ floorplan: synth
 
 global-place: floorplan
 	@$(call layout_stage,3_scan,scan_insert,$(FLOW_DIR)/2_pdn.odb)
-	@$(call layout_stage,4_global,global_place,$(FLOW_DIR)/3_scan.odb,flow/group_buffers.tcl)
+	@$(call layout_stage,4_global,global_place,$(FLOW_DIR)/3_scan.odb,flow/group_buffers.tcl $(LAYOUT_SETTINGS))
 	@$(call layout_stage,5_stitch,scan_stitch,$(FLOW_DIR)/4_global.odb,flow/group_buffers.tcl flow/scan_trace.tcl)
 
 place: global-place
@@ -82,7 +82,7 @@ place: global-place
 # ==============================================================================
 
 BACKEND_INPUTS = flow/group_buffers.tcl flow/scan_trace.tcl flow/clock_report.tcl \
-                 flow/slack_report.tcl $(LAYOUT_SETTINGS)
+                 flow/slack_report.tcl $(LAYOUT_SETTINGS) $(TREE_REPAIR)
 
 cts: place
 	@$(call layout_stage,6_cts,clock_tree,$(FLOW_DIR)/placed.odb,$(BACKEND_INPUTS))

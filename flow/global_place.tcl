@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] group_buffers.tcl]
 
 open_stage 3_scan
 set_routing_layers -signal $signal_layers -clock $clock_layers
+apply_layout_settings
 
 # ==============================================================================
 # Port buffers

@@ -147,6 +147,7 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer  BUFx12_ASAP7_75t_L
 set clock_wire_layer   M5
 set clock_max_skew     40
+set clock_repair_skew  50
 set clock_max_slew     40
 set clock_path_slew    45
 set sram_clock_pins    {clk wclk rclk}

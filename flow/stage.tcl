@@ -70,6 +70,13 @@ proc apply_layout_settings {} {
     source $::env(LAYOUT_SETTINGS)
 }
 
+# The router's own repair of a built tree comes from the tool layer too
+# (TREE_REPAIR).
+proc repair_tree {} {
+    if {![info exists ::env(TREE_REPAIR)]} { error "TREE_REPAIR is not set" }
+    source $::env(TREE_REPAIR)
+}
+
 # Port budgets follow the tree once it stands, so every mode's SDC is read
 # again with the tree in place. The first mode keeps the corner scenes, and
 # every other mode gets a scene MODE_CORNER for each corner. Parasitics read
