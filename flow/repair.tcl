@@ -29,7 +29,13 @@ report_cell_mix $report_name "after the clock tree"
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Hold repair may take the kit's delay cells, which the general bar on *xp*
+# cells keeps out of every other step. One delay cell stands in for a string
+# of buffers, for less area and power.
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 
 # Setup repair splits loads behind small buffers and leaves slews that the
 # first design repair never saw (0.42 ns against 0.32 at SS on the scan

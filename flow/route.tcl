@@ -60,7 +60,9 @@ report_slack $report_name $timing_modes $timing_corners "global route"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # On global routes the router's timer reads hold on paths from input ports

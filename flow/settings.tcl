@@ -176,6 +176,7 @@ set timing_modes       {func mbist shift capture}
 # of the fixed 25 ps of releases 1.0 to 1.2.
 set setup_margin       20
 set hold_margin        20
+set hold_delay_cells   */HB*xp67_ASAP7_75t_R
 set slew_margin        10
 set cap_margin         10
 
