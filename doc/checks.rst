@@ -120,6 +120,16 @@ that window, a quarter period after its first and last edge. Every register
 output net of the netlist is looked up, and the rate is the sum of their
 toggles over flops times cycles. The units are told apart by instance path.
 
+``toggle-rate-two-state`` runs the same window from a random start in two
+states (``CHECK_TWO_STATE``), and its activity file feeds the design-point
+estimate. The four-state run of the netlist stops on unknowns that the
+testbench's power-on sequence leaves behind: it releases the core reset after
+15.6 ns, before the ring reset has crossed into the core domain and under the
+30 ns of the datasheet (``doc/integration.rst``, section 6.2), and the ring
+node's inferred clock gates then take an unknown enable that silicon resolves
+either way (``runs/23_power_closure.rst``). The bench is part of the locked
+sources, so the four-state run stays as it is and stays listed.
+
 3.5 Clock skew and port registers
 ---------------------------------
 
@@ -173,7 +183,7 @@ M9 strap of its net.
 
 ``make ir-estimate`` reads the routed database at TT with sign-off's TT SPEF
 (``IR_ESTIMATE_SPEF``) or placement estimates, and the virus SAIF that
-``toggle-rate`` wrote. It solves the grid with the router's static drop
+``toggle-rate-two-state`` wrote. It solves the grid with the router's static drop
 analysis, fed at the points of ``signoff/bumps.toml``, in the three activity
 cases of the specification (section 7.6). The ratio of the 30% case to the
 virus flops case scales sign-off's worst drop from ``IR_DIR``, and the
@@ -254,9 +264,9 @@ transitions per second of every pin) and averages the transitions of every
 register output per core cycle of 1.25 ns. ``make signoff`` runs it after
 the own checks. It fails when the table or the netlist cannot be read, when
 a line of the table cannot be parsed, and when any register output has no
-activity. It gives the release its toggle figure where the toggle check's
-own four-state run does not finish (11.4% on run 60), and it is no
-substitute for that check, which stays listed as failed.
+activity. It gave the toggle figure of run 60, where the toggle check's
+own four-state run did not finish (11.4%), and it is no substitute for that
+check, which stays listed as failed.
 
 4 Self-tests
 ============
@@ -272,8 +282,9 @@ Make target                    Broken input                                     
 ``xprop-sim-selftest``         Port buffer of ``wb_ready`` loses its input             ``wb_ready`` unknown
 ``bist-sim-selftest``          Bit 63 of the write data of primary bank 1 tied low     Passing run reads
                                                                                        ``0x00000032``
-``toggle-rate-selftest``       Four flops at 25%, at 40%, and one flop missing         25% fails, 40% passes,
-                                                                                       missing flop fails
+``toggle-rate-selftest``       Four flops at 25%, at 40%, and one flop missing, and    25% fails, 40% passes,
+                               a two-state run without its simulator options           missing flop fails,
+                                                                                       two-state run fails
 ``slvt-share-selftest``        Every third logic cell swapped to SLVT                  33.3% share
 ``clock-skew-selftest``        Leaf buffer of the input register made BUFx2 and        Skew and port registers
                                moved to the far side of the die                        at SS
@@ -341,33 +352,35 @@ The self-tests of the checks in ``checks.mk`` and of ``check-views``,
 5 Results
 =========
 
-The own checks of ``make signoff`` on a clean clone of commit 81cf119, the
-layout of release 1.3 (run 60), are listed below beside those of release 1.1
+The own checks of ``make signoff`` on a clean clone of commit 371328e, the
+layout of release 1.3 (run 73), are listed below beside those of release 1.1
 (run 41). The clock check read the SPEF of that run's sign-off, and the IR
 map and the estimate its ``ir`` output.
 
-================  ======  =====================================================  =====================================
-Make target       Result  Figure, release 1.3 (run 60)                           Release 1.1 (run 41)
-================  ======  =====================================================  =====================================
-``scan-sim``      Pass    16 chains as listed: 756 (parity 0) and 755 (1)        Pass, band 633 (1) and 632 (0)
-                          flops in each copy, 642 (0) and 641 (1) in the band
-``xprop-sim``     Pass    0 unknown outputs at 291 falling edges, 26 of 27       Pass
-                          control bits unknown at the start
-``bist-sim``      Pass    ``BIST_STATUS`` 0x1A, 0x12 and 0x92 as expected        Pass
-``toggle-rate``   Fail    The four-state virus run stopped at 148.125 ns on      Fail, 11.4% of 11,843 flops
-                          unknown ``dec_ready[3:0]``, so no figure; sign-off's
-                          activity gives 11.4% (``activity-toggle``)
-``slvt-share``    Pass    0.0% of 56,521 logic cells                             Pass, 0.0% of 61,362
-``clock-skew``    Fail    Skew 80.0 ps (SS) and 45.6 ps (FF), port registers     Pass, 60.1 ps and 40.7 ps,
-                          42.5 ps and 23.5 ps off the mean, sign-off SPEF        29.0 ps and 16.6 ps
-``separation``    Pass    11.07 um                                               Pass, 11.07 um
-``outline``       Pass    Aspect 1.6000, 52.6% at synthesis                      Pass, 52.9%
-``ir-map``        Pass    1.59% (VDD) and 1.23% (VSS) at 1.25 times 33.02 mW     Pass, 1.46% and 1.35% at 1.25
-                                                                                 times 35.8 mW
-``check-views``   Fail    One SS hold check 1.1 ps optimistic with the 12 ps     Pass, 0 of 8,850 optimistic
-                          hold margin, none of 8,850 with 14 ps (passes)
-``ir-estimate``   Fail    Not run, the toggle run's activity file is missing     Pass, 1.97% (VDD) and 1.87% (VSS)
-================  ======  =====================================================  =====================================
+=========================  ======  ==============================================  ==================================
+Make target                Result  Figure, release 1.3 (run 73)                    Release 1.1 (run 41)
+=========================  ======  ==============================================  ==================================
+``scan-sim``               Pass    16 chains as listed, 756 and 755 flops in       Pass, band 633 (1) and 632 (0)
+                                   each copy, 642 (0) and 641 (1) in the band
+``xprop-sim``              Pass    0 unknown outputs at 291 falling edges, 26 of   Pass
+                                   27 control bits unknown at the start
+``bist-sim``               Pass    ``BIST_STATUS`` 0x1A, 0x12 and 0x92 as          Pass
+                                   expected
+``toggle-rate``            Fail    The four-state virus run stopped at 148.125 ns  Fail, 11.4% of 11,843 flops
+                                   on unknown ``dec_ready[3:0]``, so no figure
+``toggle-rate-two-state``  Fail    Bench passed, 0 unknown flops, 11.4% of         not run
+                                   11,861 flops
+``slvt-share``             Pass    0.0% of 55,551 logic cells                      Pass, 0.0% of 61,362
+``clock-skew``             Fail    Skew 80.5 ps (SS) and 45.0 ps (FF), port        Pass, 60.1 ps and 40.7 ps,
+                                   registers 28.9 ps and 15.8 ps off the mean,     29.0 ps and 16.6 ps
+                                   sign-off SPEF
+``separation``             Pass    11.07 um                                        Pass, 11.07 um
+``outline``                Pass    Aspect 1.6000, 52.6% at synthesis               Pass, 52.9%
+``ir-map``                 Pass    1.50% (VDD) and 1.25% (VSS) at 1.25 times       Pass, 1.46% and 1.35% at 1.25
+                                   32.70 mW                                        times 35.8 mW
+``check-views``            Pass    None of 8,850 arcs and checks optimistic        Pass, 0 of 8,850 optimistic
+``ir-estimate``            Pass    2.15% (VDD) and 1.77% (VSS) at 1.25 times       Pass, 1.97% (VDD) and 1.87% (VSS)
+=========================  ======  ==============================================  ==================================
 
 The base grid's map (run 28) read 3.18% (VDD) and 2.86% (VSS) at 1.25 times
 its power, and the 1.0 grid's design point 2.77% and 3.13% (run 34). The
@@ -412,6 +425,8 @@ The points below are not covered or rest on assumptions.
   project testbench.
 - Simulation uses the kit's zero-delay models, so the unknown-value check
   carries their pessimism and no timing.
+- The two-state toggle run starts from one random state (seed 1) and shows
+  no unknown, so it cannot find a register that is used before its reset.
 - Three flops are unknown for part of the toggle window and count only their
   known transitions.
 - The power estimate of a trial (``flow/power_estimate.tcl``) has no

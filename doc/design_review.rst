@@ -278,7 +278,7 @@ done about it.
        and no RTL changed.
      - Sign-off's equivalence of the re-spin's netlist with the RTL that
        holds the 1.2 function, and the bench's fault runs on the RTL and on
-       the re-spin's netlists, run 60. ``make equivalence`` proves the placed
+       the re-spin's netlists, runs 60 and 73. ``make equivalence`` proves the placed
        gated netlist against the RTL with the synthesis stages (exit 0)
    * - P2
      - Power averaged over the whole virus run counts reset, set-up and
@@ -289,9 +289,11 @@ done about it.
        3,589.375 ns) in the locked limits, for the 1.2 baseline and the
        re-spin alike. The toggle figure is measured again and stays listed.
      - Sign-off's power check on the rebuilt 1.2 layout (run 48, 36.58 mW)
-       and on the re-spin (run 60, 33.02 mW). The toggle figure, 11.4%, comes
-       from sign-off's activity of run 60 (``make activity-toggle``), since
-       the own toggle check's four-state run failed, which stays listed
+       and on the released re-spin (run 73, 32.70 mW). The toggle figure,
+       11.4%, comes from the own two-state run and from sign-off's activity
+       of run 73 (``make activity-toggle``), since the own toggle check's
+       four-state run fails on the testbench's short reset, which stays
+       listed
    * - P3
      - Folding 1.2 into the main sources breaks the rebuild of release 1.2,
        whose patch no longer applies, and the 1.1 start layout would be built
@@ -301,7 +303,7 @@ done about it.
        into ``build/release``, each with that tree's own make, and the
        re-spin's frozen start is the 1.2 layout built that way.
      - ``make release-1-2`` within ``make signoff`` on a clean clone, whose
-       ``final.def`` equals the released one (run 60), and
+       ``final.def`` equals the released one (runs 60 and 73), and
        ``make release-1-2-record``, record 9 of 9 (run 49)
    * - P4
      - A frozen outline and 53% utilization cannot both hold, because the
@@ -311,7 +313,7 @@ done about it.
        re-spin's utilization is reported beside the freeze figure, and
        nothing is added to restore it.
      - Sign-off's frozen check (7 of 7) and the own ``outline`` check, run
-       60: 183.60 x 114.75 um, 52.6% against 52.9% at freeze
+       73: 183.60 x 114.75 um, 52.6% against 52.9% at freeze
    * - P5
      - A bare positive hold slack gives margin away, since chip-level flat
        timing reads hold inside a block 4 to 6 ps worse, and an ECO can
@@ -320,5 +322,5 @@ done about it.
      - Sign-off's hold slack must stay at least 10 ps and setup at least
        25 ps in every mode and corner (goals of the locked limits), and the
        hold repair margin is set from the worst measured loss (20 ps).
-     - Sign-off's slack figures against the goals, run 60: setup +58.5 ps,
-       hold +14.0 ps. ``make hold-loss`` on run 51 measured 9.7 ps
+     - Sign-off's slack figures against the goals, run 73: setup +72.6 ps,
+       hold +11.5 ps. ``make hold-loss`` on run 51 measured 9.7 ps

@@ -531,6 +531,14 @@ on another leaf, and each net takes two new loads a round, for up to 12
 rounds (``clock_rehang_rounds``) on fresh estimates. The number of moves goes
 to ``clock_tree.rpt``.
 
+The ends step moves whole branches and can leave single leaves and gated
+nets far from the mean. The router's own tree repair then evens the tree by
+skew alone, without weighing slack, to at most ``clock_repair_skew`` (50 ps)
+where it can. It is a command of the router's, so it lies in
+``tools/tree_repair.tcl``, which the stage sources from ``TREE_REPAIR``. On
+the placement of release 1.3 it took the skew after the tree from 81.2 to
+74.7 ps at SS (``runs/23_power_closure.rst``).
+
 The scan chains were stitched before the tree existed. Each chain is then
 taken again leaf by leaf, so that a shift path crosses from one leaf to the
 next only once per leaf, which cut the hold cells from 9,626 to 3,422. Every
@@ -558,18 +566,18 @@ the routed wires.
 ==============================================  ==============
 Figure                                          Estimate
 ==============================================  ==============
-Skew after the tree, SS                         74.9 ps
-Port registers off the mean after the tree, SS  38.3 ps
-Worst clock pin slew after the tree, TT         74.4 ps
-Skew on the routed wires, SS                    76.9 ps
-Skew on the routed wires, FF                    43.8 ps
-Clock buffers made by the tree builder          1,316
+Skew after the tree, SS                         74.7 ps
+Port registers off the mean after the tree, SS  27.3 ps
+Worst clock pin slew after the tree, TT         77.0 ps
+Skew on the routed wires, SS                    74.3 ps
+Clock tree buffers after routing                1,348
 ==============================================  ==============
 
-The tree of release 1.2 had 2,405 buffers. The slew aim is missed on about 40
-inferred gates that hang on leaves 45 um tall, with 74.4 ps at the worst
-gate, because the tree builder places leaf buffers only where rows have
-room, next to the band.
+The tree of release 1.2 had 2,405 buffers. The slew aim is missed on a few
+dozen inferred gates that hang on leaves 45 um tall, with 77.0 ps at the
+worst gate, because the tree builder places leaf buffers only where rows
+have room, next to the band. Sign-off judges clock slew at the register
+pins, where the routed layout of release 1.3 reads under 50 ps at TT.
 
 The trials below hung the inferred gates in other ways and did not serve.
 Their figures are the tree stage's estimates, with those of the current flow
@@ -581,7 +589,8 @@ Trial                                                          Run  Skew (ps)  S
 Each gate held within 25 um of its driver during the rehang    55   110.6      103.3
 A buffer of its own in front of each of 127 far gates          56   119.0      73.4
 Copy regions opened to the tree builder                        57   125.6      132.6
-Current flow, gates on the leaves of their flops               58   74.9       74.4
+Gates on the leaves of their flops (layout of run 60)          58   74.9       74.4
+Current flow, placement priced for power, tree repair          71   74.7       77.0
 =============================================================  ===  =========  =========
 
 10 Timing repair
@@ -598,7 +607,7 @@ Step                          Setting
 ============================  ==============================================
 Electrical repair             slew, capacitance and fanout limits
 Setup repair                  margin 20 ps, LVT and RVT cells
-Hold repair                   margin 20 ps, all scenes at once
+Hold repair                   margin 20 ps, all scenes at once, HB delay cells
 Legal placement               cells regrouped by copy before and after
 ============================  ==============================================
 
@@ -613,10 +622,21 @@ and once on the routed layout with sign-off's parasitics.
 margin, finds the worst loss among them and writes the margin that keeps
 the goal, rounded up to whole ps, to ``build/flow/hold_loss.rpt``.
 
-The cells barred in synthesis stay barred, and SLVT cells are not loaded. The
-router's own cure of crosstalk is turned off for every stage from the tree on,
-since no limit asks for it. That setting is a command of the router's, so it
-lies in ``tools/layout_settings.tcl``, which the flow sources from
+The cells barred in synthesis stay barred, and SLVT cells are not loaded.
+The bar on the kit's ``*xp*`` cells also covers its HB delay cells, and hold
+repair alone is let use them (``hold_delay_cells``), here and on the global
+routes. One delay cell stands in for a string of buffers: on the release 1.3
+layout 877 delay cells took the place of 1,057 buffers, and the hold cells
+drew 0.20 mW over the virus window against 0.34 mW. Half of the hold cells
+sit in front of a scan input and switch with the data of the flop before
+them in functional mode, so their power counts.
+
+Two settings of the router's own hold for every stage from global placement
+on. Its cure of crosstalk is turned off, since no limit asks for it. Power is
+priced at 2 and period at 4 in its optimization, so that global placement
+lines registers up along their clock and the repairs weigh power, while
+period is still priced high enough that setup keeps its slack. Both lie in
+``tools/layout_settings.tcl``, which the flow sources from
 ``LAYOUT_SETTINGS``.
 
 11 Routing

@@ -14,14 +14,14 @@ ring on its south edge. The block is built with ``NUM_WARPS`` = 20, so warp
 numbers are 5 bits wide and ``dec_ready`` has 20 bits.
 
 The main figures of the delivered layout are listed below for release 1.3,
-which sign-off judged in run 60, beside those of releases 1.2 (run 46) and
+which sign-off judged in run 73, beside those of releases 1.2 (run 46) and
 1.1 (run 41). Release 1.3 is a power re-spin of release 1.2 with the same
 function, ports, pins, outline and top grid. The runs are listed in
-``runs/README.rst``, and run 60 is recorded in ``runs/22_release_1_3.rst``.
+``runs/README.rst``, and run 73 is recorded in ``runs/24_release_1_3.rst``.
 The figures of release 1.0 (run 32) are in the release note.
 
 ==============================  ============================  ============================  ============================
-Figure                          Release 1.3 (run 60)          Release 1.2 (run 46)          Release 1.1 (run 41)
+Figure                          Release 1.3 (run 73)          Release 1.2 (run 46)          Release 1.1 (run 41)
 ==============================  ============================  ============================  ============================
 Outline                         183.600 x 114.750 um          183.600 x 114.750 um          183.600 x 114.750 um
                                 (21,068 um2)                  (21,068 um2)                  (21,068 um2)
@@ -30,20 +30,20 @@ Ring clock                      100 MHz, asynchronous         100 MHz, asynchron
 Throughput                      800 M warp instr./s           800 M warp instr./s           800 M warp instr./s
 Issue latency                   6 cycles                      6 cycles                      6 cycles
 Fault latency                   4 cycles                      4 cycles                      4 cycles
-Worst setup slack, every mode   +58.5 ps (func, SS)           +94.4 ps (func, SS)           +94.7 ps (func, SS)
-Worst hold slack, every mode    +14.0 ps (FF)                 +12.4 ps (capture, FF)        +18.7 ps (FF)
-Power, virus window             33.02 mW                      36.58 mW (run 48)             not measured
+Worst setup slack, every mode   +72.6 ps (func, SS)           +94.4 ps (func, SS)           +94.7 ps (func, SS)
+Worst hold slack, every mode    +11.5 ps (FF)                 +12.4 ps (capture, FF)        +18.7 ps (FF)
+Power, virus window             32.70 mW                      36.58 mW (run 48)             not measured
 Flops                           11,861                        11,861                        11,843
 Clock gates                     482 (360 inferred)            122                           122
-Cells, without taps and fill    56,521                        61,543                        61,362
+Cells, without taps and fill    55,561                        61,543                        61,362
 SRAM macros                     Eight 64x64 two-port, two     The same                      The same
                                 256x64 single-port
 ==============================  ============================  ============================  ============================
 
-The worst setup path of release 1.3 runs from ``dec_instr[11]`` into the
-input register, and its worst hold path from
-``u_shadow.u_stack.g_warp[18].mask[28]`` to
-``u_shadow.u_stack.g_warp[0].mask[22]``, with +14.0 ps at FF in every mode.
+The worst setup path of release 1.3 runs from ``dec_instr[54]`` into the
+input register, and its worst hold path is the scan path from
+``u_primary.u_ibuf.g_head[0].data[34]`` to the scan input of
+``u_primary.u_ibuf.g_head[8].data[32]``, with +11.5 ps at FF in every mode.
 The worst setup path of releases 1.2 and 1.1 runs from ``dec_warp[1]`` into
 the input register. The worst hold path of release 1.2 runs from
 ``ring_in_data[5]`` to ``u_ring.clear_select_pending[5]``, with +12.4 ps in
@@ -52,12 +52,11 @@ the primary's stack address register into its stack SRAM.
 
 Port behaviour and registers are defined in the interface specification. This
 datasheet gives what the chip needs to place, feed, clock, connect and test
-the sixteen instances. Releases 1.3, 1.2 and 1.1 are commits ec3563e,
-e6ceb8b and ad36ff4. Releases 1.2 and 1.1 are signed off. Release 1.3 passed
-every check of sign-off and missed its power goal by 0.12 mW, and section 12
-lists what stays open. The function described here is that of releases 1.2
+the sixteen instances. Releases 1.3, 1.2 and 1.1 are commits 2883563,
+e6ceb8b and ad36ff4. Release 1.3 passed every check of sign-off and met every
+goal, and section 12 lists the own checks that stay open. The function described here is that of releases 1.2
 and 1.3, and the release note gives how earlier releases differ. Every figure
-of release 1.3 in this datasheet was measured on the 1.3 layout in run 60,
+of release 1.3 in this datasheet was measured on the 1.3 layout in run 73,
 and every figure of release 1.2 on the 1.2 layout in run 46, unless the text
 names another run.
 
@@ -169,7 +168,7 @@ exactly the specification's figure.
 
 Release 1.3 is judged over the virus run's measurement window (589.375 to
 3,589.375 ns), in which the workload runs as specified, without reset,
-set-up and drain. The table gives release 1.3 (run 60) and release 1.2 (run
+set-up and drain. The table gives release 1.3 (run 73) and release 1.2 (run
 48, its rebuilt layout) over that window, and releases 1.2 (run 46) and 1.1
 (run 41) over the whole virus run, as they were signed off.
 
@@ -177,22 +176,22 @@ set-up and drain. The table gives release 1.3 (run 60) and release 1.2 (run
 Part, power (mW)                     1.3,        1.2,        1.2, whole  1.1, whole
                                      window      window      run         run
 ===================================  ==========  ==========  ==========  ==========
-Clock network                        3.87        5.77        5.78        5.78
+Clock network                        3.75        5.77        5.78        5.78
 Registers                            7.46        9.05        8.80        8.79
-Combinational logic                  8.02        8.09        7.55        7.54
-SRAMs, 8 x 1.2 mW and 2 x 2.0 mW     13.67       13.67       13.66       13.66
-Total                                33.02       36.58       35.8        35.8
+Combinational logic                  7.82        8.09        7.55        7.54
+SRAMs, 8 x 1.2 mW and 2 x 2.0 mW     13.68       13.67       13.66       13.66
+Total                                32.70       36.58       35.8        35.8
 ===================================  ==========  ==========  ==========  ==========
 
 In release 1.3, synthesis puts 360 clock gates in front of 1,870 flops that
-hold their value through most cycles, and the clock tree has 1,378 buffers
-in place of 2,405. Leakage is 0.02 mW of the total in every release. The
+hold their value through most cycles, the clock tree has 1,348 buffers in
+place of 2,405, and hold repair pads with 1,492 cells in place of 4,187. Leakage is 0.02 mW of the total in every release. The
 virus run reaches 11.4% flop toggle in every release, not the 30% of the
 specification (section 12), so a workload with more toggle would draw more.
 The grid is sized for 30% flop toggle by estimate (specification, section
 7.6), at which release 1.2 would draw about 66 mW (65.9 mW in run 46, method
-in ``runs/14_design_point.rst``). That estimate was not made for release
-1.3 (section 12).
+in ``runs/14_design_point.rst``) and release 1.3 about 59 mW (58.76 mW in
+run 73).
 
 Run 22 was made before sign-off read the copy. It added the specification's
 figures to the models' own tables, analysed 72.0 mW (53.7 mW of it SRAM) and
@@ -202,7 +201,7 @@ is superseded for power and IR drop.
 ------------------------------------
 
 The block has one supply, VDD with its ground VSS, and each rail carries the
-whole current. The figures of release 1.3 (run 60) and release 1.2 (run 46)
+whole current. The figures of release 1.3 (run 73) and release 1.2 (run 46)
 are listed below, and run 41 gave the figures of 1.2 for release 1.1 at the
 precision shown. The drop is the block's own, from ideal sources at the
 pads, and the 1.25 times figure is the own IR map's scaling of it. The
@@ -213,14 +212,14 @@ are 2.4% at the virus power and 3% at 1.25 times.
 =======  ====  ===========  =====  ===================  ================  ====================
 Release  Rail  Current      Bumps  Drop, virus power    Drop, 1.25 times  Design point, 1.25x
 =======  ====  ===========  =====  ===================  ================  ====================
-1.3      VDD   47.2 mA      4      1.27% (8.9 mV)       1.59%             not made
-1.3      VSS   47.2 mA      4      0.99% (6.9 mV)       1.23%             not made
+1.3      VDD   46.7 mA      4      1.20% (8.4 mV)       1.50%             2.15% (estimate)
+1.3      VSS   46.7 mA      4      1.00% (7.0 mV)       1.25%             1.77% (estimate)
 1.2      VDD   51.1 mA      4      1.17% (8.2 mV)       1.46%             1.97% (estimate)
 1.2      VSS   51.1 mA      4      1.08% (7.6 mV)       1.35%             1.87% (estimate)
 =======  ====  ===========  =====  ===================  ================  ====================
 
-The current of release 1.3 is the 33.02 mW over the virus window at 0.70 V,
-so each bump carries about 12 mA. Its VDD drop is 0.7 mV above that of
+The current of release 1.3 is the 32.70 mW over the virus window at 0.70 V,
+so each bump carries about 12 mA. Its VDD drop is 0.2 mV above that of
 release 1.2 although the block draws less, and the cause of the rise was not
 analysed. In
 every release the worst spots of both rails at the virus power are the SRAM
@@ -250,11 +249,12 @@ Clock         Period                      Notes
 ============  ==========================  ==========================================
 
 The block is timed with 35 ps of setup and 8 ps of hold uncertainty on every
-clock. In release 1.3 its ``core_clk`` tree reaches the sinks 288 ps to
-368 ps after the pin at SS and 157 ps to 203 ps at FF (run 60), and in
+clock. In release 1.3 its ``core_clk`` tree reaches the sinks 292 ps to
+372 ps after the pin at SS and 161 ps to 206 ps at FF (run 73, own script),
+and in
 releases 1.2 and 1.1 287 ps to 347 ps at SS and 156 ps to 197 ps at FF. The
-skew at SS over every sink, SRAM clock pins included, is 80.0 ps in release
-1.3 by the own script (section 12) and 76.9 ps by sign-off, 59.5 ps in
+skew at SS over every sink, SRAM clock pins included, is 80.5 ps in release
+1.3 by the own script (section 12) and 73.8 ps by sign-off, 59.5 ps in
 release 1.2 (run 46) and 60.1 ps in release 1.1 (run 41). In release 1.3
 the flops behind the inferred clock gates are clocked through a gate from a
 leaf of the tree, and the gates have ``scan_en`` on their test enable. The port budgets of section 3 count
@@ -528,45 +528,45 @@ the test fail, so the failure path can be exercised at start-up as well.
 12 Limits and open items
 ========================
 
-Release 1.3 passed every check of the sign-off command in the whole run of
-run 60 and missed its power goal, which stands on ``signoff/pending`` with
-the own checks that missed on its layout. Release 1.2 is signed off. The
-whole sign-off of run 46 passed all 29 checks of its configuration on the
-release commit, and the own checks passed apart from the toggle rate. The
-release bars then passed on the same clone (run 47), with the record check
-within 2% of the figures of run 46. Release 1.1 was signed off by run 41 on
-its own release commit, with the same single miss.
+Release 1.3 passed every check of the sign-off command and met every goal
+in the whole run of run 73, and the release bars passed on the same clone at
+the release commit (run 74, SIGNOFF PASS). Three own checks missed on its layout
+and stand on ``signoff/pending``. Release 1.2 is signed off. The whole
+sign-off of run 46 passed all 29 checks of its configuration on the release
+commit, and the own checks passed apart from the toggle rate. The release
+bars then passed on the same clone (run 47), with the record check within 2%
+of the figures of run 46. Release 1.1 was signed off by run 41 on its own
+release commit, with the same single miss.
 
 ==============================  ==============================================  ======  ===
 Item                            Figure                                          Limit   Run
 ==============================  ==============================================  ======  ===
-Power over the virus window     33.02 mW, 0.12 mW over                          32.9    60
-                                                                                mW
-Virus flop toggle rate, 1.3     11.4% of 11,861 flops, from sign-off's          30%     60
-                                activity
-Own toggle check, 1.3           Four-state virus run stops at 148.125 ns on     Runs    60
+Virus flop toggle rate, 1.3     11.4% of 11,861 flops over 2,400 cycles         30%     73
+                                (two-state run and sign-off's activity)
+Own toggle check, 1.3           Four-state virus run stops at 148.125 ns on     Runs    73
                                 unknown ``dec_ready`` bits
-Design-point drop, 1.3          Not made, since it needs that run's activity    3%      60
-Core clock skew, 1.3            80.0 ps at SS (own script), 76.9 ps             80 ps   60
+Core clock skew, 1.3            80.5 ps at SS (own script), 73.8 ps             80 ps   73
                                 (sign-off)
 Virus flop toggle rate, 1.2     11.4% of 11,861 flops over 2,400 cycles         30%     46
 Virus flop toggle rate, 1.1     11.4% of 11,843 flops over 2,400 cycles         30%     41
 ==============================  ==============================================  ======  ===
 
-The power goal misses because about 4,000 registers sit behind no clock
-gate. Those of the compare unit are never gated, those of the input stage
-load in every cycle, and the rest have no enable, so more gating would need
-new enables in the RTL. The own toggle check's four-state run goes unknown
-at the input stage's injection registers from the core reset on, while
-sign-off's two-state gate-level runs of the same netlist pass, and the cause
-is not found. The own skew script fails at its printed precision, at the
-limit.
+The own toggle check's four-state run goes unknown because the testbench
+holds the core reset for 15.6 ns, under the 30 ns of section 6.2. The ring
+reset then reaches the core domain after the core reset has ended, and an
+inferred clock gate of the ring node takes an unknown enable for two cycles.
+Silicon resolves that enable either way, since the gate opens only while the
+data of its flops is 1, and with the reset held 24 cycles the run passes
+(``runs/23_power_closure.rst``). A chip that holds each reset for the 30 ns
+of section 6.2 does not meet the case. The own skew script reads 3 to 7 ps
+more than sign-off's clocks check on the layouts measured, and the cause of
+the difference was not measured.
 
 The toggle rate misses because most flops hold per-warp state, which changes
 only in the one warp that is written or granted in a cycle. The register
 budget of the specification (section 7.5) bounds any workload at 17.9%. The
 grid is sized for 30% by estimate instead, and that estimate passes its bar
-in releases 1.2 and 1.1 (section 5.2), but it is not a sign-off figure.
+in releases 1.3, 1.2 and 1.1 (section 5.2), but it is not a sign-off figure.
 
 The points below are not covered by any run of these releases.
 
@@ -586,7 +586,8 @@ The points below are not covered by any run of these releases.
   (``runs/19_view_reference.rst``).
 - The margins of the models were sized on the 1.0 layout, and the hold
   margin rose from 12 ps to 14 ps on the 1.3 layout, whose residual on the
-  hold check of ``dec_instr[7]`` at SS was 13.1 ps (run 60). The 12 ps margin
+  hold check of ``dec_instr[7]`` at SS was 13.1 ps (run 60, the first 1.3
+  layout). The 12 ps margin
   covered a residual on ``dec_instr`` of up to 9.7 ps on the 1.0
   layout (``runs/15_views_signoff_parasitics.rst``) and 3.65 ps on the 1.2
   layout (bit 32, rising, func FF). On the 1.2 layout the residual arises

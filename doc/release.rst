@@ -5,7 +5,7 @@ Gavial-DCLS release note
 1 Release 1.3
 =============
 
-Release 1.3 of ``gavial_dcls`` is commit ec3563e of this repository. It
+Release 1.3 of ``gavial_dcls`` is commit 2883563 of this repository. It
 is a power recovery re-spin of release 1.2: the same function, ports, pins,
 pin order, outline and top power grid (M8 and M9 straps with their V8 vias)
 in a new layout at lower power, so that it drops into the chip in place of
@@ -18,12 +18,18 @@ testbench carry the keyed fault clear directly. Synthesis infers clock gates
 on the registers' existing enables (360 gates over 1,870 flops), none in the
 compare unit, whose compare vector, delay lines and comparator are never
 gated, and none in the input stage, whose registers load in every cycle.
-The clock tree is built with the gated flops on its leaves, and each gate is
-hung back on the leaf of its flops. The hold repair margin is 20 ps, set
-from the loss measured between repair and sign-off. Over the virus run's
-measurement window (589.375 to 3,589.375 ns) the block draws 33.02 mW,
-against 36.58 mW for release 1.2 on the same window (run 48), which is
-0.12 mW over the goal of 32.9 mW (section 3).
+Placement and repair price power, so that registers line up along their
+clock. The clock tree is built with the gated flops on its leaves, each
+gate is hung back on the leaf of its flops, and the tree is evened by skew.
+Hold repair pads with the kit's delay cells to a margin of 20 ps, set from
+the loss measured between repair and sign-off. Over the virus run's
+measurement window (589.375 to 3,589.375 ns) the block draws 32.70 mW,
+against 36.58 mW for release 1.2 on the same window (run 48), which meets
+the goal of 32.9 mW (90% of 1.2).
+
+A first layout of the re-spin (commit ec3563e, runs 60 and 62) drew
+33.02 mW and failed the release bars on the power goal alone. It was never
+released, and its figures stay in ``runs/22_release_1_3.rst``.
 
 The repository carries no tags, so this note and the README name the
 commit. ``make signoff`` rebuilds release 1.2 from its release commit,
@@ -35,101 +41,108 @@ and ``release-1-2``).
 =========================
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a clean clone of
-commit 81cf119 with an empty home directory (run 60). It rebuilt release 1.2
+commit 371328e with an empty home directory (run 73). It rebuilt release 1.2
 from its release commit, checked the frozen pin table against it, built the
 re-spin from synthesis, ran the whole sign-off of ``gavial_dcls_lp``, then
 wrote the views from its parasitics and ran the own checks, the view check
-and the design-point estimate. It took 100 minutes at 8 threads, beside
-other runs. The release commit ec3563e changes no layout input of 81cf119.
+and the design-point estimate. It took 97 minutes at 8 threads. The release
+commit 2883563 changes no layout input of 371328e.
 
 .. code-block:: text
 
    PASS  equiv        6 of 6 items passed, 460 s
-   PASS  frozen       7 of 7 items passed, 482 s
-   PASS  slack        72 of 72 items passed, 1487 s
-   PASS  power        4 of 4 items passed, 1495 s
-   PASS  clocks       26 of 26 items passed, 3716 s
-   FAIL  goals        7 of 8 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 430 s
+   PASS  slack        72 of 72 items passed, 766 s
+   PASS  power        4 of 4 items passed, 1656 s
+   PASS  clocks       26 of 26 items passed, 3099 s
+   FAIL  goals        8 of 9 items passed, 0 s
+           fail pending/power_mw: nothing fails under the pending row gavial_dcls_lp:goals:power_mw: remove the row
    SIGNOFF FAIL gavial_dcls_lp (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
-   signoff: exit codes: sign-off 1, views 0, own checks 2, estimate 2
+   signoff: exit codes: sign-off 1, views 0, own checks 2, estimate 0, activity toggle 0
 
-The goal that failed is ``power_mw``, 33.024 mW against at most 32.9 mW.
-The setup goal read +58.5 ps (at least 25 ps) and the hold goal +14.0 ps (at
-least 10 ps). The own checks passed but three: the toggle check, whose
-four-state virus run on the netlist stopped on unknown ``dec_ready`` bits,
-the design-point estimate, which needs that run's activity, and the skew
-script, which read 80.0 ps at SS against 80 ps. The view check found the SS
-model's hold check of ``dec_instr[7]`` 1.1 ps optimistic. The models' hold
-margin rose from 12 ps to 14 ps, and the views were written and checked
-again on the same clone: the check passed, and none of the 8,850 arcs and checks was optimistic. ``make activity-toggle`` read 11.4% flop
-toggle from sign-off's activity.
+Every goal was met: power 32.704 mW (at most 32.9), setup +72.6 ps (at
+least 25) and hold +11.5 ps (at least 10). The goals check failed only on
+the power row that ``signoff/pending`` still held, and the release commit
+removed it. The own checks passed but three, which stay listed (section 3):
+the toggle check's four-state virus run, the toggle rate, and the skew
+script, which read 80.5 ps at SS against 80 ps. The view check passed with
+none of the 8,850 arcs and checks optimistic, and the design-point estimate
+read 2.15% VDD and 1.77% VSS at 1.25 times.
 
 ``signoff run signoff/gavial_dcls_lp.toml --release`` then ran on the same
-clone at ec3563e (run 62), with the pending rows of that commit. Under the
-release bars an open item fails, and the run failed on the power goal
-alone, in 59 minutes.
+clone at 2883563 (run 74), in 68 minutes. Under the release bars an open
+item fails, and every check passed, the record check within 2% of the
+figures of run 73 among them.
 
 .. code-block:: text
 
-   PASS  frozen       7 of 7 items passed, 422 s
-   PASS  clocks       26 of 26 items passed, 3217 s
-   FAIL  goals        7 of 8 items passed, 0 s
-           fail power_mw: 33.024 (at most 32.9) [open: 33.02 mW over the virus run's measurement window ...]
+   PASS  frozen       7 of 7 items passed, 308 s
+   PASS  slack        72 of 72 items passed, 1996 s
+   PASS  clocks       26 of 26 items passed, 4069 s
+   PASS  goals        8 of 8 items passed, 0 s
    PASS  record       18 of 18 items passed, 0 s
-   SIGNOFF FAIL gavial_dcls_lp (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS gavial_dcls_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The main figures are listed below beside those of releases 1.2, 1.1 and
 1.0. The 1.2 power over the window is that of the rebuilt layout (run 48).
 The figures of 1.2 and earlier were not measured again.
 
 ===================================  ====================  ====================  ====================  ====================
-Figure                               Release 1.3 (run 60)  Release 1.2 (run 46)  Release 1.1 (run 41)  Release 1.0 (run 32)
+Figure                               Release 1.3 (run 73)  Release 1.2 (run 46)  Release 1.1 (run 41)  Release 1.0 (run 32)
 ===================================  ====================  ====================  ====================  ====================
-Worst setup slack, every mode        +58.5 ps (func, SS)   +94.4 ps (func, SS)   +94.7 ps (func, SS)   +67.0 ps (func, SS)
-Worst hold slack, every mode         +14.0 ps (FF)         +12.4 ps (capture,    +18.7 ps (FF)         +20.4 ps (FF)
+Worst setup slack, every mode        +72.6 ps (func, SS)   +94.4 ps (func, SS)   +94.7 ps (func, SS)   +67.0 ps (func, SS)
+Worst hold slack, every mode         +11.5 ps (FF)         +12.4 ps (capture,    +18.7 ps (FF)         +20.4 ps (FF)
                                                            FF)
-Power, virus window                  33.02 mW              36.58 mW (run 48)     not measured          not measured
+Power, virus window                  32.70 mW              36.58 mW (run 48)     not measured          not measured
 Power, whole virus run               not measured          35.8 mW               35.8 mW               35.8 mW
-Static drop, virus power (2.4%)      1.27% VDD, 0.99% VSS  1.17% VDD, 1.08% VSS  1.17% VDD, 1.08% VSS  1.69% VDD, 1.83% VSS
-Static drop, 1.25 times (3%)         1.59% VDD, 1.23% VSS  1.46% VDD, 1.35% VSS  1.46% VDD, 1.35% VSS  2.12% VDD, 2.28% VSS
-Design point, 1.25 times (3%)        not made              1.97% VDD, 1.87% VSS  1.97% VDD, 1.87% VSS  2.77% VDD, 3.13% VSS
-                                                           (estimate)            (estimate)            (run 34)
-Core clock skew, own script, SS      80.0 ps (open)        59.5 ps               60.1 ps               60.3 ps
-Port registers off the mean, SS      42.5 ps               28.2 ps               29.0 ps               20.8 ps
+Static drop, virus power (2.4%)      1.20% VDD, 1.00% VSS  1.17% VDD, 1.08% VSS  1.17% VDD, 1.08% VSS  1.69% VDD, 1.83% VSS
+Static drop, 1.25 times (3%)         1.50% VDD, 1.25% VSS  1.46% VDD, 1.35% VSS  1.46% VDD, 1.35% VSS  2.12% VDD, 2.28% VSS
+Design point, 1.25 times (3%)        2.15% VDD, 1.77% VSS  1.97% VDD, 1.87% VSS  1.97% VDD, 1.87% VSS  2.77% VDD, 3.13% VSS
+                                     (estimate)            (estimate)            (estimate)            (run 34)
+Core clock skew, own script, SS      80.5 ps (open)        59.5 ps               60.1 ps               60.3 ps
+Core clock skew, sign-off            73.8 ps               not recorded          not recorded          not recorded
+Port registers off the mean, SS      28.9 ps               28.2 ps               29.0 ps               20.8 ps
 Throughput, issue, fault latency     800 M/s, 6 and 4      800 M/s, 6 and 4      800 M/s, 6 and 4      800 M/s, 6 and 4
                                      cycles                cycles                cycles                cycles
 Cells                                48,780 synthesized,   49,969 synthesized,   49,850 synthesized,   49,850 synthesized
-                                     56,521 placed         61,543 placed         61,362 placed
+                                     55,561 after layout   61,543 placed         61,362 placed
 Utilization at synthesis             52.6% (frozen die)    52.9%                 not listed            not listed
-Band scan chains                     642 and 641 flops     649 and 634 flops     633 and 632 flops     not listed
 Virus flop toggle                    11.4% (open)          11.4% (open)          11.4% (open)          11.4% (open)
 ===================================  ====================  ====================  ====================  ====================
 
-The records are ``runs/21_power_recovery.rst`` (runs 48 to 61) and
-``runs/22_release_1_3.rst`` (runs 60 and 62).
+The records are ``runs/24_release_1_3.rst`` (runs 73 and 74),
+``runs/23_power_closure.rst`` (runs 63 to 72) and, for the first layout of
+the re-spin, ``runs/21_power_recovery.rst`` and ``runs/22_release_1_3.rst``
+(runs 48 to 62).
 
 3 Open items of release 1.3
 ===========================
 
-The power goal of at most 32.9 mW (90% of release 1.2 over the same window)
-is missed by 0.12 mW, with 33.02 mW in run 60. Three attempts went into the
-layout: clock gating on the existing enables, a tree with the gated flops on
-its leaves, and the measured hold margin (``runs/21_power_recovery.rst``).
-About 4,000 registers sit behind no gate: those of the compare unit, which
-is never gated, those of the input stage, which load in every cycle, and
-pipeline registers without an enable. More gating needs new enables in the
-RTL, which the equivalence proof against the released function rules out
-for a re-spin. The tree builder sets leaf
-buffers only beside the band, so leaves run up to 45 um tall and the clock
-wiring switches 2.4 mW. The item stands in ``signoff/pending``, and the
-release bars fail on it alone (run 62).
-
 The virus flop toggle stays open at 11.4% against 30%, and the register
-budget bounds any workload at 17.9% (specification, section 7.5). The
-weaknesses that the keyed fault clear keeps are listed in the specification,
-section 10.4. The flow misses its own clock slew aim of 60 ps at about 40
-inferred gates, which hang at the far end of 45-um-tall leaves. Sign-off's
-clocks check, whose limit covers the registers' clock pins, passes.
+budget bounds any workload at 17.9% (specification, section 7.5).
+
+The own toggle check's four-state virus run on the netlist stops at
+148.125 ns on unknown ``dec_ready`` bits. The testbench holds the core reset
+for 12 core cycles (15.6 ns), under the 30 ns that the integration datasheet
+asks for (section 6.2), so the ring reset reaches the core domain after the
+core reset has ended. The ring node's inferred clock gate then takes an
+unknown enable, which silicon resolves either way, since the gate opens only
+while its flops' data pins are 1. With the core reset held for 24 cycles in
+a scratch copy of the testbench, all 12 tests passed four-state on the
+routed netlist. The testbench is part of the locked sources, so the run stays
+failed, and the two-state run of the same window gives the toggle figure and
+the design-point activity (``runs/23_power_closure.rst``).
+
+The own skew script reads 80.5 ps at SS against the specification's 80 ps,
+where sign-off's clocks check reads 73.8 ps and passes. The two differ by
+3 to 7 ps on the layouts measured, and the cause of the difference was not
+measured.
+
+The weaknesses that the keyed fault clear keeps are listed in the
+specification, section 10.4. The flow misses its own clock slew aim of 60 ps
+at a few dozen inferred gates, which hang at the far end of 45-um-tall
+leaves. Sign-off's clocks check, whose limit covers the registers' clock
+pins, passes with 53.8 ps at TT.
 
 4 Release 1.2
 =============

@@ -221,8 +221,8 @@ Seed      Before          After           Ends moved
 ========  ==============  ==============  ==========
 
 Two other changes were tried on the strap layout's tree stage and were not
-kept. ``repair_clock_tree -no_timing -rounds 6 -more_rounds`` took the skew
-from 74.4 to 71.9 ps. A smaller sink cluster (``-sink_clustering_size 32``)
+kept. The router's own tree repair by skew alone, in six rounds, took the
+skew from 74.4 to 71.9 ps. A smaller sink cluster (``-sink_clustering_size 32``)
 gave 71.7 ps on seed 1 and 54.6 to 73.5 ps over seeds 2 to 5. The
 builder's ``-max_skew`` had no effect: 20 ps built the same tree as 40 ps.
 

@@ -83,6 +83,18 @@ No.   Run                         Stage        WNS       TNS     Hold    Overflo
 60    make signoff, release 1.3   final        +58.5     0       +14.0   0         0      10,754     ``22_release_1_3.rst``
 61    Bounded sink clusters       tree         -         -       -       -         -      10,754     ``21_power_recovery.rst``
 62    Release bars, 1.3           final        +58.5     0       +14.0   0         0      10,754     ``22_release_1_3.rst``
+63    Two-state virus, run 60     final        -         -       -       -         -      10,754     ``23_power_closure.rst``
+64    Power recovery in repair    7_repair     +39.1     0       +20.0   -         -      10,754     ``23_power_closure.rst``
+65    Slack spent in placement    7_repair     +53.3     0       +19.8   -         -      10,754     ``23_power_closure.rst``
+66    Power priced at 1           tree         -         -       -       -         -      10,754     ``23_power_closure.rst``
+67    Power 2, period 4           final        +71.9     0       +16.4   0         -      10,754     ``23_power_closure.rst``
+68    Power 4, period 8           final        +34.0     0       +14.6   0         -      10,754     ``23_power_closure.rst``
+69    Run 67, virus ports priced  final        +62.2     0       +16.0   0         -      10,754     ``23_power_closure.rst``
+70    Virus ports priced alone    final        +46.1     0       +17.9   0         -      10,754     ``23_power_closure.rst``
+71    Tree repair, power checked  final        +65.5     0       +13.5   0         -      10,754     ``23_power_closure.rst``
+72    Delay cells for hold        final        +68.1     0       +14.8   0         -      10,754     ``23_power_closure.rst``
+73    make signoff, release 1.3   final        +72.6     0       +11.5   0         0      10,754     ``24_release_1_3.rst``
+74    Release bars, 1.3           final        +72.6     0       +11.5   0         0      10,754     ``24_release_1_3.rst``
 ====  ==========================  ===========  ========  ======  ======  ========  =====  =========  ==========================
 
 2 Pictures
@@ -93,7 +105,7 @@ the flow's picture script at 720 pixels and reduced to a 64-colour palette by
 ``scripts/png_palette.py``. The primary copy fills the north half, the shadow
 the south half, and the common band runs between them.
 
-``final.png`` shows the routed layout of release 1.3 (run 60), drawn and
+``final.png`` shows the routed layout of release 1.3 (run 73), drawn and
 reduced in the same way by ``make picture-final`` and
 ``scripts/png_palette.py``. ``floorplan.png`` shows the same layout without
 routing, fill and power mesh, so that the regions, the band, the macros and
@@ -125,12 +137,13 @@ the 30% toggle case of the design-point estimate on one scale, red at
 ``signoff.csv`` is written by the sign-off command with ``--record``: the
 rows of ``gavial_dcls`` by run 41 (release 1.1), those of
 ``gavial_dcls_eco1`` by run 46 (release 1.2) and those of
-``gavial_dcls_lp`` by run 60 (release 1.3). Its record check compares later
-runs of each configuration with them.
+``gavial_dcls_lp`` by run 73 (release 1.3), which replaced those of run 60.
+Its record check compares later runs of each configuration with them.
 
 4 Reports
 =========
 
 ``reports/`` holds short excerpts of the sign-off reports of runs 32
-(release 1.0), 41 (release 1.1), 46 (release 1.2), 60 and 62 (release 1.3): the
-summary lines of the whole run and the worst setup and hold paths.
+(release 1.0), 41 (release 1.1), 46 (release 1.2), 60 and 62 (the first
+layout of the re-spin) and 73 and 74 (release 1.3): the summary lines of the
+whole run and the worst setup and hold paths.

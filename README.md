@@ -13,7 +13,7 @@ own clock sets fault masks, error injection and memory BIST. A raised fault
 is withdrawn only by a keyed clear of its category (interface
 specification, sections 6 and 7.2).
 
-![Floorplan of release 1.3 (run 60)](runs/floorplan.png)
+![Floorplan of release 1.3 (run 73)](runs/floorplan.png)
 
 The picture shows the layout of release 1.3 without its routing and power
 mesh: the primary copy in the north half, the shadow in the south half, the
@@ -24,61 +24,55 @@ outer edge in the west, and its stack SRAM in the east. The routed layout is
 
 ## Status
 
-Release 1.3 is commit ec3563e (`doc/release.rst`), a power
-recovery re-spin of release 1.2. It has the function, ports, pins, outline
-and top power grid of release 1.2 in a new layout. Synthesis infers clock
-gates on the registers' existing enables (360 gates over 1,870 flops, none
-in the compare unit or the input stage), the clock tree is built with the
-gated flops on its leaves, and the hold margin is set from the measured loss
-between repair and sign-off. Over the virus run's measurement window the
-block draws 33.02 mW, against 36.58 mW for release 1.2 on the same window.
+Release 1.3 is commit 2883563 (`doc/release.rst`), a power recovery
+re-spin of release 1.2. It has the function, ports, pins, outline and top
+power grid of release 1.2 in a new layout. Synthesis infers clock gates on
+the registers' existing enables (360 gates over 1,870 flops, none in the
+compare unit or the input stage), the clock tree is built with the gated
+flops on its leaves and evened by skew, placement and repair price power,
+and hold repair uses the kit's delay cells with a margin set from the
+measured loss between repair and sign-off. Over the virus run's measurement
+window the block draws 32.70 mW, 89.4% of the 36.58 mW of release 1.2 on the
+same window.
 
-`make signoff` on a clean clone of commit 81cf119 (run 60) rebuilt release
+`make signoff` on a clean clone of commit 371328e (run 73) rebuilt release
 1.2 from its release commit, built the re-spin from the main sources and ran
 the whole sign-off of `gavial_dcls_lp`. Every check of the sign-off command
 passed in every mode (func, shift, mbist, capture) at SS, TT and FF, the
 frozen comparison of ports, pins, pin order, outline and the M8, M9 and V8
-grid with the rebuilt 1.2 layout included, and every goal but the power
-goal, on which the run ended SIGNOFF FAIL. Its figures are recorded in
-`runs/signoff.csv`. Every figure below comes from that run unless its row
-names another. Later commits changed no layout input: the release commit
-ec3563e adds the pending rows, a 2 ps larger hold margin in the timing
-views, which the view check asked for, and the toggle figure from sign-off's
-activity.
+grid with the rebuilt 1.2 layout included, and every goal was met: power
+32.70 mW (at most 32.9), setup +72.6 ps (at least 25), hold +11.5 ps (at
+least 10). The goals check failed only on the power row that
+`signoff/pending` still held, and commit 2883563 took that row out and
+recorded the run's figures in `runs/signoff.csv`.
+`signoff run signoff/gavial_dcls_lp.toml --release` on the same clone at
+2883563 (run 74) then gave SIGNOFF PASS: all 30 checks passed under the
+release bars, the record check within 2% of the figures of run 73 among them
+(18 of 18).
+Every figure below comes from run 73 unless its row names another.
 
 Open, and listed in `signoff/pending`:
 
-- The power goal of at most 32.9 mW (90% of release 1.2) is missed by
-  0.12 mW. Three attempts went in (clock gating, a tree with the gated flops
-  on its leaves, the measured hold margin). About 4,000 registers sit behind
-  no gate (the compare unit, the input stage, and pipeline registers without
-  an enable), so more gating needs new enables in the RTL, and the tree
-  builder sets leaf buffers only beside the band
-  (`runs/21_power_recovery.rst`).
 - The virus flop toggle rate, 11.4% against the specification's 30%. The
   register budget of the specification (section 7.5) bounds any workload on
   these registers at 17.9%.
-- The own toggle check's four-state virus run on the 1.3 netlist stops at
-  148.125 ns on unknown `dec_ready` bits. A probe traced them to the ring
-  node's core-side injection registers behind an inferred clock gate, still
-  unknown when the core reset is released, which an input stage register
-  reads and keeps through its own feedback. Why those registers are set
-  late in four-state simulation is not found. Sign-off's gate-level runs of the same netlist pass, and the toggle
-  figure comes from sign-off's activity (`make activity-toggle`).
-- The drop estimate at the grid's design point (30% flop toggle) needs that
-  run's activity and was not made for 1.3. The drop at 1.25 times the virus
-  power is 1.59% on VDD and 1.23% on VSS (limit 3%).
-- The own skew script reads 80.0 ps at SS against the specification's
-  80 ps and fails at its printed precision. Sign-off's clocks check passes
-  with 76.9 ps.
+- The own toggle check's four-state virus run on the netlist stops at
+  148.125 ns on unknown `dec_ready` bits. The testbench holds the core reset
+  for 15.6 ns, under the 30 ns of the datasheet, so the ring reset reaches
+  the core domain after the core reset has ended, and an inferred clock gate
+  of the ring node takes an unknown enable that silicon resolves either way.
+  The testbench is locked, so the run stays failed. A two-state run of the
+  same window from a random start passes the bench and gives the toggle
+  figure and the activity of the design-point estimate
+  (`runs/23_power_closure.rst`).
+- The own skew script reads 80.5 ps at SS against the specification's
+  80 ps. Sign-off's clocks check passes with 73.8 ps.
 
-`signoff run signoff/gavial_dcls_lp.toml --release` on the same clone at
-ec3563e (run 62) failed the release bars on the open power goal alone: 29
-checks passed, the record check within 2% of the figures of run 60 among
-them (18 of 18).
-The records are `runs/22_release_1_3.rst` (sign-off and release bars of
-1.3), `runs/21_power_recovery.rst` (the power trials, runs 48 to 61),
-`runs/20_release_1_2.rst` and the earlier records listed in
+The records are `runs/24_release_1_3.rst` (sign-off and release bars of
+1.3), `runs/23_power_closure.rst` (the power trials that closed the goal and
+the cause of the four-state toggle failure, runs 63 to 72),
+`runs/22_release_1_3.rst` and `runs/21_power_recovery.rst` (the first
+layout of the re-spin, runs 48 to 62) and the earlier records listed in
 `runs/README.rst`.
 
 Releases 1.2 (commit e6ceb8b, run 46), 1.1 (commit ad36ff4, run 41) and
@@ -96,28 +90,28 @@ note (`doc/release.rst`, section 2) lists the main figures of releases 1.3,
 
 | Target | Limit | Result, release 1.3 | 1.2 | Run |
 |---|---|---|---|---|
-| Setup slack, every mode, with 5% OCV | 25 ps or more (goal) | +58.5 ps, worst of func, mbist, shift and capture at SS, TT and FF (sign-off) | +94.4 ps | 60 |
-| Hold slack, every mode and corner | 10 ps or more (goal) | +14.0 ps at FF (sign-off) | +12.4 ps | 60 |
-| Power over the virus window, 589.375 to 3,589.375 ns | 32.9 mW (goal) | 33.02 mW (open, 0.12 mW over) | 36.58 mW (run 48) | 60 |
-| Throughput | 800 M warp instr./s | 800 (`bench_issue_mips`) | 800 | 60 |
-| Issue latency | 8 cycles | 6 (`bench_issue_latency_cycles`) | 6 | 60 |
-| Fault latency | 5 cycles | 4 (`bench_fault_latency_cycles`) | 4 | 60 |
-| Core clock skew, SRAM clock pins included | 80 ps | 80.0 ps at SS (open, fails at the printed limit) and 45.6 ps at FF (own script, sign-off SPEF); sign-off's clocks check reads 76.9 ps | 59.5 ps at SS | 60 |
-| Port registers from mean arrival | 62.5 ps | 42.5 ps at SS (own script); sign-off clocks check passes | 28.2 ps | 60 |
-| Static IR drop at the virus power | 2.4% a rail | 1.27% VDD (8.9 mV), 0.99% VSS (6.9 mV) (sign-off) | 1.17% VDD, 1.08% VSS | 60 |
-| Static IR drop at 1.25 times the virus power | 3% a rail | 1.59% VDD, 1.23% VSS (own script) | 1.46% VDD, 1.35% VSS | 60 |
-| Static IR drop at 1.25 times the design point (30% flop toggle) | 3% a rail | not run (open, the estimate needs the toggle check's activity) (estimate, own script) | 1.97% VDD, 1.87% VSS | 60 |
-| SLVT share | 28% of cells | 0% | 0% | 60 |
-| Copy separation | 5 um | 11.07 um cell to cell, routed | 11.07 um | 60 |
-| Outline and utilization | 1.6:1, frozen at 183.60 x 114.75 um | 183.60 x 114.75 um (21,068 um2), 1.600, 52.64% at synthesis (52.9% at freeze) | 52.9% | 60 |
-| Cells | about 50,000 (ceiling 100,000) | 48,780 synthesized | 49,969 | 60 |
-| Virus flop toggle | 30% a cycle | 11.4% (open, bound 17.9%) | 11.4% | 60 |
-| Coverage, lines and branches | 90% | 100% and 99.7% | 100% and 99.7% | 60 |
-| Mutants, all and control | 85% and 70% | 97% (29 of 30) and 100% (20 of 20); directed mutants of the keyed clear 21 of 21, one more equivalent | 97% and 100% | 60 |
-| Scan shift through 16 chains, final netlist | every chain | 16 of 16, longest 756 flops, band 642 and 641 | 16 of 16 | 60 |
-| Memory BIST on the final netlist | pass and injected failure | 0x1A, 0x12 and 0x92 as expected | as expected | 60 |
-| Hand-off views agree, models never optimistic | every rule | `check-views` passes with the 14 ps hold margin, 0 of 8,850 arcs optimistic (12 ps left one SS hold check 1.1 ps optimistic) | passes | 60 |
-| Frozen ports, pins, pin order, outline, M8, M9, V8 | as release 1.2 | sign-off frozen check, 7 of 7 | | 60 |
+| Setup slack, every mode, with 5% OCV | 25 ps or more (goal) | +72.6 ps, worst of func, mbist, shift and capture at SS, TT and FF (sign-off) | +94.4 ps | 73 |
+| Hold slack, every mode and corner | 10 ps or more (goal) | +11.5 ps at FF (sign-off) | +12.4 ps | 73 |
+| Power over the virus window, 589.375 to 3,589.375 ns | 32.9 mW (goal) | 32.70 mW (sign-off) | 36.58 mW (run 48) | 73 |
+| Throughput | 800 M warp instr./s | 800 (`bench_issue_mips`) | 800 | 73 |
+| Issue latency | 8 cycles | 6 (`bench_issue_latency_cycles`) | 6 | 73 |
+| Fault latency | 5 cycles | 4 (`bench_fault_latency_cycles`) | 4 | 73 |
+| Core clock skew, SRAM clock pins included | 80 ps | 80.5 ps at SS (open) and 45.0 ps at FF (own script, sign-off SPEF); sign-off's clocks check reads 73.8 ps | 59.5 ps at SS | 73 |
+| Port registers from mean arrival | 62.5 ps | 28.9 ps at SS (own script); sign-off's clocks check reads 38.0 ps | 28.2 ps | 73 |
+| Static IR drop at the virus power | 2.4% a rail | 1.20% VDD (8.4 mV), 1.00% VSS (7.0 mV) (sign-off) | 1.17% VDD, 1.08% VSS | 73 |
+| Static IR drop at 1.25 times the virus power | 3% a rail | 1.50% VDD, 1.25% VSS (own script) | 1.46% VDD, 1.35% VSS | 73 |
+| Static IR drop at 1.25 times the design point (30% flop toggle) | 3% a rail | 2.15% VDD, 1.77% VSS (estimate, own script) | 1.97% VDD, 1.87% VSS | 73 |
+| SLVT share | 28% of cells | 0% | 0% | 73 |
+| Copy separation | 5 um | 11.07 um cell to cell, routed | 11.07 um | 73 |
+| Outline and utilization | 1.6:1, frozen at 183.60 x 114.75 um | 183.60 x 114.75 um (21,068 um2), 1.600, 52.6% at synthesis (52.9% at freeze) | 52.9% | 73 |
+| Cells | about 50,000 (ceiling 100,000) | 48,780 synthesized, 55,561 after layout | 49,969 | 73 |
+| Virus flop toggle | 30% a cycle | 11.4% (open, bound 17.9%) | 11.4% | 73 |
+| Coverage, lines and branches | 90% | 100% and 99.7% | 100% and 99.7% | 73 |
+| Mutants, all and control | 85% and 70% | 97% (29 of 30, one more equivalent) and 100% (20 of 20); directed mutants of the keyed clear in `make ci` | 97% and 100% | 73 |
+| Scan shift through 16 chains, final netlist | every chain | 16 of 16, longest 756 flops | 16 of 16 | 73 |
+| Memory BIST on the final netlist | pass and injected failure | 0x1A, 0x12 and 0x92 as expected | as expected | 73 |
+| Hand-off views agree, models never optimistic | every rule | `check-views` passes, 0 of 8,850 arcs and checks optimistic | passes | 73 |
+| Frozen ports, pins, pin order, outline, M8, M9, V8 | as release 1.2 | sign-off frozen check, 7 of 7 | | 73 |
 
 ## Building and testing
 
@@ -133,8 +127,8 @@ early sign-off run on the placed DEF, the self-tests of the project's own
 checks, the frozen pin table and the power tools, the SRAM power views
 against the kit's files, the bump feed points against the grid, the parser
 check of every document in `doc/` and `runs/`, and the virus run's issue
-order on a reordering bank arbiter. It took 20 minutes at 8
-threads on a clean clone of the release commit, beside a sign-off run. `.ci/run` installs the Debian package
+order on a reordering bank arbiter. It took 18 to 20 minutes at 8
+threads on clean clones of commits ec3563e and 3a503de. `.ci/run` installs the Debian package
 `python3-docutils` when it is missing.
 
 `make signoff` rebuilds every result from a clean checkout: release 1.2
@@ -142,9 +136,10 @@ from its release commit (`make release-1-2`, in `build/release/1.2`), the
 check of the frozen pin table against it, the re-spin's layout from the
 main sources, the whole sign-off of `gavial_dcls_lp` (`SIGNOFF_FLAGS=--record`
 records its figures), then the hand-off views from that run's parasitics,
-the own checks, the view check and the drop estimate at the grid's design
-point. It fails while any of them fails. On a clean clone it took
-100 minutes at 8 threads. The views go to `build/handoff`
+the own checks (among them the two-state virus run that feeds the estimate),
+the view check and the drop estimate at the grid's design point. It fails
+while any of them fails. On a clean clone it took 97 minutes at 8 threads
+(run 73). The views go to `build/handoff`
 (GDS, abstract LEF, Liberty of func and shift at SS, TT and FF, the
 simulation and LVS netlists, sign-off's SPEF at three corners and the SDC of
 every mode).
