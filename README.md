@@ -127,8 +127,8 @@ early sign-off run on the placed DEF, the self-tests of the project's own
 checks, the frozen pin table and the power tools, the SRAM power views
 against the kit's files, the bump feed points against the grid, the parser
 check of every document in `doc/` and `runs/`, and the virus run's issue
-order on a reordering bank arbiter. It took 18 to 20 minutes at 8
-threads on clean clones of commits ec3563e and 3a503de. `.ci/run` installs the Debian package
+order on a reordering bank arbiter. It took 18 minutes at 8 threads on a
+clean clone of commit 4460211 with an empty home directory (15 of 15). `.ci/run` installs the Debian package
 `python3-docutils` when it is missing.
 
 `make signoff` rebuilds every result from a clean checkout: release 1.2
