@@ -557,6 +557,7 @@ reset then reaches the core domain after the core reset has ended, and an
 inferred clock gate of the ring node takes an unknown enable for two cycles.
 Silicon resolves that enable either way, since the gate opens only while the
 data of its flops is 1, and with the reset held 24 cycles the run passes
+on the routed netlist of run 60
 (``runs/23_power_closure.rst``). A chip that holds each reset for the 30 ns
 of section 6.2 does not meet the case. The own skew script reads 3 to 7 ps
 more than sign-off's clocks check on the layouts measured, and the cause of

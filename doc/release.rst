@@ -129,7 +129,7 @@ core reset has ended. The ring node's inferred clock gate then takes an
 unknown enable, which silicon resolves either way, since the gate opens only
 while its flops' data pins are 1. With the core reset held for 24 cycles in
 a scratch copy of the testbench, all 12 tests passed four-state on the
-routed netlist. The testbench is part of the locked sources, so the run stays
+routed netlist of run 60, which has the same synthesized netlist. The testbench is part of the locked sources, so the run stays
 failed, and the two-state run of the same window gives the toggle figure and
 the design-point activity (``runs/23_power_closure.rst``).
 

@@ -43,7 +43,7 @@ else branch. The trace is the same on the synthesized, placed and routed
 netlists, so the gates inferred in synthesis carry it, not the layout.
 
 With the core reset held for 24 cycles in a scratch copy of the bench, the
-four-state run passed all 12 tests on the routed netlist. The bench is part
+four-state run passed all 12 tests on the routed netlist of run 60. The bench is part
 of the locked sources, so the fix is not made here, and the four-state run
 stays failed and listed. ``make toggle-rate-two-state`` runs the same
 window from a random start in two states instead (run 63, on the layout of
