@@ -343,8 +343,9 @@ clear, a mask or a reset.
      - Categories, flag, error log and all counts are cleared. The shadow
        enters and leaves reset two cycles after the primary, and no category is
        raised for it. A clear written during the reset or within four ring
-       cycles after it is dropped. The core uses mask 0 until the first control
-       word after the reset brings ``FAULT_MASK``, so a masked category raised
+       cycles after it is dropped. The core uses mask 0 until the fifth
+       ``core_clk`` edge after ``core_rst_n`` rises, when the first control
+       word brings back the kept ``FAULT_MASK``, so a masked category raised
        in that window raises the flag and holds it.
    * - Memory BIST start
      - ``dec_ready`` falls in both copies, the shadow's two cycles later, so
@@ -405,7 +406,8 @@ holds no register reads as 0 and ignores writes. Every other flit passes
 unchanged. A flit leaves on ``ring_out`` at the earliest one ``ring_clk`` cycle
 after it was accepted, and flits leave in the order in which they arrived. The
 node buffers two flits, and ``ring_in_ready`` is low while both entries are
-full and while the node is in reset.
+full and while the node is in reset. The sender need not hold
+``ring_in_valid``.
 
 7.2 Registers
 -------------
@@ -464,8 +466,9 @@ selections are ORed.
 
 Each copy logs its own errors, so an error that both copies see (a parity or
 protocol error) is counted twice. The count rises by one for each copy that
-logs in a cycle, however many errors that copy saw in it. When errors are logged in the same cycle the
-lower code is kept, and the primary's entry before the shadow's. The warp field
+logs in a cycle, however many errors that copy saw in it. Within one copy the
+lower code is kept, and when both copies log in the same cycle the primary's
+entry is kept. The warp field
 is that of the instruction, release or outcome concerned; for code 5 it is the
 warp field as received, and for code 11 it is 0. ``BIST_STATUS`` fields other
 than busy, done and refused read 0 until a BIST has ended, and the failing
@@ -512,6 +515,7 @@ Target  Event
         of other data and only the comparator can see it
 5       Next instruction in the input register: warp bit ``A mod W`` is flipped after
         the parity was formed, so both copies see a parity error
+6, 7    No event; an arm cancels an armed injection
 ======  =============================================================================
 
 Targets 1 and 3 act on the shadow's copy of the same write as targets 0 and 2
@@ -533,9 +537,10 @@ flag, the error log and counters, and any BIST in progress. The shadow enters
 and leaves reset two cycles after the primary. The ring registers are kept and
 are sent to the core again when the core reset ends. Ring reads during a core
 reset are answered: control registers return their values and status
-registers return 0. A command (an accepted ``FAULT_CLEAR``, ``BIST_CTRL`` or
+registers return 0 from four ``ring_clk`` cycles after ``core_rst_n`` falls. A command (an accepted ``FAULT_CLEAR``, ``BIST_CTRL`` or
 an arm of ``INJECT``) that is written during a core reset, or within four
-``ring_clk`` cycles after it ends, is not acted on. Commands written within
+``ring_clk`` cycles after it ends, is not acted on, and one written five or
+more ``ring_clk`` cycles after ``core_rst_n`` rises is acted on. Commands written within
 one handshake round (about four ``ring_clk`` cycles) of each other merge into
 one.
 
@@ -559,7 +564,8 @@ when all of the following hold in the primary:
 - every warp's stack depth is 0 and its active mask is all ones;
 - no warp waits for an outcome or a refill.
 
-``wb_ready`` and ``br_ready`` then fall, and each copy runs a March C- test
+``wb_ready`` and ``br_ready`` then fall within two cycles and stay low for
+2,564 cycles, and each copy runs a March C- test
 over its five SRAMs at core speed, the shadow's starting two cycles after the
 primary's. When both have ended, all scheduling state is cleared, the readies
 rise, and ``BIST_STATUS`` shows done, pass or fail and the first failing
