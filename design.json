@@ -71,7 +71,7 @@
       "+test=hazards",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset:ring_status",
       "+test=bist",
       "+test=random +seed=7"
     ]

@@ -283,7 +283,9 @@ four ring cycles after it, is not acted on. A ring reset alone returns the
 masks and injection to their defaults, drops a pending clear and leaves the
 core scheduling. The fault categories are kept, so the flag rises if any of
 them is set, and it stays high until an accepted clear. A BIST in progress
-runs to its end, and its result is lost.
+runs to its end, and its result is lost. Status reads from the first ring
+cycle after a ring reset show the core's categories, flag, log and counts,
+and ``BIST_STATUS`` reads 0.
 
 In test mode the synchronizers are bypassed, and the tester changes the resets
 only while the clock is stopped.

@@ -13,7 +13,8 @@ cycles behind the primary, compare the two, and connect the core domain to
 the register ring. Every register has a synchronous reset. Core-domain
 registers are reset by the synchronized core reset, or by one of its two
 delayed copies where they feed the shadow, and ring-domain registers by the
-synchronized ring reset.
+synchronized ring reset. The ring end of the status handshake is the
+exception, since the synchronized core reset resets it (section 6.5).
 
 The flop counts at 20 warps are listed below, as a synthesized netlist of
 the whole block without the clear selection registers holds them.
@@ -29,8 +30,9 @@ Instance              Module                Flops   Clock gates
 Total                                       1,265   2
 ====================  ====================  ======  ===========
 
-The clear selection registers add 18 flops to ``u_ring``, which holds 388
-in the RTL (section 6.6).
+The clear selection registers add 18 flops to ``u_ring`` and the BIST
+hiding after a ring reset 3 more, so that it holds 391 in the RTL (section
+6.6).
 
 The top itself holds no registers. It decodes the injection controls for
 each copy. The primary is armed for its instruction SRAMs by target 0 and for
@@ -397,12 +399,21 @@ reset, so the result of a BIST that a ring reset interrupted is lost.
 The snapshot is cleared while the ring node sees the core in reset, so status
 reads return 0 during a core reset. A core value reaches the snapshot within
 about 4 ``ring_clk`` cycles (3 to 5 in simulation), so a snapshot is at most
-about 7 ``ring_clk`` cycles old when read.
+about 7 ``ring_clk`` cycles old when read. Both ends of the status handshake
+are reset by the core reset alone, the ring end by the synchronized copy, so
+words keep crossing through a ring reset and a read in the first cycle after
+it shows the core's present values.
+
+The core drops the BIST result within four core cycles of the ring reset,
+before the ring side's first cycle in reset. Of the words taken from that
+cycle on, only the first can have been loaded earlier, so ``BIST_STATUS``
+reads 0 from the first cycle of a ring reset until the second such word is
+in the snapshot (``bist_hidden_takes``).
 
 6.6 Registers
 -------------
 
-The register groups are listed below. The RTL holds 388 flops, 18 of them in
+The register groups are listed below. The RTL holds 391 flops, 18 of them in
 ``clear_select_pending``, ``control_clear_select`` and ``clear_select_pulse``.
 
 ==========================================  ======  =====
@@ -412,6 +423,7 @@ Mask, injection, pending, clear selection   Ring    29
 Flit buffer, valid bits, ready register     Ring    95
 Control word and its toggle                 Ring    30
 Status snapshot and acknowledge             Ring    92
+BIST hiding after a ring reset              Ring    3
 Synchronizers (core reset, control          Ring    6
 acknowledge, status toggle)
 Core reset tail (command drop)              Ring    2
@@ -446,10 +458,11 @@ Status acknowledge             Ring to core   ``sync_2ff``
 
 A qualified word is stable from at least two edges of the receiving clock
 before it is taken, so its paths need only arrive within one core period,
-which the constraints bound with a maximum delay. The handshakes recover from
-a reset of either side, because the receiver takes a word whenever the
-synchronized toggle differs from its acknowledge and the sender loads a new
-word whenever the acknowledge equals its toggle.
+which the constraints bound with a maximum delay. The control handshake
+recovers from a reset of either side, because the receiver takes a word
+whenever the synchronized toggle differs from its acknowledge and the sender
+loads a new word whenever the acknowledge equals its toggle. The status
+handshake is reset by the core reset on both sides.
 
 8 Wrappers
 ==========

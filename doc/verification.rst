@@ -305,6 +305,17 @@ interface specification.
        rise at the first core edge after their reset pin.
      -
      - First ring flit after ring reset
+   * - ``ring_status``
+     - Resets of 3 to 6 ring cycles after an underflow, a corrected
+       injection and a passing BIST, with reads of every status register
+       queued in reset and taken back to back from the first cycle after it,
+       each register first once. A 38-cycle reset with the stack category
+       masked and a stray release logged four ring cycles into it.
+     - Every read equals the model's status: categories and flag, log entry
+       with its count, corrected counts, and ``BIST_STATUS`` 0. The flag
+       rises once the masks return to 0, and the stray release is counted.
+     -
+     - First status read after ring reset
    * - ``bist``
      - Passing BIST from idle with a second request while busy. Injected
        failures in each copy, on the first write, in two gaps between
@@ -328,8 +339,9 @@ interface specification.
 The runs are the plusargs of ``design.json``, ``+test=NAME`` for each and
 ``+test=random +seed=7`` for the last. The list holds twelve runs, the most
 that sign-off takes, so ``fault_clear`` starts with the sequence of
-``+test=fault``, which the bench keeps as a run outside the list. The virus
-run is the power workload.
+``+test=fault``, which the bench keeps as a run outside the list, and one run
+chains ``ring_reset`` and ``ring_status`` after one power-on
+(``+test=ring_reset:ring_status``). The virus run is the power workload.
 
 4 Figures
 =========
@@ -466,7 +478,7 @@ the design's parameter set together in a copy outside the repository, and at
 20 warps with seeds 2 to 10. No result at other warp counts or seeds is
 recorded for the present runs.
 
-Of the mutants drawn by the sign-off, 29 of 30 over all modules and 20 of 20
+Of the mutants drawn by the sign-off, 29 of 30 over all modules and 19 of 20
 in control logic are caught. A first draw caught 23 and 19, and the slot,
 decoder and test mode checks were added for its six survivors that a port
 can show. One of the two later survivors removed the reset of a copy's error
@@ -480,6 +492,14 @@ when it is zero, so no port can show the cut. The ``diverge`` run queues a
 mask with lane 30 set for every warp without catching it, and the sign-off's
 equivalence search did not prove it either, so it stays listed as a
 survivor.
+
+The control survivor sets the count of hidden status words to 3 instead of
+2 when a ring reset starts without a take, so ``BIST_STATUS`` stays 0 for one
+more status word (about 4 ring cycles) after a ring reset. A nonzero BIST
+field after a ring reset needs a request written after it, and the mutant can
+only delay the busy bit of that request by one word, within the 16 ring
+cycles by which a snapshot may lag the core. No test written from the
+specification can tell it apart, so it stays listed as a survivor.
 
 7 Keyed fault clear
 ===================

@@ -176,7 +176,7 @@ module ring_node #(
 
     wire [3:0]  snapshot_categories        = status_snapshot[3:0];
     wire        snapshot_flag              = status_snapshot[4];
-    wire [26:0] snapshot_bist              = status_snapshot[31:5];
+    wire [26:0] snapshot_bist;
     wire [10:0] snapshot_log               = status_snapshot[42:32];
     wire [15:0] snapshot_count             = status_snapshot[58:43];
     wire [15:0] snapshot_primary_corrected = status_snapshot[74:59];
@@ -443,22 +443,25 @@ module ring_node #(
         end
     end
 
-    // Ring side takes the word in the cycle after the toggle is seen to change
+    // Ring side takes the word in the cycle after the toggle is seen to change.
+    // Both ends of the handshake are reset by the core reset alone (the ring
+    // side by its synchronized copy), so that status words keep crossing
+    // through a ring reset and a read in the first cycle after it shows the
+    // core's present values.
     wire status_toggle_ring;
     wire status_snapshot_clk;
 
     sync_2ff u_status_toggle_sync (
         .clk (ring_clk),
-        .rst (ring_reset),
+        .rst (core_in_reset),
         .d   (status_toggle),
         .q   (status_toggle_ring)
     );
 
-    wire status_take    = status_toggle_ring ^ status_ack;
-    wire snapshot_clear = ring_reset | core_in_reset;
+    wire status_take = status_toggle_ring ^ status_ack;
 
     always @(posedge ring_clk) begin
-        if (ring_reset) begin
+        if (core_in_reset) begin
             status_ack <= 1'b0;
         end else begin
             status_ack <= status_toggle_ring;
@@ -467,18 +470,46 @@ module ring_node #(
 
     clock_gate u_status_snapshot_gate (
         .clk         (ring_clk),
-        .enable      (status_take | snapshot_clear),
+        .enable      (status_take | core_in_reset),
         .test_enable (scan_en),
         .gated_clk   (status_snapshot_clk)
     );
 
     // Status reads return 0 while the core is seen in reset
     always @(posedge status_snapshot_clk) begin
-        if (snapshot_clear) begin
+        if (core_in_reset) begin
             status_snapshot <= {STATUS_BITS{1'b0}};
         end else begin
             status_snapshot <= status_hold;
         end
     end
+
+    // BIST_STATUS reads 0 after a ring reset until a word loaded after the
+    // core has seen the reset is in the snapshot. The core drops the BIST
+    // result within four core cycles of the ring reset, well inside the ring
+    // cycle in which the ring sees the reset, so of the words taken from
+    // that cycle on only the first can be older: the second is shown.
+    reg       ring_reset_seen;
+    reg [1:0] bist_hidden_takes;
+
+    always @(posedge ring_clk) begin
+        if (core_in_reset) begin
+            ring_reset_seen <= 1'b1;
+        end else begin
+            ring_reset_seen <= ring_reset;
+        end
+    end
+
+    always @(posedge ring_clk) begin
+        if (core_in_reset) begin
+            bist_hidden_takes <= 2'd0;
+        end else if (ring_reset & ~ring_reset_seen) begin
+            bist_hidden_takes <= status_take ? 2'd1 : 2'd2;
+        end else if (status_take & (bist_hidden_takes != 2'd0)) begin
+            bist_hidden_takes <= bist_hidden_takes - 2'd1;
+        end
+    end
+
+    assign snapshot_bist = status_snapshot[31:5] & {27{bist_hidden_takes == 2'd0}};
 
 endmodule

@@ -2594,6 +2594,139 @@ package gavial_bench_pkg;
       expect_register(ADDR_ID, ID_VALUE, '1, "ID after test mode");
     endtask
 
+    // =========================================================================
+    // Status reads after a ring reset
+    // =========================================================================
+
+    function string register_name(logic [7:0] address);
+      case (address)
+        ADDR_FAULT_STATUS: return "FAULT_STATUS";
+        ADDR_BIST_STATUS:  return "BIST_STATUS";
+        ADDR_ERROR_LOG:    return "ERROR_LOG";
+        ADDR_CORRECTED:    return "CORRECTED";
+        default:           return $sformatf("register %02h", address);
+      endcase
+    endfunction
+
+    // Status registers as the fault model holds the core. BIST_STATUS reads
+    // 0 once the core has seen a ring reset.
+    function logic [31:0] status_expected(logic [7:0] address);
+      case (address)
+        ADDR_FAULT_STATUS: return faults.status();
+        ADDR_ERROR_LOG:    return faults.log_valid ? {16'(faults.log_count), 5'b0, 5'(faults.log_warp),
+                                                      1'(faults.log_copy), 4'(faults.log_code), 1'b1} : '0;
+        ADDR_CORRECTED:    return faults.corrected_value();
+        default:           return '0;
+      endcase
+    endfunction
+
+    // Ring reset held for length ring cycles, with status reads queued on
+    // ring_in so that the node takes them back to back from the first cycle
+    // after it. A stray_warp of 0 or more sends a release for that warp,
+    // which matches no slot, four ring cycles into the reset.
+    task status_reset_reads(int length, logic [7:0] addresses[$], int stray_warp, string what);
+      int          tags[$];
+      logic [31:0] values[$];
+      logic [31:0] value;
+      logic [31:0] expected;
+      longint      rise_edge;
+
+      if (!faults.flag) self.fault_mode = FAULT_ANY;
+      @(ring_fall);
+      self.ring_reset_pin = 0;
+
+      // Queued once ring_in_ready has fallen, so that none is taken before the reset
+      ring_wait(3);
+      foreach (addresses[i]) tags.push_back(ring_post(0, addresses[i], '0));
+      for (int cycle = 3; cycle < length; cycle++) begin
+        if (cycle == 4 && stray_warp >= 0) stray_release(stray_warp, 33);
+        ring_wait(1);
+      end
+
+      self.ring_first_accepted = 0;
+      self.ring_reset_pin      = 1;
+      rise_edge                = self.ring_edge_count + 1;
+      if (stray_warp >= 0 && self.releases.size() != 0) fail("release in the ring reset not accepted");
+
+      // The core returned to mask 0 and kept its categories, log and counts
+      faults.mask = '0;
+      faults.step('0, 0, '0);
+      if (stray_warp >= 0) begin
+        faults.log_error(CODE_STRAY_RELEASE, 0, stray_warp);
+        faults.log_error(CODE_STRAY_RELEASE, 1, stray_warp);
+      end
+      follow_flag();
+
+      foreach (tags[i]) begin
+        ring_collect(tags[i], addresses[i], value);
+        values.push_back(value);
+      end
+      if (!self.ring_first_accepted) fail($sformatf("read in the first cycle %s refused", what));
+      foreach (tags[i]) begin
+        if (accepted_ring_edge[tags[i]] != accepted_ring_edge[tags[0]] + i)
+          fail($sformatf("reads %s not taken back to back", what));
+        expected = status_expected(addresses[i]);
+        if (trace)
+          $display("%0d ring  %s %08h at ring edge %0d after ring_rst_n rose", edge_count,
+                   register_name(addresses[i]), values[i], accepted_ring_edge[tags[i]] - rise_edge);
+        if (values[i] !== expected)
+          fail($sformatf("%s %s reads %08h at ring edge %0d after ring_rst_n rose, expected %08h",
+                         register_name(addresses[i]), what, values[i], accepted_ring_edge[tags[i]] - rise_edge,
+                         expected));
+      end
+      if (self.now.fault_flag !== faults.flag)
+        fail($sformatf("fault_flag %b %s, model %b", self.now.fault_flag, what, faults.flag));
+    endtask
+
+    // Status registers read from the first cycle after short and long ring
+    // resets
+    task test_ring_status();
+      logic [7:0] order[$];
+      logic [7:0] reads[$];
+
+      // Short resets with a category, the log and a corrected count held
+      self.iss_mode = ISS_HIGH;
+      raise_stack();
+      corrected_case(inject_word(0, 17, 0, 0, 1), 12, 0);
+      wait_drained();
+      faults.correct(0);
+      faults.log_error(CODE_CORRECTED_BUFFER, 0, 12);
+      expect_faults("before the short ring resets");
+
+      // Each reset follows a passing memory BIST, whose result it withdraws.
+      // The order of the reads turns by one per reset, so that every
+      // register is read once in the first cycle. BIST_STATUS goes first
+      // after the shortest reset, which leaves the least time for a word
+      // loaded after the core saw the reset to reach the node.
+      order = '{ADDR_BIST_STATUS, ADDR_FAULT_STATUS, ADDR_ERROR_LOG, ADDR_CORRECTED};
+      for (int length = 3; length <= 6; length++) begin
+        bist_request();
+        wait_bist_end(40000);
+        settle_status();
+        expect_register(ADDR_BIST_STATUS, 32'h1A, '1, "BIST_STATUS after memory BIST");
+        ring_wait(40);
+        reads.delete();
+        repeat (2) foreach (order[i]) reads.push_back(order[i]);
+        status_reset_reads(length, reads, -1, $sformatf("after a ring reset of %0d cycles", length));
+        order.push_back(order.pop_front());
+      end
+      fault_clear();
+      expect_faults("after the short ring resets and a clear");
+
+      // Long reset in which the mask falls and a stray release is logged
+      mask_write(4'h8);
+      raise_stack();
+      expect_faults("with the stack category masked");
+      reads.delete();
+      for (int round = 0; round < 5; round++) begin
+        reads.push_back(ADDR_FAULT_STATUS);
+        reads.push_back(ADDR_ERROR_LOG);
+      end
+      status_reset_reads(38, reads, 3, "after a ring reset of 38 cycles with a stray release");
+      fault_clear();
+      expect_clean_status();
+    endtask
+
     // Memory BIST from the ring
     task test_bist();
       logic [31:0] value;
@@ -3403,10 +3536,10 @@ package gavial_bench_pkg;
       ring_drive = '0;
     endfunction
 
-    task run();
-      $display("test %s seed %0d core period %0.3f ns", self.test_name, self.seed, self.core_period_ns);
-      power_on();
-      case (self.test_name)
+    // A run may chain tests, separated by colons, after one power-on, so that
+    // the bench stays within its limit of twelve runs.
+    task run_test(string name);
+      case (name)
         "virus":        test_virus();
         "latency":      test_latency();
         "fault":        test_fault();
@@ -3418,10 +3551,24 @@ package gavial_bench_pkg;
         "backpressure": test_backpressure();
         "core_reset":   test_core_reset();
         "ring_reset":   test_ring_reset();
+        "ring_status":  test_ring_status();
         "bist":         test_bist();
         "random":       test_random();
-        default:        fail($sformatf("unknown test %s", self.test_name));
+        default:        fail($sformatf("unknown test %s", name));
       endcase
+    endtask
+
+    task run();
+      int first;
+      $display("test %s seed %0d core period %0.3f ns", self.test_name, self.seed, self.core_period_ns);
+      power_on();
+      first = 0;
+      for (int i = 0; i <= self.test_name.len(); i++) begin
+        if (i == self.test_name.len() || self.test_name[i] == ":") begin
+          run_test(self.test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
       core_wait(10);
       if (!self.failed) begin
         $display("packets %0d, ring flits passed %0d, core edges %0d", self.east_transfers, self.ring_passed,
