@@ -22,8 +22,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
-# scan_en is held high while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held by case analysis here: it rises before the first shift
+# and falls after the last within one 10 ns cycle, so its paths to the scan
+# flops' SE pins and the clock gates' test enables are timed for setup and
+# hold with the scan ports' budget below.
 
 # The tester holds ring_clk low while it shifts, since the mux no longer
 # selects it.

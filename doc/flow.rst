@@ -337,7 +337,7 @@ Mode       core_clk     ring_clk    Case analysis
 =========  ===========  ==========  ===================================================
 func       1250 ps      10000 ps    ``test_mode`` = 0, ``scan_en`` = 0
 mbist      1250 ps      10000 ps    as func, and both ``u_mbist.bist_select`` = 1
-shift      10000 ps     held at 0   ``test_mode`` = 1, ``scan_en`` = 1
+shift      10000 ps     held at 0   ``test_mode`` = 1
 =========  ===========  ==========  ===================================================
 
 The port budgets of func and mbist follow the edges of the interface
@@ -345,7 +345,9 @@ specification. The west inputs get 500 ps and ``dec_ready`` 500 ps, the issue
 outputs 625 ps, ``iss_ready``, releases and branch outcomes 600 ps,
 ``wb_ready`` and ``br_ready`` 625 ps and ``fault_flag`` 680 ps, all on
 ``core_clk``. The ring ports get 4.5 ns on ``ring_clk``. In shift mode the
-scan ports get 4.5 ns on ``core_clk``.
+scan ports get 4.5 ns on ``core_clk``. ``scan_en`` is under no case analysis
+there, so its paths to every SE pin and clock gate test enable are timed for
+setup and hold and repaired with the rest.
 
 Where the specification gives a port no budget in a mode, the port is held or
 bounded instead. In func and mbist ``scan_in`` reaches only SI pins, which

@@ -144,12 +144,14 @@ The sign-off modes are listed below.
 Mode       core_clk     ring_clk    Case analysis
 =========  ===========  ==========  =============================================
 func       1.25 ns      10 ns       ``test_mode`` = 0, ``scan_en`` = 0
-shift      10 ns        not used    ``test_mode`` = 1, ``scan_en`` = 1
+shift      10 ns        not used    ``test_mode`` = 1
 mbist      1.25 ns      10 ns       ``test_mode`` = 0, ``scan_en`` = 0, BIST select 1
 capture    10 ns        not used    ``test_mode`` = 1, ``scan_en`` = 0
 =========  ===========  ==========  =============================================
 
-The capture mode times the scan capture cycle. The ring flops are then clocked
+In shift mode ``scan_en`` is timed with the scan ports' budget of 4.5 ns,
+because it changes between shift and capture within one cycle. The capture
+mode times the scan capture cycle. The ring flops are then clocked
 by ``core_clk`` through the mux, so the handshake words between the domains
 become same-clock paths whose setup and hold must be met.
 

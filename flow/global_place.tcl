@@ -16,7 +16,8 @@ apply_layout_settings
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # The port buffering skips inputs under case analysis, which test_mode and
-# scan_en are in every mode, so each gets its buffer here.
+# scan_en are in the functional constraints read here, so each gets its
+# buffer here.
 foreach port {test_mode scan_en} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $port -buffer_name ${port}_buffer
 }
