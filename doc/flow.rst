@@ -480,8 +480,8 @@ Setting                         Value
 Tree cells                      BUFx4, BUFx8, BUFx12 (LVT), root BUFx12
 Clock wire estimate             M5 (``set_wire_rc -clock -layer M5``)
 Skew bound                      40 ps, none spent on purpose
-Slew aim at register pins       40 ps
-Slew limit on the clock path    45 ps, for this stage only
+Slew aim at register pins       64 ps
+Slew limit on the clock path    72 ps, for this stage only
 Wide rule on gate nets          width and spacing x2 where a gate sees
                                 more than 40 ps at TT
 SRAM clock buffers              BUFx12, one for each of the 18 pins
@@ -489,6 +489,12 @@ Inferred gates                  ICGx4 (LVT) where their flops spread over
                                 30 um, ICGx2 (LVT) otherwise
 Reach of a gate's leaf          25 um (``gate_leaf_reach``)
 ==============================  ===========================================
+
+The slew aims are 1.6 times 40 ps and 45 ps, the values to which the tree
+builder eases those aims when it judges them out of reach in a tree of fair
+size, as it did for release 1.3. Whether it eases them turned on three added
+ring flops, and the tree held to 40 ps had 2,958 buffers and 183 ps of skew
+(run 75), so the eased values are set outright.
 
 Before the tree is built, the flops behind each inferred clock gate are
 connected straight to the clock root and the gate is taken off the tree, so

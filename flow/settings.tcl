@@ -148,8 +148,13 @@ set clock_root_buffer  BUFx12_ASAP7_75t_L
 set clock_wire_layer   M5
 set clock_max_skew     40
 set clock_repair_skew  50
-set clock_max_slew     40
-set clock_path_slew    45
+
+# The tree builder eases slew aims that it cannot keep in a tree of fair
+# size to 1.6 times their value, and whether it does so turned on three added
+# ring flops: held to 40 ps it built 2,958 buffers and 183 ps of skew. The
+# eased aims are therefore given outright.
+set clock_max_slew     64
+set clock_path_slew    72
 set sram_clock_pins    {clk wclk rclk}
 set sram_clock_buffer  BUFx12_ASAP7_75t_L
 set gate_slew_aim      40
