@@ -86,8 +86,17 @@ reason = "scan chains are stitched by location after global placement"
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "ring_rst_n"]
-modes  = ["capture"]
+modes  = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers, and the tester changes the resets only with the clock stopped"
+
+# scan_en is timed in shift mode, not held, so the search takes it at 0 there
+# and finds the functional pins at the flops' data inputs.
+[[crossing]]
+scheme = "other"
+from   = ["dec_valid", "dec_warp", "dec_instr", "iss_ready", "wb_valid", "wb_warp", "wb_reg", "br_valid", "br_warp",
+          "br_taken_mask", "br_fallthrough_pc", "ring_in_valid", "ring_in_data", "ring_out_ready", "ring_id"]
+modes  = ["shift"]
+reason = "while the chains shift, scan_en selects every flop's scan input, and the functional pins move with the neighbouring blocks' own shifting on the same core clock; shift.sdc bounds their paths by one shift period"
 
 [[crossing]]
 scheme = "reset"
