@@ -70,7 +70,7 @@
       "+test=stack_limits",
       "+test=hazards",
       "+test=backpressure",
-      "+test=core_reset",
+      "+test=core_reset:core_reset_mask",
       "+test=ring_reset:ring_status",
       "+test=bist",
       "+test=random +seed=7"

@@ -270,22 +270,26 @@ the block, so the chip needs no reset synchronizer. The readies rise at the
 third rising edge of their clock after the reset input rises.
 
 A reset must be held for at least three cycles of the slower clock, 30 ns at
-the ring clock's 10 ns. The synchronized reset of each domain reaches the other
-domain through a further two-flop synchronizer, and a shorter reset may not be
-seen there. A core reset shorter than this can also leave in ``FAULT_STATUS``
-a stack underflow that the shadow raised just before its own reset, since the
-shadow runs two cycles behind the primary.
+the ring clock's 10 ns. The synchronized reset of each domain reaches the
+other domain through a further two-flop synchronizer, and a shorter reset may
+not be seen there. At power-on both resets are asserted together and held for
+this minimum, so that the core domain sees the ring reset, which resets the
+core end of the control word, before its own reset ends. A core reset shorter
+than this can also leave in ``FAULT_STATUS`` a stack underflow that the shadow
+raised just before its own reset, since the shadow runs two cycles behind the
+primary.
 
 A core reset alone clears every core register, the fault flag and any BIST in
-progress, and keeps the ring registers, which are sent to the core again when
-the reset ends. A command written over the ring during a core reset, or within
-four ring cycles after it, is not acted on. A ring reset alone returns the
-masks and injection to their defaults, drops a pending clear and leaves the
-core scheduling. The fault categories are kept, so the flag rises if any of
-them is set, and it stays high until an accepted clear. A BIST in progress
-runs to its end, and its result is lost. Status reads from the first ring
-cycle after a ring reset show the core's categories, flag, log and counts,
-and ``BIST_STATUS`` reads 0.
+progress, and keeps the ring registers. Control words carrying them keep
+reaching the core through the reset, so the core uses the kept masks and
+injection configuration from the first cycle after it. A command written over
+the ring during a core reset, or within four ring cycles after it, is not
+acted on. A ring reset alone returns the masks and injection to their
+defaults, drops a pending clear and leaves the core scheduling. The fault
+categories are kept, so the flag rises if any of them is set, and it stays
+high until an accepted clear. A BIST in progress runs to its end, and its
+result is lost. Status reads from the first ring cycle after a ring reset show
+the core's categories, flag, log and counts, and ``BIST_STATUS`` reads 0.
 
 In test mode the synchronizers are bypassed, and the tester changes the resets
 only while the clock is stopped.

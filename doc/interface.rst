@@ -343,10 +343,12 @@ clear, a mask or a reset.
      - Categories, flag, error log and all counts are cleared. The shadow
        enters and leaves reset two cycles after the primary, and no category is
        raised for it. A clear written during the reset or within four ring
-       cycles after it is dropped. The core uses mask 0 until the fifth
-       ``core_clk`` edge after ``core_rst_n`` rises, when the first control
-       word brings back the kept ``FAULT_MASK``, so a masked category raised
-       in that window raises the flag and holds it.
+       cycles after it is dropped. Control words keep reaching the core
+       through the reset, so the core uses the kept ``FAULT_MASK`` from the
+       first ``core_clk`` edge after ``core_rst_n`` rises, and a category that
+       it masks never raises the flag. A ``FAULT_MASK`` write taken in the last
+       six ``ring_clk`` cycles of the reset reaches the core within six
+       ``ring_clk`` cycles of the write, as in operation.
    * - Memory BIST start
      - ``dec_ready`` falls in both copies, the shadow's two cycles later, so
        the compare sees no difference. Categories and flag are kept, and a
@@ -534,15 +536,16 @@ A reset must be held for at least three cycles of the slower clock, so that
 both domains see it. A core reset alone clears every core register: buffers,
 heads, stacks, scoreboard, queues, the issue output, the fault categories and
 flag, the error log and counters, and any BIST in progress. The shadow enters
-and leaves reset two cycles after the primary. The ring registers are kept and
-are sent to the core again when the core reset ends. Ring reads during a core
-reset are answered: control registers return their values and status
-registers return 0 from four ``ring_clk`` cycles after ``core_rst_n`` falls. A command (an accepted ``FAULT_CLEAR``, ``BIST_CTRL`` or
-an arm of ``INJECT``) that is written during a core reset, or within four
-``ring_clk`` cycles after it ends, is not acted on, and one written five or
-more ``ring_clk`` cycles after ``core_rst_n`` rises is acted on. Commands written within
-one handshake round (about four ``ring_clk`` cycles) of each other merge into
-one.
+and leaves reset two cycles after the primary. The ring registers are kept,
+and control words carrying them keep reaching the core through the reset, so
+the core leaves the reset with them. Ring reads during a core reset are
+answered: control registers return their values and status registers return 0
+from four ``ring_clk`` cycles after ``core_rst_n`` falls. A command (an
+accepted ``FAULT_CLEAR``, ``BIST_CTRL`` or an arm of ``INJECT``) that is
+written during a core reset, or within four ``ring_clk`` cycles after it ends,
+is not acted on, and one written five or more ``ring_clk`` cycles after
+``core_rst_n`` rises is acted on. Commands written within one handshake round
+(about four ``ring_clk`` cycles) of each other merge into one.
 
 A ring reset alone clears the ring registers and the node's flit buffer, and
 a pending clear is dropped. While the core sees the ring in reset, both copies
@@ -598,7 +601,9 @@ entry                                          edge that wrote it, and written a
 Two warps whose heads became valid in the      Lower warp number first.
 same cycle
 Ring access during a core reset                Answered as in section 8. A write is kept and
-                                               reaches the core when the reset ends.
+                                               reaches the core within six ``ring_clk``
+                                               cycles, and the core uses it from the end of
+                                               the reset.
 Ring flit in the first cycle after a ring      Accepted (``ring_in_ready`` is high), as in
 reset                                          section 8.
 Transfer in the first cycle after a core       Accepted on every west and east link.

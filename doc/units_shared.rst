@@ -9,12 +9,14 @@ The top level ``gavial_dcls`` holds the two scheduler copies and the units
 that they share: the west input stage, the east delay to the shadow, the
 lockstep comparator, the ring node and the clock and reset unit. The shared
 units feed both copies from one set of pins, keep the shadow exactly two core
-cycles behind the primary, compare the two, and connect the core domain to
-the register ring. Every register has a synchronous reset. Core-domain
-registers are reset by the synchronized core reset, or by one of its two
-delayed copies where they feed the shadow, and ring-domain registers by the
-synchronized ring reset. The ring end of the status handshake is the
-exception, since the synchronized core reset resets it (section 6.5).
+cycles behind the primary, compare the two, and connect the core domain to the
+register ring. Every register has a synchronous reset. Core-domain registers
+are reset by the synchronized core reset, or by one of its two delayed copies
+where they feed the shadow, and ring-domain registers by the synchronized ring
+reset. Two handshake ends are the exceptions: the ring end of the status
+handshake, which the synchronized core reset resets (section 6.5), and the
+core end of the control handshake with the word that it has taken, which the
+synchronized ring reset resets (section 6.4).
 
 The flop counts at 20 warps are listed below, as a synthesized netlist of
 the whole block without the clear selection registers holds them.
@@ -359,14 +361,25 @@ each changed command toggle into a one-cycle pulse (``fault_clear``,
 ``bist_request``, ``inject_arm``). ``clear_select_pulse`` takes the clear
 selection at the same edge as ``fault_clear`` and drives
 ``fault_clear_select``, so the mask and the clear of one word reach the
-comparator in the same cycle. After a core reset, and while the core
-sees the ring in reset, the core side returns to its defaults: mask 0 and
-injection target 7, which names no target. The first word taken after
-either reset only records the command toggles. A command from before or
-during a reset is therefore never acted on, while the configuration of the
-first word takes effect at once. When the core starts to see the ring in
-reset it pulses ``inject_arm`` with target 7, which cancels an armed
-injection in both copies and in the input stage.
+comparator in the same cycle.
+
+Both ends of the control handshake, and the word that the core side has taken,
+are reset by the ring reset alone, the core end by its synchronized copy
+(``ring_in_reset``). Words therefore keep crossing through a core reset: the
+core side goes on taking them and recording their command toggles, while the
+core reset holds the command pulses at 0 and the ring side drops commands
+written while it sees the core in reset and in the two ring cycles after. The
+core thus uses the kept ``FAULT_MASK`` and injection configuration from the
+first ``core_clk`` edge after ``core_rst_n`` rises, and a command from before
+or during a core reset is never acted on. While the core sees the ring in
+reset, the core side returns to its defaults: mask 0 and injection target 7,
+which names no target. The first word taken after a ring reset only records
+the command toggles, while its configuration takes effect at once. The
+datasheet's 30 ns reset minimum with both resets asserted together at power-on
+lets the core see the ring reset before its own reset ends, so the core side
+is reset before the core first runs. When the core starts to see the ring in
+reset it pulses ``inject_arm`` with target 7, which cancels an armed injection
+in both copies and in the input stage.
 
 A handshake round takes about 3.5 ``ring_clk`` cycles, so a written value
 reaches the core within 6 ``ring_clk`` cycles. Simulation measured 4.
@@ -458,11 +471,13 @@ Status acknowledge             Ring to core   ``sync_2ff``
 
 A qualified word is stable from at least two edges of the receiving clock
 before it is taken, so its paths need only arrive within one core period,
-which the constraints bound with a maximum delay. The control handshake
-recovers from a reset of either side, because the receiver takes a word
-whenever the synchronized toggle differs from its acknowledge and the sender
-loads a new word whenever the acknowledge equals its toggle. The status
-handshake is reset by the core reset on both sides.
+which the constraints bound with a maximum delay. The receiver takes a word
+whenever the synchronized toggle differs from its acknowledge, and the sender
+loads a new word whenever the acknowledge equals its toggle. The control
+handshake is reset by the ring reset on both sides and the status handshake
+by the core reset on both sides, each far end by the synchronized copy, so
+neither side of a handshake waits on a word held while the other side is in
+reset, and both keep crossing through a reset of the other domain.
 
 8 Wrappers
 ==========

@@ -28,15 +28,16 @@ The design is instantiated without parameters, because the bench must not
 override them. ``ID`` is read at power-on, so a model sized differently from
 the design fails every run at once.
 
-A run is chosen with ``+test=NAME`` and seeded with ``+seed=N``. The core clock
-takes its period from ``+period_ns`` (1.25 ns). ``ring_clk`` runs at 10 ns and
-starts 3.7 ns after time zero, so no edge of one clock meets an edge of the
-other. Every run asserts both resets at time zero, releases them, reads ``ID``
-and ends with ``BENCH PASS``, or with ``BENCH FAIL`` followed by the reason, the
-core edge and the time. No output is judged before the fourth core edge of the
-power-on reset, so a netlist started from random state runs the same way. The
-bench's own stimulus comes from a generator seeded by ``+seed`` alone. The
-source files are listed below.
+A run is chosen with ``+test=NAME`` and seeded with ``+seed=N``. The core
+clock takes its period from ``+period_ns`` (1.25 ns). ``ring_clk`` runs at 10
+ns and starts 3.7 ns after time zero, so no edge of one clock meets an edge of
+the other. Every run asserts both resets at time zero, holds each for the
+datasheet's 30 ns minimum (24 core cycles and six ring cycles), releases them,
+reads ``ID`` and ends with ``BENCH PASS``, or with ``BENCH FAIL`` followed by
+the reason, the core edge and the time. No output is judged before the fourth
+core edge of the power-on reset, so a netlist started from random state runs
+the same way. The bench's own stimulus comes from a generator seeded by
+``+seed`` alone. The source files are listed below.
 
 ==========================  =====================================================
 File                        Contents
@@ -180,9 +181,9 @@ the bank order in opposite phase.
 3 Runs
 ======
 
-The twelve runs are listed below. Each also checks every packet against the
-model and every rule of section 2. Meetings are those of section 10 of the
-interface specification.
+The tests are listed below; the twelve runs at the end of this section hold
+them. Each also checks every packet against the model and every rule of
+section 2. Meetings are those of section 10 of the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -295,6 +296,18 @@ interface specification.
      - R8, R9
      - Ring access during core reset. First cycle after core reset. BIST
        request during core reset
+   * - ``core_reset_mask``
+     - ``FAULT_MASK`` written 8 or 12 ring cycles into a core reset of 24 or
+       40 ring cycles, from 0x8 to 0x0 and from 0x0 to 0x8, two cases each.
+       A ``.pop`` at depth 0 offered from the reset, for the first cycle
+       after it.
+     - The write response returns and ``FAULT_MASK`` reads the written value
+       in the reset. The ``.pop`` is accepted within two cycles of the
+       readies. Unmasked, ``fault_flag`` rises at most four edges after the
+       packet and holds, ``FAULT_STATUS`` 0x108; masked, it never rises,
+       ``FAULT_STATUS`` 0x008.
+     - R8, R9
+     - Ring access during core reset. First cycle after core reset
    * - ``ring_reset``
      - Ring reset alone in traffic, with two flits held in the node and a read
        waiting. An armed injection cleared by ring reset. Both resets released
@@ -339,9 +352,9 @@ interface specification.
 The runs are the plusargs of ``design.json``, ``+test=NAME`` for each and
 ``+test=random +seed=7`` for the last. The list holds twelve runs, the most
 that sign-off takes, so ``fault_clear`` starts with the sequence of
-``+test=fault``, which the bench keeps as a run outside the list, and one run
-chains ``ring_reset`` and ``ring_status`` after one power-on
-(``+test=ring_reset:ring_status``). The virus run is the power workload.
+``+test=fault``, which the bench keeps as a run outside the list, and two runs
+chain two tests after one power-on (``+test=core_reset:core_reset_mask``
+and ``+test=ring_reset:ring_status``). The virus run is the power workload.
 
 4 Figures
 =========
@@ -495,11 +508,13 @@ survivor.
 
 The control survivor sets the count of hidden status words to 3 instead of
 2 when a ring reset starts without a take, so ``BIST_STATUS`` stays 0 for one
-more status word (about 4 ring cycles) after a ring reset. A nonzero BIST
-field after a ring reset needs a request written after it, and the mutant can
-only delay the busy bit of that request by one word, within the 16 ring
-cycles by which a snapshot may lag the core. No test written from the
-specification can tell it apart, so it stays listed as a survivor.
+more status word (about 4 ring cycles) after a ring reset. By the
+handshake's timing at the block's clock periods, the second word taken from
+the reset's first cycle on is loaded within about two status rounds of that
+cycle, before a BIST request written after the reset can reach the core, so
+its BIST field is 0 and hiding it changes no read. This argument was not
+checked by a simulation, and the sign-off's equivalence search, which takes
+the clocks as unrelated, did not prove it, so it stays listed as a survivor.
 
 7 Keyed fault clear
 ===================

@@ -291,9 +291,14 @@ module ring_node #(
         end
     end
 
-    // Core side. After a reset of either domain the first word only sets the
-    // command toggles that the core has seen, so a command from before or
-    // during the reset is never acted on.
+    // Core side. The handshake and the word it has taken are reset by the
+    // ring reset alone (on this side by its synchronized copy), so that words
+    // keep crossing through a core reset and the core leaves it with the ring
+    // registers of the last word. The command pulses are held at 0 in a core
+    // reset, and the ring side drops commands written in it, so a command
+    // from before or during a core reset is never acted on. After a ring
+    // reset the first word only sets the command toggles that the core has
+    // seen.
     wire        control_toggle_core;
     reg         control_first;
     reg  [3:0]  mask_core;
@@ -309,17 +314,16 @@ module ring_node #(
 
     sync_2ff u_control_toggle_sync (
         .clk (core_clk),
-        .rst (core_reset),
+        .rst (ring_in_reset),
         .d   (control_toggle),
         .q   (control_toggle_core)
     );
 
-    wire control_reset = core_reset | ring_in_reset;
     wire control_take  = ~ring_in_reset & (control_toggle_core ^ control_ack);
     wire command_take  = control_take & ~control_first;
 
     always @(posedge core_clk) begin
-        if (control_reset) begin
+        if (ring_in_reset) begin
             control_ack   <= 1'b0;
             control_first <= 1'b1;
             mask_core     <= 4'd0;
@@ -375,7 +379,7 @@ module ring_node #(
     reg bist_status_valid;
 
     always @(posedge core_clk) begin
-        if (control_reset) begin
+        if (core_reset | ring_in_reset) begin
             bist_status_valid <= 1'b0;
         end else if (bist_request_pulse & ~primary_bist_busy) begin
             bist_status_valid <= 1'b1;

@@ -1383,10 +1383,12 @@ package gavial_bench_pkg;
       ring_wait(4);
     endtask
 
+    // Both resets are held for the datasheet's 30 ns minimum, three ring
+    // cycles, so that each domain sees the other's reset before its own ends
     task power_on();
       fork
         begin
-          core_wait(12);
+          core_wait(24);
           self.core_reset_pin = 1;
         end
         begin
@@ -2438,6 +2440,67 @@ package gavial_bench_pkg;
       core_wait(30);
       settle_status();
       expect_clean_status();
+    endtask
+
+    // FAULT_MASK written well inside a core reset (interface specification,
+    // sections 6.3 and 8): the ring registers are sent to the core again when
+    // the reset ends, so the first fault after it is judged by the mask as
+    // written. A .pop at depth 0 waits for the first cycle after the reset,
+    // and its underflow is raised about eight cycles after the readies rise.
+    // Case 0 unmasks the stack category in the reset, so the flag rises and
+    // holds; case 1 masks it, so the flag never rises.
+    task core_reset_mask_case(logic [3:0] prior, logic [3:0] written, int write_at, int length);
+      longint      start;
+      int          edges;
+      logic [31:0] value;
+
+      mask_write(prior);
+      ring_wait(4);
+      self.iss_mode = ISS_HIGH;
+      self.fault_mode = written[3] ? FAULT_LOW : FAULT_ANY;
+      @(ring_fall);
+      start = self.ring_edge_count;
+      self.core_reset_pin = 0;
+      ring_wait(write_at);
+      ring_write(ADDR_FAULT_MASK, {28'b0, written});
+      expect_register(ADDR_FAULT_MASK, {28'b0, written}, '1, "FAULT_MASK written in a core reset");
+      if (self.ring_edge_count >= start + length - 4) fail("mask write in the core reset took too long");
+      while (self.ring_edge_count < start + length) @(ring_fall);
+      send(LAST_WARP, pop_instr());
+      @(core_fall);
+      self.core_reset_pin = 1;
+      edges = 0;
+      while (west_directed.size() != 0) begin
+        @(core_fall);
+        if (++edges > 6) fail(".pop offered at the end of a core reset not accepted within two cycles");
+      end
+      self.fault_rise_edge = -1;
+      faults.mask = written;
+      core_wait(40);
+      // Unmasked, the flag rises with the category, a cycle after the
+      // packet; a mask that arrives late raises it only when it falls
+      if (!written[3] && (self.fault_rise_edge < model.warps[LAST_WARP].last_issue_edge
+                          || self.fault_rise_edge > model.warps[LAST_WARP].last_issue_edge + 4))
+        fail($sformatf("fault_flag rose at edge %0d for an underflow issued at edge %0d, with FAULT_MASK 0",
+                       self.fault_rise_edge, model.warps[LAST_WARP].last_issue_edge));
+      faults.step(4'h8, 0, '0);
+      faults.log_error(CODE_UNDERFLOW, 0, LAST_WARP);
+      faults.log_error(CODE_UNDERFLOW, 1, LAST_WARP);
+      follow_flag();
+      ring_wait(8);
+      expect_register(ADDR_FAULT_STATUS, written[3] ? 32'h008 : 32'h108, '1,
+                      $sformatf("FAULT_STATUS after FAULT_MASK %0h was written in a core reset (before %0h)",
+                                written, prior));
+      expect_faults($sformatf("after FAULT_MASK %0h was written in a core reset", written));
+      fault_clear();
+      mask_write(4'h0);
+    endtask
+
+    task test_core_reset_mask();
+      core_reset_mask_case(4'h8, 4'h0, 8, 24);
+      core_reset_mask_case(4'h0, 4'h8, 12, 40);
+      core_reset_mask_case(4'h8, 4'h0, 12, 40);
+      core_reset_mask_case(4'h0, 4'h8, 8, 24);
     endtask
 
     // Ring reset alone, in traffic
@@ -3550,6 +3613,7 @@ package gavial_bench_pkg;
         "hazards":      test_hazards();
         "backpressure": test_backpressure();
         "core_reset":   test_core_reset();
+        "core_reset_mask": test_core_reset_mask();
         "ring_reset":   test_ring_reset();
         "ring_status":  test_ring_status();
         "bist":         test_bist();
