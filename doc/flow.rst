@@ -480,7 +480,7 @@ Setting                         Value
 Tree cells                      BUFx4, BUFx8, BUFx12 (LVT), root BUFx12
 Clock wire estimate             M5 (``set_wire_rc -clock -layer M5``)
 Skew bound                      40 ps, none spent on purpose
-Slew aim at register pins       64 ps
+Slew aim at register pins       60 ps
 Slew limit on the clock path    72 ps, for this stage only
 Wide rule on gate nets          width and spacing x2 where a gate sees
                                 more than 40 ps at TT
@@ -490,11 +490,13 @@ Inferred gates                  ICGx4 (LVT) where their flops spread over
 Reach of a gate's leaf          25 um (``gate_leaf_reach``)
 ==============================  ===========================================
 
-The slew aims are 1.6 times 40 ps and 45 ps, the values to which the tree
-builder eases those aims when it judges them out of reach in a tree of fair
-size, as it did for release 1.3. Whether it eases them turned on three added
-ring flops, and the tree held to 40 ps had 2,958 buffers and 183 ps of skew
-(run 75), so the eased values are set outright.
+The tree builder eases slew aims that it judges out of reach in a tree of
+fair size to 1.6 times their value, as it did with the 40 ps and 45 ps of
+release 1.3. Whether it eases them turned on three added ring flops, and the
+tree held to 40 ps had 2,958 buffers and 183 ps of skew (run 75), so the
+aims are given near the eased values. At the eased 64 ps the registers of
+one leaf reached 60.2 ps at TT after routing (run 78), over sign-off's
+60 ps, so the aim at the register pins is 60 ps.
 
 Before the tree is built, the flops behind each inferred clock gate are
 connected straight to the clock root and the gate is taken off the tree, so

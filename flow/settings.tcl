@@ -152,8 +152,9 @@ set clock_repair_skew  50
 # The tree builder eases slew aims that it cannot keep in a tree of fair
 # size to 1.6 times their value, and whether it does so turned on three added
 # ring flops: held to 40 ps it built 2,958 buffers and 183 ps of skew. The
-# eased aims are therefore given outright.
-set clock_max_slew     64
+# aims are therefore given near the eased ones, 60 ps at the registers, since
+# 64 ps left one leaf's registers at 60.2 ps at TT after routing.
+set clock_max_slew     60
 set clock_path_slew    72
 set sram_clock_pins    {clk wclk rclk}
 set sram_clock_buffer  BUFx12_ASAP7_75t_L
