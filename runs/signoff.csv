@@ -34,16 +34,16 @@ gavial_dcls_eco1,wire_length_um,546612
 gavial_dcls_lp,bench_fault_latency_cycles,4
 gavial_dcls_lp,bench_issue_latency_cycles,6
 gavial_dcls_lp,bench_issue_mips,800
-gavial_dcls_lp,cell_area_um2,8973.82
+gavial_dcls_lp,cell_area_um2,9029.44
 gavial_dcls_lp,core_area_um2,20428.3
 gavial_dcls_lp,die_area_um2,21068.1
-gavial_dcls_lp,excepted_endpoints,27038
-gavial_dcls_lp,exceptions,22
-gavial_dcls_lp,hold_slack_ns,0.011493
+gavial_dcls_lp,excepted_endpoints,26578
+gavial_dcls_lp,exceptions,21
+gavial_dcls_lp,hold_slack_ns,0.016223
 gavial_dcls_lp,max_delays_ns,11.25
 gavial_dcls_lp,period_ns,1.25
-gavial_dcls_lp,power_mw,32.7036
-gavial_dcls_lp,setup_slack_ns,0.072554
-gavial_dcls_lp,synth_cells,48780
-gavial_dcls_lp,timed_endpoints,100678
-gavial_dcls_lp,wire_length_um,539476
+gavial_dcls_lp,power_mw,32.7821
+gavial_dcls_lp,setup_slack_ns,0.060088
+gavial_dcls_lp,synth_cells,48809
+gavial_dcls_lp,timed_endpoints,113053
+gavial_dcls_lp,wire_length_um,535613
