@@ -122,13 +122,10 @@ toggles over flops times cycles. The units are told apart by instance path.
 
 ``toggle-rate-two-state`` runs the same window from a random start in two
 states (``CHECK_TWO_STATE``), and its activity file feeds the design-point
-estimate. The four-state run of the netlist stops on unknowns that the
-testbench's power-on sequence leaves behind: it releases the core reset after
-15.6 ns, before the ring reset has crossed into the core domain and under the
-30 ns of the datasheet (``doc/integration.rst``, section 6.2), and the ring
-node's inferred clock gates then take an unknown enable that silicon resolves
-either way (``runs/23_power_closure.rst``). The bench is part of the locked
-sources, so the four-state run stays as it is and stays listed.
+estimate. The testbench holds both resets for the datasheet's 30 ns at
+power-on (``doc/integration.rst``, section 6.2), so each domain has seen the
+other's reset before its own ends, and the four-state run of the netlist
+leaves no flop unknown in the window (run 84).
 
 3.5 Clock skew and port registers
 ---------------------------------
@@ -352,34 +349,34 @@ The self-tests of the checks in ``checks.mk`` and of ``check-views``,
 5 Results
 =========
 
-The own checks of ``make signoff`` on a clean clone of commit 371328e, the
-layout of release 1.3 (run 73), are listed below beside those of release 1.1
-(run 41). The clock check read the SPEF of that run's sign-off, and the IR
+The own checks of ``make signoff`` on a clean clone of commit fb97cce, the
+layout of release 1.4 (run 84), are listed below beside those of release 1.3
+(run 73). The clock check read the SPEF of that run's sign-off, and the IR
 map and the estimate its ``ir`` output.
 
 =========================  ======  ==============================================  ==================================
-Make target                Result  Figure, release 1.3 (run 73)                    Release 1.1 (run 41)
+Make target                Result  Figure, release 1.4 (run 84)                    Release 1.3 (run 73)
 =========================  ======  ==============================================  ==================================
-``scan-sim``               Pass    16 chains as listed, 756 and 755 flops in       Pass, band 633 (1) and 632 (0)
-                                   each copy, 642 (0) and 641 (1) in the band
+``scan-sim``               Pass    16 chains as listed, 756 and 755 flops in       Pass, band 642 (0) and 641 (1)
+                                   each copy, 643 (1) and 643 (1) in the band
 ``xprop-sim``              Pass    0 unknown outputs at 291 falling edges, 26 of   Pass
                                    27 control bits unknown at the start
 ``bist-sim``               Pass    ``BIST_STATUS`` 0x1A, 0x12 and 0x92 as          Pass
                                    expected
-``toggle-rate``            Fail    The four-state virus run stopped at 148.125 ns  Fail, 11.4% of 11,843 flops
-                                   on unknown ``dec_ready[3:0]``, so no figure
-``toggle-rate-two-state``  Fail    Bench passed, 0 unknown flops, 11.4% of         not run
-                                   11,861 flops
-``slvt-share``             Pass    0.0% of 55,551 logic cells                      Pass, 0.0% of 61,362
-``clock-skew``             Fail    Skew 80.5 ps (SS) and 45.0 ps (FF), port        Pass, 60.1 ps and 40.7 ps,
-                                   registers 28.9 ps and 15.8 ps off the mean,     29.0 ps and 16.6 ps
+``toggle-rate``            Fail    Bench passed, 0 unknown flops, 11.4% of         Fail, the four-state run stopped
+                                   11,864 flops                                    at 148.125 ns, no figure
+``toggle-rate-two-state``  Fail    Bench passed, 0 unknown flops, 11.4% of         Fail, 11.4% of 11,861 flops
+                                   11,864 flops
+``slvt-share``             Pass    0.0% of 55,923 logic cells                      Pass, 0.0% of 55,551
+``clock-skew``             Pass    Skew 75.4 ps (SS) and 44.9 ps (FF), port        Fail, 80.5 ps and 45.0 ps,
+                                   registers 37.9 ps and 20.9 ps off the mean,     28.9 ps and 15.8 ps
                                    sign-off SPEF
 ``separation``             Pass    11.07 um                                        Pass, 11.07 um
-``outline``                Pass    Aspect 1.6000, 52.6% at synthesis               Pass, 52.9%
-``ir-map``                 Pass    1.50% (VDD) and 1.25% (VSS) at 1.25 times       Pass, 1.46% and 1.35% at 1.25
-                                   32.70 mW                                        times 35.8 mW
-``check-views``            Pass    None of 8,850 arcs and checks optimistic        Pass, 0 of 8,850 optimistic
-``ir-estimate``            Pass    2.15% (VDD) and 1.77% (VSS) at 1.25 times       Pass, 1.97% (VDD) and 1.87% (VSS)
+``outline``                Pass    Aspect 1.6000, 52.6% at synthesis               Pass, 52.6%
+``ir-map``                 Pass    1.43% (VDD) and 1.31% (VSS) at 1.25 times       Pass, 1.50% and 1.25% at 1.25
+                                   32.78 mW                                        times 32.70 mW
+``check-views``            Pass    None of 8,862 arcs and checks optimistic        Pass, 0 of 8,850 optimistic
+``ir-estimate``            Pass    1.83% (VDD) and 1.80% (VSS) at 1.25 times       Pass, 2.15% (VDD) and 1.77% (VSS)
 =========================  ======  ==============================================  ==================================
 
 The base grid's map (run 28) read 3.18% (VDD) and 2.86% (VSS) at 1.25 times
@@ -392,6 +389,7 @@ why: the copies hold most of the flops in per-warp state (buffers, heads,
 stacks and scoreboard), and a warp's state changes only when that warp is
 written or granted, while the 20 warps share one issue a cycle. The
 specification's register budget (section 7.5) bounds the average at 17.9%.
+The figures are those of the four-state run of release 1.4 (run 84).
 
 ===============  ======  ==========
 Unit             Flops   Toggle
@@ -400,7 +398,7 @@ Primary          5,289   7.2%
 Shadow           5,289   7.2%
 Input stage      226     84.2%
 Comparator       477     52.1%
-Ring             370     0.1%
+Ring             391     0.1%
 East delay       188     76.6%
 Clock and reset  4       0.0%
 ===============  ======  ==========
@@ -427,8 +425,9 @@ The points below are not covered or rest on assumptions.
   carries their pessimism and no timing.
 - The two-state toggle run starts from one random state (seed 1) and shows
   no unknown, so it cannot find a register that is used before its reset.
-- Three flops are unknown for part of the toggle window and count only their
-  known transitions.
+- A flop that is unknown for part of the toggle window counts only its
+  known transitions. The runs of release 1.4 have none (run 84).
+
 - The power estimate of a trial (``flow/power_estimate.tcl``) has no
   self-test. Its figures rest on placement parasitics and on the activity of
   a sign-off run of the same synthesized netlist.

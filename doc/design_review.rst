@@ -278,7 +278,7 @@ done about it.
        and no RTL changed.
      - Sign-off's equivalence of the re-spin's netlist with the RTL that
        holds the 1.2 function, and the bench's fault runs on the RTL and on
-       the re-spin's netlists, runs 60 and 73. ``make equivalence`` proves the placed
+       the re-spin's netlists, runs 60, 73 and 84 (release 1.4). ``make equivalence`` proves the placed
        gated netlist against the RTL with the synthesis stages (exit 0)
    * - P2
      - Power averaged over the whole virus run counts reset, set-up and
@@ -289,11 +289,12 @@ done about it.
        3,589.375 ns) in the locked limits, for the 1.2 baseline and the
        re-spin alike. The toggle figure is measured again and stays listed.
      - Sign-off's power check on the rebuilt 1.2 layout (run 48, 36.58 mW)
-       and on the released re-spin (run 73, 32.70 mW). The toggle figure,
-       11.4%, comes from the own two-state run and from sign-off's activity
-       of run 73 (``make activity-toggle``), since the own toggle check's
-       four-state run fails on the testbench's short reset, which stays
-       listed
+       and on the released re-spin (run 73, 32.70 mW) and release 1.4
+       (run 84, 32.78 mW). The toggle figure, 11.4%, comes from the own
+       four-state and two-state runs and from sign-off's activity of run 84
+       (``make activity-toggle``); in run 73 the four-state run failed on
+       the testbench's short power-on reset, which the bench of release 1.4
+       no longer has
    * - P3
      - Folding 1.2 into the main sources breaks the rebuild of release 1.2,
        whose patch no longer applies, and the 1.1 start layout would be built
@@ -312,8 +313,8 @@ done about it.
      - The outline stays as fixed at RTL freeze (``frozen_die``), the
        re-spin's utilization is reported beside the freeze figure, and
        nothing is added to restore it.
-     - Sign-off's frozen check (7 of 7) and the own ``outline`` check, run
-       73: 183.60 x 114.75 um, 52.6% against 52.9% at freeze
+     - Sign-off's frozen check (7 of 7) and the own ``outline`` check, runs
+       73 and 84: 183.60 x 114.75 um, 52.6% against 52.9% at freeze
    * - P5
      - A bare positive hold slack gives margin away, since chip-level flat
        timing reads hold inside a block 4 to 6 ps worse, and an ECO can
@@ -323,4 +324,4 @@ done about it.
        25 ps in every mode and corner (goals of the locked limits), and the
        hold repair margin is set from the worst measured loss (20 ps).
      - Sign-off's slack figures against the goals, run 73: setup +72.6 ps,
-       hold +11.5 ps. ``make hold-loss`` on run 51 measured 9.7 ps
+       hold +11.5 ps; run 84 (release 1.4): setup +60.1 ps, hold +16.2 ps. ``make hold-loss`` on run 51 measured 9.7 ps

@@ -42,8 +42,8 @@ No.   Script                Checkpoint          Work
 
 Synthesis infers clock gates (ICGx1_ASAP7_75t_R) on the registers' existing
 enables, in place of their hold multiplexers, and names every register by its
-unit's instance path. The current netlist has 48,790 cells, with 360 inferred
-gates over 1,870 flops. Each copy is a kept module, so a gate serves the
+unit's instance path. The netlist of release 1.4 has 48,809 cells, with 361 inferred
+gates over 1,875 flops. Each copy is a kept module, so a gate serves the
 registers of one copy only. The compare unit (``u_compare``) gets no gate, so
 the compare vector, its delay lines and the comparator are never gated and
 every cycle in which both copies run is compared. The input stage
@@ -570,24 +570,25 @@ Port registers off the mean arrival             62.5 ps
 Clock pin slew at TT                            60 ps
 ==============================================  ==============
 
-The current layout gives the estimates below, after the tree stage and on
-the routed wires.
+The layout of release 1.4 (run 84) gives the estimates below, after the
+tree stage and on the routed wires.
 
 ==============================================  ==============
 Figure                                          Estimate
 ==============================================  ==============
-Skew after the tree, SS                         74.7 ps
-Port registers off the mean after the tree, SS  27.3 ps
-Worst clock pin slew after the tree, TT         77.0 ps
-Skew on the routed wires, SS                    74.3 ps
-Clock tree buffers after routing                1,348
+Skew after the tree, SS                         73.9 ps
+Port registers off the mean after the tree, SS  33.5 ps
+Worst clock pin slew after the tree, TT         62.7 ps
+Skew on the routed wires, SS                    76.9 ps
+Clock tree buffers after routing                1,408
 ==============================================  ==============
 
-The tree of release 1.2 had 2,405 buffers. The slew aim is missed on a few
-dozen inferred gates that hang on leaves 45 um tall, with 77.0 ps at the
-worst gate, because the tree builder places leaf buffers only where rows
-have room, next to the band. Sign-off judges clock slew at the register
-pins, where the routed layout of release 1.3 reads under 50 ps at TT.
+The trees of releases 1.3 and 1.2 had 1,348 and 2,405 buffers. The slew aim
+is missed at a few inferred gates that hang on tall leaves, with 62.7 ps at
+the worst gate (77.0 ps in release 1.3), because the tree builder places
+leaf buffers only where rows have room, next to the band. Sign-off judges
+clock slew at the register pins, where the routed layout of release 1.4
+reads 46.0 ps at most at TT.
 
 The trials below hung the inferred gates in other ways and did not serve.
 Their figures are the tree stage's estimates, with those of the current flow

@@ -13,15 +13,17 @@ instructions on its east edge, and is configured and tested over a register
 ring on its south edge. The block is built with ``NUM_WARPS`` = 20, so warp
 numbers are 5 bits wide and ``dec_ready`` has 20 bits.
 
-The main figures of the delivered layout are listed below for release 1.3,
-which sign-off judged in run 73, beside those of releases 1.2 (run 46) and
-1.1 (run 41). Release 1.3 is a power re-spin of release 1.2 with the same
-function, ports, pins, outline and top grid. The runs are listed in
-``runs/README.rst``, and run 73 is recorded in ``runs/24_release_1_3.rst``.
-The figures of release 1.0 (run 32) are in the release note.
+The main figures of the delivered layout are listed below for release 1.4,
+which sign-off judged in run 84, beside those of releases 1.3 (run 73) and 1.2
+(run 46). Release 1.4 keeps the ports, pins, outline and top grid of releases
+1.2 and 1.3 and mends the ring node's crossings through a reset of either
+domain and the timing of ``scan_en`` in shift mode (release note, section 1).
+The runs are listed in ``runs/README.rst``, and run 84 is recorded in
+``runs/25_release_1_4.rst``. The figures of releases 1.1 and 1.0 are in the
+release note.
 
 ==============================  ============================  ============================  ============================
-Figure                          Release 1.3 (run 73)          Release 1.2 (run 46)          Release 1.1 (run 41)
+Figure                          Release 1.4 (run 84)          Release 1.3 (run 73)          Release 1.2 (run 46)
 ==============================  ============================  ============================  ============================
 Outline                         183.600 x 114.750 um          183.600 x 114.750 um          183.600 x 114.750 um
                                 (21,068 um2)                  (21,068 um2)                  (21,068 um2)
@@ -30,35 +32,38 @@ Ring clock                      100 MHz, asynchronous         100 MHz, asynchron
 Throughput                      800 M warp instr./s           800 M warp instr./s           800 M warp instr./s
 Issue latency                   6 cycles                      6 cycles                      6 cycles
 Fault latency                   4 cycles                      4 cycles                      4 cycles
-Worst setup slack, every mode   +72.6 ps (func, SS)           +94.4 ps (func, SS)           +94.7 ps (func, SS)
-Worst hold slack, every mode    +11.5 ps (FF)                 +12.4 ps (capture, FF)        +18.7 ps (FF)
-Power, virus window             32.70 mW                      36.58 mW (run 48)             not measured
-Flops                           11,861                        11,861                        11,843
-Clock gates                     482 (360 inferred)            122                           122
-Cells, without taps and fill    55,561                        61,543                        61,362
+Worst setup slack, every mode   +60.1 ps (func, SS)           +72.6 ps (func, SS)           +94.4 ps (func, SS)
+Worst hold slack, every mode    +16.2 ps (FF)                 +11.5 ps (FF)                 +12.4 ps (capture, FF)
+Power, virus window             32.78 mW                      32.70 mW                      36.58 mW (run 48)
+Flops                           11,864                        11,861                        11,861
+Clock gates                     483 (361 inferred)            482 (360 inferred)            122
+Cells, without taps and fill    55,923                        55,561                        61,543
 SRAM macros                     Eight 64x64 two-port, two     The same                      The same
                                 256x64 single-port
 ==============================  ============================  ============================  ============================
 
-The worst setup path of release 1.3 runs from ``dec_instr[54]`` into the
-input register, and its worst hold path is the scan path from
-``u_primary.u_ibuf.g_head[0].data[34]`` to the scan input of
-``u_primary.u_ibuf.g_head[8].data[32]``, with +11.5 ps at FF in every mode.
-The worst setup path of releases 1.2 and 1.1 runs from ``dec_warp[1]`` into
-the input register. The worst hold path of release 1.2 runs from
-``ring_in_data[5]`` to ``u_ring.clear_select_pending[5]``, with +12.4 ps in
-capture mode and +16.3 ps in func mode at FF. That of release 1.1 runs from
-the primary's stack address register into its stack SRAM.
+The worst setup path of release 1.4 runs from ``dec_instr[16]`` into the input
+register, and its worst hold path is the scan path from
+``u_shadow.u_ibuf.g_head[0].data[46]`` to the scan input of
+``u_shadow.u_ibuf.g_head[5].data[41]``, with +16.2 ps at FF in every mode.
+Those of release 1.3 ran from ``dec_instr[54]`` into the input register and
+along the scan path from ``u_primary.u_ibuf.g_head[0].data[34]`` to
+``u_primary.u_ibuf.g_head[8].data[32]`` (+11.5 ps). The worst setup path of
+release 1.2 runs from ``dec_warp[1]`` into the input register. The worst hold
+path of release 1.2 runs from ``ring_in_data[5]`` to
+``u_ring.clear_select_pending[5]``, with +12.4 ps in capture mode and +16.3 ps
+in func mode at FF.
 
 Port behaviour and registers are defined in the interface specification. This
 datasheet gives what the chip needs to place, feed, clock, connect and test
-the sixteen instances. Releases 1.3, 1.2 and 1.1 are commits 2883563,
-e6ceb8b and ad36ff4. Release 1.3 passed every check of sign-off and met every
-goal, and section 12 lists the own checks that stay open. The function described here is that of releases 1.2
-and 1.3, and the release note gives how earlier releases differ. Every figure
-of release 1.3 in this datasheet was measured on the 1.3 layout in run 73,
-and every figure of release 1.2 on the 1.2 layout in run 46, unless the text
-names another run.
+the sixteen instances. Releases 1.4, 1.3 and 1.2 are commits 3699ba3, 2883563
+and e6ceb8b. Release 1.4 passed every check of sign-off and met every goal,
+and section 12 lists the own check that stays open. The function described
+here is that of release 1.4, and the release note gives how earlier releases
+differ. Every figure of release 1.4 in this datasheet was measured on the 1.4
+layout in run 84, every figure of release 1.3 on the 1.3 layout in run 73, and
+every figure of release 1.2 on the 1.2 layout in run 46, unless the text names
+another run.
 
 2 Views and placement
 =====================
@@ -86,9 +91,10 @@ views to each other (ports, pin layers and edges, die, supplies) and every
 arc and check of every port bit of the models to the routed netlist timed on
 the same parasitics, and fails on any arc that is optimistic, early or late,
 at any corner. ``make signoff`` writes the views from the layout that it
-signs off and from that sign-off's parasitics. In run 46 the check passed on
-all 17 views of release 1.2, and none of the 8,850 arcs and checks of the six
-models was optimistic.
+signs off and from that sign-off's parasitics. In run 84 the check passed on
+all 17 views of release 1.4, and none of the 8,862 arcs and checks of the six
+models was optimistic. The shift models carry the setup and hold checks of
+``scan_en``.
 
 The abstract blocks every metal layer over the whole outline, so the chip
 routes nothing across an instance and reaches it only at its pins. Signal pins
@@ -166,32 +172,37 @@ macro's Liberty carries. Sign-off therefore reads a copy of the SRAM Liberty
 without its power groups (``make macro-views``), so that each macro draws
 exactly the specification's figure.
 
-Release 1.3 is judged over the virus run's measurement window (589.375 to
-3,589.375 ns), in which the workload runs as specified, without reset,
-set-up and drain. The table gives release 1.3 (run 73) and release 1.2 (run
-48, its rebuilt layout) over that window, and releases 1.2 (run 46) and 1.1
-(run 41) over the whole virus run, as they were signed off.
+Releases 1.4 and 1.3 are judged over the virus run's measurement window
+(589.375 to 3,589.375 ns), in which the workload runs as specified, without
+reset, set-up and drain. The table gives release 1.4 (run 84), release 1.3
+(run 73) and release 1.2 (run 48, its rebuilt layout) over that window, and
+release 1.2 (run 46) over the whole virus run, as it was signed off.
 
 ===================================  ==========  ==========  ==========  ==========
-Part, power (mW)                     1.3,        1.2,        1.2, whole  1.1, whole
-                                     window      window      run         run
+Part, power (mW)                     1.4,        1.3,        1.2,        1.2, whole
+                                     window      window      window      run
 ===================================  ==========  ==========  ==========  ==========
-Clock network                        3.75        5.77        5.78        5.78
-Registers                            7.46        9.05        8.80        8.79
-Combinational logic                  7.82        8.09        7.55        7.54
-SRAMs, 8 x 1.2 mW and 2 x 2.0 mW     13.68       13.67       13.66       13.66
-Total                                32.70       36.58       35.8        35.8
+Clock network                        3.88        3.75        5.77        5.78
+Registers                            7.42        7.46        9.05        8.80
+Combinational logic                  7.79        7.82        8.09        7.55
+SRAMs, 8 x 1.2 mW and 2 x 2.0 mW     13.69       13.68       13.67       13.66
+Total                                32.78       32.70       36.58       35.8
 ===================================  ==========  ==========  ==========  ==========
 
-In release 1.3, synthesis puts 360 clock gates in front of 1,870 flops that
-hold their value through most cycles, the clock tree has 1,348 buffers in
-place of 2,405, and hold repair pads with 1,492 cells in place of 4,187. Leakage is 0.02 mW of the total in every release. The
+In release 1.4, synthesis puts 361 clock gates in front of 1,875 flops that
+hold their value through most cycles, the clock tree has 1,408 buffers and
+hold repair pads with 1,672 cells. Release 1.3 had 360
+gates over 1,870 flops, a tree of 1,348 buffers and 1,492 hold cells, and
+release 1.2 2,405 tree buffers and 4,187 hold cells. The clock network of
+1.4 draws 0.13 mW more than that of 1.3, and its tree aims at 60 ps of slew
+at the registers (``doc/flow.rst``, section 6). Leakage is 0.02 mW of
+the total in every release. The
 virus run reaches 11.4% flop toggle in every release, not the 30% of the
 specification (section 12), so a workload with more toggle would draw more.
 The grid is sized for 30% flop toggle by estimate (specification, section
 7.6), at which release 1.2 would draw about 66 mW (65.9 mW in run 46, method
-in ``runs/14_design_point.rst``) and release 1.3 about 59 mW (58.76 mW in
-run 73).
+in ``runs/14_design_point.rst``) release 1.3 about 59 mW (58.76 mW in run
+73) and release 1.4 about 59 mW (59.05 mW in run 84).
 
 Run 22 was made before sign-off read the copy. It added the specification's
 figures to the models' own tables, analysed 72.0 mW (53.7 mW of it SRAM) and
@@ -201,9 +212,9 @@ is superseded for power and IR drop.
 ------------------------------------
 
 The block has one supply, VDD with its ground VSS, and each rail carries the
-whole current. The figures of release 1.3 (run 73) and release 1.2 (run 46)
-are listed below, and run 41 gave the figures of 1.2 for release 1.1 at the
-precision shown. The drop is the block's own, from ideal sources at the
+whole current. The figures of release 1.4 (run 84), release 1.3 (run 73)
+and release 1.2 (run 46) are listed below, and run 41 gave the figures of
+1.2 for release 1.1 at the precision shown. The drop is the block's own, from ideal sources at the
 pads, and the 1.25 times figure is the own IR map's scaling of it. The
 design point is the estimate of section 7.6 of the specification, sign-off's
 drop scaled to 30% flop toggle, at 1.25 times. The specification's limits
@@ -212,17 +223,18 @@ are 2.4% at the virus power and 3% at 1.25 times.
 =======  ====  ===========  =====  ===================  ================  ====================
 Release  Rail  Current      Bumps  Drop, virus power    Drop, 1.25 times  Design point, 1.25x
 =======  ====  ===========  =====  ===================  ================  ====================
+1.4      VDD   46.8 mA      4      1.15% (8.0 mV)       1.43%             1.83% (estimate)
+1.4      VSS   46.8 mA      4      1.05% (7.3 mV)       1.31%             1.80% (estimate)
 1.3      VDD   46.7 mA      4      1.20% (8.4 mV)       1.50%             2.15% (estimate)
 1.3      VSS   46.7 mA      4      1.00% (7.0 mV)       1.25%             1.77% (estimate)
 1.2      VDD   51.1 mA      4      1.17% (8.2 mV)       1.46%             1.97% (estimate)
 1.2      VSS   51.1 mA      4      1.08% (7.6 mV)       1.35%             1.87% (estimate)
 =======  ====  ===========  =====  ===================  ================  ====================
 
-The current of release 1.3 is the 32.70 mW over the virus window at 0.70 V,
-so each bump carries about 12 mA. Its VDD drop is 0.2 mV above that of
-release 1.2 although the block draws less, and the cause of the rise was not
-analysed. In
-every release the worst spots of both rails at the virus power are the SRAM
+The current of release 1.4 is the 32.78 mW over the virus window at 0.70 V,
+so each bump carries about 12 mA. The VDD drop of release 1.3 was 0.2 mV
+above that of release 1.2 although the block drew less, and the cause of
+that rise was not analysed. In every release the worst spots of both rails at the virus power are the SRAM
 clock buffers at the west end of the SRAM rows, the farthest loads from their
 rails' bumps, at (11.1 to 11.3, 111.5) um on VDD and (11.3 to 11.4, 3.8) um
 on VSS. At the design point of release 1.2 they are the stack read register
@@ -249,14 +261,15 @@ Clock         Period                      Notes
 ============  ==========================  ==========================================
 
 The block is timed with 35 ps of setup and 8 ps of hold uncertainty on every
-clock. In release 1.3 its ``core_clk`` tree reaches the sinks 292 ps to
-372 ps after the pin at SS and 161 ps to 206 ps at FF (run 73, own script),
-and in
-releases 1.2 and 1.1 287 ps to 347 ps at SS and 156 ps to 197 ps at FF. The
-skew at SS over every sink, SRAM clock pins included, is 80.5 ps in release
-1.3 by the own script (section 12) and 73.8 ps by sign-off, 59.5 ps in
-release 1.2 (run 46) and 60.1 ps in release 1.1 (run 41). In release 1.3
-the flops behind the inferred clock gates are clocked through a gate from a
+clock. In release 1.4 its ``core_clk`` tree reaches the sinks 296 ps to
+371 ps after the pin at SS and 160 ps to 205 ps at FF (run 84, own script),
+in release 1.3 292 ps to 372 ps and 161 ps to 206 ps, and in releases 1.2
+and 1.1 287 ps to 347 ps at SS and 156 ps to 197 ps at FF. The skew at SS
+over every sink, SRAM clock pins included, is 75.4 ps in release 1.4 by the
+own script and 73.7 ps by sign-off, 80.5 ps and 73.8 ps in release 1.3, and
+59.5 ps in release 1.2 (run 46). The largest clock slew at a register pin
+is 46.0 ps at TT by sign-off (limit 60 ps). From release 1.3 on the flops
+behind the inferred clock gates are clocked through a gate from a
 leaf of the tree, and the gates have ``scan_en`` on their test enable. The port budgets of section 3 count
 from the mean arrival at the port registers, so the chip's timing of the
 links uses the timing models of section 2, which carry the insertion delay.
@@ -447,22 +460,23 @@ The scan flop has only an inverted output, so data inverts at every flop. A
 chain of parity 1 shows at ``scan_out`` the complement of what entered at
 ``scan_in``, and a chain of parity 0 shows it true. The chains of the final
 netlist are listed below, as measured by the shift simulation of each
-release (runs 60, 46 and 41).
+release (runs 84, 60 and 46).
 
-========  =======  =====  ======  ==========  ==========  ======
-Chains    Region   1.3    Parity  1.2         1.1         Parity
-                   flops  1.3     flops       flops       1.2
-========  =======  =====  ======  ==========  ==========  ======
-0 to 3    Primary  756    0       756         756         0
-4 to 6    Primary  755    1       755         755         1
-7 to 10   Shadow   756    0       756         756         0
-11 to 13  Shadow   755    1       755         755         1
-14        Band     642    0       649         633         1
-15        Band     641    1       634         632         0
-========  =======  =====  ======  ==========  ==========  ======
+========  =======  =====  ======  =====  ======  =====  ======
+Chains    Region   1.4    Parity  1.3    Parity  1.2    Parity
+                   flops  1.4     flops  1.3     flops  1.2
+========  =======  =====  ======  =====  ======  =====  ======
+0 to 3    Primary  756    0       756    0       756    0
+4 to 6    Primary  755    1       755    1       755    1
+7 to 10   Shadow   756    0       756    0       756    0
+11 to 13  Shadow   755    1       755    1       755    1
+14        Band     643    1       642    0       649    1
+15        Band     643    1       641    1       634    0
+========  =======  =====  ======  =====  ======  =====  ======
 
-The chains hold 11,861 flops in releases 1.3 and 1.2 and 11,843 in release
-1.1. The order of every chain, flop by flop from ``scan_in``, is written to
+The chains hold 11,864 flops in release 1.4, 11,861 in releases 1.3 and
+1.2 and 11,843 in release 1.1. The order of every chain, flop by flop from
+``scan_in``, is written to
 ``scan_chains_final.txt`` beside the routed layout, in ``build/flow/`` for
 the main flow and in ``build/release/1.2/build/eco/`` for release 1.2 as
 ``make release-1-2`` rebuilds it.
@@ -470,19 +484,22 @@ the main flow and in ``build/release/1.2/build/eco/`` for release 1.2 as
 10.2 Shift and capture
 ----------------------
 
-The longest chain, 756 flops in both releases, sets the shift time. One load
+The longest chain, 756 flops in every release, sets the shift time. One load
 takes 756 cycles, 7.56 us at 100 MHz. The unload of one pattern overlaps the
 load of the next, so a pattern costs 757 cycles (756 shifts and one capture
 cycle) when ``scan_en`` changes within one cycle, and N patterns take
 757 N + 756 cycles with the last unload.
-The shorter chains take leading pad bits.
+The shorter chains take leading pad bits. ``scan_en`` is timed in shift
+mode from its pin to every SE pin and clock-gate test enable within the
+4.5 ns budget of the scan ports, and the shift timing models carry its
+setup and hold checks.
 
 For capture, ``scan_en`` falls and one ``core_clk`` cycle of 10 ns captures
 through the functional logic, with the ring domain on ``core_clk`` as in
 shift. The tester applies the functional inputs and strobes the functional
 outputs and ``scan_out`` within 4.5 ns of that cycle. Sign-off times the
-capture mode at every corner (runs 46 and 41). Capture through the logic has
-not been simulated in either release, and no ATPG patterns are delivered
+capture mode at every corner (runs 84, 73 and 46). Capture through the logic
+has not been simulated in any release, and no ATPG patterns are delivered
 (section 12).
 
 Shift and capture leave chain data in every fault register and in
@@ -534,46 +551,28 @@ the test fail, so the failure path can be exercised at start-up as well.
 12 Limits and open items
 ========================
 
-Release 1.3 passed every check of the sign-off command and met every goal
-in the whole run of run 73, and the release bars passed on the same clone at
-the release commit (run 74, SIGNOFF PASS). Three own checks missed on its layout
-and stand on ``signoff/pending``. Release 1.2 is signed off. The whole
-sign-off of run 46 passed all 29 checks of its configuration on the release
-commit, and the own checks passed apart from the toggle rate. The release
-bars then passed on the same clone (run 47), with the record check within 2%
-of the figures of run 46. Release 1.1 was signed off by run 41 on its own
-release commit, with the same single miss.
+Release 1.4 passed every check of the sign-off command and met every goal
+in the whole run of run 84, and the release bars passed on the same layout
+at the release commit (run 85). One own check misses on its layout and
+stands on ``signoff/pending``. Release 1.3 was signed off by runs 73 and 74, and release 1.2 by runs 46
+and 47.
 
 ==============================  ==============================================  ======  ===
 Item                            Figure                                          Limit   Run
 ==============================  ==============================================  ======  ===
+Virus flop toggle rate, 1.4     11.4% of 11,864 flops over 2,400 cycles         30%     84
+                                (four-state and two-state runs, sign-off's
+                                activity)
 Virus flop toggle rate, 1.3     11.4% of 11,861 flops over 2,400 cycles         30%     73
-                                (two-state run and sign-off's activity)
-Own toggle check, 1.3           Four-state virus run stops at 148.125 ns on     Runs    73
-                                unknown ``dec_ready`` bits
-Core clock skew, 1.3            80.5 ps at SS (own script), 73.8 ps             80 ps   73
-                                (sign-off)
 Virus flop toggle rate, 1.2     11.4% of 11,861 flops over 2,400 cycles         30%     46
-Virus flop toggle rate, 1.1     11.4% of 11,843 flops over 2,400 cycles         30%     41
 ==============================  ==============================================  ======  ===
-
-The own toggle check's four-state run goes unknown because the testbench
-holds the core reset for 15.6 ns, under the 30 ns of section 6.2. The ring
-reset then reaches the core domain after the core reset has ended, and an
-inferred clock gate of the ring node takes an unknown enable for two cycles.
-Silicon resolves that enable either way, since the gate opens only while the
-data of its flops is 1, and with the reset held 24 cycles the run passes
-on the routed netlist of run 60
-(``runs/23_power_closure.rst``). A chip that holds each reset for the 30 ns
-of section 6.2 does not meet the case. The own skew script reads 3 to 7 ps
-more than sign-off's clocks check on the layouts measured, and the cause of
-the difference was not measured.
 
 The toggle rate misses because most flops hold per-warp state, which changes
 only in the one warp that is written or granted in a cycle. The register
 budget of the specification (section 7.5) bounds any workload at 17.9%. The
 grid is sized for 30% by estimate instead, and that estimate passes its bar
-in releases 1.3, 1.2 and 1.1 (section 5.2), but it is not a sign-off figure.
+in releases 1.4, 1.3, 1.2 and 1.1 (section 5.2), but it is not a sign-off
+figure.
 
 The points below are not covered by any run of these releases.
 

@@ -2,7 +2,147 @@
 Gavial-DCLS release note
 ========================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 of ``gavial_dcls`` is commit 3699ba3 of this repository. It
+keeps the ports, pins, pin order, outline and top power grid (M8 and M9
+straps with their V8 vias) of releases 1.2 and 1.3 in a new layout, and
+mends three faults of release 1.3. ``ID`` reads version 2, and no register,
+timing budget or software rule changed. The hand-off views are new and are
+written from the sign-off parasitics of the 1.4 layout. None of them is
+committed.
+
+- Status reads after a ring reset. Both ends of the status handshake are
+  reset by the core reset alone, so status words keep crossing through a
+  ring reset, and reads from the first ring cycle after it show the core's
+  categories, flag, log and counts. ``BIST_STATUS`` reads 0 from the first
+  cycle of a ring reset until the second status word taken from that cycle
+  on (interface specification, section 8; unit datasheet, section 6.5).
+- ``FAULT_MASK`` through a core reset. Both ends of the control handshake,
+  and the word that the core side has taken, are reset by the ring reset
+  alone, so control words keep crossing through a core reset. The core uses
+  the kept ``FAULT_MASK`` from the first ``core_clk`` edge after
+  ``core_rst_n`` rises, where release 1.3 used the mask of the start of the
+  reset until about 22 core cycles after it (interface specification,
+  section 6.3; unit datasheet, section 6.4). At power-on both resets are
+  asserted together and held for the datasheet's 30 ns (integration
+  datasheet, section 6.2).
+- ``scan_en`` in shift mode. Its paths to the SE pins and the clock gates'
+  test enables are timed with the 4.5 ns budget of the scan ports, and the
+  shift timing model carries its setup and hold checks. Release 1.3 held it
+  by case analysis and timed none of them.
+
+The ring node holds 391 flops in the RTL, three more than in 1.3, and the
+netlist 11,864 flops, 48,809 cells at synthesis and 361 inferred clock
+gates over 1,875 flops. The clock tree aims at 60 ps of slew at the
+register pins and 72 ps on the clock path (``doc/flow.rst``, section 6).
+Over the virus run's measurement window the block draws 32.78 mW, under
+the goal of 32.9 mW.
+
+The repository carries no tags, so this note and the README name the
+commit. ``make signoff`` rebuilds release 1.2 from its release commit,
+checks the frozen pins against it, builds release 1.4 and signs off
+``gavial_dcls_lp``. Releases 1.0, 1.1 and 1.2 are rebuilt from their commits
+(``make release-1-0``, ``release-1-1`` and ``release-1-2``); release 1.3 is
+rebuilt by ``make signoff`` on a clone of commit 2883563.
+
+2 Sign-off of release 1.4
+=========================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a clean clone of
+commit fb97cce with an empty home directory (run 84). It rebuilt release
+1.2 from its release commit, checked the frozen pin table against it, built
+release 1.4 from synthesis, ran the whole sign-off of ``gavial_dcls_lp``,
+then wrote the views from its parasitics and ran the own checks, the view
+check and the design-point estimate. It took 45 minutes at 8 threads. The
+release commit 3699ba3 changes no layout input of fb97cce.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 149 s
+   PASS  equiv        6 of 6 items passed, 289 s
+   PASS  crossings    15 of 15 items passed, 773 s
+   PASS  clocks       26 of 26 items passed, 1532 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS gavial_dcls_lp: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   signoff: exit codes: sign-off 0, views 0, own checks 2, estimate 0, activity toggle 0
+
+Every check of the sign-off command passed in func, shift, mbist and
+capture at SS, TT and FF, and every goal was met: power 32.782 mW (at most
+32.9), setup +60.1 ps (at least 25) and hold +16.2 ps (at least 10). The
+clone lay outside the work area that holds the locked limits, so its lock
+check had nothing to compare; ``signoff run --only lock`` on the same
+sources passed 3 of 3. The own checks passed but the toggle rate, which
+stays listed (section 3). The view check passed with none of the 8,862 arcs
+and checks optimistic, and the design-point estimate read 1.83% VDD and
+1.80% VSS at 1.25 times.
+
+``signoff run signoff/gavial_dcls_lp.toml --release`` then ran on a clean
+clone of 3699ba3 in the work area, on the layout of run 84 (run 85), in 25
+minutes. Under the release bars an open item fails, and every check passed,
+the lock check and the record check within 2% of the figures of run 84
+among them.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 237 s
+   PASS  slack        72 of 72 items passed, 423 s
+   PASS  clocks       26 of 26 items passed, 1479 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gavial_dcls_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The main figures are listed below beside those of releases 1.3, 1.2 and
+1.1; those of 1.0 are in section 5. The figures of 1.3 and earlier were
+not measured again.
+
+===================================  ====================  ====================  ====================  ====================
+Figure                               Release 1.4 (run 84)  Release 1.3 (run 73)  Release 1.2 (run 46)  Release 1.1 (run 41)
+===================================  ====================  ====================  ====================  ====================
+Worst setup slack, every mode        +60.1 ps (func, SS)   +72.6 ps (func, SS)   +94.4 ps (func, SS)   +94.7 ps (func, SS)
+Worst hold slack, every mode         +16.2 ps (FF)         +11.5 ps (FF)         +12.4 ps (capture,    +18.7 ps (FF)
+                                                                                 FF)
+Power, virus window                  32.78 mW              32.70 mW              36.58 mW (run 48)     not measured
+Static drop, virus power (2.4%)      1.15% VDD, 1.05% VSS  1.20% VDD, 1.00% VSS  1.17% VDD, 1.08% VSS  1.17% VDD, 1.08% VSS
+Static drop, 1.25 times (3%)         1.43% VDD, 1.31% VSS  1.50% VDD, 1.25% VSS  1.46% VDD, 1.35% VSS  1.46% VDD, 1.35% VSS
+Design point, 1.25 times (3%)        1.83% VDD, 1.80% VSS  2.15% VDD, 1.77% VSS  1.97% VDD, 1.87% VSS  1.97% VDD, 1.87% VSS
+                                     (estimate)            (estimate)            (estimate)            (estimate)
+Core clock skew, own script, SS      75.4 ps               80.5 ps (open)        59.5 ps               60.1 ps
+Core clock skew, sign-off            73.7 ps               73.8 ps               not recorded          not recorded
+Clock slew at registers, TT          46.0 ps (sign-off)    not recorded          not recorded          not recorded
+Port registers off the mean, SS      37.9 ps               28.9 ps               28.2 ps               29.0 ps
+Throughput, issue, fault latency     800 M/s, 6 and 4      800 M/s, 6 and 4      800 M/s, 6 and 4      800 M/s, 6 and 4
+                                     cycles                cycles                cycles                cycles
+Cells                                48,809 synthesized,   48,780 synthesized,   49,969 synthesized,   49,850 synthesized,
+                                     55,923 after layout   55,561 after layout   61,543 placed         61,362 placed
+Utilization at synthesis             52.6% (frozen die)    52.6% (frozen die)    52.9%                 not listed
+Virus flop toggle                    11.4% (open)          11.4% (open)          11.4% (open)          11.4% (open)
+===================================  ====================  ====================  ====================  ====================
+
+The records are ``runs/25_release_1_4.rst`` (runs 75 to 87) and the earlier
+records that ``runs/README.rst`` lists.
+
+3 Open items of release 1.4
+===========================
+
+The virus flop toggle stays open at 11.4% of 11,864 flops against 30%, and
+the register budget bounds any workload at 17.9% (specification, section
+7.5). It is the one row of ``signoff/pending``.
+
+The own toggle check's four-state virus run, open at release 1.3, passes on
+the 1.4 netlist, since the testbench now holds both resets for the 30 ns of
+the integration datasheet at power-on. The own skew script, open at release
+1.3, reads 75.4 ps at SS against 80 ps, and sign-off's clocks check reads
+73.7 ps.
+
+The weaknesses that the keyed fault clear keeps are listed in the
+specification, section 10.4. Mutant 95 of sign-off's control draw, in the BIST hiding after a ring
+reset, survives, and the
+verification plan (section 6) gives why no bench test tells it apart.
+
+4 Release 1.3
 =============
 
 Release 1.3 of ``gavial_dcls`` is commit 2883563 of this repository. It
@@ -37,7 +177,7 @@ builds the re-spin and signs off ``gavial_dcls_lp``. Releases 1.0, 1.1 and
 1.2 are rebuilt from their commits (``make release-1-0``, ``release-1-1``
 and ``release-1-2``).
 
-2 Sign-off of release 1.3
+5 Sign-off of release 1.3
 =========================
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a clean clone of
@@ -63,7 +203,7 @@ commit 2883563 changes no layout input of 371328e.
 Every goal was met: power 32.704 mW (at most 32.9), setup +72.6 ps (at
 least 25) and hold +11.5 ps (at least 10). The goals check failed only on
 the power row that ``signoff/pending`` still held, and the release commit
-removed it. The own checks passed but three, which stay listed (section 3):
+removed it. The own checks passed but three, which stay listed (section 6):
 the toggle check's four-state virus run, the toggle rate, and the skew
 script, which read 80.5 ps at SS against 80 ps. The view check passed with
 none of the 8,850 arcs and checks optimistic, and the design-point estimate
@@ -115,7 +255,7 @@ The records are ``runs/24_release_1_3.rst`` (runs 73 and 74),
 the re-spin, ``runs/21_power_recovery.rst`` and ``runs/22_release_1_3.rst``
 (runs 48 to 62).
 
-3 Open items of release 1.3
+6 Open items of release 1.3
 ===========================
 
 The virus flop toggle stays open at 11.4% against 30%, and the register
@@ -129,7 +269,8 @@ core reset has ended. The ring node's inferred clock gate then takes an
 unknown enable, which silicon resolves either way, since the gate opens only
 while its flops' data pins are 1. With the core reset held for 24 cycles in
 a scratch copy of the testbench, all 12 tests passed four-state on the
-routed netlist of run 60, which has the same synthesized netlist. The testbench is part of the locked sources, so the run stays
+routed netlist of run 60, which has the same synthesized netlist. The
+testbench was part of the locked sources at this release, so the run stayed
 failed, and the two-state run of the same window gives the toggle figure and
 the design-point activity (``runs/23_power_closure.rst``).
 
@@ -144,7 +285,7 @@ at a few dozen inferred gates, which hang at the far end of 45-um-tall
 leaves. Sign-off's clocks check, whose limit covers the registers' clock
 pins, passes with 53.8 ps at TT.
 
-4 Release 1.2
+7 Release 1.2
 =============
 
 Release 1.2 of ``gavial_dcls`` is commit e6ceb8b of this repository. It
@@ -173,7 +314,7 @@ ECO on it and signs off ``gavial_dcls_eco1``. Release 1.1 stays rebuildable
 from its commit, and in the 1.2 flow without the patch: ``make final``
 builds its layout and ``make signoff-1-1`` signs it off.
 
-5 Sign-off of release 1.2
+8 Sign-off of release 1.2
 =========================
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a clean clone of
@@ -240,7 +381,7 @@ figures that run 46 recorded. It passed with exit code 0 in 38 minutes.
 The records are ``runs/18_functional_eco.rst`` (the
 first trial, run 44) and ``runs/20_release_1_2.rst`` (runs 46 and 47).
 
-6 Signed off
+9 Signed off
 ============
 
 Every check of the sign-off command passed on the ECO's layout: the patched
@@ -256,8 +397,8 @@ virus power, the hand-off views and their port timing, and the drop at the
 grid's design point passed. The directed mutants of the new logic run in CI
 (21 caught, one equivalent by reason).
 
-7 Open items
-============
+10 Open items
+=============
 
 The virus flop toggle stays open at 11.4% against 30%, as in release 1.1.
 The register budget bounds any workload at 17.9% (specification, section
@@ -266,11 +407,11 @@ section 10.4: ring flits carry no check bits, a corrupted ``FAULT_MASK``
 write can still mask a later fault, and a flipped category bit in a clear
 clears the wrong category.
 
-8 Release 1.1
-=============
+11 Release 1.1
+==============
 
-8.1 Release
------------
+11.1 Release
+------------
 
 Release 1.1 of ``gavial_dcls`` is commit ad36ff4 of this repository. The RTL
 is that of release 1.0, and the layout is new. The repository carries no
@@ -306,8 +447,8 @@ Release 1.0 is commit 12899cd. It stays rebuildable from that commit with
 builds the 1.0 layout again, and its ``final.def`` equals that of the 1.0
 layout of run 34 byte for byte.
 
-8.2 Sign-off
-------------
+11.2 Sign-off
+-------------
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a clean clone of
 the release commit with an empty home directory (run 41). It rebuilt the
@@ -361,8 +502,8 @@ recorded. It passed with exit code 0 in 36 minutes.
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS gavial_dcls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-8.3 Signed off
---------------
+11.3 Signed off
+---------------
 
 Every check of the sign-off command passed on the release commit: the
 testbench on the RTL and on both netlists, coverage and mutants,
@@ -374,8 +515,8 @@ SLVT share, copy separation, outline, IR drop at 1.25 times the virus power,
 the hand-off views and their port timing, and the drop at the grid's design
 point passed.
 
-8.4 Open items
---------------
+11.4 Open items
+---------------
 
 The item below is open, with its figure and cause.
 

@@ -458,10 +458,9 @@ BIST refusal, cycles from the ``dec_ready`` fall   2,049                        
 Commands taken after ``core_rst_n`` rises          Acted on from 2.3 ring cycles   Dropped up to 4.2 ring cycles
 =================================================  ==============================  ==============================
 
-Sign-off's bench check of run 46 passed all twelve runs at 20 warps on an
-RTL, model and testbench identical to those in ``rtl/``, ``model/`` and
-``tb/``, and recorded the figures in ``runs/signoff.csv``. The results are
-listed below.
+Sign-off's bench check of run 84 passed all twelve runs at 20 warps on the
+RTL, model and testbench in ``rtl/``, ``model/`` and ``tb/``, and recorded
+the figures in ``runs/signoff.csv``. The results are listed below.
 
 ================  =======  ==================================================
 Run               Result   Note
@@ -474,14 +473,14 @@ Run               Result   Note
 ``stack_limits``  Pass
 ``hazards``       Pass
 ``backpressure``  Pass
-``core_reset``    Pass
-``ring_reset``    Pass
+``core_reset``    Pass     Chained with ``core_reset_mask``
+``ring_reset``    Pass     Chained with ``ring_status``
 ``bist``          Pass
 ``random``        Pass     Seed 7
 ================  =======  ==================================================
 
-In the same run ``fault_clear`` passed in sign-off's gate simulation of the
-synthesized and the final netlist from four start states.
+In the same run every run passed in sign-off's gate simulation of the
+synthesized and the final netlist from four start states (24 of 24).
 
 Before the RTL carried the keyed clear, the runs, with ``fault`` in place of
 ``fault_clear``, passed at 20 warps in Verilator and in the four-state
@@ -491,7 +490,7 @@ the design's parameter set together in a copy outside the repository, and at
 20 warps with seeds 2 to 10. No result at other warp counts or seeds is
 recorded for the present runs.
 
-Of the mutants drawn by the sign-off, 29 of 30 over all modules and 19 of 20
+Of the mutants drawn by the sign-off (runs 83 and 84), 29 of 30 over all modules and 19 of 20
 in control logic are caught. A first draw caught 23 and 19, and the slot,
 decoder and test mode checks were added for its six survivors that a port
 can show. One of the two later survivors removed the reset of a copy's error

@@ -16,7 +16,9 @@ sign-off's judged markers from run 18. The IR drop of runs 18 to 22, 26 to
 31 and 34 to 41 is given in their record. From run 44 the layout is the ECO of
 release 1.2 on the routed layout of release 1.1, whose floorplan and area it
 keeps. From run 50 the layout is the power re-spin of release 1.3 in the
-same outline, and runs 48 and 49 rebuilt release 1.2 from its commit.
+same outline, and runs 48 and 49 rebuilt release 1.2 from its commit. From
+run 75 the layout is release 1.4 in the same outline, with the ring node's
+crossing mends, and run 76 rebuilt the 1.3 sources.
 
 ====  ==========================  ===========  ========  ======  ======  ========  =====  =========  ==========================
 No.   Run                         Stage        WNS       TNS     Hold    Overflow  DRC    Area um2   Record
@@ -95,6 +97,19 @@ No.   Run                         Stage        WNS       TNS     Hold    Overflo
 72    Delay cells for hold        final        +68.1     0       +14.8   0         -      10,754     ``23_power_closure.rst``
 73    make signoff, release 1.3   final        +72.6     0       +11.5   0         0      10,754     ``24_release_1_3.rst``
 74    Release bars, 1.3           final        +72.6     0       +11.5   0         0      10,754     ``24_release_1_3.rst``
+75    Status mend, aims 40/45 ps  final        +61.2     0       +13.2   0         -      -          ``25_release_1_4.rst``
+76    1.3 sources rebuilt         final        +68.1     0       +14.8   0         -      10,754     ``25_release_1_4.rst``
+77    Status mend, aims 64/72 ps  final        +62.8     0       +15.9   0         -      -          ``25_release_1_4.rst``
+78    Sign-off, run 77 layout     final        +69.1     0       +15.3   0         0      -          ``25_release_1_4.rst``
+79    Crossings, new entries      final        -         -       -       -         -      -          ``25_release_1_4.rst``
+80    Status mend, aims 60/72 ps  final        +82.5     0       +14.4   0         -      -          ``25_release_1_4.rst``
+81    Status mend, aims 56/72 ps  final        +57.2     0       +15.0   0         -      -          ``25_release_1_4.rst``
+82    Bench, core_reset_mask      RTL          -         -       -       -         -      -          ``25_release_1_4.rst``
+83    Function checks, 1.4 RTL    RTL          -         -       -       -         -      -          ``25_release_1_4.rst``
+84    make signoff, release 1.4   final        +60.1     0       +16.2   0         0      10,755     ``25_release_1_4.rst``
+85    Release bars, 1.4           final        +60.1     0       +16.2   0         0      10,755     ``25_release_1_4.rst``
+86    CI, signed-off sources      placed       -         -       -       -         -      -          ``25_release_1_4.rst``
+87    CI, record's last commit    placed       -         -       -       -         -      -          ``25_release_1_4.rst``
 ====  ==========================  ===========  ========  ======  ======  ========  =====  =========  ==========================
 
 2 Pictures
@@ -105,7 +120,7 @@ the flow's picture script at 720 pixels and reduced to a 64-colour palette by
 ``scripts/png_palette.py``. The primary copy fills the north half, the shadow
 the south half, and the common band runs between them.
 
-``final.png`` shows the routed layout of release 1.3 (run 73), drawn and
+``final.png`` shows the routed layout of release 1.4 (run 84), drawn and
 reduced in the same way by ``make picture-final`` and
 ``scripts/png_palette.py``. ``floorplan.png`` shows the same layout without
 routing, fill and power mesh, so that the regions, the band, the macros and
@@ -137,7 +152,8 @@ the 30% toggle case of the design-point estimate on one scale, red at
 ``signoff.csv`` is written by the sign-off command with ``--record``: the
 rows of ``gavial_dcls`` by run 41 (release 1.1), those of
 ``gavial_dcls_eco1`` by run 46 (release 1.2) and those of
-``gavial_dcls_lp`` by run 73 (release 1.3), which replaced those of run 60.
+``gavial_dcls_lp`` by run 84 (release 1.4), which replaced those of run 73
+(release 1.3), which had replaced those of run 60.
 Its record check compares later runs of each configuration with them.
 
 4 Reports
@@ -145,5 +161,5 @@ Its record check compares later runs of each configuration with them.
 
 ``reports/`` holds short excerpts of the sign-off reports of runs 32
 (release 1.0), 41 (release 1.1), 46 (release 1.2), 60 and 62 (the first
-layout of the re-spin) and 73 and 74 (release 1.3): the summary lines of the
-whole run and the worst setup and hold paths.
+layout of the re-spin), 73 and 74 (release 1.3) and 84 and 85 (release
+1.4): the summary lines of the whole run and the worst setup and hold paths.

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# gavial_dcls_lp.toml    Sign-off of the power recovery re-spin (release 1.3)
+# gavial_dcls_lp.toml    Sign-off of the layouts in the released outline (releases 1.3 and 1.4)
 # ------------------------------------------------------------------------------
 
 include = ["signoff/gavial_dcls_lp.limits.toml", "signoff/bumps.toml"]

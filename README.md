@@ -13,9 +13,9 @@ own clock sets fault masks, error injection and memory BIST. A raised fault
 is withdrawn only by a keyed clear of its category (interface
 specification, sections 6 and 7.2).
 
-![Floorplan of release 1.3 (run 73)](runs/floorplan.png)
+![Floorplan of release 1.4 (run 84)](runs/floorplan.png)
 
-The picture shows the layout of release 1.3 without its routing and power
+The picture shows the layout of release 1.4 without its routing and power
 mesh: the primary copy in the north half, the shadow in the south half, the
 common band between them with the input stage, ring node, east delay and
 comparator, each copy's four instruction SRAMs in two facing pairs along its
@@ -24,94 +24,95 @@ outer edge in the west, and its stack SRAM in the east. The routed layout is
 
 ## Status
 
-Release 1.3 is commit 2883563 (`doc/release.rst`), a power recovery
-re-spin of release 1.2. It has the function, ports, pins, outline and top
-power grid of release 1.2 in a new layout. Synthesis infers clock gates on
-the registers' existing enables (360 gates over 1,870 flops, none in the
-compare unit or the input stage), the clock tree is built with the gated
-flops on its leaves and evened by skew, placement and repair price power,
-and hold repair uses the kit's delay cells with a margin set from the
-measured loss between repair and sign-off. Over the virus run's measurement
-window the block draws 32.70 mW, 89.4% of the 36.58 mW of release 1.2 on the
-same window.
+Release 1.4 is commit 3699ba3 (`doc/release.rst`). It keeps the ports,
+pins, pin order, outline and top power grid of releases 1.2 and 1.3 in a new
+layout and mends three faults of release 1.3:
 
-`make signoff` on a clean clone of commit 371328e (run 73) rebuilt release
-1.2 from its release commit, built the re-spin from the main sources and ran
-the whole sign-off of `gavial_dcls_lp`. Every check of the sign-off command
-passed in every mode (func, shift, mbist, capture) at SS, TT and FF, the
-frozen comparison of ports, pins, pin order, outline and the M8, M9 and V8
-grid with the rebuilt 1.2 layout included, and every goal was met: power
-32.70 mW (at most 32.9), setup +72.6 ps (at least 25), hold +11.5 ps (at
-least 10). The goals check failed only on the power row that
-`signoff/pending` still held, and commit 2883563 took that row out and
-recorded the run's figures in `runs/signoff.csv`.
-`signoff run signoff/gavial_dcls_lp.toml --release` on the same clone at
-2883563 (run 74) then gave SIGNOFF PASS: all 30 checks passed under the
-release bars, the record check within 2% of the figures of run 73 among them
-(18 of 18).
-Every figure below comes from run 73 unless its row names another.
+- status words keep crossing through a ring reset, so status reads from the
+  first ring cycle after it show the core's present values, and
+  `BIST_STATUS` is hidden until the second status word taken after it;
+- control words keep crossing through a core reset, so the core uses a
+  `FAULT_MASK` written in the reset from the first cycle after it;
+- `scan_en` is timed in shift mode with the 4.5 ns budget of the scan
+  ports, and the shift timing models carry its checks.
+
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean clone of commit
+fb97cce with an empty home directory (run 84, 45 minutes) rebuilt release
+1.2 from its release commit, built release 1.4 from the main sources and
+ran the whole sign-off of `gavial_dcls_lp`: SIGNOFF PASS, every check in
+every mode (func, shift, mbist, capture) at SS, TT and FF, the frozen
+comparison with the rebuilt 1.2 layout included, and every goal met: power
+32.78 mW (at most 32.9), setup +60.1 ps (at least 25), hold +16.2 ps (at
+least 10). Commit 3699ba3 recorded its figures in `runs/signoff.csv` and
+changes no layout input. `signoff run signoff/gavial_dcls_lp.toml --release`
+on a clean clone of 3699ba3, on the same layout (run 85, 25 minutes), then
+gave SIGNOFF PASS under the release bars: 30 checks, the lock check (3 of 3)
+and the record check within 2% of the figures of run 84 (18 of 18) among
+them.
+Every figure below comes from run 84 unless its row names another.
 
 Open, and listed in `signoff/pending`:
 
-- The virus flop toggle rate, 11.4% against the specification's 30%. The
-  register budget of the specification (section 7.5) bounds any workload on
-  these registers at 17.9%.
-- The own toggle check's four-state virus run on the netlist stops at
-  148.125 ns on unknown `dec_ready` bits. The testbench holds the core reset
-  for 15.6 ns, under the 30 ns of the datasheet, so the ring reset reaches
-  the core domain after the core reset has ended, and an inferred clock gate
-  of the ring node takes an unknown enable that silicon resolves either way.
-  The testbench is locked, so the run stays failed. A two-state run of the
-  same window from a random start passes the bench and gives the toggle
-  figure and the activity of the design-point estimate
-  (`runs/23_power_closure.rst`).
-- The own skew script reads 80.5 ps at SS against the specification's
-  80 ps. Sign-off's clocks check passes with 73.8 ps.
+- The virus flop toggle rate, 11.4% of 11,864 flops against the
+  specification's 30%. The register budget of the specification (section
+  7.5) bounds any workload on these registers at 17.9%.
 
-The records are `runs/24_release_1_3.rst` (sign-off and release bars of
-1.3), `runs/23_power_closure.rst` (the power trials that closed the goal and
-the cause of the four-state toggle failure, runs 63 to 72),
-`runs/22_release_1_3.rst` and `runs/21_power_recovery.rst` (the first
-layout of the re-spin, runs 48 to 62) and the earlier records listed in
-`runs/README.rst`.
+The own toggle check's four-state virus run and the own skew script, open at
+release 1.3, pass on release 1.4 (the bench now holds both resets for the
+datasheet's 30 ns at power-on; skew 75.4 ps at SS against 80 ps).
+Mutant 95 of sign-off's control draw, in the BIST hiding after a ring
+reset, survives, and the verification plan (`doc/verification.rst`,
+section 6) gives the reason.
 
-Releases 1.2 (commit e6ceb8b, run 46), 1.1 (commit ad36ff4, run 41) and
-1.0 (commit 12899cd, run 32) stay rebuildable from their commits
-(`make release-1-2`, `release-1-1`, `release-1-0`). The release note keeps
-the figures of all four.
+The records are `runs/25_release_1_4.rst` (runs 75 to 87: the three mends,
+the clock tree's slew aims, sign-off and release bars of 1.4),
+`runs/24_release_1_3.rst` and `runs/23_power_closure.rst` (release 1.3)
+and the earlier records listed in `runs/README.rst`.
+
+Releases 1.3 (commit 2883563, run 73), 1.2 (commit e6ceb8b, run 46), 1.1
+(commit ad36ff4, run 41) and 1.0 (commit 12899cd, run 32) stay rebuildable
+from their commits: `make signoff` on a clone of 2883563 for 1.3, and
+`make release-1-2`, `release-1-1` and `release-1-0` from this tree. The
+functional ECO of release 1.2 (the patches and ECO stages of that tree's
+`eco/`) runs only within `make release-1-2`, at commit e6ceb8b. The timing
+ECO stage (`make eco`, `flow/eco.tcl`), which the 1.4 layout does not need,
+stays in the tree outside `make signoff` and CI; its one run (run 17) is
+recorded at commit 3cfee0e. The release note keeps the
+figures of all five.
 
 ## Targets and results
 
-Each figure names the run that produced it (`runs/README.rst`). The 1.2
-column gives release 1.2 (run 46, or run 48 for power over the window).
-Figures of 1.2 were not measured again unless run 48 is named. The release
-note (`doc/release.rst`, section 2) lists the main figures of releases 1.3,
-1.2, 1.1 (run 41) and 1.0 (run 32) side by side.
+Each figure names the run that produced it (`runs/README.rst`). The 1.3
+column gives release 1.3 (run 73); its figures were not measured again. The
+release note (`doc/release.rst`, section 2) lists the main figures of
+releases 1.4, 1.3, 1.2 (run 46), 1.1 (run 41) and, in its section 5, 1.0
+(run 32).
 
-| Target | Limit | Result, release 1.3 | 1.2 | Run |
+| Target | Limit | Result, release 1.4 | 1.3 | Run |
 |---|---|---|---|---|
-| Setup slack, every mode, with 5% OCV | 25 ps or more (goal) | +72.6 ps, worst of func, mbist, shift and capture at SS, TT and FF (sign-off) | +94.4 ps | 73 |
-| Hold slack, every mode and corner | 10 ps or more (goal) | +11.5 ps at FF (sign-off) | +12.4 ps | 73 |
-| Power over the virus window, 589.375 to 3,589.375 ns | 32.9 mW (goal) | 32.70 mW (sign-off) | 36.58 mW (run 48) | 73 |
-| Throughput | 800 M warp instr./s | 800 (`bench_issue_mips`) | 800 | 73 |
-| Issue latency | 8 cycles | 6 (`bench_issue_latency_cycles`) | 6 | 73 |
-| Fault latency | 5 cycles | 4 (`bench_fault_latency_cycles`) | 4 | 73 |
-| Core clock skew, SRAM clock pins included | 80 ps | 80.5 ps at SS (open) and 45.0 ps at FF (own script, sign-off SPEF); sign-off's clocks check reads 73.8 ps | 59.5 ps at SS | 73 |
-| Port registers from mean arrival | 62.5 ps | 28.9 ps at SS (own script); sign-off's clocks check reads 38.0 ps | 28.2 ps | 73 |
-| Static IR drop at the virus power | 2.4% a rail | 1.20% VDD (8.4 mV), 1.00% VSS (7.0 mV) (sign-off) | 1.17% VDD, 1.08% VSS | 73 |
-| Static IR drop at 1.25 times the virus power | 3% a rail | 1.50% VDD, 1.25% VSS (own script) | 1.46% VDD, 1.35% VSS | 73 |
-| Static IR drop at 1.25 times the design point (30% flop toggle) | 3% a rail | 2.15% VDD, 1.77% VSS (estimate, own script) | 1.97% VDD, 1.87% VSS | 73 |
-| SLVT share | 28% of cells | 0% | 0% | 73 |
-| Copy separation | 5 um | 11.07 um cell to cell, routed | 11.07 um | 73 |
-| Outline and utilization | 1.6:1, frozen at 183.60 x 114.75 um | 183.60 x 114.75 um (21,068 um2), 1.600, 52.6% at synthesis (52.9% at freeze) | 52.9% | 73 |
-| Cells | about 50,000 (ceiling 100,000) | 48,780 synthesized, 55,561 after layout | 49,969 | 73 |
-| Virus flop toggle | 30% a cycle | 11.4% (open, bound 17.9%) | 11.4% | 73 |
-| Coverage, lines and branches | 90% | 100% and 99.7% | 100% and 99.7% | 73 |
-| Mutants, all and control | 85% and 70% | 97% (29 of 30, one more equivalent) and 100% (20 of 20); directed mutants of the keyed clear in `make ci` | 97% and 100% | 73 |
-| Scan shift through 16 chains, final netlist | every chain | 16 of 16, longest 756 flops | 16 of 16 | 73 |
-| Memory BIST on the final netlist | pass and injected failure | 0x1A, 0x12 and 0x92 as expected | as expected | 73 |
-| Hand-off views agree, models never optimistic | every rule | `check-views` passes, 0 of 8,850 arcs and checks optimistic | passes | 73 |
-| Frozen ports, pins, pin order, outline, M8, M9, V8 | as release 1.2 | sign-off frozen check, 7 of 7 | | 73 |
+| Setup slack, every mode, with 5% OCV | 25 ps or more (goal) | +60.1 ps, worst of func, mbist, shift and capture at SS, TT and FF (sign-off) | +72.6 ps | 84 |
+| Hold slack, every mode and corner | 10 ps or more (goal) | +16.2 ps at FF (sign-off) | +11.5 ps | 84 |
+| Power over the virus window, 589.375 to 3,589.375 ns | 32.9 mW (goal) | 32.78 mW (sign-off) | 32.70 mW | 84 |
+| Throughput | 800 M warp instr./s | 800 (`bench_issue_mips`) | 800 | 84 |
+| Issue latency | 8 cycles | 6 (`bench_issue_latency_cycles`) | 6 | 84 |
+| Fault latency | 5 cycles | 4 (`bench_fault_latency_cycles`) | 4 | 84 |
+| Core clock skew, SRAM clock pins included | 80 ps | 75.4 ps at SS and 44.9 ps at FF (own script, sign-off SPEF); sign-off's clocks check reads 73.7 ps | 80.5 ps at SS (open) | 84 |
+| Port registers from mean arrival | 62.5 ps | 37.9 ps at SS (own script); sign-off's clocks check reads 36.4 ps | 28.9 ps | 84 |
+| Clock slew at register pins | 60 ps | 46.0 ps at TT (sign-off) | not recorded | 84 |
+| Static IR drop at the virus power | 2.4% a rail | 1.15% VDD (8.0 mV), 1.05% VSS (7.3 mV) (sign-off) | 1.20% VDD, 1.00% VSS | 84 |
+| Static IR drop at 1.25 times the virus power | 3% a rail | 1.43% VDD, 1.31% VSS (own script) | 1.50% VDD, 1.25% VSS | 84 |
+| Static IR drop at 1.25 times the design point (30% flop toggle) | 3% a rail | 1.83% VDD, 1.80% VSS (estimate, own script) | 2.15% VDD, 1.77% VSS | 84 |
+| SLVT share | 28% of cells | 0% | 0% | 84 |
+| Copy separation | 5 um | 11.07 um cell to cell, routed | 11.07 um | 84 |
+| Outline and utilization | 1.6:1, frozen at 183.60 x 114.75 um | 183.60 x 114.75 um (21,068 um2), 1.600, 52.6% at synthesis (52.9% at freeze) | 52.6% | 84 |
+| Cells | about 50,000 (ceiling 100,000) | 48,809 synthesized, 55,923 after layout | 48,780 and 55,561 | 84 |
+| Virus flop toggle | 30% a cycle | 11.4% of 11,864 flops (open, bound 17.9%) | 11.4% | 84 |
+| Coverage, lines and branches | 90% | 100% and 99.7% | 100% and 99.7% | 84 |
+| Mutants, all and control | 85% and 70% | 97% (29 of 30, one more equivalent) and 95% (19 of 20); directed mutants of the keyed clear in `make ci` | 97% and 100% | 84 |
+| Scan shift through 16 chains, final netlist | every chain | 16 of 16, longest 756 flops | 16 of 16 | 84 |
+| Memory BIST on the final netlist | pass and injected failure | 0x1A, 0x12 and 0x92 as expected | as expected | 84 |
+| Hand-off views agree, models never optimistic | every rule | `check-views` passes, 0 of 8,862 arcs and checks optimistic | passes, 0 of 8,850 | 84 |
+| Frozen ports, pins, pin order, outline, M8, M9, V8 | as release 1.2 | sign-off frozen check, 7 of 7 | 7 of 7 | 84 |
 
 ## Building and testing
 
@@ -127,19 +128,20 @@ early sign-off run on the placed DEF, the self-tests of the project's own
 checks, the frozen pin table and the power tools, the SRAM power views
 against the kit's files, the bump feed points against the grid, the parser
 check of every document in `doc/` and `runs/`, and the virus run's issue
-order on a reordering bank arbiter. It took 18 minutes at 8 threads on a
-clean clone of commit 4460211 with an empty home directory (15 of 15). `.ci/run` installs the Debian package
-`python3-docutils` when it is missing.
+order on a reordering bank arbiter. It took 9 minutes at 8 threads on a
+clean clone of commit fb97cce, the signed-off sources of release 1.4, with
+an empty home directory (15 of 15, run 86). `.ci/run` installs the
+Debian package `python3-docutils` when it is missing.
 
 `make signoff` rebuilds every result from a clean checkout: release 1.2
 from its release commit (`make release-1-2`, in `build/release/1.2`), the
-check of the frozen pin table against it, the re-spin's layout from the
-main sources, the whole sign-off of `gavial_dcls_lp` (`SIGNOFF_FLAGS=--record`
+check of the frozen pin table against it, the layout of release 1.4 from
+the main sources, the whole sign-off of `gavial_dcls_lp` (`SIGNOFF_FLAGS=--record`
 records its figures), then the hand-off views from that run's parasitics,
 the own checks (among them the two-state virus run that feeds the estimate),
 the view check and the drop estimate at the grid's design point. It fails
-while any of them fails. On a clean clone it took 97 minutes at 8 threads
-(run 73). The views go to `build/handoff`
+while any of them fails. On a clean clone it took 45 minutes at 8 threads
+(run 84). The views go to `build/handoff`
 (GDS, abstract LEF, Liberty of func and shift at SS, TT and FF, the
 simulation and LVS netlists, sign-off's SPEF at three corners and the SDC of
 every mode).
@@ -167,7 +169,7 @@ from the checkout with one make call.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | Verilog of the block with the function of release 1.2, one module per file |
+| `rtl/` | Verilog of the block with the function of release 1.4, one module per file |
 | `macros/` | Simulation models of the two SRAM macros |
 | `model/` | Reference model used by the testbench |
 | `tb/` | Self-checking testbench |
