@@ -128,9 +128,11 @@ early sign-off run on the placed DEF, the self-tests of the project's own
 checks, the frozen pin table and the power tools, the SRAM power views
 against the kit's files, the bump feed points against the grid, the parser
 check of every document in `doc/` and `runs/`, and the virus run's issue
-order on a reordering bank arbiter. It took 9 minutes at 8 threads on a
-clean clone of commit fb97cce, the signed-off sources of release 1.4, with
-an empty home directory (15 of 15, run 86). `.ci/run` installs the
+order on a reordering bank arbiter. It took 10 minutes at 8 threads on a
+clean clone of commit 25b77fa, the record of release 1.4, with an empty home
+directory (15 of 15, run 87), and 9 minutes on fb97cce, the signed-off
+sources (run 86). The commit after 25b77fa changes only this line and the
+run record. `.ci/run` installs the
 Debian package `python3-docutils` when it is missing.
 
 `make signoff` rebuilds every result from a clean checkout: release 1.2
