@@ -14,9 +14,9 @@ OpenROAD's commands and variables, and OpenROAD itself reads the placed DEF for
 the floorplan check and the layout picture. The tools behind synthesis, the
 router and the equivalence check are named in ``tools/README.rst``.
 
-The current layout is the power-recovery re-spin of release 1.2. It has the
-function of release 1.2 in a new layout at lower power, within the same
-outline and with the same pins and top power grid (sections 3 and 4).
+The current layout is that of release 1.4. It keeps the outline, pins and
+top power grid of release 1.2 (sections 3 and 4), and the flow of the power
+recovery of release 1.3, with the clock tree's slew aims of section 9.
 
 The stages and their checkpoints are listed below.
 
@@ -798,12 +798,12 @@ rebuilt 1.2 layout.
 15 Back-end results
 ===================
 
-The clock figures of the current layout are given in section 9. The
-figures below are those of release 1.1, built by ``make signoff`` on a
-clean clone of the release commit at 8 threads (run 41,
-``runs/17_release_1_1.rst``). The routed design has 61,362 standard cells,
-9,179 of them BUF cells, and no SLVT cell. Its cells and macros fill 62.8%
-of the core. The clock tree stage moved 12 tree ends by arrival.
+The figures below are those of release 1.4, built by ``make signoff`` on a
+clean clone of commit fb97cce at 8 threads (run 84,
+``runs/25_release_1_4.rst``). The routed design has 55,411 standard cells
+by the flow's count, 5,573 of them buffers, and no SLVT cell. Its cells and
+macros fill 60.2% of the core, without taps, fill and decaps. The clock tree
+stage moved 103 tree ends by arrival.
 
 The clock tree gives the figures below, from the own skew script on
 sign-off's parasitics.
@@ -811,9 +811,9 @@ sign-off's parasitics.
 ==============================================  =========  =========
 Figure                                          SS         FF
 ==============================================  =========  =========
-core_clk latency of the sinks (ps)              287..347   156..197
-Skew over all core_clk sinks (ps)               60.1       40.7
-Port registers off the mean arrival (ps)        29.0       16.6
+core_clk latency of the sinks (ps)              296..371   160..205
+Skew over all core_clk sinks (ps)               75.4       44.9
+Port registers off the mean arrival (ps)        37.9       20.9
 ==============================================  =========  =========
 
 The table below gives sign-off's worst slacks in ps.
@@ -821,30 +821,31 @@ The table below gives sign-off's worst slacks in ps.
 =========  ========  =========  ========  ========  =========  ========
 Mode       Setup SS  Setup TT   Setup FF  Hold SS   Hold TT    Hold FF
 =========  ========  =========  ========  ========  =========  ========
-func       +94.7     +260.6     +345.0    +56.9     +34.6      +18.7
-mbist      +94.7     +260.6     +345.0    +56.9     +34.6      +20.8
-shift      +5175     +5269      +5322     +53.8     +33.8      +18.7
-capture    +4481     +4813      +4993     +56.9     +34.6      +18.7
+func       +60.1     +247.5     +333.9    +41.6     +30.4      +16.2
+mbist      +60.1     +247.5     +333.9    +41.6     +30.4      +16.2
+shift      +4577     +4870      +5023     +41.6     +30.4      +16.2
+capture    +4625     +4904      +5053     +41.6     +30.4      +16.2
 =========  ========  =========  ========  ========  =========  ========
 
 The global route ended without overflow, and detailed routing without a
 violation. No timing ECO was needed.
 
-The stages of run 41 took the times below at 8 threads on a shared 15-core
-machine, about 7 minutes from synthesis to the GDS.
+The stages of run 84 took the times below at 8 threads on a 15-core
+machine, with CI running beside them, about 5 minutes from synthesis to the
+GDS.
 
 ==============================  ==========
 Stage                           Time (s)
 ==============================  ==========
-Synthesis                       12
-Floorplan to placed design      32
-Clock tree and reports          40
-Repair                          108
-Global route to final netlist   222
-GDS                             20
-Whole sign-off                  2,390
-Hand-off views                  29, and 7 to 8 a model
-Port tables of check-views      12 to 32 a table
+Synthesis                       8
+Floorplan to placed design      21
+Clock tree and reports          47
+Repair                          65
+Global route to final netlist   136
+GDS                             12
+Whole sign-off                  1,533
+Hand-off views                  24, and 6 to 7 a model
+Port tables of check-views      13 to 28 a table
 ==============================  ==========
 
 The figures rest on the SRAMs' typical-only views. A sign-off ECO result is

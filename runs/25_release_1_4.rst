@@ -228,5 +228,4 @@ Release 1.4 is commit 3699ba3.
 off, with an empty home directory (run 86): 15 of 15 passed in 9 minutes,
 while run 84 ran beside it. It ran again on a clean clone of 25b77fa, the
 commit that records this release, with an empty home directory (run 87):
-15 of 15 passed in 10 minutes. The next commit changes only the README's CI
-line and this section.
+15 of 15 passed in 10 minutes. The commits after it change only documents.

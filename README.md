@@ -131,8 +131,7 @@ check of every document in `doc/` and `runs/`, and the virus run's issue
 order on a reordering bank arbiter. It took 10 minutes at 8 threads on a
 clean clone of commit 25b77fa, the record of release 1.4, with an empty home
 directory (15 of 15, run 87), and 9 minutes on fb97cce, the signed-off
-sources (run 86). The commit after 25b77fa changes only this line and the
-run record. `.ci/run` installs the
+sources (run 86). The commits after 25b77fa change only documents. `.ci/run` installs the
 Debian package `python3-docutils` when it is missing.
 
 `make signoff` rebuilds every result from a clean checkout: release 1.2
