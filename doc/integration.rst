@@ -195,7 +195,7 @@ hold repair pads with 1,672 cells. Release 1.3 had 360
 gates over 1,870 flops, a tree of 1,348 buffers and 1,492 hold cells, and
 release 1.2 2,405 tree buffers and 4,187 hold cells. The clock network of
 1.4 draws 0.13 mW more than that of 1.3, and its tree aims at 60 ps of slew
-at the registers (``doc/flow.rst``, section 6). Leakage is 0.02 mW of
+at the registers (``doc/flow.rst``, section 9). Leakage is 0.02 mW of
 the total in every release. The
 virus run reaches 11.4% flop toggle in every release, not the 30% of the
 specification (section 12), so a workload with more toggle would draw more.

@@ -23,8 +23,8 @@ committed.
   and the word that the core side has taken, are reset by the ring reset
   alone, so control words keep crossing through a core reset. The core uses
   the kept ``FAULT_MASK`` from the first ``core_clk`` edge after
-  ``core_rst_n`` rises, where release 1.3 used the mask of the start of the
-  reset until about 22 core cycles after it (interface specification,
+  ``core_rst_n`` rises, where release 1.3 used mask 0 up to the fifth edge and
+  then, for about 22 core cycles, the mask of the start of the reset (interface specification,
   section 6.3; unit datasheet, section 6.4). At power-on both resets are
   asserted together and held for the datasheet's 30 ns (integration
   datasheet, section 6.2).
@@ -36,7 +36,7 @@ committed.
 The ring node holds 391 flops in the RTL, three more than in 1.3, and the
 netlist 11,864 flops, 48,809 cells at synthesis and 361 inferred clock
 gates over 1,875 flops. The clock tree aims at 60 ps of slew at the
-register pins and 72 ps on the clock path (``doc/flow.rst``, section 6).
+register pins and 72 ps on the clock path (``doc/flow.rst``, section 9).
 Over the virus run's measurement window the block draws 32.78 mW, under
 the goal of 32.9 mW.
 
